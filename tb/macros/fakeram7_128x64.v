@@ -1,0 +1,24 @@
+// ============================================================================
+// fakeram7_128x64.v
+// Behavioural model of the fakeram7_128x64 macro
+// ============================================================================
+
+// A write stores the word and leaves rd_out unchanged. A read loads rd_out
+// at the edge, and rd_out holds until the next read.
+module fakeram7_128x64 (
+  output reg [63:0] rd_out,
+  input      [6:0]  addr_in,
+  input             we_in,
+  input      [63:0] wd_in,
+  input             clk,
+  input             ce_in
+);
+
+  reg [63:0] mem [0:127];
+
+  always @(posedge clk) begin
+    if (ce_in && we_in) mem[addr_in] <= wd_in;
+    if (ce_in && !we_in) rd_out <= mem[addr_in];
+  end
+
+endmodule
