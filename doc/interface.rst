@@ -522,43 +522,43 @@ domain when the read is made.
      - RO
      - 0
      - Words 0 to 3 of the oldest record; 0 while the ring is empty
-   * - 0x100 + 0x20c
+   * - 0x100 + 0x20 x c
      - ``WINDOW``\ c
      - RO
      - ``WIN_INIT``
      - ``[7:0]`` channel c's window
-   * - 0x104 + 0x20c
+   * - 0x104 + 0x20 x c
      - ``INFLIGHT``\ c
      - RO
      - 0
      - ``[7:0]`` channel c's bursts in flight
-   * - 0x108 + 0x20c
+   * - 0x108 + 0x20 x c
      - ``DECODED``\ c
      - RO
      - 0
      - Syndrome messages decoded in channel c
-   * - 0x10C + 0x20c
+   * - 0x10C + 0x20 x c
      - ``CORRECTED``\ c
      - RO
      - 0
      - Corrected codewords in channel c
-   * - 0x110 + 0x20c
+   * - 0x110 + 0x20 x c
      - ``UNCORRECTABLE``\ c
      - RO
      - 0
      - Uncorrectable syndrome messages in channel c
-   * - 0x114 + 0x20c
+   * - 0x114 + 0x20 x c
      - ``FAILED``\ c
      - RO
      - 0
      - Bursts of channel c that failed after their third try
-   * - 0x118 + 0x20c
+   * - 0x118 + 0x20 x c
      - ``PROTOCOL``\ c
      - RO
      - 0
      - Syndrome messages and read-back beats of channel c that were dropped
        as unexpected
-   * - 0x11C + 0x20c
+   * - 0x11C + 0x20 x c
      - ``LOG_DROPPED``\ c
      - RO
      - 0

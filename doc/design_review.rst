@@ -1,0 +1,176 @@
+=====================
+rpb_top design review
+=====================
+
+.. sectnum::
+
+Findings
+========
+
+The plan of ``rpb_top`` was reviewed before design work by reading it against
+the requirements alone. Each finding was shown with a concrete failing case,
+and the plan was then corrected without easing any requirement. R1 to R12 come
+from the first reading and R13 to R17 from a second reading of the corrected
+plan. The findings are listed below, with each fix as the specification and
+the document "rpb_top interface and register map" now state it, and the
+testbench run or sign-off check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 31 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - The window loop was budgeted as 7 + 180 + 5 = 192 cycles but left out
+       the registered ready, so a slot turned in 194 cycles. At a window of
+       96 the block carried 96 bursts per 194 cycles per channel, which is
+       134.6 GB/s against 136.
+     - high
+     - Latencies are counted pin to pin, and the loop is 6 + 180 + 4 + 2 =
+       192 cycles from accept to next accept.
+     - ``workload``
+   * - R2
+     - At full rate the data SRAMs are written every cycle. A replay decided
+       at N+2 still met beats admitted up to N+4, so its SRAM read slipped to
+       N+8 and the first replayed beat left 10 to 12 cycles after the
+       syndrome. Built as tabled, the read at N+3 collided with an ingress
+       write.
+     - high
+     - A starting replay takes the SRAMs and the PHY slots ahead of admitted
+       beats, which wait in a four-beat skid buffer, and ``ing_hold`` makes
+       the top leave a gap of two bursts.
+     - ``replay``
+   * - R3
+     - A read-back that arrived after the verify time-out was dropped as a
+       protocol error, or was taken as the result of the next try once that
+       try had reached ``VERIFY``. A match and a time-out in one cycle both
+       retired the entry and queued it again.
+     - high
+     - The verify-read tag carries the try number. A read-back whose first
+       beat is in time completes, a match wins over a time-out, stale try
+       numbers are dropped, and the comparator's flags are cleared on entry
+       to ``VERIFY``.
+     - ``verify``
+   * - R4
+     - Every switching port needs a buffer, but the 2,540 ``dfi_`` and
+       ``phy_`` ports reached the slices by bare stubs, with no rows near
+       them and only the thinned M7 above the slices.
+     - high
+     - A strip of rows 3 um high along the south edge holds the buffers
+       directly below the slice pins, and the slice closes these ports at
+       416 ps (376 ps plus 40 ps for buffer and stub).
+     - top floorplan check and sign-off port budgets
+   * - R5
+     - Burst X to address a was replayed after a later burst Z to a had been
+       written. The replay silently restored the old data, or X failed three
+       verify-reads against Z's data.
+     - medium
+     - Each end of a burst is reported with its tag on ``sched_``, and the
+       controller holds a later write to an address until the earlier burst
+       there has ended.
+     - ``same_address``
+   * - R6
+     - ``rst_n`` asserted between two edges left the synchronously reset
+       ``ctl_wready`` high at the next edge, so the controller counted a
+       beat that the reset then discarded. ``apb_pready`` did the same under
+       ``presetn``.
+     - medium
+     - Both ready outputs are gated by the asynchronously asserted reset of
+       their domain.
+     - ``core_reset``, ``apb_reset``
+   * - R7
+     - In an error storm the four slices offer up to two log records per
+       cycle, while the single-ported log takes one write per cycle and
+       ``phy_syn`` cannot be held back.
+     - medium
+     - One holding register per channel, a round-robin arbiter, a counter of
+       dropped records per channel, and APB reads of the log served within a
+       fixed time.
+     - ``storm``
+   * - R8
+     - In revision B a burst with weak cells in two codewords returns two
+       corrected codewords on every try. Applied after replays too, the new
+       rule failed good data after three tries.
+     - medium
+     - The rule applies to the first transmission only, and after a replay
+       the verify-read decides.
+     - ``corrected``, and the revision-B case of the ECO's bench
+   * - R9
+     - With ``WIN_MIN`` at 0 the window halved to 0. No burst was admitted,
+       none decoded, the monitor period never ended and the channel stopped.
+     - low
+     - The window never falls below 1.
+     - ``win_min``
+   * - R10
+     - Driven from the slice, a ``sched_`` output had 376 ps inside the
+       slice, 518 ps outside and 28 ps of uncertainty, which left 19 ps for
+       at least 73 um of top wire and a port buffer.
+     - low
+     - The top registers every ``sched_`` output beside the north pins.
+     - top floorplan check and sign-off port budgets
+   * - R11
+     - Holding the ingress while a second replay waited behind one in
+       ``VERIFY`` stopped admission for 180 cycles or more.
+     - low
+     - ``ing_hold`` is raised only for the gap that a starting replay needs.
+     - ``replay``
+   * - R12
+     - Counted edge to edge, the replay path appeared to leave two spare
+       stages within the 7 cycles. Counted pin to pin it takes 6, which
+       leaves one.
+     - low
+     - Every latency is counted pin to pin.
+     - ``replay``
+   * - R13
+     - The controller never learned the tag of an accepted burst. Bursts X
+       and Y got entries 40 and 12, X waited in ``QUEUED``, and Y retired
+       with tag 12. A controller that assumed acceptance order freed X's
+       address and wrote new data there, which X's replay then overwrote,
+       and the verify-read matched.
+     - high
+     - Each allocated tag is reported on ``sched_alloc_`` in acceptance
+       order, before any other report for that burst.
+     - ``same_address``
+   * - R14
+     - Entry 0 was in ``SENT`` when ``rst_n`` was pulsed, and the first new
+       burst W took entry 0. The old burst's clean syndromes then retired W,
+       W's own uncorrectable syndromes were dropped as unexpected, and W was
+       never replayed.
+     - high
+     - After the release the slice drops every PHY return and keeps the
+       ingress closed for 192 cycles. The controller must drain its
+       verify-reads before it sends a new burst.
+     - ``core_reset``
+   * - R15
+     - A replay decided while ingress beat A0 stood in the PHY register put
+       A0, two idle cycles, R0, R1 and A1 on ``dfi_``, which has no beat
+       number. A PHY that pairs successive beats wrote A0 with R0 and R1
+       with A1.
+     - high
+     - Replays start only between bursts, using the spare edge (7 cycles),
+       and a burst passes to the encoder only with its second beat directly
+       behind.
+     - ``replay``
+   * - R16
+     - In the top's IR-drop run each slice was a hardened macro without
+       power, and only the two log SRAMs had any. The run left out 96 mW of
+       the 104 mW of SRAM power and the cells of the four slices, so both
+       levels could pass while the M7 straps exceeded 2%.
+     - medium
+     - The top's sign-off configuration gives ``rpb_slice`` the power of its
+       own run as a macro power, and the M7 straps are sized for it.
+     - IR-drop check of the top's sign-off run
+   * - R17
+     - Entry 20 retired on clean syndromes in the cycle in which entry 7
+       matched its verify-read, and only one retirement could be reported.
+       A lost report left the in-flight count one too high and the address
+       blocked, and repeated losses stopped the channel. Delaying one report
+       made the slot 193 cycles against 192.
+     - high
+     - Syndrome ends and verify ends have separate lanes on ``evt_`` and
+       ``sched_``, and the in-flight count can fall by two in one cycle.
+     - ``retire_same_cycle``
