@@ -194,7 +194,8 @@ end of each burst's life. Each ``_valid`` is a pulse.
 
 The two done lanes are independent, and both can pulse in one cycle for two
 different entries. A tag is reported on ``sched_alloc_tag`` before any request
-or done pulse for that burst.
+or done pulse for that burst, and the done pulse of a tag always comes at an
+earlier cycle than the allocation pulse that gives the tag to a later burst.
 
 PHY write data (dfi\_)
 ======================
@@ -480,7 +481,8 @@ domain when the read is made.
      - ``WIN_INIT``
      - RW
      - ``ENTRIES``
-     - ``[7:0]`` window after reset and while the monitor is disabled
+     - ``[7:0]`` window after reset and while the monitor is disabled; 0
+       is taken as 1 and a value above ``ENTRIES`` as ``ENTRIES``
    * - 0x00C
      - ``WIN_MIN``
      - RW
@@ -614,8 +616,8 @@ Log writes and APB reads
 
 Replay against reset
    A core reset ends every entry without a report. After the reset is
-   released the slice drops every PHY return, and ``ing_hold`` keeps the
-   ingress closed, for 192 cycles, so that syndromes of bursts sent before
+   released the slice drops every PHY return without counting it, and
+   ``ing_hold`` keeps the ingress closed, for 192 cycles, so that syndromes of bursts sent before
    the reset cannot retire bursts sent after it. The controller must cancel
    or drain its outstanding verify-reads before it sends a new burst after a
    core reset.

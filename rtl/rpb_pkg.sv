@@ -27,6 +27,23 @@ package rpb_pkg;
   // Cycles after a core reset in which PHY returns are dropped
   localparam int QUIET_CYCLES = 192;
 
+  // Slice memories and queues
+  localparam int ROW_W        = TAG_W + 1;
+  localparam int CHECK_W      = 32;
+  localparam int WORDS        = 4;
+  localparam int SKID_BEATS   = 4;
+  localparam int RECORD_SLOTS = 4;
+  localparam int LAST_TRY     = 3;
+
+  // Entry table states; RESENT and VERIFY are both ACTIVE, told apart by
+  // the scheduler's own register of the one burst under replay
+  typedef enum logic [1:0] {
+    ENTRY_FREE   = 2'd0,
+    ENTRY_SENT   = 2'd1,
+    ENTRY_QUEUED = 2'd2,
+    ENTRY_ACTIVE = 2'd3
+  } entry_state_t;
+
   // Column of the parity-check matrix for codeword bit i (0 to 71).
   // Data bits 0 to 55 take the weight-3 bytes in ascending order, data bits
   // 56 to 63 the first eight weight-5 bytes, and check bit j the byte 1 << j.
