@@ -1,0 +1,88 @@
+# ============================================================================
+# setup.tcl
+# Settings of the rpb_slice partition by flow stage
+# ============================================================================
+
+# A stage reads the design settings and its own, and make reruns it when
+# either group changes.
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+set design_name                rpb_slice
+set design_json                designs/rpb_slice.json
+set design_clock               clk
+set design_period              941
+set design_sdc                 constraints/rpb_slice.func.sdc
+set design_corner              SS
+set design_macros              {fakeram_256x64 fakeram7_256x32 fakeram7_128x64}
+set design_macro_orientations  {R0 MY}
+
+# The partition owns M1 to M6 and leaves M1 to the cells' pins, as the kit
+# does. The top routes over it on M7.
+set design_signal_layers       M2-M6
+set design_clock_layers        M4-M6
+
+# The first flavour gives the flops, ties, taps and port buffers.
+set design_vts                 {LVT RVT SLVT}
+
+# DFFHQx4 has no scan twin, so every flop is mapped to DFFHQNx* and
+# swapped for the matching SDFHx* at placement.
+set design_dont_use            {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set synth_abc_script  $::env(FLOW_HOME)/scripts/abc_speed.script
+set synth_abc_driver  BUFx2
+set synth_abc_load    3.898
+set synth_lcu_map     $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core of 1:1.5 at 48% utilization. Macros take 3,521 um2 (four 256x64 at
+# 702.2, one 256x32 at 351.1, one 128x64 at 361.2) and standard cells about
+# 4,500 um2 after scan, tree and repair, so the core needs 8,021 / 0.48 =
+# 16,710 um2, or 105.5 x 158.3 um. Snapped to 1,960 sites of 0.054 um and
+# 592 rows of 0.27 um it is 105.84 x 159.84 um (16,917 um2).
+set floorplan_site         asap7sc7p5t
+set floorplan_margin       1.08
+set floorplan_core_width   105.84
+set floorplan_core_height  159.84
+
+# Macro columns, listed north to south from a bottom in die coordinates.
+# Every macro origin is snapped up to a multiple of 2.16 um in y, which lies
+# on both the row grid and the M4 track grid of the macro pins.
+set floorplan_west_column    {u_command u_data0 u_data1}
+set floorplan_east_column    {u_check u_data2 u_data3}
+set floorplan_column_bottom  15.12
+set floorplan_macro_gap      2.16
+set floorplan_macro_grid     2.16
+set floorplan_macro_halo     {2.16 1.08}
+
+set floorplan_tap_distance   25
+
+# Signal pins on M5. place_pin_row stops if two would come closer than two
+# tracks.
+set floorplan_pin_layer      M5
+set floorplan_pin_length     0.3
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density             0.60
+set place_cell_padding        0
+set place_tie_separation      5
+set place_max_wire_length     200
+set place_port_buffer         BUFx4
+set place_scan_enable         scan_en
+set place_scan_keep           {}
+set place_report_paths        20
+
+# Test inputs and their functional values, as the func SDC sets them
+set place_case_ports          {scan_en 0}
