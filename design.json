@@ -81,7 +81,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/rpb_top/config.tcl",
+    "config": "flow/rpb_top/setup.tcl",
     "sdc": [
       "constraints/rpb_top.func.sdc"
     ]

@@ -1,0 +1,125 @@
+# ============================================================================
+# rules.mk
+# rpb_top stages from the slice abstract to placement
+# ============================================================================
+
+TOP_SETUP    := flow/rpb_top/setup.tcl
+TOP_BUILD    := build/rpb_top
+TOP_JSON     := design.json
+TOP_RTL      := $(shell jq -r '.files[]' $(TOP_JSON))
+TOP_RUN      := LEVEL_SETUP=$(TOP_SETUP) LEVEL_BUILD=$(TOP_BUILD)
+TOP_ABSTRACT := $(TOP_BUILD)/abstract
+TOP_CORNERS  := SS TT FF
+TOP_VIEWS    := $(TOP_ABSTRACT)/rpb_slice.lef $(foreach corner,$(TOP_CORNERS),$(TOP_ABSTRACT)/rpb_slice_$(corner).lib)
+TOP_CHECK    := openroad -python -exit scripts/check_floorplan.py
+
+.PHONY: top-abstract top-synth top-floorplan top-place top-early top-early-synth top-check slice-check \
+        top-check-cases top-clean
+top-abstract:  $(TOP_VIEWS)
+top-synth:     $(TOP_BUILD)/1_synth.v
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-place:     $(TOP_BUILD)/3_place.odb
+LEVEL_TARGETS += top-place
+
+$(TOP_BUILD)/logs $(TOP_BUILD)/reports:
+	mkdir -p $@
+
+# ----------------------------------------------------------------------------
+# Slice abstract
+# ----------------------------------------------------------------------------
+
+$(TOP_ABSTRACT)/abstract.stamp: $(SLICE_BUILD)/3_place.odb flow/rpb_top/abstract.tcl \
+    flow/rpb_top/slice_views.sdc $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl FORCE
+	$(call stamp,$(TOP_SETUP),abstract)
+
+# The LEF comes with the view of the design corner.
+$(TOP_ABSTRACT)/rpb_slice.lef: $(TOP_ABSTRACT)/rpb_slice_SS.lib
+
+$(TOP_ABSTRACT)/rpb_slice_%.lib: $(TOP_ABSTRACT)/abstract.stamp | $(TOP_BUILD)/logs
+	ABSTRACT_CORNER=$* $(TOP_RUN) $(OPENROAD) flow/rpb_top/abstract.tcl > $(TOP_BUILD)/logs/0_abstract_$*.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/0_abstract_$*.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(TOP_BUILD)/1_synth.stamp: $(TOP_JSON) $(TOP_RTL) flow/rpb_top/synth.tcl $(FLOW_LIB)/kit.tcl FORCE
+	$(call stamp,$(TOP_SETUP),synth)
+
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.stamp | $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	$(TOP_RUN) $(YOSYS) -l $(TOP_BUILD)/logs/1_synth.log -c flow/rpb_top/synth.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+$(TOP_BUILD)/2_floorplan.stamp: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS) flow/rpb_top/floorplan.tcl \
+    $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/floorplan.tcl \
+    $(FLOW_LIB)/reports.tcl FORCE
+	$(call stamp,$(TOP_SETUP),floorplan)
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.stamp | $(TOP_BUILD)/logs
+	$(TOP_RUN) $(OPENROAD) flow/rpb_top/floorplan.tcl > $(TOP_BUILD)/logs/2_floorplan.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/2_floorplan.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+$(TOP_BUILD)/3_place.stamp: $(TOP_BUILD)/2_floorplan.odb $(TOP_VIEWS) constraints/rpb_top.func.sdc \
+    flow/rpb_top/place.tcl $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl \
+    $(FLOW_LIB)/floorplan.tcl $(FLOW_LIB)/checks.tcl $(FLOW_LIB)/scan.tcl \
+    $(FLOW_LIB)/reports.tcl FORCE
+	$(call stamp,$(TOP_SETUP),place)
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.stamp | $(TOP_BUILD)/logs
+	$(TOP_RUN) $(OPENROAD) flow/rpb_top/place.tcl > $(TOP_BUILD)/logs/3_place.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/3_place.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Checks before routing
+# ----------------------------------------------------------------------------
+
+top-early: $(TOP_BUILD)/3_place.odb
+	$(SIGNOFF) run signoff/rpb_top.toml --early $< --out $(TOP_BUILD)/early
+
+# The same constraints on the synthesized netlist, which needs no layout
+top-early-synth: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)
+	$(SIGNOFF) run signoff/rpb_top.toml --early $< --out $(TOP_BUILD)/early_synth
+
+top-check: $(TOP_BUILD)/3_place.odb
+	$(TOP_CHECK) $< $(TOP_SETUP)
+
+slice-check: $(SLICE_BUILD)/3_place.odb
+	$(TOP_CHECK) $< $(SLICE_SETUP)
+
+# Each case breaks one rule of a placed database, by an edit of the loaded
+# block (.py) or by a setting (.tcl). It is caught when its named check
+# passes on the database as built and fails with the case applied.
+FLOORPLAN_CASES := $(wildcard tests/cases/floorplan/*.py tests/cases/floorplan/*.tcl)
+
+top-check-cases: $(TOP_BUILD)/3_place.odb $(SLICE_BUILD)/3_place.odb
+	@failed=0; \
+	for case in $(FLOORPLAN_CASES); do \
+	  check=$$(sed -n 's/^# expect: *//p' $$case); \
+	  case $$(basename $$case) in \
+	    top_*)   database=$(TOP_BUILD)/3_place.odb;   setup=$(TOP_SETUP) ;; \
+	    slice_*) database=$(SLICE_BUILD)/3_place.odb; setup=$(SLICE_SETUP) ;; \
+	  esac; \
+	  case $$case in \
+	    *.py)  applied="$$setup --edit $$case" ;; \
+	    *.tcl) applied="$$setup $$case" ;; \
+	  esac; \
+	  if ! $(TOP_CHECK) $$database $$setup --only $$check > /dev/null 2>&1; then \
+	    echo "unproven $$case: $$check fails without the case"; failed=$$((failed + 1)); \
+	  elif $(TOP_CHECK) $$database $$applied --only $$check 2>&1 | grep -q "^FAIL $$check:"; then \
+	    echo "caught   $$case ($$check)"; \
+	  else \
+	    echo "missed   $$case ($$check)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "floorplan cases: $$(( $(words $(FLOORPLAN_CASES)) - failed )) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+top-clean:
+	rm -rf $(TOP_BUILD)

@@ -1,0 +1,150 @@
+# ============================================================================
+# setup.tcl
+# Settings of the rpb_top level by flow stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+set design_name                  rpb_top
+set design_json                  design.json
+set design_clock                 clk
+set design_period                941
+set design_sdc                   constraints/rpb_top.func.sdc
+set design_macros                {fakeram_256x64}
+
+# The first flavour gives the flops, ties, taps and port buffers.
+set design_vts                   {LVT RVT SLVT}
+set design_corner                SS
+
+# DFFHQx4 has no scan twin, so every flop is mapped to DFFHQNx* and
+# swapped for the matching SDFHx* at placement.
+set design_dont_use              {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
+
+# The slice is a hardened block. Its abstract is written from the slice's
+# placed database, one Liberty view per corner.
+set design_blocks                {rpb_slice}
+set abstract_source              build/rpb_slice/3_place.odb
+set abstract_dir                 build/rpb_top/abstract
+set abstract_corners             {SS TT FF}
+
+# The placed slice has no clock tree yet, so its views take an ideal clock.
+set abstract_clock_tree_built    0
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Every SRAM that the RTL files name, those behind the slices too, so that
+# the slices' SRAM wrappers still elaborate around the black box.
+set synth_read_macros            {fakeram_256x64 fakeram7_256x32 fakeram7_128x64}
+set synth_abc_script             $::env(FLOW_HOME)/scripts/abc_speed.script
+set synth_abc_driver             BUFx2
+set synth_abc_load               3.898
+set synth_lcu_map                $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The four slices stand in a row on the south edge. Each slice origin lies
+# on a 0.432 um grid, the least common multiple of the site width (0.054)
+# and the M5 pitch (0.048), so that every slice pin lands on a top M5 track
+# and every slice edge on a site. The channel given is the least one, and
+# the floorplan widens it until the pitch lies on that grid. For the slice
+# of 108.000 um the pitch is 117.936 um (273 x 0.432), exactly as given.
+set floorplan_site               asap7sc7p5t
+set floorplan_margin             1.08
+set floorplan_south_margin       0.54
+set floorplan_slices             {u_slice0 u_slice1 u_slice2 u_slice3}
+set floorplan_slice_grid         0.432
+set floorplan_channel            9.936
+
+# Eleven rows (2.97 um) below the slices hold the buffers of the dfi_ and
+# phy_ ports. With the south margin and the slice keep-out of 0.54 um the
+# slices stand 4.05 um above the south edge.
+set floorplan_strip_rows         11
+
+# Band of top logic above the slices, 251 rows high. With the 162 um slice
+# it gives a die of 466.128 x 234.900 um, about 2:1. The top's 14,000 cells
+# take about 3,500 um2 of its 31,400 um2 after repair, which leaves room
+# for the four 320-bit ingress buses and the north port registers.
+set floorplan_band_rows          251
+
+# The two log SRAMs stand back to back in the middle of the band, west one
+# mirrored, so that both pin edges face a central column of log and APB
+# logic under the middle pins. Never rotated, since their pins are on M4.
+set floorplan_log_west           u_log_low
+set floorplan_log_east           u_log_high
+set floorplan_log_column         24.0
+
+# Keep-outs around every macro. The slices keep only 0.54 um on the south
+# side, so that the strip of port buffers keeps most of its rows.
+set floorplan_macro_halo         {1.08 0.54}
+set floorplan_tap_distance       25
+
+# Pins on M5, the layer of the slice pins. The middle of the north edge,
+# over the channel between slices 1 and 2, holds the APB, clock, reset,
+# scan and test pins.
+set floorplan_pin_layer          M5
+set floorplan_pin_length         0.3
+set floorplan_middle_width       24.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# M5 straps repeat every 5.616 um (117 tracks), so that 21 of them span one
+# slice pitch and every slice sees the strap pairs at the same x, centred
+# 2.808 + 5.616 n um from its west edge. The slice leaves its south pin row
+# open there, so the straps cross the strip of port buffers without
+# blocking the straight routes from the south pins.
+set floorplan_m5_width           0.12
+set floorplan_m5_spacing         0.072
+set floorplan_m5_pitch           5.616
+set floorplan_m5_slice_offset    2.808
+
+# The chip reserves M7 tracks 2, 5, 8 and so on of the kit's grid (x =
+# 0.016 + 0.064 k from the die's west edge). Each top M7 strap is one free
+# track wide, VDD on track 3n and VSS on track 3n + 1, and the pair repeats
+# every 18 tracks, so 10 of every 18 tracks are left for signals.
+set floorplan_m7_offset          0.016
+set floorplan_m7_pitch           0.064
+set floorplan_m7_reserved_every  3
+set floorplan_m7_reserved_first  2
+set floorplan_m7_width           0.032
+set floorplan_m7_strap_pitch     1.152
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density                0.60
+set place_cell_padding           0
+set place_tie_separation         5
+set place_max_wire_length        200
+set place_port_buffer            BUFx4
+set place_scan_enable            scan_en
+set place_macro_orientations     {R0 MY}
+set place_report_paths           20
+
+# The reset synchronizers have asynchronous resets, which no scan flop has,
+# and the first stage of a clock-domain synchronizer stays off the chains.
+set place_scan_keep              {*u_core_reset_sync.* *u_apb_reset_sync.* *first_stage*}
+
+# Test inputs and their functional values, as the func SDC sets them
+set place_case_ports             {scan_en 0 test_mode 0}
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+# Cells, taps and macros over the core, with the slices counted as macros:
+# 4 x 17,496 um2 of slices, 1,404 um2 of log SRAMs and about 4,500 um2 of
+# cells and taps over 108,300 um2 of core.
+set target_utilization           70.0
+set target_utilization_tol       5.0
+set target_top_layer             M7
+set target_scan_chains           8
+set target_channel_max           12.0
