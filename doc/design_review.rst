@@ -41,8 +41,9 @@ testbench run or sign-off check that covers it.
        write.
      - high
      - A starting replay takes the SRAMs and the PHY slots ahead of admitted
-       beats, which wait in a four-beat skid buffer, and ``ing_hold`` makes
-       the top leave a gap of two bursts.
+       beats, which wait in a four-beat skid buffer. ``ing_hold`` is loaded
+       high for 5 cycles, so the top leaves a gap of two bursts and the
+       buffer is empty again 11 edges after the start.
      - ``replay``
    * - R3
      - A read-back that arrived after the verify time-out was dropped as a
@@ -51,9 +52,11 @@ testbench run or sign-off check that covers it.
        retired the entry and queued it again.
      - high
      - The verify-read tag carries the try number. A read-back whose first
-       beat is in time completes, a match wins over a time-out, stale try
-       numbers are dropped, and the comparator's flags are cleared on entry
-       to ``VERIFY``.
+       beat is sampled by edge Q + ``VERIFY_TIMEOUT`` completes, where Q
+       loads the request into ``sch_req_``, and a first beat wins over a
+       time-out that falls in its cycle. Stale try numbers are dropped, and
+       the comparator's first-beat flags are cleared on entry to
+       ``VERIFY``.
      - ``verify``
    * - R4
      - Every switching port needs a buffer, but the 2,540 ``dfi_`` and
@@ -88,8 +91,8 @@ testbench run or sign-off check that covers it.
        ``phy_syn`` cannot be held back.
      - medium
      - One holding register per channel, a round-robin arbiter, a counter of
-       dropped records per channel, and APB reads of the log served within a
-       fixed time.
+       dropped records per channel, and APB reads of the log served with at
+       most 4 wait states, ahead of record writes.
      - ``storm``
    * - R8
      - In revision B a burst with weak cells in two codewords returns two
@@ -103,7 +106,8 @@ testbench run or sign-off check that covers it.
      - With ``WIN_MIN`` at 0 the window halved to 0. No burst was admitted,
        none decoded, the monitor period never ended and the channel stopped.
      - low
-     - The window never falls below 1.
+     - The window never falls below 1, and ``WIN_INIT`` and ``WIN_MIN`` are
+       clamped to 1 to ``ENTRIES``.
      - ``win_min``
    * - R10
      - Driven from the slice, a ``sched_`` output had 376 ps inside the
@@ -141,9 +145,10 @@ testbench run or sign-off check that covers it.
        W's own uncorrectable syndromes were dropped as unexpected, and W was
        never replayed.
      - high
-     - After the release the slice drops every PHY return and keeps the
-       ingress closed for 192 cycles. The controller must drain its
-       verify-reads before it sends a new burst.
+     - After the release the slice drops, without counting them, the PHY
+       returns of the next 192 edges and keeps ``ing_hold`` high one edge
+       longer. The controller must drain its verify-reads before it sends a
+       new burst.
      - ``core_reset``
    * - R15
      - A replay decided while ingress beat A0 stood in the PHY register put
@@ -151,9 +156,9 @@ testbench run or sign-off check that covers it.
        number. A PHY that pairs successive beats wrote A0 with R0 and R1
        with A1.
      - high
-     - Replays start only between bursts, using the spare edge (7 cycles),
-       and a burst passes to the encoder only with its second beat directly
-       behind.
+     - Beat 0 waits in the codeword register and moves to the PHY register
+       only at the edge that loads its beat 1, and a replay that meets a
+       beat 0 with its beat 1 next starts on the spare edge (7 cycles).
      - ``replay``
    * - R16
      - In the top's IR-drop run each slice was a hardened macro without
@@ -174,3 +179,37 @@ testbench run or sign-off check that covers it.
      - Syndrome ends and verify ends have separate lanes on ``evt_`` and
        ``sched_``, and the in-flight count can fall by two in one cycle.
      - ``retire_same_cycle``
+
+Open weaknesses
+===============
+
+The design as built leaves the two weaknesses below open. Both are stated in
+the specification, and the interface document places the requirement that
+covers each on the PHY.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 31 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - W1
+     - The PHY returns beat 0 of a verify-read in time and loses beat 1.
+       Only the first beat is timed, so the entry stays in ``VERIFY`` and no
+       further replay starts in that slice.
+     - medium
+     - None. The interface requires the PHY to return both beats of every
+       verify-read.
+     - none
+   * - W2
+     - A replay's request reaches ``sched_req_`` one cycle after its beat 0
+       is on ``dfi_``, because ``sched_`` is registered in the top and
+       ``dfi_`` is not. A PHY that needs the write command before its data
+       cannot place the replayed burst.
+     - medium
+     - None. The interface requires the PHY to pair the replayed data with
+       the write command by tag.
+     - none

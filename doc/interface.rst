@@ -136,8 +136,10 @@ end of each burst's life. Each ``_valid`` is a pulse.
    * - ``sched_throttle[3:0]``
      - out
      - 1
-     - High while the channel admits no new burst because its in-flight count
-       has reached its window or the slice holds the ingress
+     - High while the channel admits no new burst, because its in-flight
+       count has reached its window, the slice holds the ingress, or the
+       settings have not been loaded since a core reset. High during a core
+       reset
    * - ``sched_alloc_valid[3:0]``
      - out
      - 1
@@ -155,7 +157,7 @@ end of each burst's life. Each ``_valid`` is a pulse.
      - out
      - 1
      - 0: issue a write command for the replayed burst, whose data the slice
-       sends on ``dfi_``; 1: issue a verify-read of the burst
+       has already sent on ``dfi_``; 1: issue a verify-read of the burst
    * - ``sched_req_tag[35:0]``
      - out
      - 9
@@ -197,6 +199,11 @@ different entries. A tag is reported on ``sched_alloc_tag`` before any request
 or done pulse for that burst, and the done pulse of a tag always comes at an
 earlier cycle than the allocation pulse that gives the tag to a later burst.
 
+The request for a replay pulses on ``sched_req_valid`` in the cycle in which
+the replayed beat 1 is on ``dfi_wrdata``, one cycle after beat 0. The PHY
+must therefore pair the replayed data with the controller's write command by
+tag.
+
 PHY write data (dfi\_)
 ======================
 
@@ -228,7 +235,14 @@ PHY returns (phy\_)
 ===================
 
 The PHY returns one syndrome message for every transmission of a burst and
-two read-back beats for every verify-read. The block never stalls the PHY.
+two read-back beats for every verify-read. The block never stalls the PHY. A
+return is sampled at the edge that ends the cycle in which it is on the
+``phy_`` pins. The PHY must meet the following rules:
+
+* The syndrome message of a transmission is returned only after both of its
+  beats have left ``dfi_``.
+* Both beats of every verify-read are returned, beat 0 with ``phy_rd_last``
+  at 0 first, because only the first beat is timed.
 
 .. list-table::
    :header-rows: 1
@@ -270,10 +284,11 @@ two read-back beats for every verify-read. The block never stalls the PHY.
 APB slave (apb\_)
 =================
 
-The APB4 slave runs on ``pclk``. ``apb_pready`` is forced low while
-``presetn`` is asserted. ``apb_pslverr`` is raised for an address outside the
-register map. ``apb_pprot`` is ignored, and ``apb_pstrb`` must be all ones on
-a write.
+The APB4 slave runs on ``pclk``. It takes a transfer on ``apb_psel`` in the
+setup phase and does not check ``apb_penable``. ``apb_pready`` is forced low
+while ``presetn`` is asserted. ``apb_pslverr`` is raised for an address
+outside the register map. ``apb_pprot`` is ignored, and ``apb_pstrb`` must be
+all ones on a write.
 
 .. list-table::
    :header-rows: 1
@@ -324,6 +339,26 @@ a write.
      - 1
      - Error
 
+The wait states of each kind of transfer are listed below, at the clock
+periods of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Transfer
+     - Wait states
+   * - Read of ``ID`` or of a configuration register
+     - 0
+   * - Write of a configuration register
+     - 0, or more as the case "Configuration writes" of section
+       "Ordering and shared resources" gives
+   * - Read of a status register (``LOG_STATUS``, ``LOG_DATA``, channel
+       registers), write of ``LOG_POP`` with bit 0 at 1
+     - 3 or 4, never delayed by record writes
+   * - Any other transfer, including one outside the map
+     - 0
+
 Partition ports
 ===============
 
@@ -331,7 +366,9 @@ Partition ports
 edge, with the names of the top's ports and their per-channel widths, and the
 ports below on its north edge. The slice registers every port at its
 boundary. Its ``rst_n`` is a synchronous reset that the top has synchronized
-and registered.
+and registered. The port registers of ``ing_valid``, ``phy_syn_valid`` and
+``phy_rd_valid`` have no reset, and the stage behind each of them masks it
+during the reset.
 
 .. list-table::
    :header-rows: 1
@@ -360,7 +397,10 @@ and registered.
    * - ``ing_hold``
      - out
      - 1
-     - While high, the top starts no new burst into the slice
+     - Loaded high for 5 cycles at each replay start and during the reset and
+       quiet period. The top accepts a new burst's beat 0 at edge A only if
+       ``ing_hold`` was loaded low at A-3, and the slice samples that beat at
+       A+3
    * - ``sch_alloc_valid``, ``sch_alloc_tag[6:0]``
      - out
      - 1, 7
@@ -389,7 +429,8 @@ and registered.
      - out
      - 1
      - A syndrome message or read-back beat was dropped because its entry did
-       not expect it
+       not expect it. Two drops in one cycle are reported in two cycles, and a
+       backlog of up to 15 is kept
    * - ``log_valid``, ``log_tag[6:0]``, ``log_try[1:0]``, ``log_kind[1:0]``,
        ``log_failed``, ``log_syn[63:0]``, ``log_addr[31:0]``
      - out
@@ -398,8 +439,8 @@ and registered.
    * - ``log_lost``
      - out
      - 1
-     - A record was dropped inside the slice because its command read found
-       the slice's record queue full
+     - A record of an uncorrectable first transmission was dropped inside the
+       slice because the 4-slot queue of its address read was full
    * - ``cfg_verify_timeout[9:0]``
      - in
      - 10
@@ -456,7 +497,8 @@ to a read-only register has no effect. Counters saturate at their maximum and
 are cleared by the core reset. Configuration registers are held in the
 ``pclk`` domain and copied into the ``clk`` domain, and the copies are loaded
 again after a core reset ends. Status registers are sampled in the ``clk``
-domain when the read is made.
+domain when the read is made. While the core reset is asserted, every status
+read returns 0 and a write of ``LOG_POP`` has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -487,12 +529,13 @@ domain when the read is made.
      - ``WIN_MIN``
      - RW
      - 8
-     - ``[7:0]`` lowest window the monitor sets; 0 is taken as 1
+     - ``[7:0]`` lowest window the monitor sets by halving; 0 is taken as 1
+       and a value above ``ENTRIES`` as ``ENTRIES``
    * - 0x010
      - ``WIN_STEP``
      - RW
      - 8
-     - ``[7:0]`` window increase after a good period
+     - ``[7:0]`` window increase after a good period, up to ``ENTRIES``
    * - 0x014
      - ``ERR_HI``
      - RW
@@ -518,7 +561,7 @@ domain when the read is made.
      - ``LOG_POP``
      - WO
      - \-
-     - Writing bit 0 as 1 removes the oldest record
+     - Writing bit 0 as 1 removes the oldest record. Reads as 0
    * - 0x030 to 0x03C
      - ``LOG_DATA0`` to ``LOG_DATA3``
      - RO
@@ -538,12 +581,13 @@ domain when the read is made.
      - ``DECODED``\ c
      - RO
      - 0
-     - Syndrome messages decoded in channel c
+     - Syndrome messages taken in channel c, replays included
    * - 0x10C + 0x20 x c
      - ``CORRECTED``\ c
      - RO
      - 0
-     - Corrected codewords in channel c
+     - Corrected codewords of the messages taken in channel c, uncorrectable
+       messages included
    * - 0x110 + 0x20 x c
      - ``UNCORRECTABLE``\ c
      - RO
@@ -553,7 +597,8 @@ domain when the read is made.
      - ``FAILED``\ c
      - RO
      - 0
-     - Bursts of channel c that failed after their third try
+     - Bursts of channel c that failed after their third try, on either
+       done lane
    * - 0x118 + 0x20 x c
      - ``PROTOCOL``\ c
      - RO
@@ -565,7 +610,7 @@ domain when the read is made.
      - RO
      - 0
      - Records of channel c that were dropped, inside the slice or at the
-       log
+       log. It can rise by up to 3 in one cycle
 
 Ordering and shared resources
 =============================
@@ -586,38 +631,76 @@ Data SRAM port
    port of each data SRAM. A replay read loads the verify buffer in the same
    cycle, so the two never meet. A starting replay takes the port for two
    cycles ahead of every ingress beat, and the waiting beats are held in the
-   slice's skid buffer. A replay starts only between two bursts, so the
-   beats of an ingress burst are never split by replayed beats.
+   slice's skid buffer. Beat 0 of an ingress burst waits in the codeword
+   register until its beat 1 is loaded behind it, so replayed beats never
+   split an ingress burst on ``dfi_``.
 
 Command SRAM port
-   The command is written with beat 0. A replay reads the command in its
-   first SRAM cycle. A log record of an uncorrectable result reads the
-   address field in the first cycle in which neither a replay nor an ingress
-   write uses the port, and waits in the slice's record queue until then.
+   A replay's command read has the port first. The write of a burst's command
+   is registered at the edge after its beat 0 reaches the slice's ingress
+   register, or one edge later when a replay read takes that edge. A log
+   record of an uncorrectable first transmission (try 0) reads its address
+   field at the first edge that neither of them uses, and waits in the
+   slice's record queue of 4 slots until then. A record that finds the queue
+   full is dropped and reported on ``log_lost``. Records of the burst under
+   replay take the address field from the command that the replay holds and
+   never use the port.
 
 Syndromes and read-backs
-   A syndrome message for an entry in ``SENT`` or ``RESENT`` is taken, and
-   one for an entry in any other state is dropped and counted. A read-back
-   beat is taken only for the entry in ``VERIFY`` with the matching try
-   number; others are dropped and counted. A read-back whose first beat
-   arrived before the time-out completes even if its second beat comes after
-   it. When a match and the time-out fall in one cycle, the match wins. A
-   timed-out verify-read counts as outstanding until its try number is used
-   again for that entry, and its read-back must have arrived by then.
+   A syndrome message is taken for an entry in ``SENT``, and for the entry in
+   ``RESENT`` when the slice samples it at or after the edge that launches
+   the replayed beat 0 on ``dfi_``. A read-back beat is taken for the entry
+   in ``VERIFY`` with the matching try number, beat 0 first and then beat 1.
+   The following are dropped and counted in ``PROTOCOL``:
+
+   * a syndrome message for an entry in any other state
+   * a syndrome message for the entry in ``RESENT`` that is sampled before
+     the edge that launches its replayed beat 0
+   * a second syndrome message for a tag in the cycle after the first
+   * a read-back beat for an entry that is not in ``VERIFY``, or with a stale
+     try number
+   * a read-back beat with ``phy_rd_last`` at 1 before beat 0, a repeated
+     beat, and any beat after the result
+
+   Let Q be the edge that loads the verify request into the slice's
+   ``sch_req_`` register, one edge before ``sched_req_valid`` is loaded. A
+   read-back whose beat 0 is sampled at an edge up to Q + ``VERIFY_TIMEOUT``
+   completes, whenever its beat 1 arrives. A beat 0 sampled one edge later
+   finds the verify-read timed out and is dropped. A timed-out verify-read
+   counts as outstanding until its try number is used again for that entry,
+   and its read-back must have arrived by then.
+
+Replay queue
+   Bursts are replayed in the order in which they were queued. When the
+   syndrome lane and the verify lane queue a burst each in the same cycle,
+   the syndrome lane's burst is replayed first.
 
 Log writes and APB reads
-   A record enters its channel's holding register in the cycle after it is
-   offered if that register is empty, and is dropped and counted otherwise.
-   The arbiter writes one holding register per cycle, round robin, and a
-   record that finds the ring full is dropped and counted. An APB read of
+   A record offered on ``log_`` enters its channel's holding register at the
+   next edge if that register is empty, and its time stamp is taken at that
+   edge. A holding register that is written out at the same edge still
+   counts as full, so the record is then dropped and counted. The arbiter
+   writes one holding register per cycle, round robin, and a record that
+   finds the ring full is dropped and counted. The ring-full test does not
+   count a ``LOG_POP`` that takes effect in the same cycle. An APB read of
    ``LOG_DATA`` takes the log SRAMs ahead of a record write, which then waits
    in its holding register. A read of ``LOG_DATA`` after ``LOG_POP`` returns
    the next record.
 
+Configuration writes
+   A write of a configuration register completes only when no earlier
+   configuration transfer to the ``clk`` domain is still open, and is
+   extended by wait states until then. The ``clk`` domain therefore always
+   copies a stable set of registers.
+
 Replay against reset
-   A core reset ends every entry without a report. After the reset is
-   released the slice drops every PHY return without counting it, and
-   ``ing_hold`` keeps the ingress closed, for 192 cycles, so that syndromes of bursts sent before
-   the reset cannot retire bursts sent after it. The controller must cancel
-   or drain its outstanding verify-reads before it sends a new burst after a
-   core reset.
+   A core reset ends every entry without a report. The slice leaves reset at
+   the fourth ``clk`` edge after ``rst_n`` rises at the pin, or the fifth
+   when the synchronizer resolves late. It drops, without counting them, the
+   PHY returns that it samples up to 192 edges after that edge, and loads
+   ``ing_hold`` low one edge later, so that syndromes of bursts sent before
+   the reset cannot retire bursts sent after it. No burst is accepted before
+   the configuration copies have been loaded again, and ``sched_throttle``
+   stays high until the ingress opens. The controller must cancel or drain
+   its outstanding verify-reads before it sends a new burst after a core
+   reset.

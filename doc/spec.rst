@@ -31,9 +31,8 @@ Throughput
 
 A slice accepts one burst of two 256-bit beats every two cycles while no
 replay is in progress. At 1.0625 GHz this is 64 B every 1.882 ns, which gives
-34 GB/s per slice and 136 GB/s for the block. A replay takes the channel's PHY
-write slots for two cycles, and the top then leaves a gap of two bursts in
-that channel's ingress (section 5.2).
+34 GB/s per slice and 136 GB/s for the block. Each replay costs its channel's
+ingress two bursts (section 7.3).
 
 Clocks and modes
 ================
@@ -60,10 +59,13 @@ setup and 8 ps for hold in both modes.
 Each reset is asserted asynchronously and released through ``rpb_reset_sync``
 in its own domain. Every flop inside the slice has a synchronous reset or
 none, because no ASAP7 scan flop has an asynchronous reset. The slice takes
-its ``rst_n`` from one flop in the top that registers the synchronized core
-reset. Only the reset synchronizers and the first stages of clock-domain
-synchronizers have an asynchronous reset or stay out of the scan chains. The
-effect of each reset alone is given in section 8.
+its ``rst_n`` from a flop in the top, one per slice, that registers the
+synchronized core reset, and registers it once more before its own reset
+tree. The port registers of ``ing_valid``, ``phy_syn_valid`` and
+``phy_rd_valid`` have no reset, so that each port drives its flop alone, and
+the stage behind each of them masks it. Only the reset synchronizers and the
+first stages of clock-domain synchronizers have an asynchronous reset or stay
+out of the scan chains. The effect of each reset alone is given in section 8.
 
 Slice
 =====
@@ -154,13 +156,22 @@ Module                 Instances                    Function
 Admission
 ---------
 
-The ingress of a channel admits a new burst only while the channel's
-in-flight count is below its window and the slice's ``ing_hold`` is low. The
-decision compares the count with the window and is registered into
-``ctl_wready`` in one cycle. Admission is decided per burst, so beat 1 of an
-admitted burst is always accepted. The count rises at the edge that accepts
-beat 0 and falls by one for each done report of the slice, or by two when both
-done lanes report in the same cycle.
+The ingress of a channel admits a new burst when the settings have been
+loaded since the last core reset, the top's register of the slice's
+``ing_hold`` is low, and the next value of the channel's in-flight count is
+below its window. The decision is registered into ``ctl_wready`` in one
+cycle. Admission is decided per burst, so beat 1 of an admitted burst is
+always accepted.
+
+The count includes a burst from the edge after the one that accepts its
+beat 0. It falls by one for each done report of the slice, or by two when
+both done lanes report in the same cycle. The count register and
+``ctl_wready`` are loaded from the same next count, so the edge after the one
+at which the top registers a done report can accept the next burst. Because
+``ing_hold`` is registered in the top, a rise at slice edge H still lets one
+last burst be accepted at H+2, and after a fall at F the first burst is
+accepted at F+3. A beat 0 is therefore accepted at edge A only if
+``ing_hold`` was loaded low at A-3.
 
 The window stays between 1 and ``ENTRIES`` whatever the registers hold. An
 entry is freed inside the slice before the top's count falls, so an admitted
@@ -170,43 +181,66 @@ and the controller learns the tag from the allocation report.
 Error-rate monitor
 ------------------
 
-The monitor of each channel counts the syndrome messages decoded in the
-channel (one per transmission of a burst), their corrected codewords and
-their uncorrectable results. A period ends after 4,096 decoded messages, and
-the window is then changed from the
+The monitor of each channel counts the syndrome messages that the slice takes
+(one per transmission of a burst, replays included, and none for a dropped
+message), their corrected codewords and their uncorrectable results. A period
+ends with its 4,096th message, and the window is then set from the
 uncorrectable count U of that period as follows:
 
-* If U is at least ``ERR_HI``, the window is halved, but not below
-  ``WIN_MIN`` and never below 1.
+* If U is at least ``ERR_HI``, the window becomes the larger of half the
+  window, rounded down, and ``WIN_MIN``.
 * Otherwise, if U is at most ``ERR_LO``, the window grows by ``WIN_STEP``,
   but not above ``ENTRIES``.
 * Otherwise the window is kept.
 
-While ``CTRL`` bit 0 is 0 the window is held at ``WIN_INIT`` and no period is
-counted, and a new period starts when the bit is set. A ``WIN_INIT`` above
-``ENTRIES`` is taken as ``ENTRIES``. A window below the in-flight count only
-stops admission until enough bursts have ended.
+A period that meets both thresholds therefore counts as bad, and a
+window that ``WIN_INIT`` has set below ``WIN_MIN`` is raised to ``WIN_MIN``
+by a bad period. The new window is loaded at edge N+6, where N is the edge at
+which the slice sampled the period's last message. ``WIN_INIT`` and
+``WIN_MIN`` are clamped as the register map states.
+
+While ``CTRL`` bit 0 is 0, and until the settings have been loaded after a
+core reset, the window is held at ``WIN_INIT`` and the period counters are
+held at zero. A new period starts when the bit is set. A window below the
+in-flight count only stops admission until enough bursts have ended.
 
 Error log
 ---------
 
 The slices offer a log record for each uncorrectable syndrome result,
 read-back mismatch and verify time-out, and mark the record that ends a
-burst's third replay as failed. The top adds the channel and a time stamp and
-writes the record into a ring of 256 records, which software reads through
-``LOG_DATA`` and advances with ``LOG_POP``.
+burst's third replay as failed. The address field of a record comes from one
+of two sources:
 
-Syndromes cannot be held back, and four slices can offer two records per
-cycle while the log SRAMs take one write per cycle. Each channel therefore has
-one holding register, a round-robin arbiter writes one holding register per
-cycle, and a record that finds its holding register or the ring full is
-dropped and counted in the channel's ``LOG_DROPPED``. Records lost in the
-slice's own record queue (``log_lost``) are counted there too. For each
-channel, the records offered equal the records written plus those counted as
-dropped. An APB read of ``LOG_DATA`` takes the log SRAMs ahead of a record
-write and is served within **[bound in pclk cycles, set from the RTL of the
-error log]**. The exact outcomes of these meetings are given in the interface
-document's section "Ordering and shared resources".
+* A record of a first transmission (try 0) reads it from the command SRAM.
+  It waits for a free cycle of the SRAM port in a queue of 4 slots, and a
+  record that finds the queue full is dropped and reported on ``log_lost``.
+  Only these records can be lost in the slice.
+* A record of the burst under replay (an uncorrectable replay, a mismatch or
+  a time-out) takes it from the command that the replay holds. These records
+  are never dropped in the slice, and they read no SRAM because a failed
+  burst's entry can be given to a new burst before an SRAM read would return.
+
+The top adds the channel and a time stamp and writes the record into a ring
+of 256 records, which software reads through ``LOG_DATA`` and advances with
+``LOG_POP``.
+
+Syndromes cannot be held back, and the four slices can offer four records in
+one cycle while the log SRAMs take one write per cycle. Each channel
+therefore has one holding register, a round-robin arbiter writes one holding
+register per cycle, and a record that finds its holding register or the ring
+full is dropped and counted in the channel's ``LOG_DROPPED``. The records
+reported on ``log_lost`` are counted there too. For each channel, the records
+offered equal the records written plus those counted as dropped.
+
+An APB read of ``LOG_DATA`` takes the log SRAMs ahead of a record write and
+is served with 3 or 4 wait states of ``pclk``, like every other status read.
+Its clk side runs a fixed sequence of 5 edges and answers within 8 clk cycles
+of the request toggle, which is less than one ``pclk`` period. The
+acknowledge then passes a two-flop synchronizer, and the fourth wait state
+occurs when its first stage resolves one ``pclk`` edge late. Record writes
+never delay the read. The exact outcomes of these meetings are given in the
+interface document's section "Ordering and shared resources".
 
 Entry life cycle
 ================
@@ -258,56 +292,105 @@ At most one message is outstanding for an entry at any time, and a timed-out
 verify-read counts as outstanding until its try number is used again for that
 entry.
 
+The entry table encodes four states, ``FREE``, ``SENT``, ``QUEUED`` and
+``ACTIVE``. ``RESENT`` and ``VERIFY`` share the code ``ACTIVE``, because only
+one burst per slice can be in either of them, and the retry scheduler holds
+that burst's tag, try number and phase in its own registers. A burst that
+starts straight from its decision passes through ``QUEUED`` without waiting.
+
 Replays
 -------
 
-A burst that waits for a replay stays in ``QUEUED``. One burst per slice at a
-time is in ``RESENT`` or ``VERIFY``, and the others wait in arrival order
-without holding the ingress. A replay sends the burst's command on
-``sched_req_`` with the verify flag at 0 and its two codeword beats on
-``dfi_``, and loads the two data beats into the verify buffer.
+A burst that waits for a replay stays in ``QUEUED``, and the bursts are
+replayed in the order in which they were queued. When the syndrome lane and
+the verify lane queue a burst each in the same cycle, the syndrome lane's
+burst goes first. One burst per slice at a time is in ``RESENT`` or
+``VERIFY``, and the others wait without holding the ingress. A replay sends
+its two codeword beats on ``dfi_`` and the burst's command on ``sched_req_``
+with the verify flag at 0, and loads the two data beats into the verify
+buffer.
 
-A starting replay takes the data SRAMs and the PHY write slots for two cycles
-ahead of the admitted beats. Beats that meet it wait in a skid buffer of four
-beats at the slice's ingress, and ``ing_hold`` makes the top leave a gap of
-two bursts so that the buffer drains. The hold is raised only for the gap
-that a starting replay needs, not while a burst is in ``VERIFY``. A replay
-starts only between two bursts, and an ingress burst is passed to the encoder
-only when its second beat follows directly, so the two beats of a burst
-leave on consecutive cycles and beats of two bursts never interleave on
-``dfi_``.
+A replay starts at its start edge D, at which the read address registers of
+the data SRAMs load. A replay decided on syndromes that the slice sampled at
+edge N starts at D = N+2, or at N+3 (the spare edge) when a beat 0 waits in
+the codeword register with its beat 1 due at N+2. The burst starts straight
+from the decision when all of the following hold:
+
+* No replay has started in the previous 4 edges.
+* No burst is in ``RESENT`` or ``VERIFY``, other than the burst whose
+  syndromes are being decided.
+* The replay queue is empty.
+* The skid buffer has room for the beats that can still arrive (section 7.2).
+
+Otherwise the burst is queued. The head of the queue starts at the first edge
+at which the first, second and fourth conditions hold and no beat 0 waits
+with its beat 1 next.
+
+A starting replay takes the data SRAMs and the PHY output register ahead of
+the admitted beats, which wait in a skid buffer of four beats at the slice's
+ingress, and ``ing_hold`` makes the top leave a gap of two bursts so that the
+buffer drains (section 7.3). The hold is raised only for the gap that a
+starting replay needs, not while a burst is in ``VERIFY``.
+
+Beat 0 of an ingress burst may wait in the codeword register, and it moves
+to the PHY output register only at the edge that loads its beat 1 into the
+codeword register. The two beats of every burst therefore leave on
+consecutive cycles, and beats of two bursts never interleave on ``dfi_``.
+Idle cycles that the controller leaves between the beats of a burst never
+reach ``dfi_``, and back-to-back beats lose no cycle. The top does not pair
+beats.
 
 Verify-reads
 ------------
 
 When a replay's syndromes are clean or corrected, the entry enters ``VERIFY``
 and the slice requests a verify-read on ``sched_req_`` with the verify flag at
-1 and a 9-bit tag holding the entry and the try number. The comparator's beat
-flags are cleared on entry to ``VERIFY``, so a beat of an earlier try cannot
-complete a comparison. The data of the verify buffer stays as the
-replay loaded it.
+1 and a 9-bit tag holding the entry and the try number. On entry to
+``VERIFY`` only the comparator's first-beat flags are cleared, so a beat of an
+earlier try cannot complete a comparison. The data of the verify buffer stays
+as the replay loaded it.
 
 The verify time-out is ``VERIFY_TIMEOUT`` cycles of ``clk``, counted from the
-edge that launches the request on the slice's ``sch_req_`` port, which is one
-cycle before the request shows on ``sched_req_valid``. A read-back whose first
-beat is sampled at the slice's port register within the time-out completes,
-even if its second beat arrives later. A match and a time-out in the same
-cycle count as a match. A read-back beat with a stale try number, or for an
-entry that is not in ``VERIFY``, is dropped.
+edge Q that loads the verify request into the slice's ``sch_req_`` register.
+Only the first read-back beat is timed. A read-back whose first beat is in
+time completes, however late its second beat comes, and a first beat that
+arrives in the cycle in which the time-out falls wins over it. The exact
+edges are given in the interface document's section "Ordering and shared
+resources".
 
 Reports
 -------
 
-A syndrome message for an entry in ``SENT`` or ``RESENT`` is taken, and any
-other syndrome message or read-back beat that its entry does not expect is
-dropped and counted in the channel's ``PROTOCOL`` register. Each end of an
-entry, retired or failed, is reported with its tag on one of two lanes: the
-syndrome lane (``sched_syn_done_``) for ends on syndromes and the verify lane
-(``sched_ver_done_``) for ends on a verify-read. Both lanes can report
-different entries in one cycle, so no end waits for another. The controller
-must not send a burst to an address while an earlier burst to that address is
-live, because a replay would otherwise overwrite the newer data. It maps tags
-to addresses through the allocation report.
+A syndrome message is taken for an entry in ``SENT``, and for the entry in
+``RESENT`` once the replayed beat 0 has been launched. Every other syndrome
+message, and every read-back beat that its entry does not expect, is dropped
+and counted in the channel's ``PROTOCOL`` register, as the interface document
+lists. The slice reports these drops on the one-bit ``evt_protocol_error``,
+so two drops in one cycle are reported over two cycles. A backlog of up to 15
+drops waits in a saturating counter, and drops beyond it are not counted.
+
+Each end of an entry, retired or failed, is reported with its tag on one of
+two lanes. The syndrome lane (``sched_syn_done_``) reports ends on syndromes,
+and the verify lane (``sched_ver_done_``) reports ends on a verify-read. Both
+lanes can report different entries in one cycle, so no end waits for another.
+The controller must not send a burst to an address while an earlier burst to
+that address is live, because a replay would otherwise overwrite the newer
+data. It maps tags to addresses through the allocation report.
+
+Limitations
+-----------
+
+The design leaves two weaknesses open, and the interface document places the
+requirements that cover them on the PHY.
+
+* The second read-back beat has no time-out. If the PHY loses it, the entry
+  stays in ``VERIFY``, and no further replay starts in that slice, because
+  one burst at a time can be in ``RESENT`` or ``VERIFY``. The PHY must
+  therefore return both beats of every verify-read.
+* A replay's request reaches ``sched_req_`` one cycle after its replayed
+  beat 0 is on ``dfi_``, because the top registers every ``sched_`` output
+  while ``dfi_`` passes the top through buffers only. The PHY pairs the
+  replayed data with the controller's write command by tag.
 
 Error correction code
 =====================
@@ -354,7 +437,7 @@ The write path has three stages in the top and three in the slice. The skid
 buffer is bypassed while it is empty, and the encoder feeds the codeword
 register, which writes the SRAMs and feeds the PHY output multiplexer. The
 edges at which beat 0 of a burst is loaded are listed below, with A as the
-edge that accepts it at the controller pins.
+edge that accepts it at the controller pins and the beats back to back.
 
 =====  ==========================================
 Edge   Register
@@ -368,49 +451,160 @@ A+5    PHY output register, beat 0 on ``dfi_``
 =====  ==========================================
 
 Beat 1 follows one edge behind, so 6 cycles pass from the edge that accepts
-beat 0 to the edge that launches beat 1.
+beat 0 to the edge that launches beat 1. A beat 0 whose beat 1 has not
+reached the slice waits in the codeword register, and it is loaded into the
+PHY output register at the edge that loads its beat 1 into the codeword
+register. The write of a burst's command is registered at the port of the
+command SRAM at the edge after beat 0 reaches the slice's ingress register,
+or one edge later when a replay's command read takes that edge.
 
 Replay path
 -----------
 
 When no other burst of the slice is in ``RESENT`` or ``VERIFY``, the first
 replayed beat reaches the ``dfi_`` pins 6 cycles after the syndromes arrive,
-or 7 when the spare edge is used, whatever the ingress traffic. The stages
-from the syndrome port register are listed below.
+or 7 when the spare edge is used, whatever the ingress traffic. The syndromes
+are sampled in the port register at N, and the codeword classes, burst class
+and corrected count are registered at N+1. The replay decision writes the
+entry state at N+2, and the replay then occupies the slot below from its
+start edge D.
 
-=====  ==================================================================
-Edge   Stage
-=====  ==================================================================
-N      syndromes sampled in the port register
-N+1    codeword classes, burst class and corrected count registered
-N+2    replay decision, entry state written, read address registered in
-       one copy per SRAM column
-N+3    SRAMs read
-N+4    read data registered beside the SRAM columns
-N+5    PHY output register, first replayed beat on ``dfi_``
-=====  ==================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 18 22 22
 
-The replay uses the one spare edge when, at the decision, beat 0 of an
-ingress burst has already passed the skid buffer and beat 1 has not. The
-replay then starts one edge later, after beat 1, which gives 7 cycles.
+   * - Edge
+     - Data SRAMs
+     - Command SRAM
+     - PHY output register and verify buffer
+     - Codeword register loads
+   * - D
+     - read address of beat 0 registered, one copy per SRAM column
+     - read address registered
+     -
+     - none
+   * - D+1
+     - beat 0 read, read address of beat 1 registered
+     - command read
+     -
+     - none
+   * - D+2
+     - beat 1 read, beat 0 read data registered
+     - command held
+     -
+     - beat 0 only
+   * - D+3
+     - beat 1 read data registered
+     - command loaded into ``sch_req_``
+     - beat 0
+     - beat 0 only
+   * - D+4
+     -
+     -
+     - beat 1
+     - beat 0 only
+
+The first replayed beat is thus loaded into the PHY output register at D+3,
+which is N+5, or N+6 on the spare edge. From D+5 a beat 1 can load again,
+and the beat 0 waiting for it follows the replay on ``dfi_`` without a gap.
+Syndromes of the burst under replay that the slice samples before D+3 are
+dropped as protocol errors, including those that arrive while its start
+waits for the spare edge.
+
+A start needs room in the skid buffer for the beats that can still arrive.
+The slice takes a bound on them from its skid count and from the values of
+``ing_hold`` at its last five edges, relying on the top's admission rule of
+section 4.2. With PHY returns as the interface requires, the bound never
+delays a replay past the 7 cycles. Syndromes returned before the replay's
+last beat has left, which the interface forbids, can make the replay that
+they cause take 8.
+
+Ingress hold and skid buffer
+----------------------------
+
+``ing_hold`` is loaded high at D to D+4, which is 5 cycles. With the top's
+reaction of section 4.2, no beat 0 is accepted at the controller pins at
+edges D+3 to D+7. The last burst before the gap reaches the slice at D+5 and
+D+6, and the next at D+11. At full rate, D always falls one edge after a
+beat 0 has reached the slice's ingress register, because a start that would
+meet a beat 0 with its beat 1 next moves to the spare edge. The beats held in
+the skid buffer at full rate are listed below.
+
+================  =====
+After edge        Beats
+================  =====
+D                 1
+D+1               2
+D+2               2
+D+3               3
+D+4               4
+D+5 to D+7        4
+D+8               3
+D+9               2
+D+10              1
+D+11              0
+================  =====
+
+Four beats suffice. From D to D+4 the codeword register takes at most one
+beat (a beat 0 at D+2), while the ingress register delivers the beats that it
+loaded at D-1 to D+3, so at most 4 beats wait after D+4. From D+5 one beat
+leaves per edge while the last burst before the gap arrives, so the count
+stays at 4. The ingress register loads no beat at D+7 to D+10, and the
+buffer drains by D+11. The controller loses exactly 4 beat slots (2 bursts)
+per replay, which are the PHY slots from D+1 to D+4 that carry no ingress
+beat.
+
+A hold of 4 cycles would let the next burst be accepted at D+7 and reach the
+slice at D+10, while one beat still waits. Under full-rate traffic the skid
+buffer would then never drain, and the next replay would find no room for
+thousands of cycles, so 5 cycles is the shortest hold.
+
+Events and requests
+-------------------
+
+The edges at which the slice's port registers and the top's registers
+(``sched_`` and the monitor's event register) load the outcome of a message
+are listed below. N is the edge at
+which the slice samples a syndrome message, and M the edge at which it
+samples the second read-back beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Outcome
+     - Slice port register
+     - Top register
+   * - done report on the syndrome lane, ``evt_decoded``
+     - N+3
+     - N+4
+   * - done report on the verify lane
+     - M+3
+     - M+4
+   * - verify-read request
+     - Q = N+3
+     - Q+1
+   * - replay request
+     - D+3
+     - D+4
 
 Window loop
 -----------
 
-A burst occupies its window slot from the edge that accepts its beat 0 until
-the next burst can be accepted in that slot. The PHY returns the syndromes at
-most 180 cycles after the edge that launches the burst's last beat. The slot
-turns in the cycles below.
+A burst occupies its window slot from the edge A that accepts its beat 0
+until the next burst can be accepted in that slot. The PHY returns the
+syndromes at most 180 cycles after the edge that launches the burst's last
+beat. The slot turns in the cycles below.
 
-=========================================================  ======
-Interval                                                   Cycles
-=========================================================  ======
-accept of beat 0 to launch of beat 1                       6
-launch of beat 1 to syndromes sampled in the slice (N)     180 at most
-N to in-flight count update (done report at N+3)           4
-count update to registered ``ctl_wready`` and next accept  2
-total                                                      192
-=========================================================  ======
+===============================================================  ======
+Interval                                                         Cycles
+===============================================================  ======
+accept of beat 0 (A) to launch of beat 1 (A+6)                   6
+launch of beat 1 to syndromes sampled in the slice (N)           180 at most
+N to the done report registered in the top (N+4)                 4
+to the count and ``ctl_wready`` loaded (N+5) and next accept     2
+total                                                            192
+===============================================================  ======
 
 A channel with window W carries at most W bursts per 192 cycles, and full
 rate needs one burst per two cycles, or 96 bursts. Any accepted value of
@@ -445,15 +639,18 @@ A reset of one domain alone has the effects listed below.
      - loaded again from the registers after release
      - follow the registers' reset values
    * - Ingress
-     - ``ctl_wready`` low while asserted, closed for at least 192 cycles
-       after release
+     - ``ctl_wready`` low while asserted, closed after release until the
+       slice's quiet period has ended
+     - unchanged
+   * - ``sched_throttle``
+     - high while asserted and until the ingress opens
      - unchanged
    * - PHY returns
-     - ignored while asserted, dropped without count for 192 cycles after
-       release
+     - ignored while asserted, dropped without count in the quiet period
      - unchanged
    * - APB port
-     - served, status registers read their reset values
+     - served, status reads return 0 and ``LOG_POP`` has no effect while
+       asserted
      - ``apb_pready`` low while asserted
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -467,13 +664,18 @@ served.
 
 A core reset does not reach the PHY or the DRAM, which may still return
 syndromes of bursts sent before it. Those would otherwise retire new bursts
-that were given the same tags. The slice therefore drops every PHY return and
-holds ``ing_hold`` high for 192 cycles after the release, which covers the 180
-cycles within which any burst launched before the reset returns its syndromes.
-The controller must cancel or drain its outstanding verify-reads before it
-sends a new burst, because their read-backs are not bounded by the block. A
-burst whose end was not reported before the reset has an unknown outcome in
-DRAM.
+that were given the same tags. The slice therefore drops, without counting
+them, the PHY returns that it samples up to 192 edges after it leaves reset
+(the edge at which it first samples its ``rst_n`` high). This quiet period
+covers the 180 cycles within which any burst launched before the reset
+returns its syndromes. ``ing_hold`` is loaded low one edge after the quiet
+period, so the first new burst is accepted three edges after that. The
+configuration copies are loaded again through the crossing within 5 ``pclk``
+cycles of the release, well inside the quiet period, and no burst is
+accepted before they are. The controller must cancel or drain its
+outstanding verify-reads before it sends a new burst, because their
+read-backs are not bounded by the block. A burst whose end was not reported
+before the reset has an unknown outcome in DRAM.
 
 An APB reset alone leaves traffic running. Its only effect on traffic is that
 the monitor and the slices take the default configuration once the copies
@@ -624,7 +826,7 @@ registers, and are listed below.
      - 497 ps
    * - ``ing_``, ``sch_``, ``evt_``, ``log_``, ``cfg_``
      - slice
-     - 565 ps
+     - 565 ps (60%)
      - 348 ps
    * - ``apb_``
      - top
@@ -639,13 +841,13 @@ Each top ``dfi_`` and ``phy_`` port has its own buffer in the strip, and the
 buffer with its stub to the slice pin is given 40 ps. The slice closes these
 ports at 376 + 40 = 416 ps. A path between the top and a slice runs from flop
 to flop, because the slice registers every port at its boundary. Each side of
-the boundary may spend 40% of the period (376 ps) of such a path, and 20%
-remains for uncertainty and the skew between the trees. The slice therefore
-closes its north ports with an external delay of 60% of the period (565 ps).
-The top registers every ``sched_`` output beside the north pins. Driven
-straight from the slice, whose side of the path takes 376 ps, these outputs
-would leave 941 - 376 - 518 - 28 = 19 ps for the wire across the 73 um band
-and a port buffer.
+the boundary keeps to 40% of the period of such a path, and the remaining 20%
+covers uncertainty and the skew between the trees, so the slice closes its
+north ports with the external delay of 60% given above. The top registers
+every ``sched_`` output beside the north pins. Driven straight from the
+slice, whose side of the path takes 40% of the period, these outputs would
+leave 941 - 376 - 518 - 28 = 19 ps for the wire across the 73 um band and a
+port buffer.
 
 Test and clock gating
 =====================
@@ -659,25 +861,62 @@ synchronizer's first stage. Shift runs at 100 MHz, and ``test_mode`` takes
 both resets straight from their pins so that the reset trees are controlled.
 
 Clock gates use ``ICGx1_ASAP7_75t_R`` through ``rpb_clock_gate``, with the
-test enable on ``scan_en``. They gate the verify buffer, the entry table, the
-counters, the log path and the configuration registers.
+test enable on ``scan_en``. The gates of each level are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Level
+     - Gates
+     - Registers gated
+   * - ``rpb_slice``
+     - 20
+     - verify buffer (2), entry table, replay queue store, verify timer,
+       quiet-period counter, request register, log records (5: the record
+       of the burst under replay and the 4 queue slots), log output
+       register, held command, holding command register, codeword register,
+       skid buffer rows (4)
+   * - ``rpb_top``
+     - 31
+     - status counters (6 per monitor), log holding registers (4), log SRAM
+       data register, configuration registers, their ``clk`` copies
 
 Sizes
 =====
 
-The estimated sizes of the levels are listed below.
+The sizes of the levels are listed below, as estimated and at the first
+synthesis with ``ENTRIES`` at 128.
 
-===============  ===========  ======  =============
-Level            Cells        SRAMs   Instances
-===============  ===========  ======  =============
-``rpb_slice``    25,000       6       4
-``rpb_top``      14,000       2       1
-block            114,000      26
-===============  ===========  ======  =============
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 36 10 12
 
-``ENTRIES`` was planned at 128, and any value from 96 to 128 keeps full rate.
-**[ENTRIES value and the cell counts per slice and for the top, from the first
-synthesis.]**
+   * - Level
+     - Estimate
+     - First synthesis
+     - SRAMs
+     - Instances
+   * - ``rpb_slice``
+     - 25,000
+     - 22,720 (20,837 without buffers, ties and macros)
+     - 6
+     - 4
+   * - ``rpb_top``
+     - 14,000
+     - about 13,200
+     - 2
+     - 1
+   * - block
+     - 114,000
+     - about 104,100
+     - 26
+     -
+
+``ENTRIES`` is set to 128, the largest accepted value. The slice stays below
+its estimate at 128 entries, so 128 is the accepted value nearest to it. Both
+levels stay below their estimates, the slice by 9% and the top by about 6%,
+and neither is padded to reach them.
 
 ECO provisions
 ==============
@@ -686,13 +925,14 @@ Revision B also replays a burst whose first transmission returns two or more
 corrected codewords. After a replay the verify-read decides as in revision A,
 so weak cells that are corrected on every try cannot use up the tries. The
 decoder registers the corrected count from the start, and the monitor and the
-reports already use it. The change lies in the replay decision at edge N+2,
-which sits beside the read address registers between the SRAM columns with
-spare placement room and setup slack. It is made once, as a script on the
-routed slice database, and adds or moves at most 150 cells. It leaves the
-clock tree, macros, pins and power grid untouched and puts its new flops on
-existing clock leaves and scan chains. It is proved equivalent to the changed
-RTL, and both revisions are delivered.
+reports already use it. The change is the single term ``needs_replay`` of the
+retry scheduler, in the replay decision that precedes the start edge. It
+sits beside the read address registers between the SRAM columns with spare
+placement room and setup slack. It is made once, as a script on the routed
+slice database, and adds or moves at most 150 cells. It leaves the clock
+tree, macros, pins and power grid untouched and puts its new flops on
+existing clock leaves and scan chains. It is proved equivalent to the
+changed RTL, and both revisions are delivered.
 
 Protocol models
 ===============
