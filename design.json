@@ -77,7 +77,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeram7_256x32",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "rpb_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -15,9 +15,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "rpb_tb",
     "files": [
@@ -32,15 +40,47 @@
       "tb/rpb_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_slice0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=replay",
+      "+test=verify",
+      "+test=same_address",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=storm",
+      "+test=corrected",
+      "+test=win_min",
+      "+test=registers",
+      "+test=retire_same_cycle",
+      "+test=random +seed=7"
+    ],
+    "timescale": "1ns/100fs",
+    "seconds": 40
   },
   "spec": "doc/spec.rst",
   "model": "model/rpb_ref_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rpb_slice/setup.tcl", "sdc": ["constraints/rpb_slice.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rpb_slice/setup.tcl",
+    "sdc": [
+      "constraints/rpb_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
