@@ -44,3 +44,14 @@ include flow/rpb_slice/rules.mk
 -include flow/rpb_top/rules.mk
 
 all: $(LEVEL_TARGETS)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: ci model
+ci:
+	scripts/ci.sh
+
+model:
+	$(MAKE) -C model
