@@ -9,11 +9,13 @@ syndromes or read-back arrive and writes it back a few cycles later, while the
 controller, the PHY and the DRAM go on independently. Its protocol is checked
 in two Murphi models of one slice. The message model covers the life of the
 entries between controller, slice and DRAM. The pipeline model follows the
-replay path, the ingress path and the skid buffer cycle by cycle. Both are
-written from the specification (document "rpb_top write-data replay buffer
-specification", sections on the entry life cycle and on pipelines and
-latencies) and from the interface (document "rpb_top interface and register
-map", section "Ordering and shared resources").
+replay path, the ingress path and the skid buffer cycle by cycle. The
+message model is written from the specification (document "rpb_top
+write-data replay buffer specification", section "Entry life cycle") and from
+the interface (document "rpb_top interface and register map", section
+"Ordering and shared resources"). The pipeline model follows the stall, hold
+and room terms of ``rpb_ingress``, ``rpb_slice`` and ``rpb_retry_scheduler``
+as the specification gives them in section "Pipelines and latencies".
 
 Running the models
 ==================
@@ -123,52 +125,30 @@ Pipeline model
 Contents
 --------
 
-The model (``model/rpb_pipeline.m``) takes one step per ``clk`` edge. It
-contains the top's ``ctl_wready`` register, the three ingress stages and the
-registered ``ing_hold``, and in the slice the ingress register, the skid
-buffer, the codeword register, the PHY output register, the syndrome and class
-registers, the read address, SRAM output and read data stages, the entry
-table, the replay queue and the record queue of the log path. Each edge the
-controller may offer a beat, the PHY may return the syndromes of one
-transmission that has left the pins, and the verify-read of the burst in
-``VERIFY`` may end in a match or a retry. Bursts that take no tracked entry
-stand for the rest of the table.
+The model (``model/rpb_pipeline.m``) takes one step per ``clk`` edge. In the
+top it contains the ``ctl_wready``, burst-open and registered ``ing_hold``
+flops of the ingress and its three stages to the slice. In the slice it
+contains the ingress register with the burst's tag, the skid buffer, the
+codeword register, the PHY output register, the ``ing_hold`` register with
+its history of five edges and the open-burst flag that feed the room bound,
+the syndrome port and class registers with their registered lookups, the
+record of the last four replay starts, the burst under replay with its phase
+(start pending, ``RESENT`` or ``VERIFY``), the replay queue as head register
+and store, the entry table (``FREE``, ``SENT``, ``QUEUED``, ``ACTIVE``), the
+delayed command write and a count of the log records that wait for an
+address read. The replay slot of section "Replay path" is kept as the number
+of edges since the start, and the blocked codeword loads, SRAM reads,
+replayed beats and ``ing_hold`` follow from it as in the RTL.
 
-The replay path is timed as in the table below, with N the edge that captures
-the syndromes in the port register.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 41 41
-
-   * - Edge
-     - Replay between bursts
-     - Codeword register holding a first beat
-   * - N+1
-     - Class registered
-     - Class registered
-   * - N+2
-     - Decision, read address of beat 0, ``ing_hold`` pulse
-     - Decision, second ingress beat into the codeword register,
-       ``ing_hold`` pulse
-   * - N+3
-     - SRAM read of beat 0, read address of beat 1
-     - Read address of beat 0
-   * - N+4
-     - SRAM read of beat 1, read data of beat 0
-     - SRAM read of beat 0
-   * - N+5
-     - First replayed beat in the PHY output register
-     - Read data of beat 0
-   * - N+6
-     - Second replayed beat
-     - First replayed beat in the PHY output register
-   * - Pins
-     - 6 cycles from syndromes to first beat
-     - 7 cycles
+Each edge the controller may offer a beat, the PHY may return the syndromes
+of one transmission whose last beat has been launched, and the verify-read
+of the burst in ``VERIFY`` may end in a match or a retry. Bursts that take no
+tracked entry stand for the rest of the table. The model starts at the end
+of the quiet period, with ``ing_hold`` and its history high and
+``ctl_wready`` low.
 
 The model has 2 tracked entries, a skid buffer of 4 beats, 3 tries, burst
-sequence numbers modulo 4 and a record queue of 2.
+sequence numbers modulo 4 and a record count of 2.
 
 Checks
 ------
@@ -177,7 +157,7 @@ The model checks the properties below at every edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 22 78
 
    * - Property
      - Check
@@ -186,28 +166,47 @@ The model checks the properties below at every edge.
    * - PHY port
      - The two beats of a burst, new or replayed, leave on consecutive
        cycles, beat 0 first. Ingress bursts leave in acceptance order with no
-       beat lost.
+       beat lost. A replayed beat and an ingress beat never claim the PHY
+       output register at one edge.
    * - Latency
-     - When no other replay is in progress or queued, the first replayed beat
-       reaches the pins at most 7 cycles after the syndromes.
+     - When no other burst is in ``RESENT``, ``VERIFY`` or ``QUEUED``, the
+       first replayed beat reaches the pins at most 7 cycles after the
+       syndromes.
    * - SRAM ports
-     - The data SRAMs and the command SRAM are used at most once per cycle,
-       and a replay never starts while another one's beats still move.
-   * - Bursts
-     - A replay never splits an ingress burst, and the second beat always
-       follows its first into the encoder.
+     - The data SRAMs and the command SRAM take at most one access per
+       cycle, and a delayed command write is never lost.
+   * - Encoder
+     - A beat 1 reaches the encoder only behind its own beat 0.
+   * - Replay starts
+     - At most one start per edge and none within 4 edges of another. A
+       deferred start always finds the spare edge clear. At most one entry
+       is ``ACTIVE``, and it is the burst under replay.
+   * - Admission
+     - The top admits no burst at edge A unless ``ing_hold`` was loaded low
+       at A-3, which the room bound of the slice assumes.
+   * - Syndromes
+     - No syndrome message that the PHY returns in time is dropped.
    * - Progress
-     - From every state the skid buffer can drain, every entry can retire and
-       the record queue can empty.
+     - From every state the skid buffer can drain, every entry can retire
+       and the record count can return to zero.
 
 Left out
 --------
 
-The in-flight count and the window are not modelled, because untracked bursts
-never run out of entries. Core reset, unexpected syndromes, read-back data and
-the comparator are left to the message model or the testbench. The verify
-time-out appears only as a retry in some later cycle. Revision B changes only
-which classes replay, so it adds nothing here.
+The in-flight count and the window are not modelled, because they only stop
+the controller, which the model may do at any edge. Core reset and the quiet
+period, unexpected syndromes, read-back data, the comparator and the verify
+timer are left to the message model or the testbench. A verify-read can end
+at any edge after the burst enters ``VERIFY``, which includes every real
+round trip. Log records of the burst under replay, the hold they put on
+address reads, the return stages of those reads and ``log_lost`` are not
+modelled. The registered free-entry search is not modelled, and a new burst
+takes the lowest free tracked entry or an untracked one. Revision B changes
+only which classes replay, so it adds nothing here.
+
+The model's PHY returns syndromes as early as the edge after the one that
+launches the last beat, while the interface requires both beats to have left
+``dfi_``. The results therefore hold with one cycle of margin on that rule.
 
 Results
 =======
@@ -231,31 +230,41 @@ The runs of ``make model`` gave the figures below on four threads.
    * - Messages, revision B
      - 977,135
      - 7,209,928
-     - 8 s
+     - 7 s
      - No error
    * - Pipeline
-     - 327,632
-     - 1,163,592
-     - 29 s
+     - 680,363
+     - 2,376,214
+     - 103 s
      - No error
 
-``make model`` takes about one minute with compilation, and the fourteen
-seeded faults take about two minutes more. Every cover statement
-was reached, among them a stale read-back dropped, syndromes dropped in the
-quiet period, a failure after the third try, a full skid buffer, a replay on
-the spare edge and first replayed beats after 6 and 7 cycles.
+The pipeline model spends 14 s on the search and the rest on the proof of
+its liveness properties. ``make model`` takes about two and a half minutes
+with compilation, and the sixteen seeded faults take about three minutes
+more, the pipeline faults on one thread. Every cover statement was reached,
+among them a stale read-back dropped, syndromes dropped in the quiet period,
+a failure after the third try, a full skid buffer, a replay started while a
+beat 0 waits in the codeword register, a replay on the spare edge, a command
+write delayed by a replay read and first replayed beats after 6 and 7
+cycles.
+
+With the PHY timing above, the room bound never delays a replay. With both
+room terms forced true the pipeline model reaches the same 680,363 states
+with no error. The bound decides only when syndromes come earlier than the
+interface allows, as faults 15 and 16 show.
 
 Two larger runs were made once by editing the constants, and are not part of
 ``make model``. The message model with 4 bursts reached 12,660,385 states in
 107 s with no error. The pipeline model with 3 tracked entries reached
-5,456,516 states in 127 s with no safety error, with its liveness properties
-removed because their proof did not end within 10 minutes.
+11,195,527 states in 300 s with no safety error and every cover reached.
+Its liveness properties were removed for that run, because the search alone
+takes the whole limit.
 
 Decisions
 =========
 
-Writing the models required the decisions below. Those marked with an
-interface change are not yet in the interface document.
+Writing the models required the decisions below. The status gives the
+document that now states each of them.
 
 .. list-table::
    :header-rows: 1
@@ -270,13 +279,14 @@ interface change are not yet in the interface document.
    * - 2
      - The DRAM executes the commands for one address in the order the
        controller issues them. Syndromes and read-backs return in any order
-       and with any delay of at least one cycle after the last beat.
+       and with any delay, at the earliest at the edge after the one that
+       launches the last beat.
      - Environment
    * - 3
      - Each ``sched_`` lane keeps its order. A done report comes after the
        allocation report of its burst, and an allocation report comes after
        the done report of the previous burst with the same tag.
-     - Interface change
+     - Interface
    * - 4
      - A read-back whose verify-read timed out arrives before the same entry
        and try number are requested again.
@@ -286,47 +296,57 @@ interface change are not yet in the interface document.
        quiet period, and the controller sends no burst until its verify-reads
        from before the reset have returned. Messages dropped in the quiet
        period are not counted as protocol errors.
-     - Interface change (counting)
+     - Interface
    * - 6
      - The window never exceeds ``ENTRIES``, whatever ``WIN_INIT`` holds.
-     - Interface change
+     - Interface
    * - 7
-     - The top forwards a first beat to the slice only when its second beat
-       is in the stage behind it, so the beats of a burst reach ``ing_`` on
-       consecutive cycles.
-     - Interface change
-   * - 8
-     - The replay decision is made in the cycle before N+2 from the class
-       register and the entry table as written at N+1, and it also stops the
-       encoder at N+2. A decision taken earlier must still see a replay that
-       started one cycle before, or two replays can start together.
+     - Beat 0 of an ingress burst waits in the codeword register and moves
+       to the PHY output register at the edge that loads its beat 1. The
+       top does not pair beats.
      - Specification
+   * - 8
+     - The replay decision uses the class register and the entry state
+       looked up at N+1. A second message for the same tag in the next cycle
+       missed the first one's write and is dropped.
+     - Interface
    * - 9
-     - A starting replay keeps the codeword register empty for four edges,
-       two for the SRAM reads and two for the PHY output register.
+     - A replay that starts at D blocks beat-0 loads of the codeword
+       register at D and D+1 and beat-1 loads from D to D+4. It starts at
+       N+3 when the decision finds a beat 0 in the codeword register with
+       its beat 1 next.
      - Specification
    * - 10
-     - ``ing_hold`` is a pulse of one cycle at each replay start. The top then
-       accepts no new burst until four cycles without an accepted beat have
-       passed, and cycles that the controller leaves idle, inside a burst
-       too, count among them.
-     - Interface change
+     - ``ing_hold`` is loaded high from D to D+4. The top admits a new burst
+       at edge A only if ``ing_hold`` was loaded low at A-3.
+     - Interface
    * - 11
      - A burst whose own syndromes ask for another try is not another replay
-       in progress and restarts at once. A verify result frees the replay slot
-       from the next cycle. The oldest queued burst starts before a new
-       request, and a verify retry is queued ahead of a syndrome retry of the
-       same cycle.
+       in progress and restarts at once. A verify result frees the replay
+       slot from the next cycle. The oldest queued burst starts before a new
+       request, and the syndrome lane's burst is queued ahead of the verify
+       lane's burst of the same cycle.
      - Specification
    * - 12
-     - Only records of uncorrectable results read the command SRAM, in a
-       cycle that neither a replay nor an ingress write uses. Verify records
-       take the address from the command held for the burst in ``VERIFY``.
+     - Only records of uncorrectable first transmissions read the command
+       SRAM, in a cycle that neither a replay nor an ingress write uses.
+       Records of the burst under replay take the address from its held
+       command.
+     - Interface
+   * - 13
+     - A replay starts only when the skid count and a bound on the beats
+       that can still arrive, taken from the last five values of
+       ``ing_hold``, fit in the skid buffer.
      - Specification
+   * - 14
+     - The 7-cycle bound applies when no other burst is in ``RESENT``,
+       ``VERIFY`` or ``QUEUED``. A burst queued by a verify result needs at
+       least two edges to start, and a burst whose syndromes are decided in
+       that time queues behind it.
+     - Not yet in the specification
 
 No minimum syndrome latency is needed. The pipeline model passes with
-syndromes captured at the edge after the last beat enters the PHY output
-register.
+syndromes sampled at the edge after the one that launches the last beat.
 
 Counterexamples
 ===============
@@ -335,7 +355,8 @@ Each fault of ``make -C model faults`` removes one rule of the protocol, and
 the checker must stop with the error named in the makefile. The table below
 gives the shortest counterexample, the rule adopted against it and the bench
 run to which the counterexample is assigned as a directed case. Faults 5, 6,
-8, 11 and 12 showed rules that the plan did not yet state.
+9 to 12, 15 and 16 showed rules that the plan did not state. Pipeline edges
+are counted from the start edge D of the first replay.
 
 .. list-table::
    :header-rows: 1
@@ -394,43 +415,44 @@ run to which the counterexample is assigned as a directed case. Faults 5, 6,
      - Decision 4
      - ``verify``
    * - 8
-     - ``gap_counts_cycles``
-     - A replay fills the skid buffer with 4 beats. The controller starts a
-       burst just before the hold takes effect and leaves its second beat
-       for 3 cycles, so a hold that counts cycles ends after 3 idle cycles.
-       One beat stays in the skid buffer under full-rate traffic, and the
-       next replay overflows it.
-     - Decision 10
-     - ``replay``
-   * - 9
-     - ``gap_of_three``
-     - Three idle cycles leave one beat in the skid buffer, and the next
-       replay overflows it.
-     - Gap of four cycles (R11)
-     - ``replay``
-   * - 10
      - ``skid_of_three``
-     - A replay under full-rate traffic needs four places.
+     - The replay starts while beat 0 of a burst waits in the codeword
+       register with its beat 1 one stage short of the slice. That beat 1
+       and the next three beats arrive from D to D+3, and none can leave
+       before D+5.
      - Skid buffer of 4 beats (R2)
      - ``replay``
+   * - 9
+     - ``hold_of_four``
+     - ``ing_hold`` is high for 4 cycles. A burst admitted at D+2 keeps its
+       beat 1 back, and the replay's own syndromes, uncorrectable again, are
+       sampled at D+6. At the decision the room bound is not met, and the
+       first beat of the next try reaches the pins after 8 cycles.
+     - Decision 10
+     - ``replay``
+   * - 10
+     - ``top_hold_late``
+     - A top that registers ``ing_hold`` once more admits a burst at H+3
+       after a rise at H, a burst that the room bound does not count.
+     - Decision 10
+     - ``replay``
    * - 11
-     - ``no_beat_pairing``
-     - The controller leaves one idle cycle between the beats of a burst. The
-       slice releases the first beat to the encoder, and the second is not
-       there at the next edge.
+     - ``beat_zero_not_held``
+     - The controller leaves idle cycles after beat 0. A beat 0 that leaves
+       the codeword register alone is followed on ``dfi_`` by an idle cycle.
      - Decision 7
      - ``replay``
    * - 12
-     - ``slice_pairs_beats``
-     - Without pairing in the top, the slice must hold a first beat until its
-       second arrives. The waiting beat takes a place in the skid buffer, and
-       a replay then overflows it.
-     - Decision 7
+     - ``beat_one_in_window``
+     - A beat 1 loaded into the codeword register at D+3 sends its beat 0 to
+       the PHY output register in the replay's first slot.
+     - Decision 9
      - ``replay``
    * - 13
      - ``no_spare_edge``
-     - The replay is decided while the codeword register holds a first beat,
-       and starting at once splits that burst on the PHY port.
+     - The decision finds a beat 0 in the codeword register with its beat 1
+       next. Starting at once blocks both, five beats arrive from D to D+4,
+       and the skid buffer overflows.
      - Replays start between bursts, on the spare edge (R15)
      - ``replay``
    * - 14
@@ -438,4 +460,18 @@ run to which the counterexample is assigned as a directed case. Faults 5, 6,
      - A replay that waits for an empty skid buffer reaches the pins later
        than 7 cycles after its syndromes.
      - A starting replay goes ahead of every admitted beat (R2)
+     - ``replay``
+   * - 15
+     - ``early_syndromes``
+     - The PHY returns the replay's syndromes at the edge that launches its
+       beat 1. The next try is decided at D+6 with 4 beats in the skid
+       buffer and a beat 0 in the ingress register, the room bound queues
+       it, and its first beat reaches the pins after 8 cycles.
+     - Syndromes only after both beats have left ``dfi_`` (interface)
+     - ``replay``
+   * - 16
+     - ``early_without_room``
+     - The same early syndromes without the room bound start the next try
+       at D+6, and the skid buffer overflows.
+     - Decision 13
      - ``replay``

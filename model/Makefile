@@ -62,12 +62,17 @@ $(BUILD)/%.pass: $(BUILD)/%
 deadlock.rpb_messages.m := stuck
 deadlock.rpb_pipeline.m := off
 
+# A pipeline fault can break more than one check. One thread keeps the
+# search order, and so the first error found, the same on every run.
+order.rpb_messages.m    :=
+order.rpb_pipeline.m    := --threads 1
+
 define fault
 $(BUILD)/faults/$(1).m: $($(1).model) Makefile | $(BUILD)/faults
 	sed $($(1).sed) $$< > $$@
 	! cmp -s $$< $$@
 
-$(call checker,faults/$(1),$(BUILD)/faults/$(1).m,$(deadlock.$($(1).model)),$($(1).options))
+$(call checker,faults/$(1),$(BUILD)/faults/$(1).m,$(deadlock.$($(1).model)),$(order.$($(1).model)) $($(1).options))
 
 $(BUILD)/faults/$(1).caught: $(BUILD)/faults/$(1)
 	! timeout $(LIMIT) $$< > $(BUILD)/faults/$(1).log 2>&1
@@ -111,40 +116,52 @@ tag_reused_early.sed        := 's/ & !reuses_tag(e)//'
 tag_reused_early.error      := a verify-read tag is issued again
 
 # Pipeline model
-gap_counts_cycles.model     := rpb_pipeline.m
-gap_counts_cycles.sed       := 's/c.gap_left > 0 & !accept then/c.gap_left > 0 then/'
-gap_counts_cycles.error     := skid buffer overflow
-
-gap_of_three.model          := rpb_pipeline.m
-gap_of_three.sed            := 's/^  GAP_CYCLES   : 4;/  GAP_CYCLES   : 3;/'
-gap_of_three.error          := skid buffer overflow
-
 skid_of_three.model         := rpb_pipeline.m
 skid_of_three.sed           := 's/^  SKID         : 4;/  SKID         : 3;/'
 skid_of_three.error         := skid buffer overflow
 
-no_beat_pairing.model       := rpb_pipeline.m
-no_beat_pairing.sed         := 's/^  pair_wait := .*/  pair_wait := false;/'
-no_beat_pairing.error       := the second beat does not follow its first
+hold_of_four.model          := rpb_pipeline.m
+hold_of_four.sed            := 's/^  n.hold := replay_start | window_busy;/  n.hold := replay_start | (window_busy \& c.since_start < WINDOW_EDGES);/'
+hold_of_four.error          := later than 7 cycles
 
-slice_pairs_beats.model     := rpb_pipeline.m
-slice_pairs_beats.sed       := -e 's/^  pair_wait := .*/  pair_wait := false;/' \
-                               -e 's/source_count > 1 | c.skid_count = 0 then/source_count > 1 then/'
-slice_pairs_beats.error     := skid buffer overflow
+top_hold_late.model         := rpb_pipeline.m
+top_hold_late.sed           := 's/^  n.top_hold := c.hold;/  n.top_hold := c.hold_past[0];/'
+top_hold_late.error         := the top admits a burst that the hold forbids
+
+beat_zero_not_held.model    := rpb_pipeline.m
+beat_zero_not_held.sed      := -e 's/^  cw_forward := second_beat(c.codeword) | load_second;/  cw_forward := has(c.codeword);/' \
+                               -e 's/^  load_second := burst_open & !block_second;/  load_second := second_beat(source) \& !block_second;/' \
+                               -e '/out of turn/d'
+beat_zero_not_held.error    := beats of two bursts interleave
+
+beat_one_in_window.model    := rpb_pipeline.m
+beat_one_in_window.sed      := 's/^  block_second := replay_start | window_busy;/  block_second := block_first;/'
+beat_one_in_window.error    := PHY output register claimed twice
 
 no_spare_edge.model         := rpb_pipeline.m
-no_spare_edge.sed           := 's/if first_beat(c.codeword) & !c.codeword.replay then/if false then/'
-no_spare_edge.error         := a replay splits an ingress burst
+no_spare_edge.sed           := -e 's/^  direct_now := direct & !burst_open;/  direct_now := direct;/' \
+                               -e 's/^  defer := direct & burst_open;/  defer := false;/'
+no_spare_edge.error         := skid buffer overflow
 
 replay_waits_for_skid.model := rpb_pipeline.m
-replay_waits_for_skid.sed   := 's/^  if !busy then/  if !busy \& c.skid_count = 0 then/'
+replay_waits_for_skid.sed   := 's/^  direct := eligible & !window_busy;/  direct := eligible \& !window_busy \& skid_empty;/'
 replay_waits_for_skid.error := later than 7 cycles
+
+early_syndromes.model       := rpb_pipeline.m
+early_syndromes.sed         := 's/^  if second_beat(n.phy) & n.phy.tag != BACKGROUND then/  if first_beat(n.phy) \& n.phy.tag != BACKGROUND then/'
+early_syndromes.error       := later than 7 cycles
+
+early_without_room.model    := rpb_pipeline.m
+early_without_room.sed      := -e 's/^  if second_beat(n.phy) & n.phy.tag != BACKGROUND then/  if first_beat(n.phy) \& n.phy.tag != BACKGROUND then/' \
+                               -e 's/^  room_now := peak_now.*/  room_now := true;/' \
+                               -e 's/^  room_next := peak_next.*/  room_next := true;/'
+early_without_room.error    := skid buffer overflow
 
 FAULT_NAMES := same_address no_quiet_period try_number_ignored \
                revision_b_every_try alloc_before_done window_above_entries \
-               tag_reused_early gap_counts_cycles gap_of_three skid_of_three \
-               no_beat_pairing slice_pairs_beats no_spare_edge \
-               replay_waits_for_skid
+               tag_reused_early skid_of_three hold_of_four top_hold_late \
+               beat_zero_not_held beat_one_in_window no_spare_edge \
+               replay_waits_for_skid early_syndromes early_without_room
 
 $(foreach name,$(FAULT_NAMES),$(eval $(call fault,$(name))))
 
