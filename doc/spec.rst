@@ -461,8 +461,8 @@ or one edge later when a replay's command read takes that edge.
 Replay path
 -----------
 
-When no other burst of the slice is in ``RESENT`` or ``VERIFY``, the first
-replayed beat reaches the ``dfi_`` pins 6 cycles after the syndromes arrive,
+When no other burst of the slice is in ``QUEUED``, ``RESENT`` or ``VERIFY``,
+the first replayed beat reaches the ``dfi_`` pins 6 cycles after the syndromes arrive,
 or 7 when the spare edge is used, whatever the ingress traffic. The syndromes
 are sampled in the port register at N, and the codeword classes, burst class
 and corrected count are registered at N+1. The replay decision writes the
