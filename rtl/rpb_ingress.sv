@@ -23,7 +23,7 @@ module rpb_ingress
   input  logic                ver_done,
   input  logic                ing_hold,
   output logic [WIN_W-1:0]    inflight,
-  output logic                sched_throttle,
+  output logic                throttle,
 
   // Slice feed
   output logic                ing_valid,
@@ -75,7 +75,6 @@ module rpb_ingress
   logic                hold_q;
   logic                first_beat;
   logic                room;
-  logic                throttle_q;
 
   // Slice returns
   always_ff @(posedge clk) begin
@@ -104,17 +103,17 @@ module rpb_ingress
       inflight_q   <= '0;
       burst_open_q <= 1'b0;
       ready_q      <= 1'b0;
-      throttle_q   <= 1'b1;
     end else begin
       inflight_q   <= inflight_next;
       burst_open_q <= burst_open_next;
       ready_q      <= burst_open_next | room;
-      throttle_q   <= ~room;
     end
   end
 
-  assign inflight       = inflight_q;
-  assign sched_throttle = throttle_q;
+  assign inflight = inflight_q;
+
+  // Registered in the top beside the sched_throttle pin
+  assign throttle = ~room;
 
   // --------------------------------------------------------------------------
   // Pipeline to the slice

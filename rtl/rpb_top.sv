@@ -109,6 +109,7 @@ module rpb_top
   logic [CHANNELS-1:0][BEAT_W-1:0]       ing_data;
   logic [CHANNELS-1:0][CMD_W-1:0]        ing_cmd;
   logic [CHANNELS-1:0]                   ing_hold;
+  logic [CHANNELS-1:0]                   throttle;
 
   logic [CHANNELS-1:0]                   sch_alloc_valid;
   logic [CHANNELS-1:0][TAG_W-1:0]        sch_alloc_tag;
@@ -179,7 +180,7 @@ module rpb_top
     .ver_done       (evt_ver_done_valid[0]),
     .ing_hold       (ing_hold[0]),
     .inflight       (inflight[0]),
-    .sched_throttle (sched_throttle[0]),
+    .throttle       (throttle[0]),
     .ing_valid      (ing_valid[0]),
     .ing_last       (ing_last[0]),
     .ing_data       (ing_data[0]),
@@ -200,7 +201,7 @@ module rpb_top
     .ver_done       (evt_ver_done_valid[1]),
     .ing_hold       (ing_hold[1]),
     .inflight       (inflight[1]),
-    .sched_throttle (sched_throttle[1]),
+    .throttle       (throttle[1]),
     .ing_valid      (ing_valid[1]),
     .ing_last       (ing_last[1]),
     .ing_data       (ing_data[1]),
@@ -221,7 +222,7 @@ module rpb_top
     .ver_done       (evt_ver_done_valid[2]),
     .ing_hold       (ing_hold[2]),
     .inflight       (inflight[2]),
-    .sched_throttle (sched_throttle[2]),
+    .throttle       (throttle[2]),
     .ing_valid      (ing_valid[2]),
     .ing_last       (ing_last[2]),
     .ing_data       (ing_data[2]),
@@ -242,7 +243,7 @@ module rpb_top
     .ver_done       (evt_ver_done_valid[3]),
     .ing_hold       (ing_hold[3]),
     .inflight       (inflight[3]),
-    .sched_throttle (sched_throttle[3]),
+    .throttle       (throttle[3]),
     .ing_valid      (ing_valid[3]),
     .ing_last       (ing_last[3]),
     .ing_data       (ing_data[3]),
@@ -577,8 +578,12 @@ module rpb_top
   // Scheduler port registers
   // --------------------------------------------------------------------------
 
+  // Every sched_ output has a flop of its own that drives only its pin and
+  // is placed beside it. The done valids equal registers in the ingress,
+  // and synthesis must keep them apart.
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
+      sched_throttle       <= '1;
       sched_alloc_valid    <= '0;
       sched_req_valid      <= '0;
       sched_req_verify     <= '0;
@@ -587,6 +592,7 @@ module rpb_top
       sched_ver_done_valid <= '0;
       sched_ver_done_fail  <= '0;
     end else begin
+      sched_throttle       <= throttle;
       sched_alloc_valid    <= sch_alloc_valid;
       sched_req_valid      <= sch_req_valid;
       sched_req_verify     <= sch_req_verify;

@@ -486,6 +486,56 @@ def check_south_routes(layout, settings):
     return f"{len(lines)} south pins", faults
 
 
+def port_register(bterm):
+    """Traces an output port back to its flop, through buffers and inverters that drive nothing else."""
+    net = bterm.getNet()
+    while net is not None:
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        loads = len(net.getBTerms()) + sum(1 for iterm in net.getITerms()
+                                           if iterm.isInputSignal() and iterm.getMTerm().getName() != "SI")
+        if not drivers or drivers[0].getInst().getMaster().isBlock():
+            return None, f"{bterm.getName()} is not driven by a register of the level"
+        inst = drivers[0].getInst()
+        if loads != 1:
+            return None, f"{bterm.getName()}: {inst.getName()} drives {loads} loads"
+        if inst.getMaster().getName().startswith(("DFF", "SDF")):
+            return inst, None
+        inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None]
+        if len(inputs) != 1:
+            return None, f"{bterm.getName()} passes through logic after its register"
+        net = inputs[0].getNet()
+    return None, f"{bterm.getName()} has no net"
+
+
+def check_port_registers(layout, settings):
+    """Every matching output has a flop of its own beside its pin."""
+    patterns = setting(settings, "place_port_registers")
+    limit = round(number(settings, "target_port_distance") * layout.dbu)
+    faults = []
+    farthest = 0
+    count = 0
+    for bterm in layout.block.getBTerms():
+        if bterm.getIoType() != "OUTPUT" or not any(fnmatch.fnmatchcase(bterm.getName(), p) for p in patterns):
+            continue
+        count += 1
+        flop, fault = port_register(bterm)
+        if fault:
+            faults.append(fault)
+            continue
+        pin = layout.pin_boxes(bterm)[0]
+        box = flop.getBBox()
+        distance = (abs(centre_x(pin) - centre_x(box))
+                    + abs((pin.yMin() + pin.yMax()) // 2 - (box.yMin() + box.yMax()) // 2))
+        farthest = max(farthest, distance)
+        if distance > limit:
+            faults.append(f"{flop.getName()} stands {layout.um(distance):.1f} um from {bterm.getName()}")
+    if not count:
+        faults.append("no port matches place_port_registers")
+    summary = (f"{count} port registers, the farthest {layout.um(farthest):.1f} um from its pin, "
+               f"at most {layout.um(limit):.1f}")
+    return summary, faults
+
+
 def check_channels(layout, settings):
     limit = round(number(settings, "target_channel_max") * layout.dbu)
     slices = sorted((layout.block.findInst(name) for name in setting(settings, "floorplan_slices")),
@@ -583,7 +633,8 @@ def main():
               ("orientation", check_orientation), ("scan", check_scan), ("layers", check_layers)]
     if "design_blocks" in settings:
         checks += [("pin_sides", check_top_pins), ("south_routes", check_south_routes),
-                   ("channels", check_channels), ("m7_reservation", check_m7_reservation)]
+                   ("channels", check_channels), ("m7_reservation", check_m7_reservation),
+                   ("port_registers", check_port_registers)]
     else:
         checks += [("pin_sides", check_slice_pins)]
 

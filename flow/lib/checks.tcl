@@ -23,13 +23,43 @@ proc read_checked_sdc {file} {
 }
 
 # Stops on unconstrained endpoints, unclocked registers, ports without a
-# delay, clocks without a source and combinational loops.
-proc check_constrained {file} {
-  if {![check_setup -verbose > $file]} {
-    set in [open $file]
-    set lines [split [read $in] \n]
-    close $in
-    error "timing is not fully constrained:\n[join [lrange $lines 0 9] \n]"
+# delay, clocks without a source and combinational loops. A port that
+# matches an excused pattern is listed without stopping the flow: an input
+# bounded by set_max_delay alone, or an output that a hardened block drives
+# straight, whose view has no arc for it until the block's scan chains are
+# stitched.
+proc check_constrained {file {excused {}}} {
+  if {[check_setup -verbose > $file]} return
+  set in [open $file]
+  set lines [split [read $in] \n]
+  close $in
+
+  set block [ord::get_db_block]
+  set faults {}
+  set passed 0
+  foreach line $lines {
+    set name [string trim $line]
+    if {$name eq "" || [string match Warning:* $name]} continue
+    set bterm [$block findBTerm $name]
+    set matched 0
+    foreach pattern $excused {
+      if {[string match $pattern $name]} { set matched 1 }
+    }
+    if {$matched && $bterm ne "NULL" && [$bterm getIoType] eq "OUTPUT"} {
+      set matched 0
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} { set matched 1 }
+      }
+    }
+    if {$matched && $bterm ne "NULL"} {
+      puts "excused from the setup check: $name"
+      incr passed
+    } else {
+      lappend faults $name
+    }
+  }
+  if {[llength $faults] || !$passed} {
+    error "timing is not fully constrained, see $file:\n[join [lrange $faults 0 19] \n]"
   }
 }
 

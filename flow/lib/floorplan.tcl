@@ -103,9 +103,10 @@ proc pin_names {group} {
   return $names
 }
 
-# Spreads the pins evenly over x_from to x_to on the north or south edge,
-# each on the nearest track of a vertical layer.
-proc place_pin_row {names layer edge x_from x_to length} {
+# Spreads the pins evenly over the tracks of a vertical layer from x_from
+# to x_to on the north or south edge. A track whose centre lies inside one
+# of the keep_clear intervals {low high} is left out.
+proc place_pin_row {names layer edge x_from x_to length {keep_clear {}}} {
   set tech_layer [[ord::get_db_tech] findLayer $layer]
   set width [microns [$tech_layer getWidth]]
   set grid [[ord::get_db_block] findTrackGrid $tech_layer]
@@ -119,17 +120,29 @@ proc place_pin_row {names layer edge x_from x_to length} {
     set y [expr {$die_y0 + $length / 2}]
   }
 
+  set free {}
+  set track [expr {int(ceil(($x_from - $offset) / $pitch - 1e-6))}]
+  while {[set x [expr {$offset + $track * $pitch}]] <= $x_to + 1e-6} {
+    set clear 1
+    foreach interval $keep_clear {
+      lassign $interval low high
+      if {$x > $low && $x < $high} { set clear 0 }
+    }
+    if {$clear} { lappend free $x }
+    incr track
+  }
+
+  # Two pins never share a track or stand on neighbouring ones.
   set count [llength $names]
-  set step [expr {($x_to - $x_from) / $count}]
-  if {$step < 2 * $pitch} {
-    error "$count pins do not fit between $x_from and $x_to on $layer"
+  if {[llength $free] < 2 * $count} {
+    error "$count pins do not fit on the [llength $free] free $layer tracks between $x_from and $x_to"
   }
   set index 0
   foreach name $names {
     if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
       error "no port $name"
     }
-    set x [snap_track [expr {$x_from + ($index + 0.5) * $step}] $offset $pitch]
+    set x [lindex $free [expr {int(($index + 0.5) * [llength $free] / $count)}]]
     place_pin -pin_name $name -layer $layer -location [list $x $y] \
       -pin_size [list $width $length] -force_to_die_boundary -placed_status
     incr index
@@ -148,4 +161,79 @@ proc check_pins_placed {} {
   if {[llength $missing]} {
     error "[llength $missing] ports have no pin: [lrange $missing 0 9]"
   }
+}
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# The flop that drives an output port, with the buffers and inverters
+# between them, listed from the port back. Scan inputs aside, every net on
+# the way must have the port as its only load.
+proc port_register_chain {bterm} {
+  set chain {}
+  set net [$bterm getNet]
+  while {1} {
+    set driver NULL
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+        incr loads
+      }
+    }
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      error "[$bterm getName] is not driven by a register of this level"
+    }
+    set inst [$driver getInst]
+    if {$loads != 1} {
+      error "[$bterm getName]: [$inst getName] drives $loads loads"
+    }
+    lappend chain $inst
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      return $chain
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      error "[$bterm getName] passes through logic after its register"
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+}
+
+# Moves the register of every output port that matches a pattern, with its
+# buffers and inverters, to the core edge beside the pin. Detailed placement
+# then gives them legal sites nearby.
+proc place_port_registers {patterns} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set wanted 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} { set wanted 1 }
+    }
+    if {!$wanted} continue
+
+    set pin [$bterm getBBox]
+    foreach inst [port_register_chain $bterm] {
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax] - $height) / 2}]
+      set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    incr moved
+  }
+  puts "port registers: $moved moved beside their pins"
 }

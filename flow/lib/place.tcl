@@ -12,21 +12,39 @@ source $::env(FLOW_LIB)/reports.tcl
 open_stage $build/2_floorplan.odb
 set primary_vt [lindex $design_vts 0]
 
+proc copy_ties {separation vt} {
+  repair_tie_fanout -separation $separation [kit_cell TIELOx1 $vt]/L
+  repair_tie_fanout -separation $separation [kit_cell TIEHIx1 $vt]/H
+  global_connect
+}
+
 # ----------------------------------------------------------------------------
 # Scan flops and ties
 # ----------------------------------------------------------------------------
 
+# Ties are copied beside their loads before global placement, which then
+# spreads them with the other cells. A level whose SRAMs take tied inputs
+# copies them after global placement instead (place_ties_after_global),
+# because the unplaced ties of an SRAM would be drawn into its keep-out.
+if {![info exists place_ties_after_global]} {
+  set place_ties_after_global 0
+}
+
 swap_scan_flops $place_scan_enable [kit_cell TIELOx1 $primary_vt] $place_scan_keep
-repair_tie_fanout -separation $place_tie_separation [kit_cell TIELOx1 $primary_vt]/L
-repair_tie_fanout -separation $place_tie_separation [kit_cell TIEHIx1 $primary_vt]/H
 global_connect
+if {!$place_ties_after_global} {
+  copy_ties $place_tie_separation $primary_vt
+}
 
 # ----------------------------------------------------------------------------
 # Entry checks
 # ----------------------------------------------------------------------------
 
+if {![info exists place_setup_excused]} {
+  set place_setup_excused {}
+}
 read_checked_sdc $design_sdc
-check_constrained [report_file 3_place_constrained.txt]
+check_constrained [report_file 3_place_constrained.txt] $place_setup_excused
 check_macro_placement $design_macro_orientations
 check_supply_pins {VDD VSS}
 
@@ -37,6 +55,17 @@ check_supply_pins {VDD VSS}
 set_routing_layers -signal $design_signal_layers -clock $design_clock_layers
 global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left $place_cell_padding -pad_right $place_cell_padding
+
+# ----------------------------------------------------------------------------
+# Late ties and port registers
+# ----------------------------------------------------------------------------
+
+if {$place_ties_after_global} {
+  copy_ties $place_tie_separation $primary_vt
+}
+if {[info exists place_port_registers]} {
+  place_port_registers $place_port_registers
+}
 
 # ----------------------------------------------------------------------------
 # Electrical repair

@@ -10,8 +10,14 @@ source $flow_lib/kit.tcl
 source $::env(LEVEL_SETUP)
 set build $::env(LEVEL_BUILD)
 
+# A level reads the Liberty of every SRAM that its RTL files name, so that
+# the SRAM wrappers behind a hardened block still elaborate.
+if {![info exists synth_read_macros]} {
+  set synth_read_macros $design_macros
+}
+
 set liberty        [kit_liberty_files $design_corner $design_vts]
-set macro_liberty  [kit_macro_liberty $design_macros]
+set macro_liberty  [kit_macro_liberty $synth_read_macros]
 set primary_vt     [lindex $design_vts 0]
 set rtl_files      [exec jq -r {.files[]} $design_json]
 
@@ -19,26 +25,46 @@ set rtl_files      [exec jq -r {.files[]} $design_json]
 # Read
 # ----------------------------------------------------------------------------
 
-# Hardened blocks stay black boxes: their Liberty gives the ports, and the
-# RTL of the same name is not elaborated.
-if {[info exists design_block_liberty]} {
-  foreach file $design_block_liberty {
-    read_liberty -lib -overwrite -setattr liberty_cell $file
-  }
-}
-set blackboxes {}
-if {[info exists design_blocks]} {
-  foreach block $design_blocks {
-    lappend blackboxes --blackboxed-module $block
-  }
-}
-
 foreach file [concat $liberty $macro_liberty] {
   read_liberty -lib -overwrite -setattr liberty_cell $file
 }
 
+# A hardened block stays one instance, with the ports of its RTL, and is
+# timed later by its own views.
+if {![info exists design_blocks]} {
+  set design_blocks {}
+}
+set black_boxes {}
+foreach module $design_blocks {
+  lappend black_boxes --blackboxed-module $module
+}
 read_slang -j 1 --top $design_name --keep-hierarchy --ignore-assertions \
-  {*}$blackboxes {*}$rtl_files
+  {*}$black_boxes {*}$rtl_files
+
+# The front end copies a black box's local parameters onto its instances,
+# which a netlist of a hardened block must not carry.
+foreach module $design_blocks {
+  tee -q -o $build/${module}_instances.il dump t:$module
+  set dump [open $build/${module}_instances.il]
+  set names {}
+  foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} [read $dump]] {
+    lappend names $name
+  }
+  close $dump
+  foreach name [lsort -unique $names] {
+    setparam -unset $name t:$module
+  }
+}
+
+# Registers that are logically equal but must stay apart, such as reset
+# copies and port registers, are found by the wires they drive and kept
+# from being merged. Every flop of such a group must be listed, because
+# Yosys still merges a kept flop with an equal one that is not kept.
+if {[info exists synth_keep_registers]} {
+  foreach pattern $synth_keep_registers {
+    setattr -set keep 1 w:$pattern %ci1:+\[Q\] c:* %i
+  }
+}
 
 # Initial values are dropped, because no kit flop has a power-up state.
 setattr -unset init

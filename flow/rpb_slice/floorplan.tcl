@@ -121,7 +121,18 @@ lassign [core_box] core_x0 core_y0 core_x1 core_y1
 set middle [expr {($core_x0 + $core_x1) / 2}]
 set clock_gap 1.0
 
-place_pin_row $south $floorplan_pin_layer south $core_x0 $core_x1 $floorplan_pin_length
+# A south pin keeps one half width and one spacing of its layer clear of
+# each pair of the top's straps.
+set pin_layer  [[ord::get_db_tech] findLayer $floorplan_pin_layer]
+set clearance  [expr {[microns [$pin_layer getWidth]] / 2 + [microns [$pin_layer getSpacing]]}]
+set pair_west  [expr {$floorplan_south_strap_first - $floorplan_south_strap_width / 2 - $clearance}]
+set pair_width [expr {2 * $floorplan_south_strap_width + $floorplan_south_strap_spacing + 2 * $clearance}]
+set strap_clear {}
+for {set x $pair_west} {$x < $die_x1} {set x [expr {$x + $floorplan_south_strap_pitch}]} {
+  lappend strap_clear [list $x [expr {$x + $pair_width}]]
+}
+
+place_pin_row $south $floorplan_pin_layer south $core_x0 $core_x1 $floorplan_pin_length $strap_clear
 place_pin_row $north_west $floorplan_pin_layer north \
   $core_x0 [expr {$middle - $clock_gap}] $floorplan_pin_length
 place_pin_row [list $design_clock] $floorplan_pin_layer north \

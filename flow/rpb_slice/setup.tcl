@@ -71,6 +71,16 @@ set floorplan_tap_distance   25
 set floorplan_pin_layer      M5
 set floorplan_pin_length     0.3
 
+# The top's M5 straps cross the strip of port buffers below the slices in
+# pairs, VDD centred 2.808 + 5.616 n um from each slice's west edge. No
+# south pin stands where a pair would cut its straight M5 route to the top
+# pin below it. The values are those of the top's M5 straps, and the top's
+# floorplan check fails if the two ever differ.
+set floorplan_south_strap_first    2.808
+set floorplan_south_strap_pitch    5.616
+set floorplan_south_strap_width    0.12
+set floorplan_south_strap_spacing  0.072
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -86,3 +96,13 @@ set place_report_paths        20
 
 # Test inputs and their functional values, as the func SDC sets them
 set place_case_ports          {scan_en 0}
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+# Cells, taps and macros over the core
+set target_utilization        48.0
+set target_utilization_tol    5.0
+set target_top_layer          M6
+set target_scan_chains        8

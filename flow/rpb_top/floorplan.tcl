@@ -7,12 +7,7 @@ source $::env(FLOW_LIB)/session.tcl
 source $::env(FLOW_LIB)/floorplan.tcl
 source $::env(FLOW_LIB)/reports.tcl
 
-read_level_views
-read_lef $abstract_dir/rpb_slice.lef
-read_liberty $abstract_dir/rpb_slice_$design_corner.lib
-read_verilog $build/1_synth.v
-link_design $design_name
-set_level_parasitics
+open_netlist $build/1_synth.v
 report_cell_mix [report_file 1_synth_cells.txt]
 
 set block [ord::get_db_block]

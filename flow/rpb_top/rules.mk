@@ -43,11 +43,11 @@ $(TOP_ABSTRACT)/rpb_slice_%.lib: $(TOP_ABSTRACT)/abstract.stamp | $(TOP_BUILD)/l
 # Synthesis
 # ----------------------------------------------------------------------------
 
-$(TOP_BUILD)/1_synth.stamp: $(TOP_JSON) $(TOP_RTL) flow/rpb_top/synth.tcl $(FLOW_LIB)/kit.tcl FORCE
+$(TOP_BUILD)/1_synth.stamp: $(TOP_JSON) $(TOP_RTL) $(FLOW_LIB)/synth.tcl $(FLOW_LIB)/kit.tcl FORCE
 	$(call stamp,$(TOP_SETUP),synth)
 
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.stamp | $(TOP_BUILD)/logs $(TOP_BUILD)/reports
-	$(TOP_RUN) $(YOSYS) -l $(TOP_BUILD)/logs/1_synth.log -c flow/rpb_top/synth.tcl
+	$(TOP_RUN) $(YOSYS) -l $(TOP_BUILD)/logs/1_synth.log -c $(FLOW_LIB)/synth.tcl
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -67,13 +67,13 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.stamp | $(TOP_BUILD)/logs
 # ----------------------------------------------------------------------------
 
 $(TOP_BUILD)/3_place.stamp: $(TOP_BUILD)/2_floorplan.odb $(TOP_VIEWS) constraints/rpb_top.func.sdc \
-    flow/rpb_top/place.tcl $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl \
+    $(FLOW_LIB)/place.tcl $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl \
     $(FLOW_LIB)/floorplan.tcl $(FLOW_LIB)/checks.tcl $(FLOW_LIB)/scan.tcl \
     $(FLOW_LIB)/reports.tcl FORCE
 	$(call stamp,$(TOP_SETUP),place)
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.stamp | $(TOP_BUILD)/logs
-	$(TOP_RUN) $(OPENROAD) flow/rpb_top/place.tcl > $(TOP_BUILD)/logs/3_place.log 2>&1 \
+	$(TOP_RUN) $(OPENROAD) $(FLOW_LIB)/place.tcl > $(TOP_BUILD)/logs/3_place.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/3_place.log; exit 1; }
 
 # ----------------------------------------------------------------------------

@@ -13,6 +13,11 @@ set design_clock                 clk
 set design_period                941
 set design_sdc                   constraints/rpb_top.func.sdc
 set design_macros                {fakeram_256x64}
+set design_macro_orientations    {R0 MY}
+
+# M1 is left to the cells' pins, as in the slice.
+set design_signal_layers         M2-M7
+set design_clock_layers          M4-M7
 
 # The first flavour gives the flops, ties, taps and port buffers.
 set design_vts                   {LVT RVT SLVT}
@@ -28,6 +33,8 @@ set design_blocks                {rpb_slice}
 set abstract_source              build/rpb_slice/3_place.odb
 set abstract_dir                 build/rpb_top/abstract
 set abstract_corners             {SS TT FF}
+set design_block_lefs            [list $abstract_dir/rpb_slice.lef]
+set design_block_liberty         [list $abstract_dir/rpb_slice_$design_corner.lib]
 
 # The placed slice has no clock tree yet, so its views take an ideal clock.
 set abstract_clock_tree_built    0
@@ -43,6 +50,11 @@ set synth_abc_script             $::env(FLOW_HOME)/scripts/abc_speed.script
 set synth_abc_driver             BUFx2
 set synth_abc_load               3.898
 set synth_lcu_map                $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# The slice reset copies are equal to each other, and the sched_ done
+# valids to the ingress' registers of the same slice events, but each must
+# stay a flop of its own beside its slice or pin.
+set synth_keep_registers         {g_slice_reset* sched_* syn_done_q ver_done_q}
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -123,11 +135,20 @@ set floorplan_m7_strap_pitch     1.152
 set place_density                0.60
 set place_cell_padding           0
 set place_tie_separation         5
+set place_ties_after_global      1
 set place_max_wire_length        200
 set place_port_buffer            BUFx4
 set place_scan_enable            scan_en
-set place_macro_orientations     {R0 MY}
 set place_report_paths           20
+
+# The resets are asynchronous inputs bounded by set_max_delay alone. The
+# slices' scan outputs have no arc in the slice views until the slices'
+# chains are stitched.
+set place_setup_excused          {rst_n presetn scan_out*}
+
+# Every sched_ output is registered beside its north pin, because the
+# budget of 518 ps outside leaves no room for a wire across the band.
+set place_port_registers         {sched_*}
 
 # The reset synchronizers have asynchronous resets, which no scan flop has,
 # and the first stage of a clock-domain synchronizer stays off the chains.
@@ -148,3 +169,4 @@ set target_utilization_tol       5.0
 set target_top_layer             M7
 set target_scan_chains           8
 set target_channel_max           12.0
+set target_port_distance         5.0
