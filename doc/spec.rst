@@ -692,7 +692,10 @@ south edge, facing the PHY, with slice c at position c from west to east. A
 strip of standard-cell rows between the south edge and the slices holds the
 port buffers of the ``dfi_`` and ``phy_`` pins. Each of these 2,540 pins lies
 directly below the matching slice pin, on the same layer and at the same x,
-so it joins its buffer and the slice by a short straight route. The ``ctl_``
+so it joins its buffer and the slice by a short straight route. The top's
+M5 straps repeat every 5.616 um, which divides the slice pitch of
+117.936 um, so the slice leaves 8 of every 117 M5 tracks of its south edge
+free of pins and no strap crosses such a route. The ``ctl_``
 and ``sched_`` pins of channel c lie on the north edge above slice c, and the
 ``apb_`` pins, ``clk`` and ``pclk`` in the middle of that edge. Each channel's
 ingress and monitor sit in the top band above its slice, and the error log

@@ -2,5 +2,5 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 001,rpb_slice,pre-0147ff7,place,123.3,0.0,20.1,,,4008,44.5,001_slice_first_place.rst
 002,rpb_slice,0147ff7,place,85.5,0.0,20.0,,,4010,44.5,002_slice_boundary_budget.rst
 003,rpb_top,d008bef,place,45.4,0.0,19.8,,,4197,69.8,003_top_first_place.rst
-004,rpb_slice,pre-e275573,place,120.9,0.0,20.0,,,4010,44.5,004_south_pins_port_registers.rst
-005,rpb_top,pre-e275573,place,85.1,0.0,19.9,,,4221,69.9,004_south_pins_port_registers.rst
+004,rpb_slice,613a7c2,place,120.9,0.0,20.0,,,4010,44.5,004_south_pins_port_registers.rst
+005,rpb_top,613a7c2,place,85.1,0.0,19.9,,,4221,69.9,004_south_pins_port_registers.rst
