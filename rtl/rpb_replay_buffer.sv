@@ -374,21 +374,35 @@ module rpb_replay_buffer
   // Assertions
   // --------------------------------------------------------------------------
 
-  a_one_active: assert property (@(posedge clk) disable iff (!rst_n)
+  // Simulation can start from random state, the reset path included, so the
+  // assertions are judged only after the reset has been sampled low at three
+  // edges in a row. The flag exists for the assertions alone.
+  logic [1:0] reset_edges_q = 2'd0;
+  logic       checked;
+
+  always_ff @(posedge clk) begin
+    if (reset_edges_q != 2'd3) begin
+      reset_edges_q <= rst_n ? 2'd0 : reset_edges_q + 1'b1;
+    end
+  end
+
+  assign checked = rst_n & (reset_edges_q == 2'd3);
+
+  a_one_active: assert property (@(posedge clk) disable iff (!checked)
     $onehot0(active_bits));
 
-  a_no_write_collision: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_write_collision: assert property (@(posedge clk) disable iff (!checked)
     !(result_write && event_write && result_tag == event_tag) &&
     !(alloc && result_write && next_tag == result_tag) &&
     !(alloc && event_write && next_tag == event_tag));
 
-  a_alloc_free: assert property (@(posedge clk) disable iff (!rst_n)
+  a_alloc_free: assert property (@(posedge clk) disable iff (!checked)
     !alloc || next_valid);
 
-  a_no_beat_under_replay: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_beat_under_replay: assert property (@(posedge clk) disable iff (!checked)
     !(beat_write && replay_access));
 
-  a_command_write_kept: assert property (@(posedge clk) disable iff (!rst_n)
+  a_command_write_kept: assert property (@(posedge clk) disable iff (!checked)
     !(pending_q && replay_first));
 
 endmodule

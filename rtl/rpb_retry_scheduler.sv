@@ -31,6 +31,7 @@ module rpb_retry_scheduler
   input  logic                     room_now,
   input  logic                     room_next,
   input  logic                     burst_open,
+  input  logic                     hold_longer,
 
   // Replay control
   output logic                     replay_start,
@@ -493,15 +494,19 @@ module rpb_retry_scheduler
   // Ingress hold
   // --------------------------------------------------------------------------
 
-  // Five cycles from the start edge: the top sees the hold one edge later
-  // and drops ready one edge after that, so the last burst it admits reaches
-  // the slice at D+5 and the next one at D+11, when the skid buffer is empty
-  // again under full-rate traffic.
+  // Loaded high from the start edge D to D+3, and at D+4 only when the
+  // slice asks for it. The top sees the hold one edge later and drops ready
+  // one edge after that, so the last burst it admits reaches the slice at D+5
+  // and the next one at D+10, or at D+11 after the fifth cycle.
+  logic hold_window;
+
+  assign hold_window = replay_start | started1_q | started2_q | started3_q | (started4_q & hold_longer);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ing_hold <= 1'b1;
     end else begin
-      ing_hold <= quiet | replay_start | window_busy;
+      ing_hold <= quiet | hold_window;
     end
   end
 
@@ -823,22 +828,36 @@ module rpb_retry_scheduler
   // Assertions
   // --------------------------------------------------------------------------
 
-  a_spare_edge_clear: assert property (@(posedge clk) disable iff (!rst_n)
+  // Simulation can start from random state, the reset path included, so the
+  // assertions are judged only after the reset has been sampled low at three
+  // edges in a row. The flag exists for the assertions alone.
+  logic [1:0] reset_edges_q = 2'd0;
+  logic       checked;
+
+  always_ff @(posedge clk) begin
+    if (reset_edges_q != 2'd3) begin
+      reset_edges_q <= rst_n ? 2'd0 : reset_edges_q + 1'b1;
+    end
+  end
+
+  assign checked = rst_n & (reset_edges_q == 2'd3);
+
+  a_spare_edge_clear: assert property (@(posedge clk) disable iff (!checked)
     !pending_start || (room_now && !burst_open && !window_busy));
 
-  a_start_alone: assert property (@(posedge clk) disable iff (!rst_n)
+  a_start_alone: assert property (@(posedge clk) disable iff (!checked)
     !(replay_start && window_busy));
 
-  a_store_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  a_store_bound: assert property (@(posedge clk) disable iff (!checked)
     int'(stored_q) + int'(push_first) + int'(push_second) <= ENTRIES);
 
-  a_second_push_queued: assert property (@(posedge clk) disable iff (!rst_n)
+  a_second_push_queued: assert property (@(posedge clk) disable iff (!checked)
     !(syn_again && push_verify && direct));
 
-  a_own_record_kept: assert property (@(posedge clk) disable iff (!rst_n)
+  a_own_record_kept: assert property (@(posedge clk) disable iff (!checked)
     !(own_load && own_valid_q));
 
-  a_single_start: assert property (@(posedge clk) disable iff (!rst_n)
+  a_single_start: assert property (@(posedge clk) disable iff (!checked)
     $onehot0({direct_now, head_start, pending_start}));
 
 endmodule

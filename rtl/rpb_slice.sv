@@ -337,6 +337,14 @@ module rpb_slice
   assign room_now   = (peak_now <= 4'(SKID_BEATS)) & (fill_now <= 4'(SKID_BEATS + 1));
   assign room_next  = (peak_next <= 4'(SKID_BEATS)) & (fill_next <= 4'(SKID_BEATS + 1));
 
+  // The hold takes a fifth cycle only when the beat accepted at D, in the
+  // ingress register at D+4, is a beat 0 or the skid buffer is full.
+  // Otherwise at most six beats wait, and the loads at D+5 to D+10 drain them
+  // before the next burst arrives at D+10.
+  logic hold_longer;
+
+  assign hold_longer = (in_valid_q & ~in_last_q) | (skid_count_q == (SKID_W+1)'(SKID_BEATS));
+
   rpb_ecc_encoder u_ecc_encoder (
     .clk      (clk),
     .scan_en  (scan_en),
@@ -455,6 +463,7 @@ module rpb_slice
     .room_now            (room_now),
     .room_next           (room_next),
     .burst_open          (burst_open),
+    .hold_longer         (hold_longer),
     .replay_start        (replay_start),
     .replay_entry        (replay_entry),
     .replay_second       (replay_second),
@@ -504,26 +513,39 @@ module rpb_slice
   // Assertions
   // --------------------------------------------------------------------------
 
-  logic second_on_phy_q;
+  // Simulation can start from random state, the reset path included, so the
+  // assertions are judged only after the reset has been sampled low at three
+  // edges in a row. The flag exists for the assertions alone.
+  logic [1:0] reset_edges_q = 2'd0;
+  logic       checked;
+  logic       second_on_phy_q;
+
+  always_ff @(posedge clk) begin
+    if (reset_edges_q != 2'd3) begin
+      reset_edges_q <= reset_n_q ? 2'd0 : reset_edges_q + 1'b1;
+    end
+  end
+
+  assign checked = reset_n_q & (reset_edges_q == 2'd3);
 
   always_ff @(posedge clk) begin
     second_on_phy_q <= replay_beat_second | (~replay_slot & cw_valid_q & cw_last_q);
   end
 
-  a_skid_bound: assert property (@(posedge clk) disable iff (!reset_n_q)
+  a_skid_bound: assert property (@(posedge clk) disable iff (!checked)
     !(int'(skid_count_q) == SKID_BEATS && skid_push && !skid_pop));
 
-  a_phy_slot_free: assert property (@(posedge clk) disable iff (!reset_n_q)
+  a_phy_slot_free: assert property (@(posedge clk) disable iff (!checked)
     !(replay_slot && cw_forward));
 
-  a_burst_order: assert property (@(posedge clk) disable iff (!reset_n_q)
+  a_burst_order: assert property (@(posedge clk) disable iff (!checked)
     !source_valid || (source_last == holds_first));
 
-  a_beats_paired: assert property (@(posedge clk) disable iff (!reset_n_q)
+  a_beats_paired: assert property (@(posedge clk) disable iff (!checked)
     !$past(dfi_wrdata_en && !second_on_phy_q) ||
       (dfi_wrdata_en && second_on_phy_q && dfi_wrdata_tag == $past(dfi_wrdata_tag)));
 
-  a_beats_follow: assert property (@(posedge clk) disable iff (!reset_n_q)
+  a_beats_follow: assert property (@(posedge clk) disable iff (!checked)
     !(dfi_wrdata_en && second_on_phy_q) || $past(dfi_wrdata_en && !second_on_phy_q));
 
 endmodule
