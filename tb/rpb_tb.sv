@@ -373,6 +373,7 @@ module rpb_tb;
   bit           rd_slot_last   [CH][SLOTS];
   logic [255:0] rd_slot_data   [CH][SLOTS];
   int           pending_syn    [CH];
+  int           driven_cycle   [CH];
   int           pending_rd     [CH];
   int           stale_rd       [CH];
 
@@ -666,7 +667,7 @@ module rpb_tb;
   // Nearest free slot at or before the wanted cycle, so that a syndrome is
   // never later than asked, else the first one after it
   function automatic int free_syn_slot(input int c, input int due);
-    for (int t = due; t > cycle; t--) begin
+    for (int t = due; t > driven_cycle[c]; t--) begin
       if (!syn_slot_valid[c][t % SLOTS]) return t;
     end
     for (int t = due + 1; t < due + 64; t++) begin
@@ -679,7 +680,7 @@ module rpb_tb;
   function automatic int schedule_syndrome(input int c, input int tag, input logic [63:0] value,
                                            input int due);
     int at;
-    if (due <= cycle) due = cycle + 1;
+    if (due <= driven_cycle[c]) due = driven_cycle[c] + 1;
     at = free_syn_slot(c, due);
     syn_slot_valid[c][at % SLOTS] = 1'b1;
     syn_slot_stale[c][at % SLOTS] = 1'b0;
@@ -702,7 +703,7 @@ module rpb_tb;
                                             input int gap);
     int first;
     int second;
-    if (due <= cycle) due = cycle + 1;
+    if (due <= driven_cycle[c]) due = driven_cycle[c] + 1;
     first = free_rd_slot(c, due);
     rd_slot_valid[c][first % SLOTS] = 1'b1;
     rd_slot_stale[c][first % SLOTS] = 1'b0;
@@ -1374,8 +1375,11 @@ module rpb_tb;
     end
   endfunction
 
+  // A slot is driven once; later scheduling in the same step must not pick
+  // it, or a return would be booked as sampled without reaching the pins.
   function automatic void drive_returns(input int c);
     int slot;
+    driven_cycle[c] = cycle + 1;
     slot = (cycle + 1) % SLOTS;
     if (syn_slot_valid[c][slot]) begin
       phy_syn_valid[c]        <= 1'b1;
