@@ -42,8 +42,8 @@ testbench run or sign-off check that covers it.
      - high
      - A starting replay takes the SRAMs and the PHY slots ahead of admitted
        beats, which wait in a four-beat skid buffer. ``ing_hold`` is loaded
-       high for 5 cycles, so the top leaves a gap of two bursts and the
-       buffer is empty again 11 edges after the start.
+       high for 4 or 5 cycles, by the burst phase, so the top leaves a gap
+       of two bursts and the buffer is empty again 11 edges after the start.
      - ``replay``
    * - R3
      - A read-back that arrived after the verify time-out was dropped as a

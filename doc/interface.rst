@@ -397,8 +397,8 @@ during the reset.
    * - ``ing_hold``
      - out
      - 1
-     - Loaded high for 5 cycles at each replay start and during the reset and
-       quiet period. The top accepts a new burst's beat 0 at edge A only if
+     - Loaded high for 4 or 5 cycles at each replay start (section 7.3 of the
+       specification gives the rule) and during the reset and quiet period. The top accepts a new burst's beat 0 at edge A only if
        ``ing_hold`` was loaded low at A-3, and the slice samples that beat at
        A+3
    * - ``sch_alloc_valid``, ``sch_alloc_tag[6:0]``

@@ -514,18 +514,24 @@ waits for the spare edge.
 A start needs room in the skid buffer for the beats that can still arrive.
 The slice takes a bound on them from its skid count and from the values of
 ``ing_hold`` at its last five edges, relying on the top's admission rule of
-section 4.2. With PHY returns as the interface requires, the bound never
-delays a replay past the 7 cycles. Syndromes returned before the replay's
-last beat has left, which the interface forbids, can make the replay that
-they cause take 8.
+section 4.2. A replay therefore keeps its slot from D until D+8, the first
+edge at which a new start can find room under full-rate traffic. A syndrome
+sampled at N while another replay's slot is open (D <= N < D+8) has its first
+replayed beat on the pins at most 6 cycles after D+8, and one sampled at D+8
+or later is held to the 7 cycles above. Meeting 7 cycles inside the slot
+would need a larger skid buffer.
 
 Ingress hold and skid buffer
 ----------------------------
 
-``ing_hold`` is loaded high at D to D+4, which is 5 cycles. With the top's
-reaction of section 4.2, no beat 0 is accepted at the controller pins at
+``ing_hold`` is loaded high at D to D+3, and at D+4 only if the ingress
+register then holds a beat 0 or the skid buffer holds 4 beats. In steady
+full-rate traffic both hold, the hold lasts 5 cycles, and with the top's
+reaction of section 4.2 no beat 0 is accepted at the controller pins at
 edges D+3 to D+7. The last burst before the gap reaches the slice at D+5 and
-D+6, and the next at D+11. At full rate, D always falls one edge after a
+D+6, and the next at D+11. When a controller pause has shifted the burst
+phase before D, the fifth cycle is left out, so the gap stays at two bursts
+instead of growing to five beat slots. At full rate, D always falls one edge after a
 beat 0 has reached the slice's ingress register, because a start that would
 meet a beat 0 with its beat 1 next moves to the spare edge. The beats held in
 the skid buffer at full rate are listed below.
@@ -557,7 +563,8 @@ beat.
 A hold of 4 cycles would let the next burst be accepted at D+7 and reach the
 slice at D+10, while one beat still waits. Under full-rate traffic the skid
 buffer would then never drain, and the next replay would find no room for
-thousands of cycles, so 5 cycles is the shortest hold.
+thousands of cycles, so 5 cycles is the shortest hold in that phase. In the
+shifted phase the skid buffer peaks at 3 beats and 4 cycles drain it.
 
 Events and requests
 -------------------
