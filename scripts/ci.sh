@@ -57,9 +57,8 @@ flow_checks() {
   step floorplan-cases make top-check-cases
 }
 
-# Mutants join once every bench run passes; until then a pending run would
-# make every mutant verdict fail, so they stay out
-CI_MUTANTS=${CI_MUTANTS-}
+# Mutants run on both levels; CI_MUTANTS= leaves them out of a local run
+CI_MUTANTS=${CI_MUTANTS-,mutants}
 export CI_MUTANTS
 
 function_checks > "$out/function.txt" 2>&1 &
