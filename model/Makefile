@@ -121,7 +121,7 @@ skid_of_three.sed           := 's/^  SKID         : 4;/  SKID         : 3;/'
 skid_of_three.error         := skid buffer overflow
 
 hold_of_four.model          := rpb_pipeline.m
-hold_of_four.sed            := 's/^  n.hold := replay_start | window_busy;/  n.hold := replay_start | (window_busy \& c.since_start < WINDOW_EDGES);/'
+hold_of_four.sed            := 's/^  hold_longer := first_beat(c.ingress) | c.skid_count = SKID;/  hold_longer := false;/'
 hold_of_four.error          := later than 7 cycles
 
 top_hold_late.model         := rpb_pipeline.m

@@ -245,6 +245,7 @@ var head_start : boolean;
 var head_load : boolean;
 var pending_start : boolean;
 var replay_start : boolean;
+var hold_longer : boolean;
 var start_tag : entry_t;
 var start_try : try_t;
 var block_first : boolean;
@@ -509,7 +510,9 @@ begin
   else
     undefine n.since_start;
   endif;
-  n.hold := replay_start | window_busy;
+  hold_longer := first_beat(c.ingress) | c.skid_count = SKID;
+  n.hold := replay_start | (window_busy & c.since_start < WINDOW_EDGES)
+          | (window_busy & c.since_start = WINDOW_EDGES & hold_longer);
   for i : 1..HISTORY - 1 do
     n.hold_past[i] := c.hold_past[i - 1];
   endfor;

@@ -26,32 +26,36 @@ rests on typical-only Liberty and is an estimate too.
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Throughput, window 96, syndromes at 180 cycles | 136 GB/s | 136.00 GB/s | bench `workload` | 3195577 |
-| Setup at SS, slice, placed | WNS >= -47 ps (5% of 941 ps) | +85.5 ps, TNS 0 | 002 | 0147ff7 |
+| Setup at SS, slice, placed | WNS >= -47 ps (5% of 941 ps) | +101.4 ps, TNS 0 | 006 | e65002f |
 | Setup at SS, top, placed | WNS >= -47 ps | +45.4 ps, TNS 0 | 003 | d008bef |
-| Slice size | 25,000 cells | 20,699 logic cells (22,537 at synthesis), ENTRIES = 128 | 001 | pre-0147ff7 |
+| Slice size | 25,000 cells | 20,669 logic cells at synthesis, ENTRIES = 128 | 006 | e65002f |
 | Top size | 14,000 cells | 17,011 logic cells (21% over) | 003 | d008bef |
-| SLVT share | at most 32% | slice 11.5%, top 2.6% | 002, 003 | 0147ff7, d008bef |
-| Partition utilization | 48% | 44.5% | 002 | 0147ff7 |
+| SLVT share | at most 32% | slice 9.9% | 006 | e65002f |
+| Partition utilization | 48% | 44.5% | 006 | e65002f |
 | Slice outline | about 1:1.5, taller than wide | 108 x 162 um | 002 | 0147ff7 |
 | Block outline | about 2:1 | 466.1 x 234.9 um | 003 | d008bef |
 | Channels between slices | at most 12 um | 9.936 um | 003 | d008bef |
-| Replay latency | at most 7 cycles | 6 or 7; see open items | bench `replay` | 3195577 |
+| Replay latency, syndrome pins to first beat | at most 7 cycles | 6 to 7 over 70 checked replays | bench `replay` | 0339635 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top: both met; slice: 24 of 30 (pending) | `signoff --only mutants` | e65002f |
 | Static IR drop | 3% per rail (1% slice, 2% top) | not measured yet | | |
 | Hold at FF, routed timing, DRC, LVS | sign-off | not run yet | | |
 
 ## Status
 
 Closed: the specification, interface and review table; the two Murphi models
-(`make model`); the full RTL at its full size; the self-checking testbench;
-constraints by mode; both levels through placement with timing inside 5% of
-the period; the floorplan check.
+(`make model`); the full RTL at its full size; the self-checking testbench,
+whose twelve runs pass on both levels; constraints by mode; both levels
+through placement with timing inside 5% of the period; the floorplan check
+with its bad cases.
 
 Open:
 
-- The bench's `replay` run fails on two slice faults (a syndrome lost while a
-  beat 0 waits for its beat 1, and a replay that follows its own retry within
-  a few cycles taking 8 to 10 cycles). They are listed in `signoff/pending`
-  until fixed.
+- The slice's bench catches 24 of 30 mutants over all modules, two short of
+  the bar. The survivors need a case with both queue lanes pushing in one
+  cycle and one that fills all 128 entries after a core reset
+  (`signoff/pending`).
+- The top logic is 21% over its estimate of 14,000 cells; it is neither
+  padded nor cut.
 - Scan chains are not stitched; each scan input is tied low for now.
 - Clock trees, routing, the hand-off views and the whole sign-off run come
   next. Nothing here is signed off.
