@@ -40,3 +40,7 @@ Utilization                 44.5%       44.5%
 
 An equivalent form of the new hold term (``in_first | skid_count_q[2]``)
 synthesized to 22,699 cells and +66.6 ps, so the first form was kept.
+
+The top was rebuilt through placement on the new slice abstract at the same
+commit (run 007): setup WNS +85.4 ps, TNS 0, hold +19.9 ps, utilization 70%,
+17,202 logic cells at synthesis.

@@ -4,3 +4,5 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 003,rpb_top,d008bef,place,45.4,0.0,19.8,,,4197,69.8,003_top_first_place.rst
 004,rpb_slice,613a7c2,place,120.9,0.0,20.0,,,4010,44.5,004_south_pins_port_registers.rst
 005,rpb_top,613a7c2,place,85.1,0.0,19.9,,,4221,69.9,004_south_pins_port_registers.rst
+006,rpb_slice,e65002f,place,101.4,0.0,19.9,,,4002,44.5,006_replay_hold_phase.rst
+007,rpb_top,e65002f,place,85.4,0.0,19.9,,,4220,70.0,006_replay_hold_phase.rst

@@ -27,10 +27,10 @@ rests on typical-only Liberty and is an estimate too.
 |---|---|---|---|---|
 | Throughput, window 96, syndromes at 180 cycles | 136 GB/s | 136.00 GB/s | bench `workload` | 3195577 |
 | Setup at SS, slice, placed | WNS >= -47 ps (5% of 941 ps) | +101.4 ps, TNS 0 | 006 | e65002f |
-| Setup at SS, top, placed | WNS >= -47 ps | +45.4 ps, TNS 0 | 003 | d008bef |
+| Setup at SS, top, placed | WNS >= -47 ps | +85.4 ps, TNS 0 | 007 | e65002f |
 | Slice size | 25,000 cells | 20,669 logic cells at synthesis, ENTRIES = 128 | 006 | e65002f |
-| Top size | 14,000 cells | 17,011 logic cells (21% over) | 003 | d008bef |
-| SLVT share | at most 32% | slice 9.9% | 006 | e65002f |
+| Top size | 14,000 cells | 17,202 logic cells at synthesis (23% over) | 007 | e65002f |
+| SLVT share | at most 32% | slice 9.9%, top 2.8% | 006, 007 | e65002f |
 | Partition utilization | 48% | 44.5% | 006 | e65002f |
 | Slice outline | about 1:1.5, taller than wide | 108 x 162 um | 002 | 0147ff7 |
 | Block outline | about 2:1 | 466.1 x 234.9 um | 003 | d008bef |
@@ -54,7 +54,7 @@ Open:
   the bar. The survivors need a case with both queue lanes pushing in one
   cycle and one that fills all 128 entries after a core reset
   (`signoff/pending`).
-- The top logic is 21% over its estimate of 14,000 cells; it is neither
+- The top logic is 23% over its estimate of 14,000 cells; it is neither
   padded nor cut.
 - Scan chains are not stitched; each scan input is tied low for now.
 - Clock trees, routing, the hand-off views and the whole sign-off run come
