@@ -138,7 +138,8 @@ and store, the entry table (``FREE``, ``SENT``, ``QUEUED``, ``ACTIVE``), the
 delayed command write and a count of the log records that wait for an
 address read. The replay slot of section "Replay path" is kept as the number
 of edges since the start, and the blocked codeword loads, SRAM reads,
-replayed beats and ``ing_hold`` follow from it as in the RTL.
+replayed beats and ``ing_hold`` follow from it as in the RTL. At D+4 the
+hold also reads the ingress register and the skid count.
 
 Each edge the controller may offer a beat, the PHY may return the syndromes
 of one transmission whose last beat has been launched, and the verify-read
@@ -225,23 +226,23 @@ The runs of ``make model`` gave the figures below on four threads.
    * - Messages, revision A
      - 760,577
      - 5,515,788
-     - 6 s
+     - 7 s
      - No error
    * - Messages, revision B
      - 977,135
      - 7,209,928
-     - 7 s
+     - 9 s
      - No error
    * - Pipeline
-     - 680,363
-     - 2,376,214
-     - 103 s
+     - 775,531
+     - 2,748,918
+     - 131 s
      - No error
 
-The pipeline model spends 14 s on the search and the rest on the proof of
-its liveness properties. ``make model`` takes about two and a half minutes
-with compilation, and the sixteen seeded faults take about three minutes
-more, the pipeline faults on one thread. Every cover statement was reached,
+The pipeline model spends 21 s on the search and the rest on the proof of
+its liveness properties. ``make model`` takes about three minutes with
+compilation, and the sixteen seeded faults take about four minutes more, the
+pipeline faults on one thread. Every cover statement was reached,
 among them a stale read-back dropped, syndromes dropped in the quiet period,
 a failure after the third try, a full skid buffer, a replay started while a
 beat 0 waits in the codeword register, a replay on the spare edge, a command
@@ -249,16 +250,22 @@ write delayed by a replay read and first replayed beats after 6 and 7
 cycles.
 
 With the PHY timing above, the room bound never delays a replay. With both
-room terms forced true the pipeline model reaches the same 680,363 states
+room terms forced true the pipeline model reaches the same 775,531 states
 with no error. The bound decides only when syndromes come earlier than the
 interface allows, as faults 15 and 16 show.
+
+The fifth cycle of ``ing_hold`` is needed, as fault 9 shows, and in the model
+it is decided by the ingress register alone. With the skid-count term of the
+hold removed the pipeline model reaches the same 775,531 states with no
+error, while without the beat 0 term it stops with the error of fault 9.
 
 Two larger runs were made once by editing the constants, and are not part of
 ``make model``. The message model with 4 bursts reached 12,660,385 states in
 107 s with no error. The pipeline model with 3 tracked entries reached
-11,195,527 states in 300 s with no safety error and every cover reached.
-Its liveness properties were removed for that run, because the search alone
-takes the whole limit.
+8,920,000 states in 300 s with no safety error. Its liveness properties were
+removed for that run, because the search alone takes the whole limit. Cover
+statements are reported only at the end of a search, so that run checked
+none of them.
 
 Decisions
 =========
@@ -317,8 +324,10 @@ document that now states each of them.
        its beat 1 next.
      - Specification
    * - 10
-     - ``ing_hold`` is loaded high from D to D+4. The top admits a new burst
-       at edge A only if ``ing_hold`` was loaded low at A-3.
+     - ``ing_hold`` is loaded high from D to D+3, and at D+4 only if the
+       ingress register then holds a beat 0 or the skid buffer holds 4
+       beats. The top admits a new burst at edge A only if ``ing_hold`` was
+       loaded low at A-3.
      - Interface
    * - 11
      - A burst whose own syndromes ask for another try is not another replay
@@ -424,8 +433,9 @@ are counted from the start edge D of the first replay.
      - ``replay``
    * - 9
      - ``hold_of_four``
-     - ``ing_hold`` is high for 4 cycles. A burst admitted at D+2 keeps its
-       beat 1 back, and the replay's own syndromes, uncorrectable again, are
+     - ``ing_hold`` is high for 4 cycles even when a beat 0 is in the
+       ingress register at D+4. A burst admitted at D+2 keeps its beat 1
+       back, and the replay's own syndromes, uncorrectable again, are
        sampled at D+6. At the decision the room bound is not met, and the
        first beat of the next try reaches the pins after 8 cycles.
      - Decision 10
@@ -475,3 +485,127 @@ are counted from the start edge D of the first replay.
        at D+6, and the skid buffer overflows.
      - Decision 13
      - ``replay``
+
+Counterexamples in the testbench
+================================
+
+Every counterexample above is repeated in the top-level testbench, either
+by a directed case or by a check that random traffic already meets. The
+pipeline cases of the ``replay`` run use channel 0 with the other channels
+idle. Burst A is held in ``SENT`` and its uncorrectable syndromes are
+sampled at edge N, while the controller offers ingress bursts at exact edges
+around N. Latencies count from N to the cycle in which the first replayed
+beat is on the ``dfi_`` pins. The checks named below are the bench's own,
+and the general ones apply in every run. Each ``dfi_`` beat 1 must follow
+its beat 0 in the next cycle with the same tag, every accepted burst must
+reach ``dfi_`` once and in order, and every done report must match the
+reference model.
+
+The table below gives the run and the check for each fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Fault
+     - Run
+     - Case and check
+   * - ``same_address``
+     - ``same_address``
+     - Two to twelve addresses per channel at full rate. The assertion
+       ``same_address_rule`` fires on a beat 0 to an address whose burst has
+       not had its done report, with tags mapped through
+       ``sched_alloc_tag``. The DRAM must hold a burst's data at its done
+       report.
+   * - ``no_quiet_period``
+     - ``core_reset``
+     - One burst per channel keeps its syndromes until 100 cycles after the
+       release of ``rst_n``, clean on two channels and uncorrectable on
+       two. A beat accepted within 192 cycles of the release fails, and so
+       does any report, request or beat that those syndromes cause. The
+       first eight bursts after the reset are uncorrectable and must be
+       replayed once and verified.
+   * - ``try_number_ignored``
+     - ``verify``
+     - A matching read-back of try 2 arrives while try 3 is in ``VERIFY``.
+       It must be dropped and counted in ``PROTOCOL``, and a verify done
+       report before the read-back of try 3 fails as unexpected.
+   * - ``revision_b_every_try``
+     - ``corrected``
+     - One burst per channel reports two corrected codewords on every try.
+       In revision A no channel may replay. With the revision B switch the
+       bench expects one replay and then a verify-read, which the twelve
+       runs do not exercise.
+   * - ``alloc_before_done``
+     - ``same_address``, ``win_min``
+     - An allocation report for a tag that the controller still maps to a
+       live burst fails, as do an allocation report and a done report for
+       one tag in one cycle. In ``win_min`` the window is 1 and syndromes
+       return after 2 cycles, so every burst takes the tag just freed.
+   * - ``window_above_entries``
+     - ``registers``, ``win_min``, ``storm``
+     - ``WIN_INIT`` = 255 must read back as ``ENTRIES`` in ``WINDOW``, and
+       ``WIN_INIT`` = 0 as 1 with traffic going on. In ``storm``
+       (``WIN_INIT`` = 255, every burst uncorrectable) the live bursts may
+       not exceed the window by more than 4, and no tag may be reported
+       beyond ``ENTRIES`` or while it is live.
+   * - ``tag_reused_early``
+     - ``verify``
+     - The timed-out read-back of a burst arrives while the next burst, which
+       must have taken the same tag, waits for its replay. The read-back
+       must be dropped and counted,
+       and the second burst must retire on its own read-back. The
+       assertion ``readback_tag_rule`` stops the bench's PHY from delivering
+       a read-back once its 9-bit tag has been requested again.
+   * - ``skid_of_three``
+     - ``replay``
+     - Case "late beat 1". Burst X has beat 0 at N-3 and beat 1 at N-1, Y
+       follows at N and N+1, and Z has beat 0 at N+2 and beat 1 at N+12.
+       The first replayed beat must come after exactly 6 cycles, and a lost
+       beat fails as a burst accepted but not sent.
+   * - ``hold_of_four``
+     - ``replay``
+     - Case "open burst". Bursts start at N-2, N, N+2 and N+4, the last one
+       with its beat 1 at N+20. The replay's own syndromes, uncorrectable
+       again, are sampled at N+8, and the next try must reach the pins after
+       exactly 6 cycles.
+   * - ``top_hold_late``
+     - ``replay``
+     - No directed case. Full-rate replays on every channel must lose at
+       most 4 ingress cycles each, and every beat must reach ``dfi_`` once.
+   * - ``beat_zero_not_held``
+     - ``replay``
+     - The controller holds beat 1 back by 1 or 3 cycles just as a replay
+       starts, eight times per channel. Beat 1 must follow its beat 0 on
+       ``dfi_`` in the next cycle.
+   * - ``beat_one_in_window``
+     - ``replay``
+     - Case "burst in window". One burst is accepted at N and N+1. The
+       replay must come after exactly 6 cycles, followed by the burst.
+   * - ``no_spare_edge``
+     - ``replay``
+     - Cases "spare edge" and "direct start", full rate with a beat 0
+       accepted at N-3 and at N-2. The first replayed beat must come after
+       exactly 7 and 6 cycles, with no beat between the two beats of a
+       burst.
+   * - ``replay_waits_for_skid``
+     - ``replay``
+     - Case "open burst" checks a replay of 6 cycles with beats in the skid
+       buffer. Directed bursts in the full-rate traffic have replays whose
+       own syndromes return 2 to 9 cycles after their last beat. Every
+       replay decided with no other
+       burst in ``RESENT``, ``VERIFY`` or ``QUEUED`` must reach the pins
+       within 7 cycles.
+   * - ``early_syndromes``, ``early_without_room``
+     - every run
+     - The assertion ``syndrome_timing_rule`` stops the bench's PHY from
+       returning syndromes before the edge after the one at which beat 1
+       left the PHY output register. The PHY schedules syndromes from the
+       beat 1 it sees on the pins, so it cannot be earlier at present, and
+       the assertion guards later changes of the PHY model.
+   * - Decision 14
+     - ``verify``
+     - A mismatch on beat 1 of a read-back, sampled at P, queues burst A,
+       and uncorrectable syndromes of burst B are sampled at P+1 and, in a
+       second case, at P+2. B must be replayed after the second try of A,
+       and the 7-cycle bound is not applied to B.

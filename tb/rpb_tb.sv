@@ -274,6 +274,9 @@ module rpb_tb;
   bit knob_traffic     [CH];
   int knob_pause_at    [CH];
   int knob_pause_length [CH];
+  int pause_at_q        [CH][$];
+  int pause_length_q    [CH][$];
+  int knob_start_at     [CH];
   int pause_until       [CH];
   int knob_addr_space  [CH];
   int knob_burst_limit [CH];
@@ -330,6 +333,8 @@ module rpb_tb;
   // Syndrome to first replayed beat
   int replay_limit_tag   [CH];
   int replay_limit_start [CH];
+  int replay_expected    [CH][$];
+  int replay_start       [CH][TAGS];
 
   // Expected reports
   done_t    syn_done_q   [CH][$];
@@ -559,6 +564,8 @@ module rpb_tb;
       verify_deadline[c]    = 0;
       replay_limit_tag[c]   = -1;
       replay_limit_start[c] = 0;
+      replay_expected[c].delete();
+      for (int t = 0; t < TAGS; t++) replay_start[c][t] = -1;
       ctl_phase[c]          = 0;
       ctl_restart[c]        = 1'b1;
       live_count[c]         = 0;
@@ -614,6 +621,7 @@ module rpb_tb;
       knob_pause_at[c]    = -1;
       knob_pause_length[c] = 0;
       pause_until[c]       = 0;
+      knob_start_at[c]     = 0;
       cfg_window[c]       = -1;
       timeout_outcome[c]  = 0;
       dfi_tag[c]          = 0;
@@ -666,8 +674,8 @@ module rpb_tb;
 
   // Nearest free slot at or before the wanted cycle, so that a syndrome is
   // never later than asked, else the first one after it
-  function automatic int free_syn_slot(input int c, input int due);
-    for (int t = due; t > driven_cycle[c]; t--) begin
+  function automatic int free_syn_slot(input int c, input int due, input int earliest);
+    for (int t = due; t > driven_cycle[c] && t >= earliest; t--) begin
       if (!syn_slot_valid[c][t % SLOTS]) return t;
     end
     for (int t = due + 1; t < due + 64; t++) begin
@@ -677,17 +685,24 @@ module rpb_tb;
     return due;
   endfunction
 
-  function automatic int schedule_syndrome(input int c, input int tag, input logic [63:0] value,
-                                           input int due);
+  function automatic int schedule_syndrome_after(input int c, input int tag,
+                                                 input logic [63:0] value, input int due,
+                                                 input int earliest);
     int at;
     if (due <= driven_cycle[c]) due = driven_cycle[c] + 1;
-    at = free_syn_slot(c, due);
+    if (due < earliest) due = earliest;
+    at = free_syn_slot(c, due, earliest);
     syn_slot_valid[c][at % SLOTS] = 1'b1;
     syn_slot_stale[c][at % SLOTS] = 1'b0;
     syn_slot_tag[c][at % SLOTS]   = 7'(tag);
     syn_slot_value[c][at % SLOTS] = value;
     pending_syn[c]++;
     return at;
+  endfunction
+
+  function automatic int schedule_syndrome(input int c, input int tag, input logic [63:0] value,
+                                           input int due);
+    return schedule_syndrome_after(c, tag, value, due, 0);
   endfunction
 
   function automatic int free_rd_slot(input int c, input int due);
@@ -1044,7 +1059,17 @@ module rpb_tb;
                        expected.command));
         return;
       end
-      if (seen.verify != 0) start_verify(c, tag);
+      if (seen.verify != 0) begin
+        bit pending;
+        pending = 1'b0;
+        for (int s = 0; s < SLOTS; s++) begin
+          if (rd_slot_valid[c][s] && rd_slot_tag[c][s] == 9'(seen.tag)) pending = 1'b1;
+        end
+        readback_tag_rule: assert (!pending)
+          else $error("ch%0d: verify-read %03h requested again with an old read-back in flight",
+                      c, seen.tag);
+        start_verify(c, tag);
+      end
     end else if (seen.verify != 0) begin
       fail($sformatf("ch%0d: unexpected verify request for tag %03h", c, seen.tag));
     end else begin
@@ -1082,6 +1107,7 @@ module rpb_tb;
       if (ent_tries[c][tag] > TRIES) fail($sformatf("ch%0d: tag %0d replayed a fourth time", c, tag));
       ent_state[c][tag] = ENTRY_RESENT;
       active[c]         = tag;
+      replay_start[c][tag] = cycle;
       replays[c]++;
       if (replay_limit_tag[c] == tag) begin
         replay_checks++;
@@ -1092,6 +1118,14 @@ module rpb_tb;
         end
         if (cycle - replay_limit_start[c] < replay_latency_min) begin
           replay_latency_min = cycle - replay_limit_start[c];
+        end
+        if (replay_expected[c].size() > 0) begin
+          int expected;
+          expected = replay_expected[c].pop_front();
+          if (cycle - replay_limit_start[c] != expected) begin
+            fail($sformatf("ch%0d: replay of tag %0d %0d cycles after its syndromes, expected %0d",
+                           c, tag, cycle - replay_limit_start[c], expected));
+          end
         end
         replay_limit_tag[c] = -1;
       end
@@ -1160,9 +1194,15 @@ module rpb_tb;
     end
     dram[c][burst_addr[c][id]]         = {beat_data(codewords), dfi_low[c]};
     if (!plan.syn_hold[tries]) begin
-      // The last beat left the output register at the previous edge
-      void'(schedule_syndrome(c, tag, plan.syndromes[tries],
-                              cycle - 1 + int'(plan.syn_latency[tries])));
+      int at;
+
+      // The last beat left the output register at the previous edge, so the
+      // first legal sample is the next edge
+      at = schedule_syndrome_after(c, tag, plan.syndromes[tries],
+                                   cycle - 1 + int'(plan.syn_latency[tries]), cycle + 1);
+      syndrome_timing_rule: assert (at >= cycle + 1)
+        else $error("ch%0d: syndromes of tag %0d due at %0d, before beat 1 has left dfi_", c,
+                    tag, at);
     end
   endfunction
 
@@ -1285,6 +1325,10 @@ module rpb_tb;
       ctl_phase[c]   = 0;
     end
     if (ctl_phase[c] == 1) begin
+      if (knob_pause_at[c] < 0 && pause_at_q[c].size() > 0) begin
+        knob_pause_at[c]     = pause_at_q[c].pop_front();
+        knob_pause_length[c] = pause_length_q[c].pop_front();
+      end
       if (chance(knob_gap_beat)) begin
         drive_idle_beat(c);
         return;
@@ -1308,7 +1352,7 @@ module rpb_tb;
     end
     // The controller drains its verify-reads before writing after a core reset
     if (!knob_traffic[c] || (knob_burst_limit[c] >= 0 && created[c] >= knob_burst_limit[c]) ||
-        stale_rd[c] != 0) begin
+        stale_rd[c] != 0 || cycle < knob_start_at[c]) begin
       drive_idle_beat(c);
       ctl_self_idle[c] = 1'b1;
       return;
@@ -1951,8 +1995,8 @@ module rpb_tb;
   endtask
 
   // The controller pauses between the beats of a burst just as a replay
-  // starts, so that the hold gap must count idle cycles (protocol model
-  // faults gap_counts_cycles and no_beat_pairing)
+  // starts, so that beat 0 must wait for its beat 1 inside the block
+  // (protocol model fault beat_zero_not_held)
   task automatic pause_cases(input int c);
     plan_t plan;
     int    held;
@@ -1971,6 +2015,93 @@ module rpb_tb;
       wait_ended(c, held, 1000);
       wait_cycles(urange(20, 60));
     end
+  endtask
+
+  // One replay of a burst held in SENT, with ingress bursts accepted at exact
+  // edges around its syndromes at N. Edges are relative to N, a pause gives
+  // the beat-0 edge of a burst and the cycles its beat 1 is held back.
+  task automatic replay_phase(input int c, input string name, input int first, input int bursts,
+                              input bit again, input int latency, input int latency_again,
+                              input int pause_burst0 [2], input int pause_length [2]);
+    plan_t plan;
+    int    held;
+    int    tag;
+    int    sample;
+    int    at;
+    note(c, $sformatf("replay phase case %s", name));
+    plan = replay_plan(60, READ_MATCH, 12);
+    plan.syn_hold[0] = 1'b1;
+    if (again) begin
+      plan.syndromes[1]   = uncorrectable_syndromes(1);
+      plan.syn_latency[1] = 8'd2;
+    end
+    send_burst(c, plan, held);
+    wait_sent(c, held);
+    wait_cycles(12);
+
+    tag    = burst_tag_dfi[c][id_of(held)];
+    sample = cycle + 30;
+    at     = schedule_syndrome(c, tag, uncorrectable_syndromes(1), sample);
+    if (at != sample) fail($sformatf("ch%0d: case %s has no syndrome slot at N", c, name));
+    replay_expected[c].push_back(latency);
+    if (again) replay_expected[c].push_back(latency_again);
+    for (int k = 0; k < 2; k++) begin
+      if (pause_length[k] > 0) begin
+        pause_at_q[c].push_back(sample + pause_burst0[k]);
+        pause_length_q[c].push_back(pause_length[k] - 1);
+      end
+    end
+    knob_start_at[c]    = sample + first - 1;
+    knob_burst_limit[c] = created[c] + bursts;
+    wait_ended(c, held, 2000);
+    while (created[c] < knob_burst_limit[c] || live_count[c] != 0) begin
+      @(posedge clk);
+      if (cycle > sample + 3000) begin
+        fail($sformatf("ch%0d: case %s did not end", c, name));
+        break;
+      end
+    end
+    if (replay_expected[c].size() != 0) begin
+      fail($sformatf("ch%0d: case %s left %0d replay latencies unchecked", c, name,
+                     replay_expected[c].size()));
+      replay_expected[c].delete();
+    end
+    knob_start_at[c] = 0;
+    wait_cycles(20);
+  endtask
+
+  // Directed replay timing on one channel with clean ingress bursts
+  // (protocol model faults no_spare_edge, beat_one_in_window, skid_of_three,
+  // hold_of_four and replay_waits_for_skid)
+  task automatic replay_phase_cases(input int c);
+    int none   [2];
+    int at     [2];
+    int length [2];
+    knob_unc_first     = 0;
+    knob_corr_first    = 0;
+    knob_lat_first_min = 40;
+    knob_lat_first_max = 40;
+    none = '{0, 0};
+
+    // Beat 0 of a burst in the codeword register at N+1, so the replay waits
+    // for the spare edge, and one edge later, so it goes at once
+    replay_phase(c, "spare edge", -11, 8, 1'b0, 7, 0, none, none);
+    replay_phase(c, "direct start", -10, 8, 1'b0, 6, 0, none, none);
+
+    // A single burst accepted at N and N+1 waits behind the replay
+    replay_phase(c, "burst in window", 0, 1, 1'b0, 6, 0, none, none);
+
+    // Beat 1 of the burst accepted at N-3 comes two edges after its beat 0,
+    // and the burst opened at N+2 completes at N+12
+    at     = '{-3, 2};
+    length = '{2, 10};
+    replay_phase(c, "late beat 1", -3, 3, 1'b0, 6, 0, at, length);
+
+    // The burst opened at N+4 completes at N+20, and the replay's own
+    // syndromes return uncorrectable at N+8 with beats in the skid buffer
+    at     = '{4, 0};
+    length = '{16, 0};
+    replay_phase(c, "open burst", -2, 4, 1'b1, 6, 6, at, length);
   endtask
 
   // Uncorrectable syndromes under full-rate traffic on every channel
@@ -2021,6 +2152,8 @@ module rpb_tb;
       end
       if (max_gap[c] > 4) fail($sformatf("ch%0d: ingress gap of %0d cycles", c, max_gap[c]));
     end
+    drain(3000);
+    replay_phase_cases(0);
     finish_test(3000);
     $display("FIGURE replay_latency_max %0d", replay_latency_max);
     $display("FIGURE replay_latency_min %0d", replay_latency_min);
@@ -2147,12 +2280,57 @@ module rpb_tb;
     wait_ended(c, serial, 1000);
     tag  = burst_tag_dfi[c][id_of(serial)];
     data = dram_of(c, serial);
-    plan = replay_plan(20, READ_MATCH, 10);
-    plan.syn_latency[1] = 8'd60;
-    send_burst(c, plan, serial);
-    wait_replayed(c, serial);
-    schedule_readback(c, verify_tag(tag, 1), data, cycle + 5, 0);
-    wait_ended(c, serial, 1000);
+
+    // The free-entry search chose the next tag while the first burst was
+    // live, so a burst held in SENT takes that one
+    begin
+      int filler;
+      plan = '0;
+      plan.syn_hold[0] = 1'b1;
+      send_burst(c, plan, filler);
+      wait_sent(c, filler);
+      wait_cycles(4);
+      plan = replay_plan(20, READ_MATCH, 10);
+      plan.syn_latency[1] = 8'd60;
+      send_burst(c, plan, serial);
+      wait_replayed(c, serial);
+      if (burst_tag_dfi[c][id_of(serial)] != tag) begin
+        fail($sformatf("ch%0d: burst after tag %0d took tag %0d, so the entry is not reused", c,
+                       tag, burst_tag_dfi[c][id_of(serial)]));
+      end
+      schedule_readback(c, verify_tag(tag, 1), data, cycle + 5, 0);
+      wait_ended(c, serial, 1000);
+      void'(schedule_syndrome(c, burst_tag_dfi[c][id_of(filler)], 64'h0, cycle + 2));
+      wait_ended(c, filler, 100);
+    end
+
+    // A mismatch queues a burst on the verify lane one or two edges before
+    // another burst's syndromes ask for a replay. The older request goes
+    // first, and the 7-cycle bound does not apply to the later one.
+    for (int delay = 1; delay <= 2; delay++) begin
+      int other;
+      int tag_other;
+      int last_beat;
+      plan = replay_plan(20, READ_MATCH, 10);
+      plan.syn_hold[0] = 1'b1;
+      send_burst(c, plan, other);
+      wait_sent(c, other);
+      send_burst(c, replay_plan(20, READ_HOLD, 0), serial);
+      wait_verify(c, serial, 1);
+      tag       = burst_tag_dfi[c][id_of(serial)];
+      tag_other = burst_tag_dfi[c][id_of(other)];
+      data      = dram_of(c, serial);
+      data[300] = ~data[300];
+      last_beat = cycle + 11;
+      schedule_readback(c, verify_tag(tag, 1), data, last_beat - 1, 0);
+      void'(schedule_syndrome(c, tag_other, uncorrectable_syndromes(1), last_beat + delay));
+      wait_ended(c, serial, 1000);
+      wait_ended(c, other, 1000);
+      if (replay_start[c][tag_other] < replay_start[c][tag]) begin
+        fail($sformatf("ch%0d: tag %0d replayed at %0d, before the try 2 of tag %0d at %0d", c,
+                       tag_other, replay_start[c][tag_other], tag, replay_start[c][tag]));
+      end
+    end
 
     // A read-back and a second syndrome for a burst in SENT, and both for
     // its entry once free
@@ -2382,6 +2560,19 @@ module rpb_tb;
         for (int w = 0; w < 8; w++) data[64*w +: 64] = known_answer[(8 * b + w + 8 * c) % KNOWN_ANSWERS][63:0];
         directed_data[plan_key(c, next_serial[c] + 2 + b)] = data;
       end
+    end
+    // Two corrected codewords on every try, which revision B replays once
+    // (protocol model fault revision_b_every_try)
+    for (int c = 0; c < CH; c++) begin
+      plan_t plan;
+      plan = '0;
+      for (int t = 0; t <= TRIES; t++) begin
+        plan.syndromes[t]   = corrected_syndromes(2);
+        plan.syn_latency[t] = 8'd20;
+        plan.read_mode[t]   = READ_MATCH;
+        plan.read_delay[t]  = 10'd10;
+      end
+      directed_plan[plan_key(c, next_serial[c] + 40)] = plan;
     end
     knob_corr_first    = 900;
     knob_corr_max      = 8;
