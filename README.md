@@ -36,7 +36,7 @@ rests on typical-only Liberty and is an estimate too.
 | Block outline | about 2:1 | 466.1 x 234.9 um | 003 | d008bef |
 | Channels between slices | at most 12 um | 9.936 um | 003 | d008bef |
 | Replay latency, syndrome pins to first beat | at most 7 cycles | 6 to 7 over 70 checked replays | bench `replay` | 0339635 |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top: both met; slice: 24 of 30 (pending) | `signoff --only mutants` | e65002f |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top: both met; slice: 25 of 30 (pending) | `signoff --only mutants` | e65002f |
 | Static IR drop | 3% per rail (1% slice, 2% top) | not measured yet | | |
 | Hold at FF, routed timing, DRC, LVS | sign-off | not run yet | | |
 
@@ -50,7 +50,7 @@ with its bad cases.
 
 Open:
 
-- The slice's bench catches 24 of 30 mutants over all modules, two short of
+- The slice's bench catches 25 of 30 mutants over all modules, one short of
   the bar. The survivors need a case with both queue lanes pushing in one
   cycle and one that fills all 128 entries after a core reset
   (`signoff/pending`).
