@@ -36,7 +36,7 @@ rests on typical-only Liberty and is an estimate too.
 | Block outline | about 2:1 | 466.1 x 234.9 um | 003 | d008bef |
 | Channels between slices | at most 12 um | 9.936 um | 003 | d008bef |
 | Replay latency, syndrome pins to first beat | at most 7 cycles | 6 to 7 over 70 checked replays | bench `replay` | 0339635 |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top: both met; slice: 25 of 30 (pending) | `signoff --only mutants` | e65002f |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top: both met; slice: 25 of 30 (pending) | `make ci`, mutants | 4a23eef |
 | Static IR drop | 3% per rail (1% slice, 2% top) | not measured yet | | |
 | Hold at FF, routed timing, DRC, LVS | sign-off | not run yet | | |
 
@@ -69,7 +69,7 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks of both levels, both levels through placement, early sign-off and floorplan checks |
+| `make ci` | the test command: lock, design, bench and mutants of both levels, both levels through placement, early sign-off and floorplan checks (about 30 minutes on 15 cores) |
 | `make slice-place`, `make top-place` | one level through placement, into `build/` |
 | `make model` | both Murphi models |
 | `signoff run signoff/rpb_top.toml` | the sign-off of a level |
