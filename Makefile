@@ -11,6 +11,7 @@ export FLOW_LIB := flow/lib
 export YOSYS_MAX_THREADS := 1
 YOSYS    := yosys -q
 OPENROAD := openroad -no_init -exit -threads 4
+OPENROAD_ROUTE := openroad -no_init -exit -threads 8
 SIGNOFF  := signoff
 
 .DEFAULT_GOAL := all
@@ -36,12 +37,40 @@ define stamp
 endef
 
 # ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SLICE_LEFS := $(KIT_LEFS) $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_128x64,$(KIT_DIR)/lef/$(macro).lef)
+PYTHON_EXE ?= python3
+
+# The SRAM views have no layout, so their cells stay empty in the GDS.
+# The layer tech file names its LEFs relative to the DEF's folder.
+# $(call stream_gds,DESIGN,BUILD,LEFS,GDS)
+define stream_gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+	  --output $(2)/klayout.lyt --lef-files $(3) --reference-dir $(2)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(2)/7_final.def \
+	  -rd in_files="$(4)" -rd seal_file="" -rd out_file=$(2)/7_final.gds.tmp -rd tech_file=$(2)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(2)/logs/7_gds.log 2>&1 \
+	  || { tail -20 $(2)/logs/7_gds.log; exit 1; }
+	mv $(2)/7_final.gds.tmp $(2)/7_final.gds
+endef
+
+# ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
 
 LEVEL_TARGETS :=
 include flow/rpb_slice/rules.mk
--include flow/rpb_top/rules.mk
+include flow/rpb_top/rules.mk
+
+# Own checks of the finished layouts and netlists
+-include flow/checks.mk
+-include flow/signoff_checks.mk
 
 all: $(LEVEL_TARGETS)
 
@@ -55,3 +84,11 @@ ci:
 
 model:
 	$(MAKE) -C model
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh

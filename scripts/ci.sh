@@ -52,7 +52,7 @@ flow_checks() {
   signoff_step slice-early run signoff/rpb_slice.toml --early build/rpb_slice/3_place.odb --out "$out/slice-early"
   step slice-floorplan make slice-check
   step top-place make top-place
-  signoff_step top-early run signoff/rpb_top.toml --early build/rpb_top/3_place.odb --out "$out/top-early"
+  signoff_step top-early run signoff/rpb_top.toml --early build/rpb_top/3_place.odb -D slice_views=build/rpb_top/abstract --out "$out/top-early"
   step top-floorplan make top-check
   step floorplan-cases make top-check-cases
 }

@@ -6,11 +6,10 @@
 include = "signoff/rpb_slice.limits.toml"
 design = "designs/rpb_slice.json"
 
-# The placed database stands in for the routed one until the layout is
-# finished.
 [files]
 synth = "build/rpb_slice/1_synth.v"
-odb   = "build/rpb_slice/3_place.odb"
+odb   = "build/rpb_slice/7_final.odb"
+gds   = "build/rpb_slice/7_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -83,7 +82,7 @@ model = ["tb/macros/fakeram7_128x64.v"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops replace the plain flops at placement, and the chains are stitched after it"
+reason = "scan flops replace the plain flops at placement, and the chains are stitched by location after it"
 
 # ----------------------------------------------------------------------------
 # Flow checks

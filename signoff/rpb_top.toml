@@ -6,11 +6,16 @@
 include = "signoff/rpb_top.limits.toml"
 design = "design.json"
 
-# The placed database stands in for the routed one until the layout is
-# finished.
+# The routed slice's timing views. Before the slice is routed, the checks
+# before routing read the placed slice's abstract in their place
+# (-D slice_views=build/rpb_top/abstract).
+[vars]
+slice_views = "build/rpb_slice/views"
+
 [files]
 synth = "build/rpb_top/1_synth.v"
-odb   = "build/rpb_top/3_place.odb"
+odb   = "build/rpb_top/7_final.odb"
+gds   = "build/rpb_top/7_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -54,11 +59,13 @@ model = ["tb/macros/fakeram7_256x32.v"]
 name  = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.v"]
 
-# The slice abstract, written from the slice's placed database
+# The slice's LEF is the abstract that the top was placed with. Its timing
+# views and GDS come from the routed slice.
 [[macro]]
 name = "rpb_slice"
 lef  = "build/rpb_top/abstract/rpb_slice.lef"
-lib  = { slow = "build/rpb_top/abstract/rpb_slice_SS.lib", typical = "build/rpb_top/abstract/rpb_slice_TT.lib", fast = "build/rpb_top/abstract/rpb_slice_FF.lib" }
+gds  = "build/rpb_slice/7_final.gds"
+lib  = { slow = "$slice_views/rpb_slice_SS.lib", typical = "$slice_views/rpb_slice_TT.lib", fast = "$slice_views/rpb_slice_FF.lib" }
 
 # ----------------------------------------------------------------------------
 # Inserted test logic
@@ -68,4 +75,4 @@ lib  = { slow = "build/rpb_top/abstract/rpb_slice_SS.lib", typical = "build/rpb_
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops replace the plain flops at placement, and the chains are stitched after it"
+reason = "scan flops replace the plain flops at placement, and the chains are stitched by location after it"

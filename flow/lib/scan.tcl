@@ -72,3 +72,214 @@ proc swap_scan_flops {enable_port tie_cell {keep {}}} {
   puts "scan: $swapped flops swapped"
   return $swapped
 }
+
+# ----------------------------------------------------------------------------
+# Chain stitching
+# ----------------------------------------------------------------------------
+
+# The clock port that reaches a pin, traced back through buffers,
+# inverters and clock gates. Before the tree is built these are all there is.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+proc flop_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Orders a group of flops in bands of band_dbu height, running along x and
+# turning at each band. Bands run north to south, or south to north when
+# upward is set.
+proc serpentine_order {flops band_dbu upward} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [flop_center $inst] x y
+    set band [expr {$y / $band_dbu}]
+    if {!$upward} {
+      set band [expr {-$band}]
+    }
+    lappend keyed [list $band $x $inst]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  set ordered {}
+  set run {}
+  set current ""
+  set reverse 0
+  foreach item $keyed {
+    lassign $item band x inst
+    if {$band ne $current && [llength $run]} {
+      if {$reverse} { set run [lreverse $run] }
+      lappend ordered {*}$run
+      set run {}
+      set reverse [expr {!$reverse}]
+    }
+    set current $band
+    lappend run $inst
+  }
+  if {$reverse} { set run [lreverse $run] }
+  lappend ordered {*}$run
+  return $ordered
+}
+
+# A port's single load pin or driver pin, past its port buffer if it has one
+proc port_net {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $port"
+  }
+  return [$bterm getNet]
+}
+
+# The buffer input that the RTL's constant scan output reaches, found by
+# walking back from the port to the tie cell.
+proc tied_output_pin {port} {
+  set net [port_net $port]
+  set load NULL
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match TIELO* [[$inst getMaster] getName]]} {
+      return $load
+    }
+    set load [$inst findITerm A]
+    if {$load eq "NULL"} break
+    set net [$load getNet]
+  }
+  error "scan: $port is not driven by a tied buffer chain"
+}
+
+# Stitches every scan flop into chains by location. chains_by_clock lists,
+# for each clock port, the chain indices (scan_in and scan_out bits) that
+# its flops fill. The flops of one clock are cut into two strips a chain by
+# x, with equal counts. Each chain runs south along its west strip and
+# back north along its east one, so that it starts and ends near the scan
+# pins on the north edge.
+proc stitch_scan_chains {chains_by_clock report band_um buffer_cell} {
+  set block [ord::get_db_block]
+  set band_dbu [expr {int($band_um * [$block getDbUnitsPerMicron])}]
+
+  set by_clock [dict create]
+  set unclocked {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set clock [clock_source [$inst findITerm CLK]]
+    if {$clock eq ""} {
+      lappend unclocked [$inst getName]
+      continue
+    }
+    dict lappend by_clock $clock $inst
+  }
+  if {[llength $unclocked]} {
+    error "scan: [llength $unclocked] scan flops reach no clock port: [join [lrange $unclocked 0 4] {, }]"
+  }
+  foreach clock [dict keys $by_clock] {
+    if {![dict exists $chains_by_clock $clock]} {
+      error "scan: [llength [dict get $by_clock $clock]] scan flops on clock $clock, which has no chains"
+    }
+  }
+
+  set out [open $report.tmp w]
+  puts $out "chain\tposition\tinstance\tclock"
+  set tied {}
+  dict for {clock indices} $chains_by_clock {
+    set flops {}
+    foreach inst [dict get $by_clock $clock] {
+      lassign [flop_center $inst] x y
+      lappend flops [list $x $inst]
+    }
+    set flops [lsort -integer -index 0 $flops]
+    set strips [expr {2 * [llength $indices]}]
+    set count [llength $flops]
+
+    for {set k 0} {$k < [llength $indices]} {incr k} {
+      set chain [lindex $indices $k]
+      set members {}
+      foreach strip [list [expr {2 * $k}] [expr {2 * $k + 1}]] {
+        set first [expr {$strip * $count / $strips}]
+        set last [expr {($strip + 1) * $count / $strips - 1}]
+        set group {}
+        foreach item [lrange $flops $first $last] {
+          lappend group [lindex $item 1]
+        }
+        lappend members {*}[serpentine_order $group $band_dbu [expr {$strip % 2}]]
+      }
+
+      set previous [port_net "scan_in\[$chain\]"]
+      set position 0
+      foreach inst $members {
+        set si [$inst findITerm SI]
+        set old [$si getNet]
+        if {$old ne "NULL"} {
+          $si disconnect
+          lappend tied $old
+        }
+        $si connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+          set previous [odb::dbNet_create $block "scan_chain${chain}_$position"]
+          [$inst findITerm QN] connect $previous
+        }
+        puts $out "$chain\t$position\t[$inst getName]\t$clock"
+        incr position
+      }
+      set end [tied_output_pin "scan_out\[$chain\]"]
+      lappend tied [$end getNet]
+      $end disconnect
+      $end connect $previous
+      puts "scan: chain $chain on $clock, $position flops"
+    }
+  }
+  close $out
+  file rename -force $report.tmp $report
+
+  # Tie cells left without loads
+  set removed 0
+  foreach net [lsort -unique $tied] {
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+    foreach iterm [$net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+      incr removed
+    }
+    odb::dbNet_destroy $net
+  }
+  puts "scan: $removed tie cells removed"
+
+  # Scan inputs get a port buffer like every other switching input.
+  dict for {clock indices} $chains_by_clock {
+    foreach chain $indices {
+      set net [port_net "scan_in\[$chain\]"]
+      insert_buffer -net [$net getName] -buffer_cell $buffer_cell \
+        -buffer_name "scan_in${chain}_port_buffer" -net_name "scan_in${chain}_buffered"
+    }
+  }
+}

@@ -16,9 +16,11 @@ set_thread_count 4
 # ----------------------------------------------------------------------------
 
 # A level that holds hardened blocks names their views in design_block_lefs
-# and design_block_liberty (for design_corner).
-proc read_level_views {} {
-  global design_vts design_corner design_macros design_block_lefs design_block_liberty
+# and in block_liberty_files, a proc of its setup that gives one corner's.
+# With a list of corners the session times each of them, as the stages
+# from the clock tree on do, so that hold is repaired at FF too.
+proc read_level_views {{corners {}}} {
+  global design_vts design_corner design_macros design_block_lefs
 
   # The kit's Liberty puts timing groups on some output pins, which
   # OpenSTA reports for every such cell and then ignores.
@@ -37,17 +39,28 @@ proc read_level_views {} {
     }
   }
 
+  set single [expr {![llength $corners]}]
+  if {$single} {
+    set corners [list $design_corner]
+  } else {
+    define_corners {*}$corners
+  }
+
   # Kit cells first, because the first Liberty file sets the SDC units
-  # (ps and fF) and the macros' files are in ns and pF.
-  foreach file [kit_liberty_files $design_corner $design_vts] {
-    read_liberty $file
-  }
-  foreach file [kit_macro_liberty $design_macros] {
-    read_liberty $file
-  }
-  if {[info exists design_block_liberty]} {
-    foreach file $design_block_liberty {
-      read_liberty $file
+  # (ps and fF) and the macros' files are in ns and pF. The SRAMs have one
+  # typical view, which serves every corner under the SDC's derate.
+  foreach corner $corners {
+    set files [kit_liberty_files $corner $design_vts]
+    lappend files {*}[kit_macro_liberty $design_macros]
+    if {[llength [info procs block_liberty_files]]} {
+      lappend files {*}[block_liberty_files $corner]
+    }
+    foreach file $files {
+      if {$single} {
+        read_liberty $file
+      } else {
+        read_liberty -corner $corner $file
+      }
     }
   }
 }
@@ -79,8 +92,8 @@ proc open_netlist {netlist} {
   set_level_parasitics
 }
 
-proc open_stage {database} {
-  read_level_views
+proc open_stage {database {corners {}}} {
+  read_level_views $corners
   read_db $database
   set_level_dont_use
   set_level_parasitics

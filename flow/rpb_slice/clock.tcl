@@ -1,10 +1,15 @@
 # ============================================================================
 # clock.tcl
-# rpb_slice clock tree stage
+# rpb_slice clock tree from the clk pin
 # ============================================================================
 
-# The tree grows from the clk pin in the middle of the north edge, with the
-# SRAM clock pins on the register tree. This stage is not written yet, so
-# it stops rather than pass an unclocked database on.
+# The SRAMs come off the root while the tree is built, so that the builder
+# does not give them a macro tree of their own, and go onto the nearest
+# leaf of the register tree afterwards.
+set detached [detach_sram_clocks $design_macros $design_clock]
 
-error "rpb_slice: the clock tree stage is not written yet"
+clock_tree_synthesis -buf_list $clock_buffer_cells -root_buf $clock_root_cell \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+
+attach_sram_clocks $detached $design_clock

@@ -1,6 +1,6 @@
 # ============================================================================
 # rules.mk
-# rpb_slice stages from synthesis to placement
+# rpb_slice stages from synthesis to GDS and views
 # ============================================================================
 
 SLICE_SETUP := flow/rpb_slice/setup.tcl
@@ -8,12 +8,21 @@ SLICE_BUILD := build/rpb_slice
 SLICE_JSON  := designs/rpb_slice.json
 SLICE_RTL   := $(shell jq -r '.files[]' $(SLICE_JSON))
 SLICE_RUN   := LEVEL_SETUP=$(SLICE_SETUP) LEVEL_BUILD=$(SLICE_BUILD)
+SLICE_VIEWS := $(SLICE_BUILD)/views/rpb_slice.lef \
+               $(foreach corner,SS TT FF,$(SLICE_BUILD)/views/rpb_slice_$(corner).lib)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-early slice-picture slice-clean
+.PHONY: slice-synth slice-floorplan slice-place slice-scan slice-cts slice-route slice-final \
+        slice-gds slice-views slice-early slice-picture slice-clean
 slice-synth:     $(SLICE_BUILD)/1_synth.v
 slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
 slice-place:     $(SLICE_BUILD)/3_place.odb
-LEVEL_TARGETS += slice-place
+slice-scan:      $(SLICE_BUILD)/4_scan.odb
+slice-cts:       $(SLICE_BUILD)/5_cts.odb
+slice-route:     $(SLICE_BUILD)/6_route.odb
+slice-final:     $(SLICE_BUILD)/7_final.odb
+slice-gds:       $(SLICE_BUILD)/7_final.gds
+slice-views:     $(SLICE_VIEWS)
+LEVEL_TARGETS += slice-gds slice-views
 
 $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports:
 	mkdir -p $@
@@ -55,6 +64,78 @@ $(SLICE_BUILD)/3_place.stamp: $(SLICE_BUILD)/2_floorplan.odb constraints/rpb_sli
 $(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/3_place.stamp | $(SLICE_BUILD)/logs
 	$(SLICE_RUN) $(OPENROAD) $(FLOW_LIB)/place.tcl > $(SLICE_BUILD)/logs/3_place.log 2>&1 \
 	  || { tail -30 $(SLICE_BUILD)/logs/3_place.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Scan stitching
+# ----------------------------------------------------------------------------
+
+$(SLICE_BUILD)/4_scan.stamp: $(SLICE_BUILD)/3_place.odb $(FLOW_LIB)/stitch.tcl $(FLOW_LIB)/scan.tcl \
+    $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/checks.tcl $(FLOW_LIB)/reports.tcl FORCE
+	$(call stamp,$(SLICE_SETUP),scan place)
+
+$(SLICE_BUILD)/4_scan.odb: $(SLICE_BUILD)/4_scan.stamp | $(SLICE_BUILD)/logs
+	$(SLICE_RUN) $(OPENROAD) $(FLOW_LIB)/stitch.tcl > $(SLICE_BUILD)/logs/4_scan.log 2>&1 \
+	  || { tail -30 $(SLICE_BUILD)/logs/4_scan.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+$(SLICE_BUILD)/5_cts.stamp: $(SLICE_BUILD)/4_scan.odb flow/rpb_slice/clock.tcl $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/clock.tcl \
+    constraints/rpb_slice.func.sdc $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/checks.tcl \
+    $(FLOW_LIB)/reports.tcl FORCE
+	$(call stamp,$(SLICE_SETUP),clock place)
+
+$(SLICE_BUILD)/5_cts.odb: $(SLICE_BUILD)/5_cts.stamp | $(SLICE_BUILD)/logs
+	$(SLICE_RUN) $(OPENROAD) $(FLOW_LIB)/cts.tcl > $(SLICE_BUILD)/logs/5_cts.log 2>&1 \
+	  || { tail -30 $(SLICE_BUILD)/logs/5_cts.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+$(SLICE_BUILD)/6_route.stamp: $(SLICE_BUILD)/5_cts.odb $(FLOW_LIB)/route.tcl $(FLOW_LIB)/clock.tcl \
+    constraints/rpb_slice.func.sdc $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/checks.tcl \
+    $(FLOW_LIB)/reports.tcl FORCE
+	$(call stamp,$(SLICE_SETUP),route clock place)
+
+$(SLICE_BUILD)/6_route.odb: $(SLICE_BUILD)/6_route.stamp | $(SLICE_BUILD)/logs
+	$(SLICE_RUN) $(OPENROAD_ROUTE) $(FLOW_LIB)/route.tcl > $(SLICE_BUILD)/logs/6_route.log 2>&1 \
+	  || { tail -30 $(SLICE_BUILD)/logs/6_route.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Fill, final netlist, parasitics and GDS
+# ----------------------------------------------------------------------------
+
+$(SLICE_BUILD)/7_final.stamp: $(SLICE_BUILD)/6_route.odb $(FLOW_LIB)/finish.tcl \
+    $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/checks.tcl $(FLOW_LIB)/reports.tcl FORCE
+	$(call stamp,$(SLICE_SETUP),finish)
+
+$(SLICE_BUILD)/7_final.odb: $(SLICE_BUILD)/7_final.stamp | $(SLICE_BUILD)/logs
+	$(SLICE_RUN) $(OPENROAD) $(FLOW_LIB)/finish.tcl > $(SLICE_BUILD)/logs/7_final.log 2>&1 \
+	  || { tail -30 $(SLICE_BUILD)/logs/7_final.log; exit 1; }
+
+$(SLICE_BUILD)/7_final.v $(SLICE_BUILD)/7_final.def $(SLICE_BUILD)/7_final.spef: $(SLICE_BUILD)/7_final.odb
+
+$(SLICE_BUILD)/7_final.gds: $(SLICE_BUILD)/7_final.def
+	$(call stream_gds,rpb_slice,$(SLICE_BUILD),$(SLICE_LEFS),$(KIT_GDS))
+
+# ----------------------------------------------------------------------------
+# Views for the top
+# ----------------------------------------------------------------------------
+
+# Each corner's Liberty is written in a session of its own.
+$(SLICE_BUILD)/views/views.stamp: $(SLICE_BUILD)/7_final.odb flow/rpb_top/abstract.tcl \
+    flow/rpb_top/slice_views.sdc $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl FORCE
+	$(call stamp,$(TOP_SETUP),abstract)
+
+$(SLICE_BUILD)/views/rpb_slice.lef: $(SLICE_BUILD)/views/rpb_slice_SS.lib
+
+$(SLICE_BUILD)/views/rpb_slice_%.lib: $(SLICE_BUILD)/views/views.stamp | $(SLICE_BUILD)/logs
+	ABSTRACT_CORNER=$* ABSTRACT_SOURCE=$(SLICE_BUILD)/7_final.odb ABSTRACT_DIR=$(SLICE_BUILD)/views \
+	  ABSTRACT_SPEF=$(SLICE_BUILD)/7_final.spef LEVEL_SETUP=flow/rpb_top/setup.tcl LEVEL_BUILD=build/rpb_top \
+	  $(OPENROAD) flow/rpb_top/abstract.tcl > $(SLICE_BUILD)/logs/8_views_$*.log 2>&1 \
+	  || { tail -20 $(SLICE_BUILD)/logs/8_views_$*.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Sign-off before routing

@@ -98,6 +98,43 @@ set place_report_paths        20
 set place_case_ports          {scan_en 0}
 
 # ----------------------------------------------------------------------------
+# Scan stitching
+# ----------------------------------------------------------------------------
+
+# Chain indices by clock port. Each chain is two strips of flops wide and
+# snakes along x in bands of scan_band_um.
+set scan_chains_by_clock       {clk {0 1 2 3 4 5 6 7}}
+set scan_band_um               2.16
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Tree wires on M5, whose resistance the estimate should use. Timing from
+# here on is repaired at SS for setup and at FF for hold. The hold margin
+# keeps 6 ps for flat timing across the hierarchy, plus some for routing.
+set clock_corners              {SS FF}
+set clock_wire_layer           M5
+set clock_buffers              {BUFx4 BUFx8 BUFx12}
+set clock_root_buffer          BUFx12
+set clock_cluster_size         12
+set clock_cluster_diameter     25
+set clock_setup_margin         10
+set clock_hold_margin          8
+set clock_hold_buffer_percent  40
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+
+# Global routing keeps a quarter of every layer's capacity in reserve, as
+# the kit's own setting does. Detailed routing runs on eight threads.
+set route_layer_adjustments    {M2-M6 0.25}
+set route_threads              8
+set route_end_iteration        64
+set finish_fill_cells          {FILLER FILLERxp5}
+
+# ----------------------------------------------------------------------------
 # Floorplan and scan targets
 # ----------------------------------------------------------------------------
 

@@ -8,7 +8,14 @@
 
 source $::env(FLOW_LIB)/session.tcl
 
+# The routed slice's views for the clock tree stages on come from the same
+# script, with the source, folder and parasitics given by the caller.
 set corner $::env(ABSTRACT_CORNER)
+if {[info exists ::env(ABSTRACT_SOURCE)]} {
+  set abstract_source $::env(ABSTRACT_SOURCE)
+  set abstract_dir $::env(ABSTRACT_DIR)
+  set abstract_clock_tree_built 1
+}
 file mkdir $abstract_dir
 
 foreach file [kit_liberty_files $corner $design_vts] {
@@ -30,7 +37,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     break
   }
 }
-if {$placed} {
+if {[info exists ::env(ABSTRACT_SPEF)]} {
+  read_spef $::env(ABSTRACT_SPEF)
+} elseif {$placed} {
   estimate_parasitics -placement
 }
 

@@ -13,13 +13,18 @@ TOP_CORNERS  := SS TT FF
 TOP_VIEWS    := $(TOP_ABSTRACT)/rpb_slice.lef $(foreach corner,$(TOP_CORNERS),$(TOP_ABSTRACT)/rpb_slice_$(corner).lib)
 TOP_CHECK    := openroad -python -exit scripts/check_floorplan.py
 
-.PHONY: top-abstract top-synth top-floorplan top-place top-early top-early-synth top-check slice-check \
+.PHONY: top-abstract top-synth top-floorplan top-place top-scan top-cts top-route top-final top-gds top-early top-early-synth top-check slice-check \
         top-check-cases top-clean
 top-abstract:  $(TOP_VIEWS)
 top-synth:     $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place:     $(TOP_BUILD)/3_place.odb
-LEVEL_TARGETS += top-place
+top-scan:      $(TOP_BUILD)/4_scan.odb
+top-cts:       $(TOP_BUILD)/5_cts.odb
+top-route:     $(TOP_BUILD)/6_route.odb
+top-final:     $(TOP_BUILD)/7_final.odb
+top-gds:       $(TOP_BUILD)/7_final.gds
+LEVEL_TARGETS += top-gds
 
 $(TOP_BUILD)/logs $(TOP_BUILD)/reports:
 	mkdir -p $@
@@ -65,6 +70,64 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.stamp | $(TOP_BUILD)/logs
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+# Scan stitching
+# ----------------------------------------------------------------------------
+
+$(TOP_BUILD)/4_scan.stamp: $(TOP_BUILD)/3_place.odb $(TOP_VIEWS) $(FLOW_LIB)/stitch.tcl $(FLOW_LIB)/scan.tcl \
+    $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/checks.tcl $(FLOW_LIB)/reports.tcl FORCE
+	$(call stamp,$(TOP_SETUP),scan place)
+
+$(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/4_scan.stamp | $(TOP_BUILD)/logs
+	$(TOP_RUN) $(OPENROAD) $(FLOW_LIB)/stitch.tcl > $(TOP_BUILD)/logs/4_scan.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/4_scan.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Clock tree, on the routed slice's views
+# ----------------------------------------------------------------------------
+
+$(TOP_BUILD)/5_cts.stamp: $(TOP_BUILD)/4_scan.odb $(SLICE_VIEWS) flow/rpb_top/clock.tcl \
+    $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/clock.tcl constraints/rpb_top.func.sdc $(FLOW_LIB)/session.tcl \
+    $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/checks.tcl $(FLOW_LIB)/reports.tcl FORCE
+	$(call stamp,$(TOP_SETUP),clock place)
+
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_cts.stamp | $(TOP_BUILD)/logs
+	$(TOP_RUN) $(OPENROAD) $(FLOW_LIB)/cts.tcl > $(TOP_BUILD)/logs/5_cts.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/5_cts.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+$(TOP_BUILD)/6_route.stamp: $(TOP_BUILD)/5_cts.odb $(SLICE_VIEWS) $(FLOW_LIB)/route.tcl $(FLOW_LIB)/clock.tcl \
+    constraints/rpb_top.func.sdc $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/checks.tcl \
+    $(FLOW_LIB)/reports.tcl FORCE
+	$(call stamp,$(TOP_SETUP),route clock place)
+
+$(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_route.stamp | $(TOP_BUILD)/logs
+	$(TOP_RUN) $(OPENROAD_ROUTE) $(FLOW_LIB)/route.tcl > $(TOP_BUILD)/logs/6_route.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/6_route.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Fill, final netlist, parasitics and GDS
+# ----------------------------------------------------------------------------
+
+$(TOP_BUILD)/7_final.stamp: $(TOP_BUILD)/6_route.odb $(FLOW_LIB)/finish.tcl \
+    $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/checks.tcl $(FLOW_LIB)/reports.tcl FORCE
+	$(call stamp,$(TOP_SETUP),finish)
+
+$(TOP_BUILD)/7_final.odb: $(TOP_BUILD)/7_final.stamp | $(TOP_BUILD)/logs
+	$(TOP_RUN) $(OPENROAD) $(FLOW_LIB)/finish.tcl > $(TOP_BUILD)/logs/7_final.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/7_final.log; exit 1; }
+
+$(TOP_BUILD)/7_final.v $(TOP_BUILD)/7_final.def $(TOP_BUILD)/7_final.spef: $(TOP_BUILD)/7_final.odb
+
+# The slices' own GDS replaces their abstracts.
+TOP_LEFS := $(KIT_LEFS) $(KIT_DIR)/lef/fakeram_256x64.lef $(TOP_ABSTRACT)/rpb_slice.lef
+
+$(TOP_BUILD)/7_final.gds: $(TOP_BUILD)/7_final.def $(SLICE_BUILD)/7_final.gds
+	$(call stream_gds,rpb_top,$(TOP_BUILD),$(TOP_LEFS),$(KIT_GDS) $(SLICE_BUILD)/7_final.gds)
+
+# ----------------------------------------------------------------------------
 
 $(TOP_BUILD)/3_place.stamp: $(TOP_BUILD)/2_floorplan.odb $(TOP_VIEWS) constraints/rpb_top.func.sdc \
     $(FLOW_LIB)/place.tcl $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl \
@@ -81,16 +144,24 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.stamp | $(TOP_BUILD)/logs
 # ----------------------------------------------------------------------------
 
 top-early: $(TOP_BUILD)/3_place.odb
-	$(SIGNOFF) run signoff/rpb_top.toml --early $< --out $(TOP_BUILD)/early
+	$(SIGNOFF) run signoff/rpb_top.toml --early $< -D slice_views=$(TOP_ABSTRACT) --out $(TOP_BUILD)/early
 
 # The same constraints on the synthesized netlist, which needs no layout
 top-early-synth: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)
-	$(SIGNOFF) run signoff/rpb_top.toml --early $< --out $(TOP_BUILD)/early_synth
+	$(SIGNOFF) run signoff/rpb_top.toml --early $< -D slice_views=$(TOP_ABSTRACT) --out $(TOP_BUILD)/early_synth
 
 top-check: $(TOP_BUILD)/3_place.odb
 	$(TOP_CHECK) $< $(TOP_SETUP)
 
 slice-check: $(SLICE_BUILD)/3_place.odb
+	$(TOP_CHECK) $< $(SLICE_SETUP)
+
+# The same targets on the finished layouts
+.PHONY: top-check-final slice-check-final
+top-check-final: $(TOP_BUILD)/7_final.odb
+	$(TOP_CHECK) $< $(TOP_SETUP)
+
+slice-check-final: $(SLICE_BUILD)/7_final.odb
 	$(TOP_CHECK) $< $(SLICE_SETUP)
 
 # Each case breaks one rule of a placed database, by an edit of the loaded

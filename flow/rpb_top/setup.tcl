@@ -34,7 +34,18 @@ set abstract_source              build/rpb_slice/3_place.odb
 set abstract_dir                 build/rpb_top/abstract
 set abstract_corners             {SS TT FF}
 set design_block_lefs            [list $abstract_dir/rpb_slice.lef]
-set design_block_liberty         [list $abstract_dir/rpb_slice_$design_corner.lib]
+set block_views_dir              build/rpb_slice/views
+
+# Placement reads the abstract of the placed slice. The stages from the
+# clock tree on set block_views_final and read the routed slice's views,
+# whose clock arcs give the slice's insertion delay.
+proc block_liberty_files {corner} {
+  global abstract_dir block_views_dir block_views_final
+  if {[info exists block_views_final] && $block_views_final} {
+    return [list $block_views_dir/rpb_slice_$corner.lib]
+  }
+  return [list $abstract_dir/rpb_slice_$corner.lib]
+}
 
 # The placed slice has no clock tree yet, so its views take an ideal clock.
 set abstract_clock_tree_built    0
@@ -156,6 +167,44 @@ set place_scan_keep              {*u_core_reset_sync.* *u_apb_reset_sync.* *firs
 
 # Test inputs and their functional values, as the func SDC sets them
 set place_case_ports             {scan_en 0 test_mode 0}
+
+# ----------------------------------------------------------------------------
+# Scan stitching
+# ----------------------------------------------------------------------------
+
+# Chain indices by clock port. Chain 7 holds the pclk registers, as the
+# SDC assumes. Each chain is two strips of flops wide and snakes along x
+# in bands of scan_band_um.
+set scan_chains_by_clock       {clk {0 1 2 3 4 5 6} pclk {7}}
+set scan_band_um               2.16
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# As in the slice, with the routed slice's timing views from here on.
+set clock_block_views_final    1
+set clock_corners              {SS FF}
+set clock_wire_layer           M5
+set clock_buffers              {BUFx4 BUFx8 BUFx12}
+set clock_root_buffer          BUFx12
+set clock_cluster_size         12
+set clock_cluster_diameter     25
+set clock_setup_margin         10
+set clock_hold_margin          8
+set clock_hold_buffer_percent  40
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+
+# The reserved M7 tracks are left out of the track grid at the floorplan,
+# so the router never uses them.
+set route_block_views_final    1
+set route_layer_adjustments    {M2-M7 0.25}
+set route_threads              8
+set route_end_iteration        64
+set finish_fill_cells          {FILLER FILLERxp5}
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets

@@ -1,0 +1,58 @@
+# ============================================================================
+# route.tcl
+# Global and detailed routing stage
+# ============================================================================
+
+source $::env(FLOW_LIB)/session.tcl
+source $::env(FLOW_LIB)/floorplan.tcl
+source $::env(FLOW_LIB)/checks.tcl
+source $::env(FLOW_LIB)/clock.tcl
+source $::env(FLOW_LIB)/reports.tcl
+
+if {[info exists route_block_views_final]} {
+  set block_views_final $route_block_views_final
+}
+open_stage $build/5_cts.odb $clock_corners
+set_thread_count $route_threads
+
+set ::clock_tree_built 1
+read_checked_sdc $design_sdc
+unset_case_analysis [get_ports $place_scan_enable]
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $design_signal_layers -clock $design_clock_layers
+foreach {layers adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+if {[llength [info procs route_keep_outs]]} {
+  route_keep_outs
+}
+global_route -congestion_iterations 50 -congestion_report_file [report_file 6_route_congestion.rpt] \
+  -verbose
+
+# Setup and hold once more on the routed estimate, ahead of the wires
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $clock_hold_margin -max_buffer_percent $clock_hold_buffer_percent
+detailed_placement
+check_placement -verbose -report_file_name [report_file 6_route_legality.txt]
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file [report_file 6_route_congestion_late.rpt]
+global_connect
+
+set_case_analysis 0 [get_ports $place_scan_enable]
+estimate_parasitics -global_routing
+report_clock_stage [report_file 6_grt_timing.txt] $place_report_paths
+unset_case_analysis [get_ports $place_scan_enable]
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc [report_file 6_route_drc.rpt] \
+  -droute_end_iter $route_end_iteration -verbose 1
+
+save_stage 6_route

@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff.sh
+# Whole sign-off of both levels and the own checks
+# ============================================================================
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/signoff-run
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name ($((SECONDS - start)) s)"
+    tail -25 "$out/$name.log" | sed 's/^/      /'
+    return 1
+  fi
+}
+
+# A whole run passes only on SIGNOFF PASS. OPEN means that every miss is
+# on the pending list, which still leaves the level unsigned.
+signoff_step() {
+  local name=$1
+  shift
+  step "$name" bash -c 'signoff "$@" | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF PASS"' _ "$@"
+}
+
+# ----------------------------------------------------------------------------
+# Slice: layout, views, sign-off
+# ----------------------------------------------------------------------------
+
+step slice-layout make slice-gds slice-views
+# The slice's run goes on beside the top's layout. Its counts are kept
+# apart, since it runs in a subshell.
+( signoff_step slice-signoff run signoff/rpb_slice.toml --out build/signoff/rpb_slice ) &
+slice_pid=$!
+
+# ----------------------------------------------------------------------------
+# Top: layout on the slice's views, sign-off
+# ----------------------------------------------------------------------------
+
+step top-layout make top-gds
+wait $slice_pid && passed=$((passed + 1)) || failed=$((failed + 1))
+signoff_step top-signoff run signoff/rpb_top.toml --out build/signoff/rpb_top
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+step slice-floorplan make slice-check-final
+step top-floorplan make top-check-final
+step scan-shift-slice make scan-shift-slice
+step scan-shift-top make scan-shift-top
+step xcheck-slice make xcheck-slice
+step xcheck-top make xcheck-top
+step flat-sta make flat-sta
+step clock-report make clock-report
+step targets make check-targets
+
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
