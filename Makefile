@@ -69,8 +69,8 @@ include flow/rpb_slice/rules.mk
 include flow/rpb_top/rules.mk
 
 # Own checks of the finished layouts and netlists
--include flow/checks.mk
--include flow/signoff_checks.mk
+include flow/checks.mk
+include flow/signoff_checks.mk
 
 all: $(LEVEL_TARGETS)
 

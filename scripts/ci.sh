@@ -55,6 +55,8 @@ flow_checks() {
   signoff_step top-early run signoff/rpb_top.toml --early build/rpb_top/3_place.odb -D slice_views=build/rpb_top/abstract --out "$out/top-early"
   step top-floorplan make top-check
   step floorplan-cases make top-check-cases
+  step own-check-cases make check-cases-own
+  step target-check-cases make check-cases-targets
 }
 
 # Mutants run on both levels; CI_MUTANTS= leaves them out of a local run

@@ -1,0 +1,123 @@
+# ============================================================================
+# signoff_checks.mk
+# Flat timing, clock report and targets of the finished levels
+# ============================================================================
+
+STA          := sta -no_init -no_splash -exit -threads 4
+STA_CORNERS  := SS FF
+FLAT_MODES   := func shift
+FLAT_DIR     := build/flat_sta
+CLOCK_DIR    := build/clock_report
+CLOCK_LEVELS := rpb_slice rpb_top flat
+TARGETS      := openroad -python -exit scripts/check_targets.py
+CASES_DIR    := build/check_cases
+
+.PHONY: flat-sta clock-report check-targets check-cases-targets
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+# One sta session for each mode and corner. Each writes its row of the
+# table, and the verdict fails if any session fails or writes none.
+flat-sta:
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/*.tsv
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(STA_CORNERS); do \
+	    log=$(FLAT_DIR)/$${mode}_$$corner.log; \
+	    STA_OUT=$(FLAT_DIR) STA_MODE=$$mode STA_CORNER=$$corner $(STA) scripts/flat_sta.tcl < /dev/null > $$log 2>&1 || failed=1; \
+	    grep -h '^FLAT ' $$log || { echo "FLAT FAIL $$mode $$corner: no verdict, see $$log"; failed=1; }; \
+	  done; \
+	done; \
+	first=1; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(STA_CORNERS); do \
+	    row=$(FLAT_DIR)/$${mode}_$$corner.tsv; \
+	    [ -f $$row ] || continue; \
+	    if [ $$first = 1 ]; then head -1 $$row; first=0; fi; \
+	    tail -n +2 $$row; \
+	  done; \
+	done > $(FLAT_DIR)/flat_sta.tsv; \
+	column -t $(FLAT_DIR)/flat_sta.tsv; \
+	if [ $$failed = 0 ]; then echo "FLAT PASS"; else echo "FLAT FAIL"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Clock tree report
+# ----------------------------------------------------------------------------
+
+# The slice goes first, since the top adds the slice's own insertion delay
+# from the slice's table.
+clock-report:
+	@mkdir -p $(CLOCK_DIR)
+	@failed=0; \
+	for corner in $(STA_CORNERS); do \
+	  for level in $(CLOCK_LEVELS); do \
+	    log=$(CLOCK_DIR)/$${level}_$$corner.log; \
+	    STA_OUT=$(CLOCK_DIR) STA_LEVEL=$$level STA_CORNER=$$corner $(STA) scripts/clock_report.tcl < /dev/null > $$log 2>&1 || failed=1; \
+	    sed -n '/^level /,$$p' $$log; \
+	    grep -q '^CLOCK PASS' $$log || { grep -h '^CLOCK FAIL' $$log || echo "CLOCK FAIL $$level $$corner: no verdict, see $$log"; failed=1; }; \
+	  done; \
+	done; \
+	[ $$failed = 0 ]
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+check-targets:
+	$(TARGETS)
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+
+# The cases run on the final netlists and databases once they all exist,
+# and on those of the placed stage until then.
+CASES_FINAL := $(foreach level,rpb_slice rpb_top,build/$(level)/7_final.v build/$(level)/7_final.spef \
+                 build/$(level)/7_final.odb) build/rpb_slice/views/rpb_slice_SS.lib build/rpb_slice/views/rpb_slice_FF.lib
+ifeq ($(filter-out $(wildcard $(CASES_FINAL)),$(CASES_FINAL)),)
+CASES_STA     := STA_STAGE=final
+CASES_TARGETS :=
+CASES_NEEDS   :=
+else
+CASES_STA     := STA_STAGE=placed STA_TOP_NETLIST=$(CASES_DIR)/rpb_top.v STA_SLICE_NETLIST=$(CASES_DIR)/rpb_slice.v \
+                 STA_SLICE_VIEWS=build/rpb_top/abstract
+CASES_TARGETS := --rpb-slice-db build/rpb_slice/3_place.odb --rpb-top-db build/rpb_top/3_place.odb
+CASES_NEEDS   := $(CASES_DIR)/rpb_top.v $(CASES_DIR)/rpb_slice.v
+endif
+
+$(CASES_DIR)/%.v: build/%/3_place.odb
+	@mkdir -p $(@D)
+	@printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(CASES_DIR)/$*_netlist.tcl
+	openroad -no_init -exit $(CASES_DIR)/$*_netlist.tcl > $(CASES_DIR)/$*_netlist.log 2>&1
+
+# A case is caught when its script or check fails with the expected words.
+check-cases-targets: $(CASES_NEEDS)
+	@mkdir -p $(CASES_DIR)
+	@failed=0; total=0; tab=$$(printf '\t'); \
+	while IFS="$$tab" read -r name script settings expected; do \
+	  case "$$name" in ''|'#'*) continue ;; esac; \
+	  total=$$((total + 1)); \
+	  log=$(CASES_DIR)/sta_$$name.log; \
+	  env $(CASES_STA) STA_OUT=$(CASES_DIR)/out $$settings $(STA) scripts/$$script.tcl < /dev/null > $$log 2>&1; \
+	  if [ $$? -ne 0 ] && grep -E '^(FLAT|CLOCK) FAIL' $$log | grep -qF -- "$$expected"; then \
+	    echo "caught   sta/$$name"; \
+	  else \
+	    echo "missed   sta/$$name, see $$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done < tests/cases/sta/cases.tsv; \
+	while IFS="$$tab" read -r name check arguments expected; do \
+	  case "$$name" in ''|'#'*) continue ;; esac; \
+	  total=$$((total + 1)); \
+	  log=$(CASES_DIR)/targets_$$name.log; \
+	  $(TARGETS) --only $$check $(CASES_TARGETS) $$arguments < /dev/null > $$log 2>&1; \
+	  if [ $$? -ne 0 ] && grep -q "^FAIL $$check:" $$log && grep -qF -- "$$expected" $$log; then \
+	    echo "caught   targets/$$name ($$check)"; \
+	  else \
+	    echo "missed   targets/$$name ($$check), see $$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done < tests/cases/targets/cases.tsv; \
+	echo "target cases: $$((total - failed)) caught, $$failed missed"; \
+	[ $$failed -eq 0 ]
