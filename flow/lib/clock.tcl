@@ -57,8 +57,10 @@ proc ungated_leaf {net root} {
   return 0
 }
 
-# Joins each detached SRAM clock pin to the nearest ungated leaf net, so
-# that the SRAM is clocked with the registers around it.
+# Gives each detached SRAM clock pin a buffer of its own, driven from the
+# net ahead of the nearest ungated leaf buffer. The SRAM then sits at the
+# leaf level of the register tree without loading a leaf, whose registers
+# would all come late by the SRAM pin's capacitance.
 proc attach_sram_clocks {detached root} {
   set block [ord::get_db_block]
   set leaves {}
@@ -68,7 +70,7 @@ proc attach_sram_clocks {detached root} {
     if {[ungated_leaf $net $root]} {
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-          lappend leaves [list $net {*}[iterm_center $iterm]]
+          lappend leaves [list [$iterm getInst] {*}[iterm_center $iterm]]
         }
       }
     }
@@ -82,16 +84,24 @@ proc attach_sram_clocks {detached root} {
     set best ""
     set distance 0
     foreach leaf $leaves {
-      lassign $leaf net leaf_x leaf_y
+      lassign $leaf driver leaf_x leaf_y
       set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
       if {$best eq "" || $d < $distance} {
-        set best $net
+        set best $driver
         set distance $d
       }
     }
-    $iterm connect $best
-    puts [format "clock: %s/%s on %s, %.1f um from its driver" $name $pin [$best getName] \
-      [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+    set parent [[$best findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$best getMaster] "${name}_clock_buffer"]
+    set net [odb::dbNet_create $block "${name}_clock"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock: %s/%s on its own buffer from %s, %.1f um from the leaf" $name $pin \
+      [$parent getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
   }
 }
 
