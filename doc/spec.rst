@@ -834,7 +834,8 @@ registers, and are listed below.
      - slice
      - 416 ps
      - 497 ps
-   * - ``ing_``, ``sch_``, ``evt_``, ``log_``, ``cfg_``
+   * - ``ing_``, ``sch_``, ``evt_``, ``log_``, ``cfg_``, ``rst_n``,
+       ``scan_in``, ``scan_out``
      - slice
      - 565 ps (60%)
      - 348 ps
@@ -842,10 +843,22 @@ registers, and are listed below.
      - top
      - 5 ns
      - 4.97 ns
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - top
+     - 376 ps (40%)
+     - 537 ps
    * - every port in ``shift``
-     - both
+     - top
      - 5 ns
      - 4.97 ns
+   * - ``dfi_``, ``phy_`` in ``shift``
+     - slice
+     - 5.04 ns
+     - 4.93 ns
+   * - every other port in ``shift``
+     - slice
+     - 6 ns (60%)
+     - 3.97 ns
 
 Each top ``dfi_`` and ``phy_`` port has its own buffer in the strip, and the
 buffer with its stub to the slice pin is given 40 ps. The slice closes these
@@ -862,13 +875,62 @@ port buffer.
 Test and clock gating
 =====================
 
-Full scan uses the kit's ``SDFH`` flops. The chains are inserted and stitched
-by the project's own scripts after placement, because the flow's scan
-insertion does not serve ASAP7. Each slice has 8 chains and the top 8, which
-gives 40 chains at the top pins, numbered as in the interface document's
-section "Clocks, resets and test". Chains never mix clocks and never end on a
-synchronizer's first stage. Shift runs at 100 MHz, and ``test_mode`` takes
-both resets straight from their pins so that the reset trees are controlled.
+Scan chains
+-----------
+
+Full scan uses the kit's scan flops. Synthesis maps the flops of the design
+to ``DFFHQN`` cells of drive 1 to 3, and at placement each is replaced by the
+``SDFH`` flop of the same drive and flavour, with its scan enable on
+``scan_en``. The reset synchronizers and the first stages of the
+clock-domain synchronizers, which only the top holds, stay plain flops
+outside the chains. Any other flop without a scan twin stops the flow. The
+chains are stitched by the project's own scripts after placement, because
+the flow's scan insertion does not serve ASAP7. The chains of each level are
+listed below.
+
+===========  ===========  =======  ===================================
+Level        Chains       Clock    Chains at the top pins
+===========  ===========  =======  ===================================
+``rpb_top``  0 to 6       clk      0 to 6
+``rpb_top``  7            pclk     7
+slice c      0 to 7       clk      8c+8 to 8c+15
+===========  ===========  =======  ===================================
+
+This gives 40 chains at the top pins, numbered as in the interface
+document's section "Clocks, resets and test". Each scan flop is assigned to
+the clock port that reaches its clock pin through buffers, inverters and
+clock gates, and a flop on a clock without chains stops the stitching, so no
+chain mixes clocks. The ports of chain 7 are timed against ``pclk`` in both
+modes.
+
+The chains are cut by location. The flops of one clock are sorted by x and
+cut into two strips for each of its chains, with equal counts, so chain k of
+that clock takes strips 2k and 2k+1 from the west. Within a strip the flops
+are taken in bands of 2.16 um (8 rows), along x and turning at each band. A
+chain runs south through its west strip and back north through its east one,
+so that both of its ends lie near the north edge, where the scan pins are.
+Each flop takes its ``SI`` from the ``QN`` of the flop before it, so the
+shifted data is inverted at every position.
+
+Until the chains are stitched, every ``SI`` and the constant ``scan_out``
+bits of the RTL are driven by tie cells. Stitching removes the tie cells that
+are left without a load, and gives each ``scan_in`` port its own port buffer,
+like every other switching input, while each ``scan_out`` keeps the buffer
+that it got at placement. The long nets from the strips to the scan pins are
+then repaired with the placement's wire length limit, and the cells are
+legalized.
+
+The order of every chain is written to ``reports/4_scan_chains.tsv`` in the
+level's build folder. Each row gives the chain, the position (0 next to
+``scan_in``), the instance and the clock. The scan shift simulation of
+section 14.3 reads the chains from this file, which is handed over with the
+netlists.
+
+Shift runs at 100 MHz on both clocks, and ``test_mode`` takes both resets
+straight from their pins so that the reset trees are controlled.
+
+Clock gates
+-----------
 
 Clock gates use ``ICGx1_ASAP7_75t_R`` through ``rpb_clock_gate``, with the
 test enable on ``scan_en``. The gates of each level are listed below.
@@ -891,6 +953,274 @@ test enable on ``scan_en``. The gates of each level are listed below.
      - 31
      - status counters (6 per monitor), log holding registers (4), log SRAM
        data register, configuration registers, their ``clk`` copies
+
+Clock trees
+===========
+
+Slice tree
+----------
+
+Each slice builds its ``clk`` tree from its clock pin in the middle of the
+north edge, after the scan chains are stitched. The tree builder clusters
+the clock pins of the registers in groups of at most 12 within 25 um and
+drives them with ``BUFx4``, ``BUFx8`` and ``BUFx12`` of the LVT flavour,
+with a ``BUFx12`` at the root. The tree's wires are estimated with the resistance
+and capacitance of M5, and the tree is routed on the clock layers of
+section 13.1.
+
+The SRAM clock pins are taken off the clock net before the tree is built,
+because the builder would otherwise give the SRAMs a tree of their own that
+clocks them well before the registers that they talk to. After the build
+each SRAM clock pin gets a buffer of its own, of the cell of the nearest
+leaf buffer of the ungated register tree, driven from that leaf buffer's
+input net and placed at the SRAM pin. The SRAMs are thus clocked at the leaf
+level of the register tree, and no leaf is loaded by an SRAM clock pin,
+which would delay every register on that leaf.
+
+Top tree
+--------
+
+The top's ``clk`` tree reaches the top's own registers, the two log SRAMs
+(taken off the net and given their own buffers as in the slice) and the
+clock pins of the four slices. The builder takes each slice clock pin as a
+sink with the insertion delay that the clock arcs of the slice's timing view
+give, so the tree reaches each slice pin earlier by that delay and the
+slice's registers are balanced with the top's. The ``pclk`` tree of the APB domain is
+built in the same step from the ``pclk`` pin, with the same cells and
+settings.
+
+Slice timing views
+------------------
+
+The top reads two sets of slice views. Its floorplan and placement use an
+abstract of the placed slice with an ideal clock. Its clock tree arcs are
+removed, because the unbuffered clock gates of a placed slice would appear
+in them as several nanoseconds of insertion delay. From the clock tree on,
+the top uses the views of the routed slice, which are written from the
+slice's final database and SPEF with its clock propagated, so their clock
+arcs carry the slice's insertion delay.
+
+Each corner's Liberty view (SS, TT and FF) is written in a session of its
+own, because with several corners loaded every view would take the slow
+corner's clock-to-output. The constraints of the views create the clock
+alone, without a driving cell, load or derate. A driving cell on the clock
+port would be counted into every arc of the view, and the top's own
+constraints set drivers, loads and derates. The LEF is written in the SS
+session.
+
+Timing repair
+-------------
+
+Once the tree is built, the constraints are read again, because the port
+budgets count from the mean clock arrival at the registers. Timing is then
+repaired with the SS and FF corners loaded, and setup is closed at SS and
+hold at FF. Setup is repaired with a margin of 10 ps. Hold is repaired
+with a margin of 8 ps, with hold buffers limited to 40% of the instances.
+The hold margin keeps the 6 ps that flat timing needs (section 10.1) and
+leaves 2 ps for the change from estimated to routed wires. ``scan_en`` is
+left free during repair, so that the shift paths from ``QN`` to ``SI`` are
+repaired for hold as well. The cells are then legalized, and the stage's
+reports are taken in the functional mode. The routing stage repeats both
+repairs on the global routing estimate with the same margins.
+
+Routing and finish
+==================
+
+Layers
+------
+
+The routing layers of each level are listed below.
+
+===============  ===========  ===========  ==============================
+Level            Signals      Clock        Supply pins
+===============  ===========  ===========  ==============================
+``rpb_slice``    M2 to M6     M4 to M6     M6 straps
+``rpb_top``      M2 to M7     M4 to M7     M7 straps
+===============  ===========  ===========  ==============================
+
+M1 is left to the cells' pins and the supply rails, as in the kit. The
+reserved M7 tracks of section 9.3 are left out of the top's M7 track grid
+when the floorplan is made, so neither router can use them. The grid keeps
+the other two of every three tracks, which carry the top's M7 straps and its
+signal wires.
+
+Global and detailed routing
+---------------------------
+
+Global routing reduces the capacity of every routing layer by 0.25, which
+keeps a quarter of the tracks in reserve for detailed routing, as the kit's
+own setting does. It runs up to 50 congestion iterations and reports the
+congestion that remains. Setup and hold are then repaired on the global
+routing estimate (section 12.4), the cells are legalized, and the changed
+nets are routed again incrementally. Detailed routing runs up to 64
+iterations on 8 threads and writes the violations that remain to
+``reports/6_route_drc.rpt``.
+
+Finish
+------
+
+Fill is placed only after routing, because the routing stage still repairs
+timing and legalizes the cells that it adds, which needs free sites. Only
+plain fillers (``FILLER`` and ``FILLERxp5``) are used, because decap cells
+placed after routing can break the spacing to the wires over them.
+
+The finish stage writes the final database, the DEF, a Verilog netlist
+without taps and fillers, and the SPEF. Parasitics are extracted with the
+kit's single set of extraction rules, which serves every corner of the kit,
+so each level has one SPEF for SS, TT and FF. The GDS is streamed from the
+DEF with the kit's cell layouts. The kit's SRAMs have no layout, so their
+cells stay empty, and the top's GDS takes the slice's own GDS in place of
+its abstract.
+
+Sign-off
+========
+
+Whole run
+---------
+
+``make signoff`` runs the whole sign-off of both levels with the installed
+``signoff`` command and the project's own checks. Make reruns a stage only
+when the content of its inputs has changed, so on a clean checkout the run
+builds every stage of both levels, from synthesis to GDS. The steps are
+listed below in the order in which they run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Step
+     - Contents
+   * - slice layout
+     - ``make slice-gds slice-views``, the slice's GDS and its views for the
+       top
+   * - slice sign-off
+     - ``signoff run signoff/rpb_slice.toml``, run beside the top's layout
+   * - top layout
+     - ``make top-gds``, the top on the routed slice's views
+   * - top sign-off
+     - ``signoff run signoff/rpb_top.toml``
+   * - own checks
+     - the checks of section 14.3, on the final databases and netlists
+
+The log of each step is kept in ``build/signoff-run``, and each level's
+sign-off report in ``build/signoff/rpb_slice`` and ``build/signoff/rpb_top``.
+A level's step passes only on ``SIGNOFF PASS``. ``SIGNOFF OPEN``, which means
+that every failure is on the pending list, fails the step, because an open
+level is not signed off. The design is signed off when one run passes every
+step.
+
+Configurations
+--------------
+
+Each level has one configuration, which includes the level's limits file
+with the specification's targets. The two configurations are compared
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - ``signoff/rpb_slice.toml``
+     - ``signoff/rpb_top.toml``
+   * - Limits
+     - ``rpb_slice.limits.toml``, with the static IR drop limit of 1% and
+       routing up to M6
+     - ``rpb_top.limits.toml``, with the limit of 2%, routing up to M7, the
+       port budgets of the top and the bench's throughput goal
+   * - Modes
+     - ``func`` and ``shift``, each with its own SDC file
+     - the same
+   * - Port budgets
+     - those of the slice (section 10.2), in the configuration itself
+     - the limits file's, and the scan ports in ``func``
+   * - Macros
+     - the three SRAM types with their simulation models from
+       ``tb/macros``, each SRAM at 4 mW
+     - the same, and ``rpb_slice`` with the abstract LEF that the top was
+       placed with, the slice's GDS and the routed slice's Liberty views
+   * - Power of the slices
+     - none
+     - each slice instance at the power of the slice's own sign-off run
+   * - Inserted test logic
+     - the scan ports, with ``scan_en`` held at 0
+     - the scan ports, with ``scan_en`` and ``test_mode`` held at 0
+   * - Flow faults
+     - four patches, each of which must stop the slice's placement with
+       its message (unmatched constraint, unconstrained endpoint, rotated
+       macro, open supply pin)
+     - none
+
+The top's run needs a passing run of the slice on the same GDS and RTL. It
+times each slice by its Liberty view, so paths inside the slices are left to
+the flat timing of the own checks.
+
+Own checks
+----------
+
+The project's own checks cover what the ``signoff`` command does not
+judge. Each runs on the final databases, netlists or sign-off reports and
+fails when it cannot run, for example on a missing file or an unreadable
+report. They are listed below with their make targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 56
+
+   * - Check
+     - Make target
+     - Covers
+   * - floorplan and scan
+     - ``slice-check-final``, ``top-check-final``
+     - Utilization, macro keep-outs and orientation, scan flops and the
+       number of stitched chains, routing layers and pin sides of each
+       level. At the top also the straight south routes, the channel
+       widths, the M7 reservation and the ``sched_`` port registers.
+   * - scan shift
+     - ``scan-shift-slice``, ``scan-shift-top``
+     - An Icarus simulation of the final netlist in shift mode, which
+       passes data through every chain in the order of the chain file. The
+       top's chains 8 to 39 run through the slice netlist.
+   * - four-state reset
+     - ``xcheck-slice``, ``xcheck-top``
+     - A short Icarus simulation from an unknown state, in which no control
+       output of the level's list is unknown after reset.
+   * - flat timing
+     - ``flat-sta``
+     - Both final netlists linked in OpenSTA, with the top's SPEF and each
+       slice's SPEF read for its instance, in both modes at SS and FF.
+       It fails on negative setup or hold slack, and reports hold inside
+       the slices and the paths across the slice boundary.
+   * - clock report
+     - ``clock-report``
+     - Insertion delay and skew of each clock per level and flat, at SS
+       and FF. The top's row of slice sinks adds the slice's own insertion
+       delay to the arrival at its clock pins.
+   * - targets
+     - ``check-targets``
+     - The SLVT share of each level, the slice's utilization, the channels
+       between slices and the M7 reservation of the final top, the IR drop
+       of each level and of both together per supply net, 4 mW for every
+       SRAM in both configurations, and the slice's hold slack against the
+       6 ps that flat timing needs.
+
+The bad inputs of the own checks are kept under ``tests/cases``, and each
+must make its check fail. CI runs them with ``make top-check-cases``,
+``check-cases-own`` and ``check-cases-targets``.
+
+Pending list
+------------
+
+``signoff/pending`` holds one row for each failure of a whole run that is
+not yet fixed, with its figure and cause. A row of the ``signoff`` command
+is keyed ``LEVEL:CHECK`` or ``LEVEL:CHECK:ITEM``, and a row of an own check
+has a key without a colon. The command still runs and prints every listed check, and
+ends ``SIGNOFF OPEN`` when nothing else fails. The own checks do not read the
+list, so a listed own check still fails its step. A row is removed once
+nothing fails under it. A fault of the command itself stays listed with a
+reason that begins with ``tool:``, and a target that three different,
+well-founded attempts have missed stays listed with its best figure and
+cause.
 
 Sizes
 =====

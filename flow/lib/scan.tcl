@@ -147,7 +147,7 @@ proc serpentine_order {flops band_dbu upward} {
   return $ordered
 }
 
-# A port's single load pin or driver pin, past its port buffer if it has one
+# The net on a port
 proc port_net {port} {
   set bterm [[ord::get_db_block] findBTerm $port]
   if {$bterm eq "NULL"} {
