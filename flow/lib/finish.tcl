@@ -9,17 +9,19 @@ source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/reports.tcl
 
 open_stage $build/6_route.odb
-set primary_vt [lindex $design_vts 0]
 
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 
 # Plain fillers only: decap cells placed after routing can break spacing
-# to the wires over them.
+# to the wires over them. Each flavour's gap takes fillers of its own
+# implant.
 set fillers {}
-foreach cell $finish_fill_cells {
-  lappend fillers [kit_cell $cell $primary_vt]
+foreach vt $design_vts {
+  foreach cell $finish_fill_cells {
+    lappend fillers [kit_cell $cell $vt]
+  }
 }
 filler_placement $fillers
 global_connect
