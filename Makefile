@@ -54,10 +54,10 @@ define stream_gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
 	  --output $(2)/klayout.lyt --lef-files $(3) --reference-dir $(2)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(2)/7_final.def \
-	  -rd in_files="$(4)" -rd seal_file="" -rd out_file=$(2)/7_final.gds.tmp -rd tech_file=$(2)/klayout.lyt \
+	  -rd in_files="$(4)" -rd seal_file="" -rd out_file=$(2)/7_final.tmp.gds -rd tech_file=$(2)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(2)/logs/7_gds.log 2>&1 \
 	  || { tail -20 $(2)/logs/7_gds.log; exit 1; }
-	mv $(2)/7_final.gds.tmp $(2)/7_final.gds
+	mv $(2)/7_final.tmp.gds $(2)/7_final.gds
 endef
 
 # ----------------------------------------------------------------------------
