@@ -55,7 +55,6 @@ module rpb_replay_buffer
   // Entry table
   // --------------------------------------------------------------------------
 
-  entry_state_t        state_q [ENTRIES];
   logic                next_valid;
   logic                table_clk;
   logic [ENTRIES-1:0]  free_bits;
@@ -69,26 +68,27 @@ module rpb_replay_buffer
     .gated_clk   (table_clk)
   );
 
-  always_ff @(posedge table_clk) begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
+  // One state register per entry. Kept as an array of enums in one
+  // process, the table was mapped with its entry and bit indices swapped
+  // in the register names, so netlist and RTL registers did not pair up.
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    entry_state_t state_q;
+
+    always_ff @(posedge table_clk) begin
       if (!rst_n) begin
-        state_q[entry] <= ENTRY_FREE;
+        state_q <= ENTRY_FREE;
       end else if (alloc && int'(next_tag) == entry) begin
-        state_q[entry] <= ENTRY_SENT;
+        state_q <= ENTRY_SENT;
       end else if (result_write && int'(result_tag) == entry) begin
-        state_q[entry] <= result_state;
+        state_q <= result_state;
       end else if (event_write && int'(event_tag) == entry) begin
-        state_q[entry] <= event_state;
+        state_q <= event_state;
       end
     end
-  end
 
-  always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      free_bits[entry]   = (state_q[entry] == ENTRY_FREE);
-      sent_bits[entry]   = (state_q[entry] == ENTRY_SENT);
-      active_bits[entry] = (state_q[entry] == ENTRY_ACTIVE);
-    end
+    assign free_bits[entry]   = (state_q == ENTRY_FREE);
+    assign sent_bits[entry]   = (state_q == ENTRY_SENT);
+    assign active_bits[entry] = (state_q == ENTRY_ACTIVE);
   end
 
   always_ff @(posedge clk) begin
