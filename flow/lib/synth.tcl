@@ -78,8 +78,8 @@ hierarchy -check -top $design_name
 # No flop is merged into a memory read port, because Yosys would then move
 # the address register of a constant table behind the table, and the port
 # registers would lose their place and names.
-synth -flatten -top $design_name -nordff -run :fine
-synth -top $design_name -nordff -run fine: -noabc -extra-map $synth_lcu_map
+synth -flatten -top $design_name -nordff -nofsm -run :fine
+synth -top $design_name -nordff -nofsm -run fine: -noabc -extra-map $synth_lcu_map
 
 chformal -remove
 delete t:\$print
