@@ -28,7 +28,9 @@ step() {
 }
 
 # A whole run passes only on SIGNOFF PASS. OPEN means that every miss is
-# on the pending list, which still leaves the level unsigned.
+# on the pending list, which still leaves the level unsigned. Each whole
+# run records its main figures in runs/signoff.csv, which is committed
+# with the run's record.
 signoff_step() {
   local name=$1
   shift
@@ -42,7 +44,7 @@ signoff_step() {
 step slice-layout make slice-gds slice-views
 # The slice's run goes on beside the top's layout. Its counts are kept
 # apart, since it runs in a subshell.
-( signoff_step slice-signoff run signoff/rpb_slice.toml --out build/signoff/rpb_slice ) &
+( signoff_step slice-signoff run signoff/rpb_slice.toml --record --out build/signoff/rpb_slice ) &
 slice_pid=$!
 
 # ----------------------------------------------------------------------------
@@ -51,7 +53,7 @@ slice_pid=$!
 
 step top-layout make top-gds
 wait $slice_pid && passed=$((passed + 1)) || failed=$((failed + 1))
-signoff_step top-signoff run signoff/rpb_top.toml --out build/signoff/rpb_top
+signoff_step top-signoff run signoff/rpb_top.toml --record --out build/signoff/rpb_top
 
 # ----------------------------------------------------------------------------
 # Own checks
