@@ -35,12 +35,12 @@ signoff_step() {
 }
 
 # ----------------------------------------------------------------------------
-# Function: lock, design and bench of both levels, then mutants
+# Function: lock, design, bench and coverage of both levels, then mutants
 # ----------------------------------------------------------------------------
 
 function_checks() {
-  signoff_step top-function   run signoff/rpb_top.toml   --only lock,design,bench$CI_MUTANTS --out "$out/top-function"
-  signoff_step slice-function run signoff/rpb_slice.toml --only lock,design,bench$CI_MUTANTS --out "$out/slice-function"
+  signoff_step top-function   run signoff/rpb_top.toml   --only lock,design,bench,coverage$CI_MUTANTS --out "$out/top-function"
+  signoff_step slice-function run signoff/rpb_slice.toml --only lock,design,bench,coverage$CI_MUTANTS --out "$out/slice-function"
 }
 
 # ----------------------------------------------------------------------------

@@ -504,6 +504,20 @@ module rpb_tb;
     return plan;
   endfunction
 
+  // Plan of a burst that holds its first syndromes for the test to return,
+  // with clean replays whose read-backs match
+  function automatic plan_t held_plan();
+    plan_t plan;
+    plan = '0;
+    plan.syn_hold[0] = 1'b1;
+    for (int t = 1; t <= TRIES; t++) begin
+      plan.syn_latency[t] = 8'd8;
+      plan.read_mode[t]   = READ_MATCH;
+      plan.read_delay[t]  = 10'd4;
+    end
+    return plan;
+  endfunction
+
   // ==========================================================================
   // Model reset
   // ==========================================================================
@@ -1582,6 +1596,42 @@ module rpb_tb;
     apb_penable <= 1'b0;
   endtask
 
+  // Two writes in consecutive transfers, the second setup phase in the
+  // cycle after the first completes. apb_waits counts the second's wait
+  // states.
+  int apb_waits;
+
+  task automatic apb_write_pair(input logic [11:0] first_address, input logic [31:0] first_value,
+                                input logic [11:0] second_address, input logic [31:0] second_value);
+    int waited;
+    @(posedge pclk);
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= 1'b1;
+    apb_pstrb   <= 4'hF;
+    apb_paddr   <= first_address;
+    apb_pwdata  <= first_value;
+    for (int transfer = 0; transfer < 2; transfer++) begin
+      @(posedge pclk);
+      apb_penable <= 1'b1;
+      waited = 0;
+      do begin
+        @(posedge pclk);
+        waited++;
+        if (waited > APB_WAIT) begin
+          fail($sformatf("APB write pair not completed after %0d cycles", APB_WAIT));
+          break;
+        end
+      end while (!apb_pready);
+      if (apb_pslverr) fail("pslverr on a write of a pair");
+      apb_waits   = waited - 1;
+      apb_penable <= 1'b0;
+      apb_paddr   <= second_address;
+      apb_pwdata  <= second_value;
+    end
+    apb_psel <= 1'b0;
+  endtask
+
   task automatic apb_write(input logic [11:0] address, input logic [31:0] value);
     apb_access(1'b1, address, value);
     if (apb_error) fail($sformatf("pslverr on a write to %03h", address));
@@ -1634,9 +1684,12 @@ module rpb_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // Both resets fall a quarter cycle after time zero rather than start low,
+  // so that the synchronizers see an asserting edge whatever the random
+  // start of the bench's own variables
   task automatic power_up();
-    rst_n        = 1'b0;
-    presetn      = 1'b0;
+    rst_n        = 1'b1;
+    presetn      = 1'b1;
     scan_en      = 1'b0;
     test_mode    = 1'b0;
     scan_in      = '0;
@@ -1658,6 +1711,9 @@ module rpb_tb;
     apb_pwdata   = '0;
     apb_pstrb    = '0;
     apb_pprot    = '0;
+    #(period_ns * 0.25);
+    rst_n        = 1'b0;
+    presetn      = 1'b0;
     wait_cycles(8);
     checking     = 1'b1;
     apb_checking = 1'b1;
@@ -1949,6 +2005,47 @@ module rpb_tb;
     return dram[c][burst_addr[c][id_of(serial)]];
   endfunction
 
+  // Queues bursts of one plan behind those already promised to the
+  // controller, returning the serial of the first
+  task automatic promise_bursts(input int c, input plan_t plan, input int count,
+                                output int first);
+    if (knob_burst_limit[c] < 0) knob_burst_limit[c] = created[c];
+    first = next_serial[c] + knob_burst_limit[c] - created[c];
+    for (int k = 0; k < count; k++) directed_plan[plan_key(c, first + k)] = plan;
+    knob_burst_limit[c] = knob_burst_limit[c] + count;
+    knob_traffic[c]     = 1'b1;
+  endtask
+
+  task automatic wait_sent_all(input int c, input int first, input int count);
+    int waited;
+    waited = 0;
+    for (int k = 0; k < count; k++) begin
+      while (burst_serial[c][id_of(first + k)] != first + k ||
+             burst_tag_dfi[c][id_of(first + k)] < 0) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 4 * count + 400) begin
+          fail($sformatf("ch%0d: %0d of %0d bursts sent", c, k, count));
+          return;
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_ended_all(input int c, input int first, input int count, input int limit);
+    for (int k = 0; k < count; k++) wait_ended(c, first + k, limit);
+  endtask
+
+  // Syndromes at exactly the given cycle, which a directed case needs
+  function automatic void syndrome_at(input int c, input int serial, input logic [63:0] value,
+                                      input int at);
+    int tag;
+    tag = burst_tag_dfi[c][id_of(serial)];
+    if (schedule_syndrome(c, tag, value, at) != at) begin
+      fail($sformatf("ch%0d: no syndrome slot at cycle %0d for tag %0d", c, at, tag));
+    end
+  endfunction
+
   // ==========================================================================
   // Tests
   // ==========================================================================
@@ -2014,6 +2111,34 @@ module rpb_tb;
       knob_pause_at[c]  = sample + 2 + k / 2;
       wait_ended(c, held, 1000);
       wait_cycles(urange(20, 60));
+    end
+  endtask
+
+  // Two replays whose syndromes arrive k cycles apart under full-rate
+  // traffic, so that the second start meets the skid buffer at every fill
+  // that the first one leaves. The ingress gap checks of the run cover
+  // them, each replay costing at most two bursts.
+  task automatic replay_pairs(input int c);
+    plan_t plan;
+    int    first;
+    int    second;
+    int    at;
+    plan = replay_plan(60, READ_MATCH, 12);
+    plan.syn_hold[0] = 1'b1;
+    for (int k = 1; k <= 14; k++) begin
+      for (int trial = 0; trial < 2; trial++) begin
+        first  = next_serial[c] + 1;
+        second = next_serial[c] + 3;
+        directed_plan[plan_key(c, first)]  = plan;
+        directed_plan[plan_key(c, second)] = plan;
+        wait_sent(c, second);
+        at = cycle + 20 + trial;
+        while (syn_slot_valid[c][at % SLOTS] || syn_slot_valid[c][(at + k) % SLOTS]) at++;
+        syndrome_at(c, first, uncorrectable_syndromes(1), at);
+        syndrome_at(c, second, uncorrectable_syndromes(1), at + k);
+        wait_ended(c, first, 1000);
+        wait_ended(c, second, 1000);
+      end
     end
   endtask
 
@@ -2141,6 +2266,12 @@ module rpb_tb;
       pause_cases(1);
       pause_cases(2);
       pause_cases(3);
+    join
+    fork
+      replay_pairs(0);
+      replay_pairs(1);
+      replay_pairs(2);
+      replay_pairs(3);
     join
     wait_cycles(400);
     for (int c = 0; c < CH; c++) begin
@@ -2346,6 +2477,43 @@ module rpb_tb;
     void'(schedule_syndrome(c, tag, uncorrectable_syndromes(1), cycle + 3));
     schedule_readback(c, verify_tag(tag, 2), dram_of(c, serial), cycle + 5, 0);
     wait_cycles(20);
+
+    // Two syndrome messages for one entry in consecutive cycles. The second
+    // is dropped, although it read the entry table before the first one's
+    // result was written.
+    for (int pair = 0; pair < 3; pair++) begin
+      int at;
+      plan = replay_plan(20, READ_MATCH, 10);
+      plan.syn_hold[0] = 1'b1;
+      send_burst(c, plan, serial);
+      wait_sent(c, serial);
+      at = cycle + 6;
+      syndrome_at(c, serial, pair == 2 ? uncorrectable_syndromes(1) : 64'h0, at);
+      syndrome_at(c, serial, pair == 1 ? uncorrectable_syndromes(1) : corrected_syndromes(1),
+                  at + 1);
+      wait_ended(c, serial, 1000);
+    end
+
+    // A dropped syndrome and a dropped read-back beat in each of more cycles
+    // than the backlog of evt_protocol_error holds. The backlog keeps 15 and
+    // loses one drop in each further cycle, one fewer if the two lanes' drops
+    // reach it a cycle apart.
+    begin
+      localparam int STORM = 24;
+      int at;
+      wait_cycles(20);
+      at = cycle + 6;
+      for (int k = 0; k < STORM; k++) begin
+        tag = urange(0, cfg_entries - 1);
+        if (schedule_syndrome(c, tag, uncorrectable_syndromes(1), at + k) != at + k) begin
+          fail($sformatf("ch%0d: no syndrome slot at %0d for the drop storm", c, at + k));
+        end
+        if (k % 2 == 0) schedule_readback(c, verify_tag(tag, urange(1, TRIES)), random_burst(), at + k, 0);
+      end
+      wait_cycles(STORM + 40);
+      exp_protocol[c]     -= STORM - 15;
+      exp_protocol_max[c] -= STORM - 16;
+    end
   endtask
 
   task automatic test_verify();
@@ -2413,6 +2581,24 @@ module rpb_tb;
     first_accept_after_reset = -1;
   endtask
 
+  // A core reset pulse shorter than one clk cycle, between two edges
+  task automatic core_reset_pulse();
+    @(posedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1'b0;
+    reset_edge   = cycle + 1;
+    ignore_until = cycle + RESET_FLUSH;
+    quiet_end    = 1 << 30;
+    clear_block_state();
+    #(period_ns * 0.1);
+    if (ctl_wready != 4'h0) fail("ctl_wready high during a short core reset");
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
+    release_edge = cycle + 1;
+    quiet_end    = release_edge + QUIET_CYCLES;
+    first_accept_after_reset = -1;
+  endtask
+
   task automatic test_core_reset();
     plan_t plan;
     int    held [CH];
@@ -2471,6 +2657,164 @@ module rpb_tb;
     apb_expect(REG_ERR_HI, 32'd33, "ERR_HI after a core reset");
     wait_cycles(1200);
     finish_test(2000);
+    full_table_cases();
+    finish_test(2000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Full entry table
+  // --------------------------------------------------------------------------
+
+  int fill_first [CH];
+
+  // Every entry of every channel in SENT, each burst holding its syndromes
+  task automatic fill_entries(input plan_t first_plan, input plan_t plan);
+    int rest;
+    for (int c = 0; c < CH; c++) begin
+      promise_bursts(c, first_plan, 1, fill_first[c]);
+      promise_bursts(c, plan, cfg_entries - 1, rest);
+    end
+    for (int c = 0; c < CH; c++) wait_sent_all(c, fill_first[c], cfg_entries);
+    wait_cycles(8);
+    for (int c = 0; c < CH; c++) begin
+      if (live_count[c] != cfg_entries) begin
+        fail($sformatf("ch%0d: %0d bursts live after filling %0d entries", c, live_count[c],
+                       cfg_entries));
+      end
+      if (!sched_throttle[c]) fail($sformatf("sched_throttle[%0d] low with every entry in use", c));
+      apb_expect(channel_register(REG_INFLIGHT, c), 32'(cfg_entries),
+                 $sformatf("INFLIGHT%0d with every entry in use", c));
+    end
+  endtask
+
+  // Clean syndromes for held bursts, one per cycle
+  task automatic release_entries(input int c, input int first, input int count);
+    int at;
+    at = cycle + 4;
+    for (int k = 0; k < count; k++) syndrome_at(c, first + k, 64'h0, at + k);
+    wait_ended_all(c, first, count, count + 200);
+  endtask
+
+  // With every other entry live, a retirement frees one entry and the next
+  // burst must take it. Each entry is freed once, the highest first, and the
+  // bursts that take them are serials first + ENTRIES onwards.
+  task automatic free_each_entry(input int c, input int first);
+    int serial_of [MAX_ENTRIES];
+    int next;
+    int accepted;
+    for (int t = 0; t < MAX_ENTRIES; t++) serial_of[t] = -1;
+    for (int k = 0; k < cfg_entries; k++) serial_of[burst_tag_dfi[c][id_of(first + k)]] = first + k;
+    promise_bursts(c, held_plan(), 1, next);
+    accepted = accepts[c];
+    wait_cycles(40);
+    if (accepts[c] != accepted) fail($sformatf("ch%0d: burst admitted with every entry live", c));
+    for (int tag = cfg_entries - 1; tag >= 0; tag--) begin
+      if (serial_of[tag] < 0) begin
+        fail($sformatf("ch%0d: no burst took tag %0d of the full table", c, tag));
+        return;
+      end
+      syndrome_at(c, serial_of[tag], 64'h0, cycle + 3);
+      wait_sent(c, next);
+      if (burst_tag_dfi[c][id_of(next)] != tag) begin
+        fail($sformatf("ch%0d: with only entry %0d free, a burst took tag %0d", c, tag,
+                       burst_tag_dfi[c][id_of(next)]));
+      end
+      if (tag > 0) promise_bursts(c, held_plan(), 1, next);
+    end
+  endtask
+
+  // Every entry queued for replay. The first replay's read-back mismatches
+  // in the cycle in which another burst's syndromes are uncorrectable, so
+  // that both lanes queue a burst while the queue holds BOTH_AT of them.
+  task automatic queue_every_entry(input int c, input int first);
+    localparam int BOTH_AT = 40;
+    logic [511:0] data;
+    int           start;
+    int           at;
+    int           flipped;
+    int           tag_verified;
+    int           tag_syndrome;
+    // Every other cycle, so that the PHY can return the replays' own
+    // syndromes in between
+    start = cycle + 4;
+    for (int k = 0; k < BOTH_AT; k++) begin
+      syndrome_at(c, first + k, uncorrectable_syndromes(1), start + 2 * k);
+    end
+    wait_verify(c, first, 1);
+    at = cycle + 6;
+    if (at < start + 2 * BOTH_AT) at = start + 2 * BOTH_AT;
+    tag_verified = burst_tag_dfi[c][id_of(first)];
+    tag_syndrome = burst_tag_dfi[c][id_of(first + BOTH_AT)];
+    data    = dram_of(c, first);
+    flipped = urange(0, 511);
+    data[flipped] = ~data[flipped];
+    schedule_readback(c, verify_tag(tag_verified, 1), data, at, 0);
+    for (int k = BOTH_AT; k < cfg_entries; k++) begin
+      syndrome_at(c, first + k, uncorrectable_syndromes(1), at + 1 + 2 * (k - BOTH_AT));
+    end
+    wait_ended_all(c, first, cfg_entries, 8000);
+    if (replay_start[c][tag_syndrome] > replay_start[c][tag_verified]) begin
+      fail($sformatf("ch%0d: tag %0d of the verify lane replayed before tag %0d of the syndrome lane",
+                     c, tag_verified, tag_syndrome));
+    end
+  endtask
+
+  task automatic full_table_cases();
+    plan_t first_plan;
+    int    held_tag [CH][MAX_ENTRIES];
+    configure(0, cfg_entries);
+
+    // Each entry freed alone while the others are live, then all retired
+    fill_entries(held_plan(), held_plan());
+    fork
+      free_each_entry(0, fill_first[0]);
+      free_each_entry(1, fill_first[1]);
+      free_each_entry(2, fill_first[2]);
+      free_each_entry(3, fill_first[3]);
+    join
+    fork
+      release_entries(0, fill_first[0] + cfg_entries, cfg_entries);
+      release_entries(1, fill_first[1] + cfg_entries, cfg_entries);
+      release_entries(2, fill_first[2] + cfg_entries, cfg_entries);
+      release_entries(3, fill_first[3] + cfg_entries, cfg_entries);
+    join
+    drain(1000);
+
+    // A core reset pulse shorter than a cycle with every entry in SENT, whose
+    // syndromes the PHY returns after the release
+    fill_entries(held_plan(), held_plan());
+    for (int c = 0; c < CH; c++) begin
+      for (int k = 0; k < cfg_entries; k++) held_tag[c][k] = burst_tag_dfi[c][id_of(fill_first[c] + k)];
+    end
+    core_reset_pulse();
+    for (int c = 0; c < CH; c++) begin
+      for (int k = 0; k < cfg_entries; k++) begin
+        void'(schedule_syndrome(c, held_tag[c][k], k % 3 == 0 ? uncorrectable_syndromes(1) : 64'h0,
+                                release_edge + 8 + k));
+      end
+    end
+    wait_quiet_end();
+
+    // Every entry queued for replay at once
+    first_plan = held_plan();
+    first_plan.read_mode[1] = READ_HOLD;
+    fill_entries(first_plan, held_plan());
+    fork
+      queue_every_entry(0, fill_first[0]);
+      queue_every_entry(1, fill_first[1]);
+      queue_every_entry(2, fill_first[2]);
+      queue_every_entry(3, fill_first[3]);
+    join
+    drain(1000);
+
+    // No entry is lost by those cases
+    fill_entries(held_plan(), held_plan());
+    fork
+      release_entries(0, fill_first[0], cfg_entries);
+      release_entries(1, fill_first[1], cfg_entries);
+      release_entries(2, fill_first[2], cfg_entries);
+      release_entries(3, fill_first[3], cfg_entries);
+    join
   endtask
 
   // APB reset alone, with traffic running and an access in progress
@@ -2522,6 +2866,39 @@ module rpb_tb;
     apb_expect(REG_VERIFY_TIMEOUT, VERIFY_TIMEOUT_RESET, "VERIFY_TIMEOUT after an APB reset");
     apb_read(channel_register(REG_DECODED, 0), value);
     if (value < decoded_before) fail($sformatf("DECODED0 fell from %0d to %0d over an APB reset", decoded_before, value));
+
+    // A status read hit by an APB reset pulse shorter than a pclk cycle, at
+    // points 0.5 ns apart over the first two cycles of its crossing. The
+    // slave takes it again once it has left reset, two pclk edges after the
+    // pulse, while the core side may still answer the request that the reset
+    // cut off. The value must be sampled after that, not taken from the
+    // answer to the cut-off request. The request is a toggle, which the
+    // reset returns to 0, so a read ahead of each case leaves it at 0 and
+    // the case's read raises it.
+    for (int k = 0; k < 40; k++) begin
+      longint low;
+      apb_read(REG_LOG_STATUS, value);
+      fork
+        apb_access(1'b0, channel_register(REG_DECODED, 1), 32'h0);
+        begin
+          repeat (2) @(posedge pclk);
+          #(0.3 + 0.5 * k);
+          presetn = 1'b0;
+          #0.1;
+          if (apb_pready) fail("apb_pready high during a short APB reset");
+          #0.05;
+          presetn = 1'b1;
+          repeat (2) @(posedge pclk);
+          low = exp_decoded[1];
+        end
+      join
+      if (apb_aborted || apb_error) begin
+        fail($sformatf("status read %0d not served after a short APB reset", k));
+      end else if (longint'(apb_data) < low || longint'(apb_data) > exp_decoded[1]) begin
+        fail($sformatf("DECODED1 reads %0d after a short APB reset, expected %0d to %0d", apb_data,
+                       low, exp_decoded[1]));
+      end
+    end
     wait_cycles(800);
     finish_test(2000);
   endtask
@@ -2723,6 +3100,18 @@ module rpb_tb;
     apb_write(REG_WIN_INIT, 32'd255);
     wait_window(int'(entries));
     apb_write(REG_WIN_INIT, entries);
+
+    // Two configuration writes back to back, with no idle cycle between
+    // them. The second waits until the first has crossed, and the window
+    // follows the last value.
+    apb_write_pair(REG_WIN_INIT, 32'd50, REG_WIN_INIT, 32'd60);
+    if (apb_waits == 0) fail("second of two configuration writes back to back had no wait state");
+    wait_window(60);
+    apb_write_pair(REG_WIN_INIT, 32'd70, REG_ERR_LO, ERR_LO_RESET);
+    wait_window(70);
+    apb_expect(REG_ERR_LO, ERR_LO_RESET, "ERR_LO after writes back to back");
+    apb_write(REG_WIN_INIT, entries);
+    wait_window(int'(entries));
     apb_write(REG_CTRL, 32'h1);
     cfg_ctrl = 1;
 
@@ -2821,6 +3210,53 @@ module rpb_tb;
     end
   endtask
 
+  // Both lanes queue a burst in one cycle, with the queue's rows moving on
+  // by two at each case. One burst queued alone halfway moves them by one,
+  // so that the second row of a case falls on every row of the queue.
+  task automatic both_lanes_cases(input int c, input int cases);
+    plan_t        plan;
+    int           current;
+    int           next;
+    int           alone;
+    int           at;
+    int           flipped;
+    logic [511:0] data;
+    plan = held_plan();
+    plan.read_mode[1] = READ_HOLD;
+    send_burst(c, plan, current);
+    wait_sent(c, current);
+    syndrome_at(c, current, uncorrectable_syndromes(1), cycle + 3);
+    for (int i = 0; i < cases; i++) begin
+      send_burst(c, plan, next);
+      wait_sent(c, next);
+      wait_verify(c, current, 1);
+      at = cycle + 6;
+      if (i == cases / 2) begin
+        send_burst(c, held_plan(), alone);
+        wait_sent(c, alone);
+        syndrome_at(c, alone, uncorrectable_syndromes(1), cycle + 2);
+        at = cycle + 8;
+      end
+
+      // Beat 1 of the mismatching read-back and the syndromes together
+      data    = dram_of(c, current);
+      flipped = urange(0, 511);
+      data[flipped] = ~data[flipped];
+      schedule_readback(c, verify_tag(burst_tag_dfi[c][id_of(current)], 1), data, at, 0);
+      syndrome_at(c, next, uncorrectable_syndromes(1), at + 1);
+      wait_replayed(c, next);
+      if (ent_state[c][burst_tag_dfi[c][id_of(current)]] != ENTRY_QUEUED) begin
+        fail($sformatf("ch%0d: tag %0d of the verify lane replayed before tag %0d of the syndrome lane",
+                       c, burst_tag_dfi[c][id_of(current)], burst_tag_dfi[c][id_of(next)]));
+      end
+      current = next;
+    end
+    wait_verify(c, current, 1);
+    schedule_readback(c, verify_tag(burst_tag_dfi[c][id_of(current)], 1), dram_of(c, current),
+                      cycle + 4, 0);
+    wait_ended(c, current, 1000);
+  endtask
+
   task automatic test_retire_same_cycle();
     configure(0, cfg_entries);
     wait_quiet_end();
@@ -2829,6 +3265,12 @@ module rpb_tb;
       same_cycle_cases(1);
       same_cycle_cases(2);
       same_cycle_cases(3);
+    join
+    fork
+      both_lanes_cases(0, 130);
+      both_lanes_cases(1, 130);
+      both_lanes_cases(2, 130);
+      both_lanes_cases(3, 130);
     join
     $display("FIGURE same_cycle_done %0d", same_cycle_done);
     if (same_cycle_done < CH) fail($sformatf("both done lanes together in only %0d cycles", same_cycle_done));
