@@ -6,3 +6,5 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 005,rpb_top,613a7c2,place,85.1,0.0,19.9,,,4221,69.9,004_south_pins_port_registers.rst
 006,rpb_slice,e65002f,place,101.4,0.0,19.9,,,4002,44.5,006_replay_hold_phase.rst
 007,rpb_top,e65002f,place,85.4,0.0,19.9,,,4220,70.0,006_replay_hold_phase.rst
+008,rpb_slice,30b49a1,signoff,39.4,0.0,-5.8,0,0,4311,,008_first_whole_slice_run.rst
+009,rpb_top,a269bc7,route (stopped),13.2,0.0,3.8,0,,,,008_first_whole_slice_run.rst

@@ -13,7 +13,7 @@ ASAP7 for 1.0625 GHz at SS, 0.63 V and 100 C, with 26 SRAMs in all.
 
 The documents are `doc/spec.rst` (specification, floorplan and clocking),
 `doc/interface.rst` (ports, registers and ordering rules),
-`doc/design_review.rst` (review findings) and `doc/protocol_models.rst` (the
+`doc/design_review.rst` (review findings), `doc/integration.rst` (hand-off notes) and `doc/protocol_models.rst` (the
 Murphi models).
 
 ## Targets and results
@@ -38,7 +38,8 @@ rests on typical-only Liberty and is an estimate too.
 | Replay latency, syndrome pins to first beat | at most 7 cycles | 6 to 7 over 70 checked replays | bench `replay` | 0339635 |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top: both met; slice: 25 of 30 (pending) | `make ci`, mutants | 4a23eef |
 | Static IR drop | 3% per rail (1% slice, 2% top) | not measured yet | | |
-| Hold at FF, routed timing, DRC, LVS | sign-off | not run yet | | |
+| Routed slice, whole sign-off | every check | 23 checks pass; rtl, hold (-5.8 ps), drc/lvs (no GDS), record open | 008 | 30b49a1 |
+| Routed top | every check | not finished | 009 | a269bc7 |
 
 ## Status
 
@@ -50,15 +51,12 @@ with its bad cases.
 
 Open:
 
-- The slice's bench catches 25 of 30 mutants over all modules, one short of
-  the bar. The survivors need a case with both queue lanes pushing in one
-  cycle and one that fills all 128 entries after a core reset
-  (`signoff/pending`).
 - The top logic is 23% over its estimate of 14,000 cells; it is neither
   padded nor cut.
-- Scan chains are not stitched; each scan input is tied low for now.
-- Clock trees, routing, the hand-off views and the whole sign-off run come
-  next. Nothing here is signed off.
+- Scan chains, clock trees, routing, fill, GDS and the slice's views are
+  built by `make signoff`, which ran once on the slice (run 008); the top's
+  run was not finished. Every miss is in `signoff/pending`. RTL freeze is
+  not declared. Nothing here is signed off.
 
 ## Tools and commands
 
