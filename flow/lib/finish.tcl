@@ -8,7 +8,7 @@ source $::env(FLOW_LIB)/floorplan.tcl
 source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/reports.tcl
 
-open_stage $build/6_route.odb
+open_stage $build/6_hold.odb
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -13,7 +13,7 @@ TOP_CORNERS  := SS TT FF
 TOP_VIEWS    := $(TOP_ABSTRACT)/rpb_slice.lef $(foreach corner,$(TOP_CORNERS),$(TOP_ABSTRACT)/rpb_slice_$(corner).lib)
 TOP_CHECK    := openroad -python -exit scripts/check_floorplan.py
 
-.PHONY: top-abstract top-synth top-floorplan top-place top-scan top-cts top-route top-final top-gds top-early top-early-synth top-check slice-check \
+.PHONY: top-abstract top-synth top-floorplan top-place top-scan top-cts top-route top-hold top-final top-gds top-early top-early-synth top-check slice-check \
         top-check-cases top-clean
 top-abstract:  $(TOP_VIEWS)
 top-synth:     $(TOP_BUILD)/1_synth.v
@@ -22,6 +22,7 @@ top-place:     $(TOP_BUILD)/3_place.odb
 top-scan:      $(TOP_BUILD)/4_scan.odb
 top-cts:       $(TOP_BUILD)/5_cts.odb
 top-route:     $(TOP_BUILD)/6_route.odb
+top-hold:      $(TOP_BUILD)/6_hold.odb
 top-final:     $(TOP_BUILD)/7_final.odb
 top-gds:       $(TOP_BUILD)/7_final.gds
 LEVEL_TARGETS += top-gds
@@ -108,10 +109,23 @@ $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_route.stamp | $(TOP_BUILD)/logs
 	  || { tail -20 $(TOP_BUILD)/logs/6_route.log; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Timing ECO on the routed database
+# ----------------------------------------------------------------------------
+
+$(TOP_BUILD)/6_hold.stamp: $(TOP_BUILD)/6_route.odb $(SLICE_VIEWS) $(FLOW_LIB)/hold.tcl $(FLOW_LIB)/clock.tcl \
+    constraints/rpb_top.func.sdc $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/checks.tcl \
+    $(FLOW_LIB)/reports.tcl FORCE
+	$(call stamp,$(TOP_SETUP),hold route clock place)
+
+$(TOP_BUILD)/6_hold.odb: $(TOP_BUILD)/6_hold.stamp | $(TOP_BUILD)/logs
+	$(TOP_RUN) $(OPENROAD_ROUTE) $(FLOW_LIB)/hold.tcl > $(TOP_BUILD)/logs/6_hold.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/6_hold.log; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Fill, final netlist, parasitics and GDS
 # ----------------------------------------------------------------------------
 
-$(TOP_BUILD)/7_final.stamp: $(TOP_BUILD)/6_route.odb $(FLOW_LIB)/finish.tcl \
+$(TOP_BUILD)/7_final.stamp: $(TOP_BUILD)/6_hold.odb $(FLOW_LIB)/finish.tcl \
     $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/checks.tcl $(FLOW_LIB)/reports.tcl FORCE
 	$(call stamp,$(TOP_SETUP),finish)
 
