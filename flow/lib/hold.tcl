@@ -1,13 +1,18 @@
 # ============================================================================
 # hold.tcl
-# Timing ECO on the routed database: extracted parasitics, setup and hold
-# repair, legalization of the changed cells only, rerouting of their nets
+# Timing ECO on the routed database by threshold-voltage swaps
 # ============================================================================
 
 # The route stage repairs hold on global-route estimates, and the extracted
 # wires then differ by a few picoseconds at some endpoints. This stage reads
-# the routed wires' parasitics at each corner, repairs what is left, and
-# reroutes only the nets of the cells that it added, resized or moved.
+# the routed wires' parasitics at each corner and mends what is left by
+# swapping cells on the failing paths to another threshold-voltage flavour.
+# The kit's flavours of a cell share its outline and pins, so no wire
+# changes and the routed database stays as the router left it.
+#
+# A hold miss takes slower flavours (SLVT to LVT to RVT) on its data path,
+# a setup miss faster ones, and a swap stays only if the other check still
+# has its margin at every pin of the cell.
 
 source $::env(FLOW_LIB)/session.tcl
 source $::env(FLOW_LIB)/floorplan.tcl
@@ -19,135 +24,205 @@ if {[info exists route_block_views_final]} {
   set block_views_final $route_block_views_final
 }
 open_stage $build/6_route.odb $clock_corners
-set_thread_count $route_threads
 
 set ::clock_tree_built 1
 read_checked_sdc $design_sdc
-# Shift paths get hold repair too: scan_en is left free here, as in the
-# stages before, and held at 0 only for the reports.
+# Shift paths are mended too: scan_en is left free here, as in the stages
+# before, and held at 0 only for the reports.
 unset_case_analysis [get_ports $place_scan_enable]
-
-set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Parasitics of the routed wires
 # ----------------------------------------------------------------------------
 
 # One set of extraction rules serves every corner of the kit; each corner
-# reads the file under its own name, so that no corner is left without.
+# reads the file under its own name.
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build/6_hold_in.spef
+write_spef $build/6_hold.spef
 foreach corner $clock_corners {
-  read_spef -corner $corner $build/6_hold_in.spef
+  read_spef -corner $corner $build/6_hold.spef
 }
 
-# Worst slack over both corners: setup binds at SS and hold at FF
-proc hold_figures {label} {
-  return [format "%-8s setup %7.1f ps  hold %7.1f ps" $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+# Worst slack over both corners: setup binds at SS and hold at FF. It is
+# read from the worst path rather than the timer's running worst slack,
+# which was seen stale after master swaps within a session.
+proc eco_worst {check} {
+  set end [lindex [find_timing_paths -path_delay $check -group_path_count 1 -sort_by_slack] 0]
+  if {$end eq ""} { return INF }
+  return [format %.1f [sta::time_sta_ui [$end slack]]]
+}
+
+proc eco_figures {label} {
+  return [format "%-8s setup %7s ps  hold %7s ps" $label [eco_worst max] [eco_worst min]]
 }
 
 # ----------------------------------------------------------------------------
-# Repair
+# Flavour swaps
 # ----------------------------------------------------------------------------
 
-# Every instance's master and location before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
-    [$inst getPlacementStatus]]
+# The flavours from slowest to fastest, by the tag that ends a cell's name
+set eco_flavours {R L SL}
+
+proc eco_flavour {master} {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> tag]} {
+    return $tag
+  }
+  return ""
 }
 
-set figures [list [hold_figures before]]
+# The next flavour of a cell towards slower (step -1) or faster (step 1),
+# among the flavours that the level uses, or "" at the end.
+proc eco_next_master {master step} {
+  global eco_flavours design_vts
+  set tag [eco_flavour $master]
+  if {$tag eq ""} { return "" }
+  set used {}
+  foreach vt $design_vts {
+    lappend used [kit_vt_tag $vt]
+  }
+  set index [expr {[lsearch -exact $eco_flavours $tag] + $step}]
+  while {$index >= 0 && $index < [llength $eco_flavours]} {
+    set next_tag [lindex $eco_flavours $index]
+    if {$next_tag in $used} {
+      set next [regsub {_(R|L|SL)$} $master _$next_tag]
+      if {[llength [get_lib_cells -quiet */$next]]} {
+        return $next
+      }
+    }
+    incr index $step
+  }
+  return ""
+}
+
+# Clock gates, latches, clock cells and macros are never swapped; a scan
+# flop is, as the start of a path.
+proc eco_swappable {inst} {
+  set master [get_property [get_lib_cells -of_objects $inst] name]
+  if {[regexp {^(DFF|ICG|DHL|DLL|TAP|TIE|FILL|DECAP|fakeram)} $master]} { return 0 }
+  if {[string match *clock* [get_property $inst name]]} { return 0 }
+  return [expr {[eco_flavour $master] ne ""}]
+}
+
+# Swaps an instance to another master through the database, which keeps
+# every corner's view of the cell; the timer follows the change.
+proc eco_replace {inst master} {
+  set db_inst [sta::sta_to_db_inst $inst]
+  if {![$db_inst swapMaster [[ord::get_db] findMaster $master]]} {
+    error "eco: [get_full_name $inst] could not take $master"
+  }
+}
+
+# Worst slack of a check at the cell's pins, in ps
+proc eco_cell_slack {inst min_max} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst] {
+    set slack [get_property $pin [expr {$min_max eq "max" ? "slack_max" : "slack_min"}]]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc eco_object {name} {
+  set port [get_ports -quiet $name]
+  if {[llength $port]} { return $port }
+  return [get_pins $name]
+}
+
+proc eco_endpoint_slack {endpoint check} {
+  return [get_property [eco_object $endpoint] [expr {$check eq "max" ? "slack_max" : "slack_min"}]]
+}
+
+# The driving cells of the worst path to an endpoint, nearest the endpoint
+# first, back to the register or port that launches it. Names only: a path
+# object is stale once timing changes.
+proc eco_path_cells {endpoint check} {
+  set end [lindex [find_timing_paths -path_delay $check -to [eco_object $endpoint]] 0]
+  set names {}
+  if {$end eq ""} { return $names }
+  foreach pin [[$end path] pins] {
+    lappend names [get_full_name $pin]
+  }
+  set cells {}
+  foreach name [lrange $names 1 end] {
+    if {[llength [get_ports -quiet $name]]} break
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "output"} continue
+    set inst [get_cells -of_objects $pin]
+    set master [get_property [get_lib_cells -of_objects $inst] name]
+    # The launching scan flop is the last cell a path offers: its flavours
+    # share outline and pins as well, and its clock pin load is the same.
+    if {[regexp {^SDF} $master]} {
+      lappend cells [get_full_name $inst]
+      break
+    }
+    if {[regexp {^(DFF|ICG|DHL|DLL)} $master] || [eco_flavour $master] eq ""} break
+    if {[eco_swappable $inst]} {
+      lappend cells [get_full_name $inst]
+    }
+  }
+  return $cells
+}
+
+# Mends the endpoints whose slack of one check (min or max) lies under its
+# margin, in ps. Returns the number of swaps that stayed.
+proc eco_swap_paths {check margin other_margin rounds} {
+  set step [expr {$check eq "min" ? -1 : 1}]
+  set other [expr {$check eq "min" ? "max" : "min"}]
+  set label [expr {$check eq "min" ? "hold" : "setup"}]
+  set kept 0
+  set tried [dict create]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set endpoints {}
+    foreach end [find_timing_paths -path_delay $check -slack_max $margin \
+        -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+      lappend endpoints [get_full_name [$end pin]]
+    }
+    puts "eco: round $round, [llength $endpoints] endpoints under the $label margin"
+    if {![llength $endpoints]} break
+    set swaps 0
+    foreach endpoint $endpoints {
+      if {[eco_endpoint_slack $endpoint $check] >= $margin} continue
+      foreach name [eco_path_cells $endpoint $check] {
+        set inst [get_cells $name]
+        set master [get_property [get_lib_cells -of_objects $inst] name]
+        set next [eco_next_master $master $step]
+        if {$next eq "" || [dict exists $tried $name,$next]} continue
+        dict set tried $name,$next 1
+        set before [eco_endpoint_slack $endpoint $check]
+        eco_replace $inst $next
+        set after [eco_endpoint_slack $endpoint $check]
+        if {$after <= $before || [eco_cell_slack $inst $other] < $other_margin} {
+          eco_replace $inst $master
+          continue
+        }
+        incr swaps
+        puts [format "eco: %s %s -> %s, %s at %s %.1f -> %.1f ps" $name $master $next \
+          $label $endpoint $before $after]
+        if {$after >= $margin} break
+      }
+    }
+    incr kept $swaps
+    if {!$swaps} break
+  }
+  return $kept
+}
+
+set figures [list [eco_figures before]]
 puts [lindex $figures end]
 
-# The global router takes the route stage's settings again and keeps the
-# routed nets' guides; only the nets changed between -start_incremental and
-# -end_incremental are routed again.
-set_routing_layers -signal $design_signal_layers -clock $design_clock_layers
-foreach {layers adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layers $adjustment
-}
-global_route -start_incremental
-repair_timing -setup -setup_margin $hold_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set setup_swaps [eco_swap_paths max $hold_setup_margin $hold_margin $hold_rounds]
+set hold_swaps [eco_swap_paths min $hold_margin $hold_setup_margin $hold_rounds]
 
-# Only added and resized cells may move: the others are locked around the
-# legalization and get their own status back after it.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    lappend changed $inst
-    continue
-  }
-  lassign [dict get $before $name] master location status
-  if {[[$inst getMaster] getName] ne $master} {
-    lappend changed $inst
-  } elseif {$status in {PLACED}} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose -report_file_name [report_file 6_hold_legality.txt]
-
-# Every net on a changed or moved cell loses its wires and is routed again
-set moved 0
-set nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set touched [expr {[lsearch -exact $changed $inst] >= 0}]
-  if {!$touched && [dict exists $before $name] &&
-      [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-    set touched 1
-    incr moved
-  }
-  if {!$touched} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set nets [$net getName] $net
-  }
-}
-set removed 0
-foreach inst_name [dict keys $before] {
-  if {[$block findInst $inst_name] eq "NULL"} { incr removed }
-}
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts [format "hold: %d cells added or resized, %d moved, %d removed, %d nets rerouted" \
-  [llength $changed] $moved $removed [dict size $nets]]
-
-global_route -end_incremental -congestion_report_file [report_file 6_hold_congestion.rpt]
-global_connect
-
-detailed_route -output_drc [report_file 6_hold_drc.rpt] \
-  -droute_end_iter $route_end_iteration -verbose 1
-save_stage 6_hold
-
-# ----------------------------------------------------------------------------
-# Figures on the rerouted wires
-# ----------------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build/6_hold_out.spef
-foreach corner $clock_corners {
-  read_spef -corner $corner $build/6_hold_out.spef
-}
-lappend figures [hold_figures after]
-puts [lindex $figures end]
+lappend figures [eco_figures after]
+lappend figures [format "swaps    setup %d  hold %d" $setup_swaps $hold_swaps]
+puts [join [lrange $figures end-1 end] \n]
 set out [open [report_file 6_hold_figures.txt] w]
 puts $out [join $figures \n]
 close $out
+
+save_stage 6_hold
 
 set_case_analysis 0 [get_ports $place_scan_enable]
 report_clock_stage [report_file 6_hold_timing.txt] $place_report_paths

@@ -198,13 +198,13 @@ set clock_hold_buffer_percent  40
 # Timing ECO on the routed database
 # ----------------------------------------------------------------------------
 
-# Hold is repaired once more on the extracted wires, to the clock stages'
-# margin, which keeps room for flat timing across the hierarchy. Setup is
-# only repaired where the extracted wires missed it. At most a tenth of
-# the cells may be added as hold buffers.
+# Hold is mended once more on the extracted wires, to the clock stages'
+# margin, which keeps room for flat timing across the hierarchy, and setup
+# wherever the extracted wires missed it. Each round takes every failing
+# endpoint's path once.
 set hold_margin                8
 set hold_setup_margin          0
-set hold_buffer_percent        10
+set hold_rounds                3
 
 # ----------------------------------------------------------------------------
 # Routing and finish
