@@ -1056,6 +1056,32 @@ nets are routed again incrementally. Detailed routing runs up to 64
 iterations on 8 threads and writes the violations that remain to
 ``reports/6_route_drc.rpt``.
 
+Timing ECO on the routed database
+---------------------------------
+
+The global-route estimate and the extracted wires differ by a few
+picoseconds at some endpoints; in the first whole slice run this left hold
+at FF 5.8 ps short at one SRAM data input. The stage ``6_hold`` therefore
+extracts the routed wires, reads their parasitics at SS and FF, and mends
+every endpoint whose setup slack is under 0 ps or whose hold slack is under
+the 8 ps margin of the clock stages, with ``scan_en`` free so that shift
+paths are mended too.
+
+It does so only by swapping cells on the endpoint's worst path to another
+threshold-voltage flavour: slower flavours (SLVT, then LVT, then RVT) for
+hold and faster ones for setup. The kit's flavours of a cell share its
+outline and pins, so no cell moves and no wire changes, and the routed
+database stays as the router left it. The cells are taken from the endpoint
+back to the launching register, which is the last candidate; clock cells,
+clock gates and macros are never swapped. A swap stays only if it improves
+the endpoint and the other check keeps its margin at every pin of the cell.
+The stage makes up to three rounds and writes the figures before and after
+and each swap to its log and ``reports/6_hold_figures.txt``.
+
+Buffer insertion followed by incremental routing was tried first and
+rejected: the detailed router then routed every net again over the
+existing wires (773,117 violations in its first iteration on the slice).
+
 Finish
 ------
 
