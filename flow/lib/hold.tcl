@@ -8,7 +8,8 @@
 # the routed wires' parasitics at each corner and mends what is left by
 # swapping cells on the failing paths to another threshold-voltage flavour.
 # The kit's flavours of a cell share its outline and pins, so no wire
-# changes and the routed database stays as the router left it.
+# changes and the routed database, with the router's patches, stays as the
+# router left it.
 #
 # A hold miss takes slower flavours (SLVT to LVT to RVT) on its data path,
 # a setup miss faster ones, and a swap stays only if the other check still
@@ -19,6 +20,27 @@ source $::env(FLOW_LIB)/floorplan.tcl
 source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/clock.tcl
 source $::env(FLOW_LIB)/reports.tcl
+
+# ----------------------------------------------------------------------------
+# Parasitics of the routed wires
+# ----------------------------------------------------------------------------
+
+# extract_parasitics drops the router's patches from the database, so the
+# wires are extracted in a session of its own, which saves nothing. One set
+# of extraction rules serves every corner of the kit.
+if {[info exists ::env(HOLD_EXTRACT_ONLY)]} {
+  open_stage $build/6_route.odb
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $build/6_hold.spef.tmp
+  file rename -force $build/6_hold.spef.tmp $build/6_hold.spef
+  return
+}
+file delete $build/6_hold.spef
+exec env HOLD_EXTRACT_ONLY=1 openroad -no_init -exit -threads 4 [info script] \
+  > $build/logs/6_hold_extract.log 2>@1
+if {![file exists $build/6_hold.spef]} {
+  error "hold: the extraction session wrote no SPEF; see logs/6_hold_extract.log"
+}
 
 if {[info exists route_block_views_final]} {
   set block_views_final $route_block_views_final
@@ -31,14 +53,6 @@ read_checked_sdc $design_sdc
 # before, and held at 0 only for the reports.
 unset_case_analysis [get_ports $place_scan_enable]
 
-# ----------------------------------------------------------------------------
-# Parasitics of the routed wires
-# ----------------------------------------------------------------------------
-
-# One set of extraction rules serves every corner of the kit; each corner
-# reads the file under its own name.
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build/6_hold.spef
 foreach corner $clock_corners {
   read_spef -corner $corner $build/6_hold.spef
 }
