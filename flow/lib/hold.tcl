@@ -33,7 +33,7 @@ if {[info exists ::env(HOLD_EXTRACT_ONLY)]} {
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   write_spef $build/6_hold.spef.tmp
   file rename -force $build/6_hold.spef.tmp $build/6_hold.spef
-  return
+  exit 0
 }
 file delete $build/6_hold.spef
 exec env HOLD_EXTRACT_ONLY=1 openroad -no_init -exit -threads 4 [info script] \
