@@ -162,11 +162,11 @@ slice-early: $(SLICE_BUILD)/3_place.odb
 # Pictures and cleaning
 # ----------------------------------------------------------------------------
 
-slice-picture: $(SLICE_BUILD)/3_place.png
+slice-picture: $(SLICE_BUILD)/3_place.png $(SLICE_BUILD)/7_final.png
 
-$(SLICE_BUILD)/3_place.png: $(SLICE_BUILD)/3_place.odb $(FLOW_LIB)/picture.tcl $(FLOW_LIB)/picture_view.tcl
+$(SLICE_BUILD)/%.png: $(SLICE_BUILD)/%.odb $(FLOW_LIB)/picture.tcl $(FLOW_LIB)/picture_view.tcl
 	$(SLICE_RUN) STAGE_DATABASE=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) $(FLOW_LIB)/picture.tcl > $(SLICE_BUILD)/logs/3_place_picture.log 2>&1
+	  $(OPENROAD) $(FLOW_LIB)/picture.tcl > $(SLICE_BUILD)/logs/$*_picture.log 2>&1
 
 slice-clean:
 	rm -rf $(SLICE_BUILD)

@@ -14,7 +14,7 @@ TOP_VIEWS    := $(TOP_ABSTRACT)/rpb_slice.lef $(foreach corner,$(TOP_CORNERS),$(
 TOP_CHECK    := openroad -python -exit scripts/check_floorplan.py
 
 .PHONY: top-abstract top-synth top-floorplan top-place top-scan top-cts top-route top-hold top-final top-gds top-early top-early-synth top-check slice-check \
-        top-check-cases top-clean
+        top-check-cases top-picture top-clean
 top-abstract:  $(TOP_VIEWS)
 top-synth:     $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -208,3 +208,13 @@ top-check-cases: $(TOP_BUILD)/3_place.odb $(SLICE_BUILD)/3_place.odb
 
 top-clean:
 	rm -rf $(TOP_BUILD)
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+top-picture: $(TOP_BUILD)/3_place.png $(TOP_BUILD)/7_final.png
+
+$(TOP_BUILD)/%.png: $(TOP_BUILD)/%.odb $(FLOW_LIB)/picture.tcl $(FLOW_LIB)/picture_view.tcl
+	$(TOP_RUN) STAGE_DATABASE=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) $(FLOW_LIB)/picture.tcl > $(TOP_BUILD)/logs/$*_picture.log 2>&1
