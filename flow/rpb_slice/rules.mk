@@ -131,7 +131,9 @@ $(SLICE_BUILD)/7_final.odb: $(SLICE_BUILD)/7_final.stamp | $(SLICE_BUILD)/logs
 
 $(SLICE_BUILD)/7_final.v $(SLICE_BUILD)/7_final.def $(SLICE_BUILD)/7_final.spef: $(SLICE_BUILD)/7_final.odb
 
-$(SLICE_BUILD)/7_final.gds: $(SLICE_BUILD)/7_final.def
+# The GDS depends on the database, whose recipe writes the DEF: make takes
+# a target without a recipe of its own as unchanged within one run.
+$(SLICE_BUILD)/7_final.gds: $(SLICE_BUILD)/7_final.odb
 	$(call stream_gds,rpb_slice,$(SLICE_BUILD),$(SLICE_LEFS),$(KIT_GDS))
 
 # ----------------------------------------------------------------------------

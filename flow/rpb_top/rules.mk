@@ -138,7 +138,8 @@ $(TOP_BUILD)/7_final.v $(TOP_BUILD)/7_final.def $(TOP_BUILD)/7_final.spef: $(TOP
 # The slices' own GDS replaces their abstracts.
 TOP_LEFS := $(KIT_LEFS) $(KIT_DIR)/lef/fakeram_256x64.lef $(TOP_ABSTRACT)/rpb_slice.lef
 
-$(TOP_BUILD)/7_final.gds: $(TOP_BUILD)/7_final.def $(SLICE_BUILD)/7_final.gds
+# As in the slice, the GDS depends on the database that writes the DEF.
+$(TOP_BUILD)/7_final.gds: $(TOP_BUILD)/7_final.odb $(SLICE_BUILD)/7_final.gds
 	$(call stream_gds,rpb_top,$(TOP_BUILD),$(TOP_LEFS),$(KIT_GDS) $(SLICE_BUILD)/7_final.gds)
 
 # ----------------------------------------------------------------------------
