@@ -129,7 +129,8 @@ def wire_shapes(wire):
             width = layer.getWidth()
             last = None
         elif opcode == odb.dbWireDecoder.RULE:
-            rule_layer = decoder.getRule().getLayerRule(layer) if layer else None
+            # The decoder gives the rule of the current layer itself
+            rule_layer = decoder.getRule()
             if rule_layer:
                 width = rule_layer.getWidth()
         elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
@@ -149,8 +150,11 @@ def wire_shapes(wire):
             layer = via.getTopLayer()
             width = layer.getWidth()
         elif opcode == odb.dbWireDecoder.RECT and layer is not None and last is not None:
-            rect = decoder.getRect()
-            yield (layer.getName(), last[0] + rect[0], last[1] + rect[1], last[0] + rect[2], last[1] + rect[3])
+            # A patch of the detailed router (minimum area), a few tens of
+            # nanometres around the last point. The decoder's getRect does
+            # not return its offsets through the Python binding, so the
+            # patch counts as its layer at that point.
+            yield (layer.getName(), last[0], last[1], last[0], last[1])
 
 
 VIA_BOXES = {}
@@ -279,8 +283,39 @@ def check_scan(layout, settings):
     return f"{len(scan)} scan flops in {chains} chains", faults
 
 
+BUFFER_PREFIXES = ("BUF", "HB")
+REPEATER_PREFIXES = ("BUF", "INV", "HB")
+
+
+def repeated_nets(net, limit=8):
+    """The net and every net that it reaches through buffers and inverters
+    alone, as the hold repair after the clock tree inserts them."""
+    found = [net]
+    seen = {net.getName()}
+    index = 0
+    while index < len(found) and len(found) < 64:
+        current = found[index]
+        index += 1
+        if index > limit * 8:
+            break
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if not inst.getMaster().getName().startswith(REPEATER_PREFIXES):
+                continue
+            output = inst.findITerm("Y")
+            following = output.getNet() if output is not None else None
+            if following is not None and following.getName() not in seen:
+                seen.add(following.getName())
+                found.append(following)
+    return found
+
+
 def trace_chains(layout, faults):
-    """Counts chains from a scan_in port through own scan flops to a scan_out port."""
+    """Counts chains from a scan_in port through own scan flops to a scan_out
+    port. Between two flops the chain may pass buffers and inverters, such
+    as hold buffers, and the flop's output may drive functional loads too."""
     complete = 0
     for bterm in layout.block.getBTerms():
         if not bterm.getName().startswith("scan_in"):
@@ -288,28 +323,31 @@ def trace_chains(layout, faults):
         net = bterm.getNet()
         flops = 0
         visited = set()
+        ended = False
         while net is not None and net.getName() not in visited:
             visited.add(net.getName())
-            if any(out.getName().startswith("scan_out") for out in net.getBTerms() if out.getIoType() == "OUTPUT"):
+            reached = repeated_nets(net)
+            if any(out.getName().startswith("scan_out")
+                   for each in reached for out in each.getBTerms() if out.getIoType() == "OUTPUT"):
                 if flops:
                     complete += 1
+                ended = True
                 break
             following = None
-            for iterm in net.getITerms():
-                if not iterm.isInputSignal():
-                    continue
-                inst = iterm.getInst()
-                master = inst.getMaster().getName()
-                pin = iterm.getMTerm().getName()
-                if master.startswith("SDF") and pin == "SI":
-                    flops += 1
-                    following = inst.findITerm("QN") or inst.findITerm("Q")
-                elif master.startswith(("BUF", "INV", "HB")):
-                    following = inst.findITerm("Y")
+            for each in reached:
+                for iterm in each.getITerms():
+                    inst = iterm.getInst()
+                    if (iterm.isInputSignal() and iterm.getMTerm().getName() == "SI"
+                            and inst.getMaster().getName().startswith("SDF")):
+                        following = inst.findITerm("QN") or inst.findITerm("Q")
+                        break
                 if following is not None:
                     break
-            net = following.getNet() if following is not None else None
-        if net is None and flops:
+            if following is None:
+                break
+            flops += 1
+            net = following.getNet()
+        if not ended and flops:
             faults.append(f"chain from {bterm.getName()} stops after {flops} flops")
     return complete
 
@@ -438,21 +476,17 @@ def check_top_pins(layout, settings):
 
 
 def joins(bterm, iterm):
-    """True if the port's net reaches the slice pin directly or through one buffer."""
+    """True if the port's net reaches the slice pin directly or through
+    buffers alone (the port buffer and any hold buffers after it)."""
     net = bterm.getNet()
     target = iterm.getNet()
     if net is None or target is None:
         return False
     if target.getName() == net.getName():
         return True
-    for other in net.getITerms():
-        inst = other.getInst()
-        if inst.getMaster().isBlock():
-            continue
-        for pin in inst.getITerms():
-            if pin.getNet() is not None and pin.getNet().getName() == target.getName():
-                return True
-    return False
+    if bterm.getIoType() == "INPUT":
+        return any(each.getName() == target.getName() for each in repeated_nets(net))
+    return any(each.getName() == net.getName() for each in repeated_nets(target))
 
 
 def check_south_routes(layout, settings):
@@ -486,13 +520,31 @@ def check_south_routes(layout, settings):
     return f"{len(lines)} south pins", faults
 
 
+def scan_path_buffer(iterm):
+    """True for a buffer or inverter whose output reaches only scan inputs
+    or a scan_out port, as a hold buffer on a chain or the buffer at a
+    chain's end does."""
+    inst = iterm.getInst()
+    if not inst.getMaster().getName().startswith(REPEATER_PREFIXES):
+        return False
+    output = inst.findITerm("Y")
+    net = output.getNet() if output is not None else None
+    if net is None or any(not port.getName().startswith("scan_out") for port in net.getBTerms()):
+        return False
+    loads = [each for each in net.getITerms() if each.isInputSignal()]
+    if not loads:
+        return bool(net.getBTerms())
+    return all(each.getMTerm().getName() == "SI" or scan_path_buffer(each) for each in loads)
+
+
 def port_register(bterm):
     """Traces an output port back to its flop, through buffers and inverters that drive nothing else."""
     net = bterm.getNet()
     while net is not None:
         drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
         loads = len(net.getBTerms()) + sum(1 for iterm in net.getITerms()
-                                           if iterm.isInputSignal() and iterm.getMTerm().getName() != "SI")
+                                           if iterm.isInputSignal() and iterm.getMTerm().getName() != "SI"
+                                           and not scan_path_buffer(iterm))
         if not drivers or drivers[0].getInst().getMaster().isBlock():
             return None, f"{bterm.getName()} is not driven by a register of the level"
         inst = drivers[0].getInst()
