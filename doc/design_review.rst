@@ -66,7 +66,13 @@ testbench run or sign-off check that covers it.
      - A strip of rows 3 um high along the south edge holds the buffers
        directly below the slice pins, and the slice closes these ports at
        416 ps (376 ps plus 40 ps for buffer and stub).
-     - top floorplan check and sign-off port budgets
+     - top floorplan check and sign-off port budgets. Judged in run 010 on
+       the routed top: every south pin has its buffer and a straight route
+       to its slice pin (floorplan check on the final database), and at SS
+       the worst ``dfi_`` output has +214 ps and the worst ``phy_`` input
+       +247 ps of setup slack against the port budgets. Flat timing shows
+       hold misses of up to 16.9 ps at FF from the ``phy_`` inputs into the
+       slices' port registers, which the pending list carries
    * - R5
      - Burst X to address a was replayed after a later burst Z to a had been
        written. The replay silently restored the old data, or X failed three
@@ -115,7 +121,9 @@ testbench run or sign-off check that covers it.
        at least 73 um of top wire and a port buffer.
      - low
      - The top registers every ``sched_`` output beside the north pins.
-     - top floorplan check and sign-off port budgets
+     - top floorplan check and sign-off port budgets. Judged in run 010 on
+       the routed top: all 408 port registers within 3.9 um of their pins,
+       and the worst ``sched_`` output +181 ps of setup slack at SS
    * - R11
      - Holding the ingress while a second replay waited behind one in
        ``VERIFY`` stopped admission for 180 cycles or more.
@@ -168,7 +176,9 @@ testbench run or sign-off check that covers it.
      - medium
      - The top's sign-off configuration gives ``rpb_slice`` the power of its
        own run as a macro power, and the M7 straps are sized for it.
-     - IR-drop check of the top's sign-off run
+     - IR-drop check of the top's sign-off run. Judged in run 010: with each
+       slice at 47.2 mW the top's VDD dropped 2.88% against 2% (VSS 0.44%),
+       so the straps are not yet sized for it; on the pending list
    * - R17
      - Entry 20 retired on clean syndromes in the cycle in which entry 7
        matched its verify-read, and only one retirement could be reported.

@@ -85,3 +85,108 @@ Routing violations              0               0
 The worst hold slack at sign-off is at the input ``phy_syn_valid`` with the
 port's minimum external delay of 0; the stage's 8.0 ps is over internal
 paths and ports with the flow constraints.
+
+Top
+===
+
+The top was placed on the placed slice's abstract and built from the clock
+tree on with the routed slice's views, which the slice's rebuild above left
+byte for byte the same.
+
+Clock tree and routing
+----------------------
+
+The tree builder took each slice clock pin as a sink with the insertion
+delay of the slice's view and balanced it against the top's registers. The
+top's registers came out between 236 and 537 ps at the tree stage, and
+hold repair then inserted 7,460 hold buffers (8,658 in the working-tree run
+of the previous session)::
+
+  [INFO RSZ-0046] Found 2647 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 7460 hold buffers.
+
+Global routing ended with no overflow (10.5% of the capacity used, M7 0.5%)
+at setup +14.9 ps and hold +5.7 ps on the estimate. Detailed routing went
+from 13,117 violations at iteration 0 to 0 in eight iterations (about 55
+minutes on 8 threads). The timing ECO stage then found::
+
+  before   setup    73.3 ps  hold    -9.0 ps
+  after    setup    57.8 ps  hold    -3.5 ps
+  swaps    setup 0  hold 342
+
+The endpoint left was ``ctl_wlast[0]`` into ``u_ingress0.port_last_q``,
+whose path holds only the port buffer, already RVT.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/rpb_top.toml`` at c09a13f: 22 checks pass, among them
+routing, drc, lvs, macros, power (216 mW with each slice at its own run's
+power), mutants (28 of 30, control 20 of 20), coverage (lines 100%,
+branches 98.2%) and rtl. Misses::
+
+  fail unread_input: 29 unread inputs not listed under [[allow]] what = "unread_input"
+  fail unlisted/func: 113 crossings with no [[crossing]] entry
+  fail slew/func/SS: 37 pins over; worst _13304_/Y 0.3875 ns (at most 0.32)
+  fail hold/func/FF: -0.001758 ns (at least 0), ctl_wlast[0] to u_ingress0.port_last_q$_DFF_P_/D
+  fail slew/func/TT: 68.26 ps (at most 60), u_err_log.g_hold[0].record_q[74]$_DFF_P_/CLK; 8 of 6293 pins over
+  fail drop/VDD: 2.8779 % (at most 2), 20.1 mV at ing_cmd[1]$_DFF_P_ (2.943, 166.59)
+  fail rpb_slice: build/signoff/rpb_slice/report.json says FAIL
+
+The first two were gaps of the configuration, never run on the top before:
+the APB inputs that the interface document leaves unused, and the
+crossings of the two toggle handshakes, the reload flag, the reset
+synchronisers and the data that they qualify. Both are now listed by
+scheme with their reasons (5a718cd). The others are on the
+pending list with their figures.
+
+Own checks
+----------
+
+``make signoff`` then ran the own checks on the final databases and
+netlists: scan shift through every chain of both levels, the four-state
+reset simulation of both levels and the clock report passed. The floorplan
+check failed on the final databases for reasons of its own: it did not
+follow hold buffers along a chain, between a port and its slice pin, or
+after the register at a chain's end, and two wire-decoder calls do not work
+from Python. With those fixed (2a6f0af) both final databases pass every
+floorplan check, and its 21 bad cases are still caught.
+
+Flat timing of both final netlists, with each slice's SPEF read for its
+instance, met setup everywhere and missed hold at FF::
+
+  mode   corner  setup_wns  hold_wns  hold_tns  hold_viol  slice_hold  boundary_hold
+  func   SS      31.9       -3.8      -3.8      1          8.7         23.7
+  func   FF      253.7      -16.9     -3365.2   344        0.9         -1.7
+
+The worst paths run from the top's ``phy_`` inputs through the port buffer
+into each slice's port registers. In flat timing those registers are
+clocked up to 66 ps after the top's mean register latency, from which the
+ports' budgets count, while the top's own sign-off reads the slice's view
+and sees them met. The clock report gives the slices' registers -33 to
++22 ps from the top's mean at SS and the four slice pins 45 ps apart.
+
+The targets check missed the IR split (VDD 0.74% + 2.88% = 3.62% against
+3%) and the slice's hold margin (4.1 ps against 6 ps); SLVT share (slice
+9.1%, top 5.2%), utilization, channels, M7 reservation and SRAM power
+passed.
+
+==============================  ==============  ======================
+Figure, run 010                 rpb_slice       rpb_top
+==============================  ==============  ======================
+Setup slack, SS                 +38.3 ps        +57.8 ps
+Hold slack, FF                  +4.1 ps         -1.8 ps
+Cell area                       4,256 um2       4,524 um2
+Macro area                      3,521 um2       71,388 um2
+Core                            105.84 x 159.84 463.97 x 233.28 um
+Die                             108.0 x 162.0   466.13 x 234.90 um
+Utilization                     46.3%           70.3%
+Power, TT, workload             47.2 mW         216.0 mW
+Static IR drop, VDD             0.74%           2.88%
+Router violations               0               0
+Flat hold, FF                   inside +0.9 ps  -16.9 ps (344)
+==============================  ==============  ======================
+
+With the two entries added, ``signoff run signoff/rpb_top.toml --only
+structure,crossings`` on the same final top passed both checks (7 of 7
+items each, at 599253d).

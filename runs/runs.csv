@@ -8,3 +8,5 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 007,rpb_top,e65002f,place,85.4,0.0,19.9,,,4220,70.0,006_replay_hold_phase.rst
 008,rpb_slice,30b49a1,signoff,39.4,0.0,-5.8,0,0,4311,,008_first_whole_slice_run.rst
 009,rpb_top,a269bc7,route (stopped),13.2,0.0,3.8,0,,,,008_first_whole_slice_run.rst
+010,rpb_slice,c09a13f,signoff,38.3,0.0,4.1,0,0,4256,46.3,010_whole_run_both_levels.rst
+011,rpb_top,c09a13f,signoff,57.8,0.0,-1.8,0,0,4524,70.3,010_whole_run_both_levels.rst

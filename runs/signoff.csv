@@ -1,0 +1,48 @@
+name,figure,value
+rpb_slice,bench_cycles,4493
+rpb_slice,bench_gbps,136
+rpb_slice,bench_log_dropped,0
+rpb_slice,bench_log_records,0
+rpb_slice,bench_replay_checks,97
+rpb_slice,bench_replay_latency_max,7
+rpb_slice,bench_replay_latency_min,6
+rpb_slice,bench_reset_to_accept,199
+rpb_slice,bench_same_cycle_done,4
+rpb_slice,bench_storm_records_read,256
+rpb_slice,bench_timeout_boundary,-1
+rpb_slice,cell_area_um2,4255.93
+rpb_slice,core_area_um2,16917.5
+rpb_slice,die_area_um2,17496
+rpb_slice,excepted_endpoints,0
+rpb_slice,exceptions,2
+rpb_slice,hold_slack_ns,0.004089
+rpb_slice,period_ns,0.941
+rpb_slice,power_mw,47.1608
+rpb_slice,setup_slack_ns,0.038266
+rpb_slice,synth_cells,22364
+rpb_slice,timed_endpoints,24196
+rpb_slice,wire_length_um,207558
+rpb_top,bench_cycles,4493
+rpb_top,bench_gbps,136
+rpb_top,bench_log_dropped,0
+rpb_top,bench_log_records,0
+rpb_top,bench_replay_checks,97
+rpb_top,bench_replay_latency_max,7
+rpb_top,bench_replay_latency_min,6
+rpb_top,bench_reset_to_accept,199
+rpb_top,bench_same_cycle_done,4
+rpb_top,bench_storm_records_read,256
+rpb_top,bench_timeout_boundary,-1
+rpb_top,cell_area_um2,4523.75
+rpb_top,core_area_um2,108234
+rpb_top,die_area_um2,109493
+rpb_top,excepted_endpoints,448
+rpb_top,exceptions,17
+rpb_top,hold_slack_ns,-0.001758
+rpb_top,max_delays_ns,10.941
+rpb_top,period_ns,0.941
+rpb_top,power_mw,216.002
+rpb_top,setup_slack_ns,0.057819
+rpb_top,synth_cells,17855
+rpb_top,timed_endpoints,34286
+rpb_top,wire_length_um,341417

@@ -9,7 +9,7 @@ holds the ingress pipelines with admission control, an error-rate monitor per
 channel, a 256-record error log and the APB4 registers. The block is built in
 ASAP7 for 1.0625 GHz at SS, 0.63 V and 100 C, with 26 SRAMs in all.
 
-<img src="doc/images/rpb_top_place.png" width="480" alt="rpb_top placed: four slices on the south edge, top logic and log SRAMs in the band above">
+<img src="doc/images/rpb_top_route.png" width="480" alt="rpb_top routed: four slices on the south edge, top logic and log SRAMs in the band above">
 
 The documents are `doc/spec.rst` (specification, floorplan and clocking),
 `doc/interface.rst` (ports, registers and ordering rules),
@@ -25,38 +25,62 @@ rests on typical-only Liberty and is an estimate too.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput, window 96, syndromes at 180 cycles | 136 GB/s | 136.00 GB/s | bench `workload` | 3195577 |
-| Setup at SS, slice, placed | WNS >= -47 ps (5% of 941 ps) | +101.4 ps, TNS 0 | 006 | e65002f |
-| Setup at SS, top, placed | WNS >= -47 ps | +85.4 ps, TNS 0 | 007 | e65002f |
-| Slice size | 25,000 cells | 20,669 logic cells at synthesis, ENTRIES = 128 | 006 | e65002f |
-| Top size | 14,000 cells | 17,202 logic cells at synthesis (23% over) | 007 | e65002f |
-| SLVT share | at most 32% | slice 9.9%, top 2.8% | 006, 007 | e65002f |
-| Partition utilization | 48% | 44.5% | 006 | e65002f |
-| Slice outline | about 1:1.5, taller than wide | 108 x 162 um | 002 | 0147ff7 |
-| Block outline | about 2:1 | 466.1 x 234.9 um | 003 | d008bef |
-| Channels between slices | at most 12 um | 9.936 um | 003 | d008bef |
-| Replay latency, syndrome pins to first beat | at most 7 cycles | 6 to 7 over 70 checked replays | bench `replay` | 0339635 |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top: both met; slice: 25 of 30 (pending) | `make ci`, mutants | 4a23eef |
-| Static IR drop | 3% per rail (1% slice, 2% top) | not measured yet | | |
-| Routed slice, whole sign-off | every check | 23 checks pass; rtl, hold (-5.8 ps), drc/lvs (no GDS), record open | 008 | 30b49a1 |
-| Routed top | every check | not finished | 009 | a269bc7 |
+| Throughput, window 96, syndromes at 180 cycles | 136 GB/s | 136.00 GB/s | sign-off bench `workload` | c09a13f |
+| Setup at SS, slice, routed | WNS >= 0 | +38.3 ps | 010 | c09a13f |
+| Hold, slice, routed | WNS >= 0 at every corner | +4.1 ps (FF) | 010 | c09a13f |
+| Setup at SS, top, routed | WNS >= 0 | +57.8 ps | 010 | c09a13f |
+| Hold, top, routed | WNS >= 0 | -1.8 ps at FF, 1 to 2 endpoints (pending) | 010 | c09a13f |
+| Flat timing, both netlists | setup and hold met | setup +31.9 ps; hold -16.9 ps at FF, 344 endpoints (pending) | 010 | c09a13f |
+| Setup at SS, placed | WNS >= -47 ps (5% of 941 ps) | slice +101.4 ps, top +85.4 ps | 006, 007 | e65002f |
+| Slice size | 25,000 cells | 20,542 logic cells at synthesis (sign-off count), ENTRIES = 128 | 010 | c09a13f |
+| Top size | 14,000 cells | 17,007 logic cells at synthesis (21% over) | 010 | c09a13f |
+| SLVT share | at most 32% | slice 9.1%, top 5.2% | 010 | 599253d |
+| Partition utilization | 48% | 46.3% | 010 | c09a13f |
+| Slice outline | about 1:1.5, taller than wide | 108.0 x 162.0 um | 010 | c09a13f |
+| Block outline | about 2:1 | 466.1 x 234.9 um | 010 | c09a13f |
+| Channels between slices | at most 12 um | 9.936 um | 010 | 599253d |
+| Replay latency, syndrome pins to first beat | at most 7 cycles | 6 to 7 over 97 checked replays | sign-off bench `replay` | c09a13f |
+| Coverage, lines / branches | at least 90% | slice 100% / 98.3%, top 100% / 98.2% | 010 | c09a13f |
+| Mutants caught, all / control | 85% / 70% | slice 30 of 30 / 19 of 20, top 28 of 30 / 20 of 20 | 010 | c09a13f |
+| Power, TT, workload | reported | slice 47.2 mW, block 216.0 mW | 010 | c09a13f |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.74%, top 2.88% on VDD (pending) | 010 | c09a13f |
+| Slice, whole sign-off | every check | 23 pass; electrical (slew at one net) open | 010 | c09a13f |
+| Top, whole sign-off | every check | 22 pass, structure and crossings since listed and passing; slack, clocks, electrical, ir, levels open | 010 | c09a13f |
 
 ## Status
 
 Closed: the specification, interface and review table; the two Murphi models
 (`make model`); the full RTL at its full size; the self-checking testbench,
 whose twelve runs pass on both levels; constraints by mode; both levels
-through placement with timing inside 5% of the period; the floorplan check
-with its bad cases.
+from synthesis to GDS through scan stitching, clock trees, routing, a timing
+ECO stage and finish; the slice's views; `make signoff`, which ran once on
+both levels from a clean checkout (run 010); coverage in CI.
 
-Open:
+RTL freeze is declared at commit c09a13f (the RTL last changed in e9b297d):
+from here on an RTL change needs a reason from a report, a review or a
+failing test, written in its commit. At the freeze, from run 010:
 
-- The top logic is 23% over its estimate of 14,000 cells; it is neither
+| Level | Cell area | Macro area | Core | Die | Utilization |
+|---|---|---|---|---|---|
+| `rpb_slice` | 4,256 um2 | 3,521 um2 (6 SRAMs) | 105.84 x 159.84 um | 108.0 x 162.0 um | 46.3% |
+| `rpb_top` | 4,524 um2 | 71,388 um2 (4 slices, 2 SRAMs) | 463.97 x 233.28 um | 466.13 x 234.90 um | 70.3% |
+
+Open, each in `signoff/pending` with its figure:
+
+- Slew over the 320 ps limit on long nets of both levels (the route stage
+  repairs no slew after global routing), clock slew at one leaf of the top,
+  and the top's hold at one input (-1.8 ps).
+- The top's VDD drop of 2.88% against 2%, so the IR split misses 3%.
+- Flat timing: hold at FF from the top's `phy_` inputs into the slices' port
+  registers, -16.9 ps over 344 endpoints, which the top's own sign-off does
+  not see through the slice's view.
+- The top logic is 21% over its estimate of 14,000 cells; it is neither
   padded nor cut.
-- Scan chains, clock trees, routing, fill, GDS and the slice's views are
-  built by `make signoff`, which ran once on the slice (run 008); the top's
-  run was not finished. Every miss is in `signoff/pending`. RTL freeze is
-  not declared. Nothing here is signed off.
+
+Nothing here is signed off: both sign-off runs of run 010 ended in
+SIGNOFF FAIL, and the misses that remain are on the pending list.
+
+<img src="doc/images/rpb_slice_route.png" width="200" alt="rpb_slice routed: SRAM columns on both sides, logic in the central channel">
 
 ## Tools and commands
 
@@ -67,8 +91,10 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants of both levels, both levels through placement, early sign-off and floorplan checks (about 30 minutes on 15 cores) |
+| `make ci` | the test command: lock, design, bench and mutants of both levels, both levels through placement, early sign-off and floorplan checks (about 37 minutes on 15 cores) |
 | `make slice-place`, `make top-place` | one level through placement, into `build/` |
+| `make signoff` | both levels from synthesis to GDS, both sign-off runs with `--record` (figures in `runs/signoff.csv`) and the own checks; outside CI, about two and a half hours on 15 cores |
+| `make slice-picture`, `make top-picture` | the placed and final layout pictures |
 | `make model` | both Murphi models |
 | `signoff run signoff/rpb_top.toml` | the sign-off of a level |
 
