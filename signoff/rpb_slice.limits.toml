@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at 48% utilization of the cells and SRAMs at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 16900.0

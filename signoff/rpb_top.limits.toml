@@ -76,3 +76,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_gbps"
 min = 136.0
+
+# Outline of four slices in a row with their channels, at about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 109500.0
