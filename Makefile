@@ -29,11 +29,13 @@ FORCE:
 # $(call stamp,SETUP,STAGE)
 TOOL_VERSIONS := $(shell yosys -V; openroad -version)
 
+# The new stamp is written under a name of its own process, so that two
+# makes that judge one stage side by side never share it.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); tclsh $(FLOW_LIB)/settings.tcl $(1) $(2); \
-	   echo "$(TOOL_VERSIONS)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@new=$@.$$$$; { sha256sum $(filter-out FORCE,$^); tclsh $(FLOW_LIB)/settings.tcl $(1) $(2); \
+	   echo "$(TOOL_VERSIONS)"; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
 endef
 
 # ----------------------------------------------------------------------------
@@ -67,6 +69,7 @@ endef
 LEVEL_TARGETS :=
 include flow/rpb_slice/rules.mk
 include flow/rpb_top/rules.mk
+include eco/rules.mk
 
 # Own checks of the finished layouts and netlists
 include flow/checks.mk

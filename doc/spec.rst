@@ -712,18 +712,22 @@ below.
 =======================  ================  ========================================
 Region                   Size (um)         Contents
 =======================  ================  ========================================
-block                    465 x 235
-slice c (c = 0 to 3)     106 x 159         one partition
-channel between slices   10 wide           routing only, 12 um at most
-port buffer strip        465 x 3           ``dfi_`` and ``phy_`` buffers
-top band                 465 x 73          ingress, monitors, log, APB
+block                    466 x 231
+slice c (c = 0 to 3)     106.5 x 158.5     one partition
+channel between slices   11.4 wide         routing only, 12 um at most
+port buffer strip        464 x 3           ``dfi_`` and ``phy_`` buffers
+top band                 464 x 68          ingress, monitors, log, APB
 =======================  ================  ========================================
 
-The row of slices is 4 x 106 + 3 x 10 = 454 um, and about 5.5 um at each side
-give the width of 465 um. The height is the 3 um strip, the 159 um slices and
-the band, and a band of 73 um gives the ratio of about 2:1. At the slice's
-density of about 0.18 um2 per cell the top's 14,000 cells take about
-2,500 um2, and the two log SRAMs 1,404 um2, of the band's 34,000 um2. The
+The slice pitch must be a whole number of M5 strap pitches, so that every
+slice sees the straps at the same offset. The least such pitch that leaves a
+channel of at least 10 um is 21 x 5.616 = 117.936 um, which leaves channels
+of 11.448 um beside the 106.488 um slices. The row of slices is
+3 x 117.936 + 106.488 = 460.3 um, and with the keep-outs and margins the
+block is 466.128 um wide. The height is the 3 um strip, the 158.5 um slices
+and a band of 251 rows (67.8 um), so the block is 466.128 x 231.390 um, at a
+ratio of 2.01:1 and 107,858 um2. The top's 17,000 cells take about 4,500 um2
+with repair, and the two log SRAMs 1,404 um2, of the band's 31,400 um2. The
 band is sized by the outline, not by the top's area, and the room left is
 used by the four ingress buses as they spread from the north pins to the
 slices.
@@ -750,12 +754,17 @@ ingress registers sit in the north part of the central channel, the scheduler
 and the entry table in the middle between the columns, and the read data
 registers, the comparator and the PHY registers in the south part.
 
-The core size follows from the areas below. The macros take
+The core size follows from the frozen netlist's final layout at 48%
+utilization (cells, taps and macros over the core). The macros take
 4 x 16.72 x 42 um (data) + 8.36 x 42 um (check) + 16.72 x 21.6 um (command),
-which is 3,521 um2. The standard cells take about 4,500 um2 after the clock
-tree and repair. At 48% utilization (cells, taps and macros over the core)
-the core is about 16,700 um2, and a ratio of 1:1.5 gives about 106 x 159 um.
-Between the columns the central channel is 106 - 2 x 16.72 = 72.6 um wide.
+which is 3,521 um2. The standard cells of run 010, the first whole run of the
+frozen netlist, take 4,311 um2 after scan, tree and repair, taps included.
+The core therefore needs (4,311 + 3,521) / 0.48 = 16,318 um2, which a ratio
+of 1:1.5 makes 104.30 x 156.45 um. On 1,932 sites of 0.054 um and 579 rows
+of 0.27 um the core is 104.328 x 156.330 um (16,310 um2), and with margins of
+1.08 um the die is 106.488 x 158.490 um (16,877 um2). Between the columns the
+central channel is 104.328 - 2 x 16.72 = 70.9 um wide. The utilization check
+holds the final layout to 48% within 1.5 points.
 
 Power and routing
 -----------------

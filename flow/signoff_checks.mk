@@ -74,7 +74,8 @@ check-targets:
 # ----------------------------------------------------------------------------
 
 # The cases run on the final netlists and databases once they all exist,
-# and on those of the placed stage until then.
+# and until then on the placed slice and the top's floorplan, which is as
+# far as CI builds the top.
 CASES_FINAL := $(foreach level,rpb_slice rpb_top,build/$(level)/7_final.v build/$(level)/7_final.spef \
                  build/$(level)/7_final.odb) build/rpb_slice/views/rpb_slice_SS.lib build/rpb_slice/views/rpb_slice_FF.lib
 ifeq ($(filter-out $(wildcard $(CASES_FINAL)),$(CASES_FINAL)),)
@@ -84,14 +85,21 @@ CASES_NEEDS   :=
 else
 CASES_STA     := STA_STAGE=placed STA_TOP_NETLIST=$(CASES_DIR)/rpb_top.v STA_SLICE_NETLIST=$(CASES_DIR)/rpb_slice.v \
                  STA_SLICE_VIEWS=build/rpb_top/abstract
-CASES_TARGETS := --rpb-slice-db build/rpb_slice/3_place.odb --rpb-top-db build/rpb_top/3_place.odb
+CASES_TARGETS := --rpb-slice-db build/rpb_slice/3_place.odb --rpb-top-db build/rpb_top/2_floorplan.odb
 CASES_NEEDS   := $(CASES_DIR)/rpb_top.v $(CASES_DIR)/rpb_slice.v
 endif
 
-$(CASES_DIR)/%.v: build/%/3_place.odb
+define case_netlist
 	@mkdir -p $(@D)
-	@printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(CASES_DIR)/$*_netlist.tcl
-	openroad -no_init -exit $(CASES_DIR)/$*_netlist.tcl > $(CASES_DIR)/$*_netlist.log 2>&1
+	@printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(@:.v=_netlist.tcl)
+	openroad -no_init -exit $(@:.v=_netlist.tcl) > $(@:.v=_netlist.log) 2>&1
+endef
+
+$(CASES_DIR)/rpb_slice.v: build/rpb_slice/3_place.odb
+	$(case_netlist)
+
+$(CASES_DIR)/rpb_top.v: build/rpb_top/2_floorplan.odb
+	$(case_netlist)
 
 # A case is caught when its script or check fails with the expected words.
 check-cases-targets: $(CASES_NEEDS)

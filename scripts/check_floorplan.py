@@ -4,7 +4,9 @@
 # ============================================================================
 
 # odb comes with OpenROAD, so the script runs as openroad -python -exit
-# scripts/check_floorplan.py DATABASE SETUP... [--edit CASE] [--only CHECK].
+# scripts/check_floorplan.py DATABASE SETUP... [--edit CASE] [--only CHECK]
+# [--stage floorplan]. A floorplan database has no standard cells but taps,
+# so the checks that judge placed cells are left out there and named as such.
 
 import argparse
 import bisect
@@ -22,6 +24,7 @@ NORTH_CHANNEL_PREFIXES = ("ctl_", "sched_")
 MIDDLE_PORTS = ("apb_*", "clk", "pclk", "rst_n", "presetn", "scan_en", "test_mode", "scan_in*", "scan_out*")
 ROTATED = {"R90", "R270", "MXR90", "MYR90"}
 FILL_PREFIXES = ("FILLER", "DECAP")
+PLACED_ONLY = ("utilization", "scan", "port_registers")
 
 
 # ----------------------------------------------------------------------------
@@ -666,6 +669,7 @@ def main():
     parser.add_argument("setup", nargs="+")
     parser.add_argument("--edit", help="Python run on the loaded block before the checks")
     parser.add_argument("--only", help="run this check alone")
+    parser.add_argument("--stage", choices=["placed", "floorplan"], default="placed")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.setup)
@@ -689,6 +693,12 @@ def main():
                    ("port_registers", check_port_registers)]
     else:
         checks += [("pin_sides", check_slice_pins)]
+
+    if arguments.stage == "floorplan":
+        for name, _ in checks:
+            if name in PLACED_ONLY:
+                print(f"SKIP {name}: judges placed cells, which a floorplan database does not hold")
+        checks = [entry for entry in checks if entry[0] not in PLACED_ONLY]
 
     if arguments.only:
         checks = [entry for entry in checks if entry[0] == arguments.only]

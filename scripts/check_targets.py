@@ -27,7 +27,7 @@ from check_floorplan import Layout, check_channels, check_m7_reservation, check_
 
 SLVT_MAX_PCT        = 32.0
 UTILIZATION_PCT     = 48.0
-UTILIZATION_TOL_PCT = 5.0
+UTILIZATION_TOL_PCT = 1.5
 CHANNEL_MAX_UM      = 12.0
 M7_RESERVED_EVERY   = 3
 M7_RESERVED_FIRST   = 2

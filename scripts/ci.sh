@@ -35,41 +35,60 @@ signoff_step() {
 }
 
 # ----------------------------------------------------------------------------
-# Function: lock, design, bench and coverage of both levels, then mutants
+# Function: lock, design, bench, coverage and mutants of each level
 # ----------------------------------------------------------------------------
 
-function_checks() {
-  signoff_step top-function   run signoff/rpb_top.toml   --only lock,design,bench,coverage$CI_MUTANTS --out "$out/top-function"
+top_function() {
+  signoff_step top-function run signoff/rpb_top.toml --only lock,design,bench,coverage$CI_MUTANTS --out "$out/top-function"
+}
+
+slice_function() {
   signoff_step slice-function run signoff/rpb_slice.toml --only lock,design,bench,coverage$CI_MUTANTS --out "$out/slice-function"
 }
 
 # ----------------------------------------------------------------------------
-# Flow: slice and top through placement, early sign-off, floorplan checks
+# Flow: the slice through placement, the top to its floorplan
 # ----------------------------------------------------------------------------
 
-flow_checks() {
-  step slice-place make slice-place
+# The top's early sign-off reads its synthesized netlist with the placed
+# slice's views, and its floorplan checks judge what a floorplan holds.
+# make signoff places the top and runs the rest of its checks.
+layout_checks() {
   signoff_step slice-early run signoff/rpb_slice.toml --early build/rpb_slice/3_place.odb --out "$out/slice-early"
   step slice-floorplan make slice-check
-  step top-place make top-place
-  signoff_step top-early run signoff/rpb_top.toml --early build/rpb_top/3_place.odb -D slice_views=build/rpb_top/abstract --out "$out/top-early"
-  step top-floorplan make top-check
-  step floorplan-cases make top-check-cases
-  step own-check-cases make check-cases-own
-  step target-check-cases make check-cases-targets
+  step top-early make top-early-synth
+  step top-floorplan make top-check-floorplan
+  step floorplan-cases make top-check-cases-floorplan
 }
 
 # Mutants run on both levels; CI_MUTANTS= leaves them out of a local run
 CI_MUTANTS=${CI_MUTANTS-,mutants}
 export CI_MUTANTS
 
-function_checks > "$out/function.txt" 2>&1 &
-function_pid=$!
-flow_checks
-wait $function_pid
-cat "$out/function.txt"
-passed=$((passed + $(grep -c '^PASS' "$out/function.txt")))
-failed=$((failed + $(grep -c '^FAIL' "$out/function.txt")))
+# Groups that share no files run side by side, each with a log of its
+# verdict lines, which are counted at the end.
+groups=()
+run_group() {
+  local name=$1
+  shift
+  "$@" > "$out/group_$name.txt" 2>&1 &
+  groups+=($!)
+}
+
+run_group top-function top_function
+run_group slice-function slice_function
+run_group own-cases step own-check-cases make check-cases-own
+step slice-place make slice-place
+step top-floorplan-stage make top-floorplan
+run_group layout layout_checks
+run_group target-cases step target-check-cases make check-cases-targets
+wait "${groups[@]}"
+
+for log in "$out"/group_*.txt; do
+  cat "$log"
+  passed=$((passed + $(grep -c '^PASS' "$log")))
+  failed=$((failed + $(grep -c '^FAIL' "$log")))
+done
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -8,8 +8,11 @@
 # ----------------------------------------------------------------------------
 
 # Reads an SDC and stops if any name in it matched nothing. OpenSTA only
-# warns about such a name, so its messages are captured and searched.
+# warns about such a name, so its messages are captured and searched. The
+# flow's own fanout bound (design_max_fanout) is set on top of the SDC, so
+# that repair splits a wide net before its wire grows long.
 proc read_checked_sdc {file} {
+  global design_max_fanout
   tee -variable messages [list read_sdc $file]
   set misses {}
   foreach line [split $messages "\n"] {
@@ -19,6 +22,9 @@ proc read_checked_sdc {file} {
   }
   if {[llength $misses]} {
     error "$file: [llength $misses] names match nothing:\n[join [lrange $misses 0 9] \n]"
+  }
+  if {[info exists design_max_fanout]} {
+    set_max_fanout $design_max_fanout [current_design]
   }
 }
 

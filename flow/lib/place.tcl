@@ -86,7 +86,8 @@ foreach {port value} $place_case_ports {
   unset_case_analysis [get_ports $port]
 }
 estimate_parasitics -placement
-repair_design -max_wire_length $place_max_wire_length
+repair_design -max_wire_length $place_max_wire_length \
+  -slew_margin $design_slew_margin -cap_margin $design_cap_margin
 foreach {port value} $place_case_ports {
   set_case_analysis $value [get_ports $port]
 }

@@ -33,8 +33,12 @@ if {[llength [info procs route_keep_outs]]} {
 global_route -congestion_iterations 50 -congestion_report_file [report_file 6_route_congestion.rpt] \
   -verbose
 
-# Setup and hold once more on the routed estimate, ahead of the wires
+# Slew, capacitance and fanout are repaired on the global routes, whose
+# wires are longer than placement's estimate, then setup and hold once more
+# ahead of the wires.
 estimate_parasitics -global_routing
+repair_design -max_wire_length $place_max_wire_length \
+  -slew_margin $design_slew_margin -cap_margin $design_cap_margin
 repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $clock_hold_margin -max_buffer_percent $clock_hold_buffer_percent
 detailed_placement

@@ -31,6 +31,15 @@ set design_vts                 {LVT RVT SLVT}
 # swapped for the matching SDFHx* at placement.
 set design_dont_use            {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
 
+# Electrical bounds of the flow, tighter than the SDC's limits, which stay
+# as they are: repair splits any net over 24 loads, and keeps transition
+# and capacitance 20% under the SDC's limits at placement, at scan
+# stitching and again on the global routes, whose wires run longer than
+# placement's estimate (run 010 missed slew at long nets of both levels).
+set design_max_fanout          24
+set design_slew_margin         20
+set design_cap_margin          20
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -44,15 +53,18 @@ set synth_lcu_map     $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core of 1:1.5 at 48% utilization. Macros take 3,521 um2 (four 256x64 at
-# 702.2, one 256x32 at 351.1, one 128x64 at 361.2) and standard cells about
-# 4,500 um2 after scan, tree and repair, so the core needs 8,021 / 0.48 =
-# 16,710 um2, or 105.5 x 158.3 um. Snapped to 1,960 sites of 0.054 um and
-# 592 rows of 0.27 um it is 105.84 x 159.84 um (16,917 um2).
+# Core of about 1:1.5 at 48% utilization, taller than wide, derived from
+# the frozen netlist's final layout (run 010 at RTL freeze): standard cells
+# after scan, tree and repair with taps take 4,311 um2 and the six SRAMs
+# 3,521 um2 (four 256x64 at 702.2, one 256x32 at 351.1, one 128x64 at
+# 361.2), 7,832 um2 in all. At 48% the core needs 7,832 / 0.48 = 16,318
+# um2, or 104.30 x 156.45 um at 1:1.5. Snapped to 1,932 sites of 0.054 um
+# and 579 rows of 0.27 um it is 104.328 x 156.330 um (16,310 um2, 48.0%),
+# and with the margins the die is 106.488 x 158.490 um (16,877 um2).
 set floorplan_site         asap7sc7p5t
 set floorplan_margin       1.08
-set floorplan_core_width   105.84
-set floorplan_core_height  159.84
+set floorplan_core_width   104.328
+set floorplan_core_height  156.33
 
 # Macro columns, listed north to south from a bottom in die coordinates.
 # Every macro origin is snapped up to a multiple of 2.16 um in y, which lies
@@ -112,7 +124,8 @@ set scan_band_um               2.16
 
 # Tree wires on M5, whose resistance the estimate should use. Timing from
 # here on is repaired at SS for setup and at FF for hold. The hold margin
-# keeps 6 ps for flat timing across the hierarchy, plus some for routing.
+# keeps 6 ps for flat timing across the hierarchy, plus 6 ps for routing
+# and extraction: with 8 ps, run 010 left 4.1 ps at sign-off.
 set clock_corners              {SS FF}
 set clock_wire_layer           M5
 set clock_buffers              {BUFx4 BUFx8 BUFx12}
@@ -120,7 +133,7 @@ set clock_root_buffer          BUFx12
 set clock_cluster_size         12
 set clock_cluster_diameter     25
 set clock_setup_margin         10
-set clock_hold_margin          8
+set clock_hold_margin          12
 set clock_hold_buffer_percent  40
 
 # ----------------------------------------------------------------------------
@@ -152,6 +165,6 @@ set finish_fill_cells          {FILLER FILLERxp5}
 
 # Cells, taps and macros over the core
 set target_utilization        48.0
-set target_utilization_tol    5.0
+set target_utilization_tol    1.5
 set target_top_layer          M6
 set target_scan_chains        8

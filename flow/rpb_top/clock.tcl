@@ -3,11 +3,126 @@
 # rpb_top clock trees for clk and pclk
 # ============================================================================
 
-# The four slice clock pins are sinks of the clk tree, and the builder
-# reads each slice's insertion delay from the clock arcs of its timing view,
-# so the slices' registers come out balanced with the top's own. The log
-# SRAMs come off the root and go onto the register tree afterwards, as in
-# the slice.
+# ----------------------------------------------------------------------------
+# Slice clock pins
+# ----------------------------------------------------------------------------
+
+# Insertion delay of the slice's own tree, midway between its earliest and
+# latest register, from the clock tree arcs of the routed slice's view
+proc slice_insertion {liberty} {
+  set in [open $liberty]
+  set text [read $in]
+  close $in
+  set sum 0.0
+  foreach kind {min max} {
+    if {![regexp "timing_type : ${kind}_clock_tree_path;\[^\"\]*\"(\[0-9.\]+)\"" $text -> value]} {
+      error "clock: $liberty has no $kind clock tree arc"
+    }
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / 2}]
+}
+
+# Mean and spread of the arrival at the top's register clock pins
+proc register_arrivals {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $cell] || [string match fakeram* $cell] || $cell in $::design_blocks} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set sorted [lsort -real $arrivals]
+  set sum 0.0
+  foreach arrival $arrivals { set sum [expr {$sum + $arrival}] }
+  return [list [expr {$sum / [llength $arrivals]}] [lindex $sorted 0] [lindex $sorted end] [llength $arrivals]]
+}
+
+# Manhattan length from a net's driver to a sink pin
+proc path_length {net sink} {
+  foreach bterm [$net getBTerms] { set box [$bterm getBBox] }
+  set sink_box [$sink getBBox]
+  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$sink_box xMin] + [$sink_box xMax]) / 2) +
+                abs(([$box yMin] + [$box yMax]) / 2 - [$sink_box yMax])}]
+}
+
+# A chain of buffers from a net to one sink pin, placed at even steps along
+# the path that runs from the driver south to the band's lowest row, then
+# along it to the pin.
+proc buffer_chain {from_net sink master count name} {
+  set block [ord::get_db_block]
+  set driver_box ""
+  foreach iterm [$from_net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver_box [$iterm getBBox] }
+  }
+  foreach bterm [$from_net getBTerms] {
+    set driver_box [$bterm getBBox]
+  }
+  set x0 [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+  set y0 [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+  set sink_box [$sink getBBox]
+  set x1 [expr {([$sink_box xMin] + [$sink_box xMax]) / 2}]
+  set y1 [expr {[$sink_box yMax] + 1000}]
+  set vertical   [expr {abs($y0 - $y1)}]
+  set horizontal [expr {abs($x1 - $x0)}]
+  set length [expr {$vertical + $horizontal}]
+
+  set net $from_net
+  for {set index 0} {$index < $count} {incr index} {
+    set step [expr {$length * ($index + 0.5) / $count}]
+    if {$step <= $vertical} {
+      set x $x0
+      set y [expr {$y0 - $step}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($step - $vertical)}]
+      set y $y1
+    }
+    set buffer [odb::dbInst_create $block $master "${name}_$index"]
+    set out [odb::dbNet_create $block "${name}_$index"]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set net $out
+  }
+  $sink connect $net
+  return [expr {$length / double([$block getDbUnitsPerMicron])}]
+}
+
+# Moves every load of a net behind a chain of buffers placed beside its
+# driver, which delays the whole tree below by the chain.
+proc delay_loads {net loads master count name} {
+  set block [ord::get_db_block]
+  set driver_box ""
+  foreach bterm [$net getBTerms] { set driver_box [$bterm getBBox] }
+  set x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+  set y [expr {[$driver_box yMin] - 4000}]
+  set from $net
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master "${name}_$index"]
+    set out [odb::dbNet_create $block "${name}_$index"]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $from
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation $x [expr {$y - 1000 * $index}]
+    $buffer setPlacementStatus PLACED
+    set from $out
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $from
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Register tree
+# ----------------------------------------------------------------------------
+
+# The slices and the log SRAMs come off the root while the register tree
+# is built. The builder would otherwise balance the slice pins against the
+# registers with its insertion delay, which pushed the top's registers as
+# late as 537 ps, and put the SRAMs on a tree of their own.
+set slice_pins [detach_sram_clocks $design_blocks $design_clock]
 set detached [detach_sram_clocks $design_macros $design_clock]
 
 clock_tree_synthesis -buf_list $clock_buffer_cells -root_buf $clock_root_cell \
@@ -15,3 +130,102 @@ clock_tree_synthesis -buf_list $clock_buffer_cells -root_buf $clock_root_cell \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 
 attach_sram_clocks $detached $design_clock
+
+# ----------------------------------------------------------------------------
+# Slice branches
+# ----------------------------------------------------------------------------
+
+# Each slice pin gets a buffered branch of its own from the clock port, a
+# stage for every clock_branch_step um of its path, so that the slice's
+# registers, one insertion delay behind the pin, land near the top
+# registers' mean.
+set block      [ord::get_db_block]
+set clock_net  [[$block findBTerm $design_clock] getNet]
+set insertion  [slice_insertion [lindex [block_liberty_files $design_corner] 0]]
+set branch_cell [[ord::get_db] findMaster [kit_cell $clock_branch_buffer [lindex $design_vts 0]]]
+
+set tree_roots {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} { lappend tree_roots $iterm }
+}
+
+# Removes a branch of earlier rounds and builds it again with a number of
+# stages
+proc build_branch {clock_net name pin master stages} {
+  set block [ord::get_db_block]
+  set sink [[$block findInst $name] findITerm $pin]
+  foreach inst [$block getInsts] {
+    if {[string match ${name}_clock_* [$inst getName]]} { odb::dbInst_destroy $inst }
+  }
+  foreach net [$block getNets] {
+    if {[string match ${name}_clock_* [$net getName]]} { odb::dbNet_destroy $net }
+  }
+  $sink disconnect
+  return [buffer_chain $clock_net $sink $master $stages ${name}_clock]
+}
+
+# Offset of each slice's registers from the top registers' mean, as a
+# dict by slice, after a report of the arrivals
+proc slice_offsets {clock pins insertion} {
+  lassign [register_arrivals $clock] mean earliest latest count
+  puts [format "clock: %d registers at %.1f to %.1f ps, mean %.1f ps" $count $earliest $latest $mean]
+  set offsets [dict create]
+  foreach {name pin} $pins {
+    set arrival [get_property [get_pins $name/$pin] arrival_max_rise]
+    set offset [expr {$arrival + $insertion - $mean}]
+    puts [format "clock: %s/%s at %.1f ps, its registers at about %.1f ps (%+.1f from the mean)" \
+      $name $pin $arrival [expr {$arrival + $insertion}] $offset]
+    dict set offsets $name $offset
+  }
+  return $offsets
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set stages [dict create]
+foreach {name pin} $slice_pins {
+  set sink [[$block findInst $name] findITerm $pin]
+  dict set stages $name [expr {max(1, round([path_length $clock_net $sink] / double($dbu) / $clock_branch_step))}]
+  build_branch $clock_net $name $pin $branch_cell [dict get $stages $name]
+}
+
+# Each round adds a buffer ahead of the top's trees if a slice comes late,
+# or else a stage to each branch that comes early, until every slice lies
+# within the tolerance of the top's mean.
+set_propagated_clock [get_clocks $design_clock]
+puts [format "clock: slice insertion %.1f ps" $insertion]
+set delay_stages 0
+for {set round 0} {$round < $clock_branch_rounds} {incr round} {
+  estimate_parasitics -placement
+  set offsets [slice_offsets $design_clock $slice_pins $insertion]
+  set late 0
+  set early 0
+  dict for {name offset} $offsets {
+    if {$offset > $clock_branch_tolerance} { set late 1 }
+    if {$offset < -$clock_branch_tolerance} { set early 1 }
+  }
+  if {!$late && !$early} break
+  if {$late} {
+    incr delay_stages
+    foreach iterm $tree_roots { $iterm disconnect; $iterm connect $clock_net }
+    foreach inst [$block getInsts] {
+      if {[string match clock_root_delay_* [$inst getName]]} { odb::dbInst_destroy $inst }
+    }
+    foreach net [$block getNets] {
+      if {[string match clock_root_delay_* [$net getName]]} { odb::dbNet_destroy $net }
+    }
+    delay_loads $clock_net $tree_roots $branch_cell $delay_stages clock_root_delay
+    puts "clock: $delay_stages buffers ahead of the top's trees"
+    continue
+  }
+  foreach {name pin} $slice_pins {
+    if {[dict get $offsets $name] < -$clock_branch_tolerance} {
+      dict incr stages $name
+      set length [build_branch $clock_net $name $pin $branch_cell [dict get $stages $name]]
+      puts [format "clock: %s/%s on a branch of %d stages over %.0f um" $name $pin [dict get $stages $name] $length]
+    }
+  }
+}
+if {$round == $clock_branch_rounds} {
+  error "clock: slices not within $clock_branch_tolerance ps of the top's mean after $round rounds"
+}
+unset_propagated_clock [get_clocks $design_clock]

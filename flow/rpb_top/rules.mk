@@ -168,6 +168,9 @@ top-early-synth: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)
 top-check: $(TOP_BUILD)/3_place.odb
 	$(TOP_CHECK) $< $(TOP_SETUP)
 
+top-check-floorplan: $(TOP_BUILD)/2_floorplan.odb
+	$(TOP_CHECK) $< $(TOP_SETUP) --stage floorplan
+
 slice-check: $(SLICE_BUILD)/3_place.odb
 	$(TOP_CHECK) $< $(SLICE_SETUP)
 
@@ -184,28 +187,43 @@ slice-check-final: $(SLICE_BUILD)/7_final.odb
 # passes on the database as built and fails with the case applied.
 FLOORPLAN_CASES := $(wildcard tests/cases/floorplan/*.py tests/cases/floorplan/*.tcl)
 
-top-check-cases: $(TOP_BUILD)/3_place.odb $(SLICE_BUILD)/3_place.odb
-	@failed=0; \
+# $(call floorplan_cases,TOP DATABASE,STAGE)
+define floorplan_cases
+	@failed=0; skipped=0; \
 	for case in $(FLOORPLAN_CASES); do \
 	  check=$$(sed -n 's/^# expect: *//p' $$case); \
 	  case $$(basename $$case) in \
-	    top_*)   database=$(TOP_BUILD)/3_place.odb;   setup=$(TOP_SETUP) ;; \
-	    slice_*) database=$(SLICE_BUILD)/3_place.odb; setup=$(SLICE_SETUP) ;; \
+	    top_*)   database=$(1); setup=$(TOP_SETUP); stage=$(2) ;; \
+	    slice_*) database=$(SLICE_BUILD)/3_place.odb; setup=$(SLICE_SETUP); stage=placed ;; \
 	  esac; \
+	  if [ $$stage = floorplan ] && echo " $(PLACED_ONLY_CHECKS) " | grep -q " $$check "; then \
+	    echo "skipped  $$case ($$check judges placed cells)"; skipped=$$((skipped + 1)); continue; \
+	  fi; \
 	  case $$case in \
 	    *.py)  applied="$$setup --edit $$case" ;; \
 	    *.tcl) applied="$$setup $$case" ;; \
 	  esac; \
-	  if ! $(TOP_CHECK) $$database $$setup --only $$check > /dev/null 2>&1; then \
+	  if ! $(TOP_CHECK) $$database $$setup --stage $$stage --only $$check > /dev/null 2>&1; then \
 	    echo "unproven $$case: $$check fails without the case"; failed=$$((failed + 1)); \
-	  elif $(TOP_CHECK) $$database $$applied --only $$check 2>&1 | grep -q "^FAIL $$check:"; then \
+	  elif $(TOP_CHECK) $$database $$applied --stage $$stage --only $$check 2>&1 | grep -q "^FAIL $$check:"; then \
 	    echo "caught   $$case ($$check)"; \
 	  else \
 	    echo "missed   $$case ($$check)"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
-	echo "floorplan cases: $$(( $(words $(FLOORPLAN_CASES)) - failed )) passed, $$failed failed"; \
+	echo "floorplan cases: $$(( $(words $(FLOORPLAN_CASES)) - failed - skipped )) passed, $$failed failed, $$skipped skipped"; \
 	[ $$failed -eq 0 ]
+endef
+
+PLACED_ONLY_CHECKS := utilization scan port_registers
+
+top-check-cases: $(TOP_BUILD)/3_place.odb $(SLICE_BUILD)/3_place.odb
+	$(call floorplan_cases,$(TOP_BUILD)/3_place.odb,placed)
+
+# CI places the slice alone, so the top's cases run on its floorplan there,
+# and those of placed cells in make signoff.
+top-check-cases-floorplan: $(TOP_BUILD)/2_floorplan.odb $(SLICE_BUILD)/3_place.odb
+	$(call floorplan_cases,$(TOP_BUILD)/2_floorplan.odb,floorplan)
 
 top-clean:
 	rm -rf $(TOP_BUILD)

@@ -27,6 +27,15 @@ set design_corner                SS
 # swapped for the matching SDFHx* at placement.
 set design_dont_use              {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
 
+# Electrical bounds of the flow, tighter than the SDC's limits, which stay
+# as they are: repair splits any net over 24 loads, and keeps transition
+# and capacitance 20% under the SDC's limits at placement, at scan
+# stitching and again on the global routes, whose wires run longer than
+# placement's estimate (run 010 missed slew at long nets of both levels).
+set design_max_fanout          24
+set design_slew_margin         20
+set design_cap_margin          20
+
 # The slice is a hardened block. Its abstract is written from the slice's
 # placed database, one Liberty view per corner.
 set design_blocks                {rpb_slice}
@@ -75,24 +84,29 @@ set synth_keep_registers         {g_slice_reset* sched_* syn_done_q ver_done_q}
 # on a 0.432 um grid, the least common multiple of the site width (0.054)
 # and the M5 pitch (0.048), so that every slice pin lands on a top M5 track
 # and every slice edge on a site. The channel given is the least one, and
-# the floorplan widens it until the pitch lies on that grid. For the slice
-# of 108.000 um the pitch is 117.936 um (273 x 0.432), exactly as given.
+# the floorplan widens it until the pitch lies on that grid. The pitch must
+# also be a whole number of M5 strap pitches (5.616 um = 13 x 0.432), so
+# that every slice sees the top's straps at the same offset: for the slice
+# of 106.488 um the least such pitch is 117.936 um (21 x 5.616), which
+# leaves channels of 11.448 um, given here (20 x 5.616 would leave 5.832,
+# under the 9.936 um that a channel's buffers need).
 set floorplan_site               asap7sc7p5t
 set floorplan_margin             1.08
 set floorplan_south_margin       0.54
 set floorplan_slices             {u_slice0 u_slice1 u_slice2 u_slice3}
 set floorplan_slice_grid         0.432
-set floorplan_channel            9.936
+set floorplan_channel            11.448
 
 # Eleven rows (2.97 um) below the slices hold the buffers of the dfi_ and
 # phy_ ports. With the south margin and the slice keep-out of 0.54 um the
 # slices stand 4.05 um above the south edge.
 set floorplan_strip_rows         11
 
-# Band of top logic above the slices, 251 rows high. With the 162 um slice
-# it gives a die of 466.128 x 234.900 um, about 2:1. The top's 14,000 cells
-# take about 3,500 um2 of its 31,400 um2 after repair, which leaves room
-# for the four 320-bit ingress buses and the north port registers.
+# Band of top logic above the slices, 251 rows high. With the slice of
+# 158.490 um it gives a die of 466.128 x 231.390 um (107,858 um2), about
+# 2:1. The top's 17,000 cells take about 4,500 um2 of its 31,400 um2 after
+# repair, which leaves room for the four 320-bit ingress buses and the
+# north port registers.
 set floorplan_band_rows          251
 
 # The two log SRAMs stand back to back in the middle of the band, west one
@@ -223,8 +237,8 @@ set finish_fill_cells          {FILLER FILLERxp5}
 # ----------------------------------------------------------------------------
 
 # Cells, taps and macros over the core, with the slices counted as macros:
-# 4 x 17,496 um2 of slices, 1,404 um2 of log SRAMs and about 4,500 um2 of
-# cells and taps over 108,300 um2 of core.
+# 4 x 16,877 um2 of slices, 1,404 um2 of log SRAMs and about 4,500 um2 of
+# cells and taps over about 106,600 um2 of core.
 set target_utilization           70.0
 set target_utilization_tol       5.0
 set target_top_layer             M7

@@ -6,5 +6,6 @@
 
 slice = block.findInst("u_slice1")
 box = slice.getBBox()
-cell = next(inst for inst in block.getInsts() if inst.getMaster().getName().startswith("BUF"))
+cell = next(inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.isPlaced())
+cell.setPlacementStatus("PLACED")
 cell.setLocation(box.xMin() - 500, box.yMin() + 20000)
