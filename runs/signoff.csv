@@ -10,18 +10,18 @@ rpb_slice,bench_reset_to_accept,199
 rpb_slice,bench_same_cycle_done,4
 rpb_slice,bench_storm_records_read,256
 rpb_slice,bench_timeout_boundary,-1
-rpb_slice,cell_area_um2,4255.93
-rpb_slice,core_area_um2,16917.5
-rpb_slice,die_area_um2,17496
+rpb_slice,cell_area_um2,4426.25
+rpb_slice,core_area_um2,16309.6
+rpb_slice,die_area_um2,16877.3
 rpb_slice,excepted_endpoints,0
 rpb_slice,exceptions,2
-rpb_slice,hold_slack_ns,0.004089
+rpb_slice,hold_slack_ns,0.009645
 rpb_slice,period_ns,0.941
-rpb_slice,power_mw,47.1608
-rpb_slice,setup_slack_ns,0.038266
+rpb_slice,power_mw,47.1593
+rpb_slice,setup_slack_ns,0.037137
 rpb_slice,synth_cells,22364
 rpb_slice,timed_endpoints,24196
-rpb_slice,wire_length_um,207558
+rpb_slice,wire_length_um,210540
 rpb_top,bench_cycles,4493
 rpb_top,bench_gbps,136
 rpb_top,bench_log_dropped,0

@@ -106,6 +106,33 @@ proc attach_sram_clocks {detached root} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# Shift paths are repaired to a margin of their own with scan enable free,
+# then the functional paths to the stage's margin, which keeps room for
+# flat timing across the hierarchy. Hold cells that the level names are
+# freed from its dont-use list for this alone.
+proc repair_hold {scan_enable} {
+  global clock_hold_cells clock_shift_hold_margin clock_hold_margin clock_hold_buffer_percent
+  set freed {}
+  foreach cell $clock_hold_cells {
+    lappend freed {*}[get_lib_cells */${cell}_*]
+  }
+  if {[llength $freed]} {
+    unset_dont_use $freed
+  }
+  unset_case_analysis [get_ports $scan_enable]
+  repair_timing -hold -hold_margin $clock_shift_hold_margin -max_buffer_percent $clock_hold_buffer_percent
+  set_case_analysis 0 [get_ports $scan_enable]
+  repair_timing -hold -hold_margin $clock_hold_margin -max_buffer_percent $clock_hold_buffer_percent
+  unset_case_analysis [get_ports $scan_enable]
+  if {[llength $freed]} {
+    set_dont_use $freed
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 

@@ -49,7 +49,7 @@ unset_case_analysis [get_ports $place_scan_enable]
 estimate_parasitics -placement
 report_clock_stage [report_file 5_cts_tree_timing.txt] $place_report_paths
 repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $clock_hold_margin -max_buffer_percent $clock_hold_buffer_percent
+repair_hold $place_scan_enable
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name [report_file 5_cts_legality.txt]

@@ -40,7 +40,7 @@ estimate_parasitics -global_routing
 repair_design -max_wire_length $place_max_wire_length \
   -slew_margin $design_slew_margin -cap_margin $design_cap_margin
 repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $clock_hold_margin -max_buffer_percent $clock_hold_buffer_percent
+repair_hold $place_scan_enable
 detailed_placement
 check_placement -verbose -report_file_name [report_file 6_route_legality.txt]
 global_route -start_incremental
