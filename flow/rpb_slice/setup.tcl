@@ -135,6 +135,8 @@ set clock_cluster_diameter     25
 set clock_setup_margin         10
 set clock_hold_margin          12
 set clock_hold_buffer_percent  40
+set clock_shift_hold_margin    12
+set clock_hold_cells           {}
 
 # ----------------------------------------------------------------------------
 # Timing ECO on the routed database
@@ -144,7 +146,7 @@ set clock_hold_buffer_percent  40
 # margin, which keeps room for flat timing across the hierarchy, and setup
 # wherever the extracted wires missed it. Each round takes every failing
 # endpoint's path once.
-set hold_margin                8
+set hold_margin                12
 set hold_setup_margin          0
 set hold_rounds                3
 

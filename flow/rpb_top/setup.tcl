@@ -208,6 +208,20 @@ set clock_setup_margin         10
 set clock_hold_margin          8
 set clock_hold_buffer_percent  40
 
+# Hold is repaired with the kit's delay cells, one of which stands for
+# about four buffers. Shift paths stay within one level, so they need none
+# of the margin kept for flat timing.
+set clock_shift_hold_margin    0
+set clock_hold_cells           {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+
+# Each slice clock pin hangs on a branch of its own from the clock port,
+# with a buffer every 100 um to start. Rounds of balancing then bring each
+# slice's registers within 15 ps of the top registers' mean.
+set clock_branch_buffer        BUFx12
+set clock_branch_step          100
+set clock_branch_tolerance     15
+set clock_branch_rounds        12
+
 # ----------------------------------------------------------------------------
 # Timing ECO on the routed database
 # ----------------------------------------------------------------------------
