@@ -803,12 +803,29 @@ Clock tree
 ----------
 
 Each slice builds its own ``clk`` tree from its clock pin in the middle of the
-north edge. The SRAM clock pins are on the register tree. The top builds one
-``clk`` tree to its own registers, the log SRAMs and the four slice clock
-pins, and balances it by the slice's insertion delay so that flat timing sees
-one skew budget. A separate ``pclk`` tree serves the APB domain. Hold inside a
-slice keeps 6 ps of margin, which flat timing needs for the skew between the
-two trees. At most 32% of cells are SLVT.
+north edge. The SRAM clock pins are on the register tree. The routed slice's
+view gives an insertion delay of 201 to 265 ps at SS (run 012).
+
+The top builds its ``clk`` register tree, with the clock gates of the log,
+the APB copy and the monitor counters, from the ``clk`` pin in the middle of
+the north edge. The log SRAMs hang on their nearest leaves, as in the slice.
+The four slice clock pins stay off that tree. Each gets a buffered branch of
+its own from the clock port, which runs south from the pin to the band's
+lowest row and then along it to the slice, with a BUFx12 about every 100 um.
+The branches are balanced in rounds at SS on placement parasitics. A slice
+whose registers, one mean insertion delay behind its pin, would come more
+than 15 ps after the mean of the top's registers gets a buffer ahead of the
+top's trees. One that comes more than 15 ps before it gets another stage on
+its branch. The tree builder alone had balanced the slice pins against the
+registers with the slice's insertion delay and left the top's registers
+between 236 and 537 ps (run 010). A separate ``pclk`` tree serves the APB
+domain.
+
+Hold is repaired at FF with the kit's delay cells (HB1 to HB4) at the top
+and with buffers in the slice. Functional paths keep a margin of 8 ps at the
+top and 12 ps in the slice, so that at least 6 ps is left inside a slice at
+sign-off for flat timing. Shift paths run within one level and are repaired
+to 0 ps at the top. At most 32% of cells are SLVT.
 
 Budgets
 -------

@@ -10,3 +10,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 009,rpb_top,a269bc7,route (stopped),13.2,0.0,3.8,0,,,,008_first_whole_slice_run.rst
 010,rpb_slice,c09a13f,signoff,38.3,0.0,4.1,0,0,4256,46.3,010_whole_run_both_levels.rst
 011,rpb_top,c09a13f,signoff,57.8,0.0,-1.8,0,0,4524,70.3,010_whole_run_both_levels.rst
+012,rpb_slice,ffb70ef,signoff,37.1,0.0,9.6,0,0,4426,49.1,012_slice_outline_and_slew.rst

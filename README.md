@@ -91,8 +91,9 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants of both levels, both levels through placement, early sign-off and floorplan checks (about 37 minutes on 15 cores) |
-| `make slice-place`, `make top-place` | one level through placement, into `build/` |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of both levels side by side with the slice's placement, early sign-off of the placed slice and of the top's synthesized netlist, floorplan checks of the placed slice and of the top's floorplan, and the bad-case sets (22 minutes on 15 cores with other runs beside it, at 984cbdc) |
+| `make top-place`, `make top-check`, `make top-check-cases` | the top's placement and the floorplan checks that judge placed cells, which `make signoff` runs |
+| `make slice-place` | the slice through placement, into `build/` |
 | `make signoff` | both levels from synthesis to GDS, both sign-off runs with `--record` (figures in `runs/signoff.csv`) and the own checks; outside CI, about two and a half hours on 15 cores |
 | `make slice-picture`, `make top-picture` | the placed and final layout pictures |
 | `make model` | both Murphi models |
