@@ -59,6 +59,10 @@ signoff_step top-signoff run signoff/rpb_top.toml --record --out build/signoff/r
 # Own checks
 # ----------------------------------------------------------------------------
 
+# CI places only the slice, so the top's placed checks and their bad cases
+# run here.
+step top-placed make top-check
+step top-placed-cases make top-check-cases
 step slice-floorplan make slice-check-final
 step top-floorplan make top-check-final
 step scan-shift-slice make scan-shift-slice
