@@ -11,7 +11,7 @@ SLICE_RUN   := LEVEL_SETUP=$(SLICE_SETUP) LEVEL_BUILD=$(SLICE_BUILD)
 SLICE_VIEWS := $(SLICE_BUILD)/views/rpb_slice.lef \
                $(foreach corner,SS TT FF,$(SLICE_BUILD)/views/rpb_slice_$(corner).lib)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-scan slice-cts slice-route slice-hold slice-final \
+.PHONY: slice-synth slice-floorplan slice-place slice-scan slice-cts slice-route slice-hold slice-eco slice-final \
         slice-gds slice-views slice-early slice-picture slice-clean
 slice-synth:     $(SLICE_BUILD)/1_synth.v
 slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
@@ -20,6 +20,7 @@ slice-scan:      $(SLICE_BUILD)/4_scan.odb
 slice-cts:       $(SLICE_BUILD)/5_cts.odb
 slice-route:     $(SLICE_BUILD)/6_route.odb
 slice-hold:      $(SLICE_BUILD)/6_hold.odb
+slice-eco:       $(SLICE_BUILD)/6_eco.odb
 slice-final:     $(SLICE_BUILD)/7_final.odb
 slice-gds:       $(SLICE_BUILD)/7_final.gds
 slice-views:     $(SLICE_VIEWS)
@@ -116,6 +117,23 @@ $(SLICE_BUILD)/6_hold.stamp: $(SLICE_BUILD)/6_route.odb $(FLOW_LIB)/hold.tcl $(F
 $(SLICE_BUILD)/6_hold.odb: $(SLICE_BUILD)/6_hold.stamp | $(SLICE_BUILD)/logs
 	$(SLICE_RUN) $(OPENROAD_ROUTE) $(FLOW_LIB)/hold.tcl > $(SLICE_BUILD)/logs/6_hold.log 2>&1 \
 	  || { tail -30 $(SLICE_BUILD)/logs/6_hold.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Cell ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# The stage stands beside the chain until it routes clean: its first test
+# on the slice stopped on one short (run 013), so finish reads the hold
+# stage's database.
+
+$(SLICE_BUILD)/6_eco.stamp: $(SLICE_BUILD)/6_hold.odb $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/clock.tcl \
+    constraints/rpb_slice.func.sdc $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/checks.tcl \
+    $(FLOW_LIB)/reports.tcl FORCE
+	$(call stamp,$(SLICE_SETUP),eco route clock place)
+
+$(SLICE_BUILD)/6_eco.odb: $(SLICE_BUILD)/6_eco.stamp | $(SLICE_BUILD)/logs
+	$(SLICE_RUN) $(OPENROAD) $(FLOW_LIB)/eco.tcl > $(SLICE_BUILD)/logs/6_eco.log 2>&1 \
+	  || { tail -30 $(SLICE_BUILD)/logs/6_eco.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Fill, final netlist, parasitics and GDS

@@ -13,8 +13,8 @@ TOP_CORNERS  := SS TT FF
 TOP_VIEWS    := $(TOP_ABSTRACT)/rpb_slice.lef $(foreach corner,$(TOP_CORNERS),$(TOP_ABSTRACT)/rpb_slice_$(corner).lib)
 TOP_CHECK    := openroad -python -exit scripts/check_floorplan.py
 
-.PHONY: top-abstract top-synth top-floorplan top-place top-scan top-cts top-route top-hold top-final top-gds top-early top-early-synth top-check slice-check \
-        top-check-cases top-picture top-clean
+.PHONY: top-abstract top-synth top-floorplan top-place top-scan top-cts top-route top-hold top-eco top-final top-gds top-early top-early-synth top-check top-check-floorplan slice-check \
+        top-check-cases top-check-cases-floorplan top-picture top-clean
 top-abstract:  $(TOP_VIEWS)
 top-synth:     $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -23,6 +23,7 @@ top-scan:      $(TOP_BUILD)/4_scan.odb
 top-cts:       $(TOP_BUILD)/5_cts.odb
 top-route:     $(TOP_BUILD)/6_route.odb
 top-hold:      $(TOP_BUILD)/6_hold.odb
+top-eco:       $(TOP_BUILD)/6_eco.odb
 top-final:     $(TOP_BUILD)/7_final.odb
 top-gds:       $(TOP_BUILD)/7_final.gds
 LEVEL_TARGETS += top-gds
@@ -120,6 +121,23 @@ $(TOP_BUILD)/6_hold.stamp: $(TOP_BUILD)/6_route.odb $(SLICE_VIEWS) $(FLOW_LIB)/h
 $(TOP_BUILD)/6_hold.odb: $(TOP_BUILD)/6_hold.stamp | $(TOP_BUILD)/logs
 	$(TOP_RUN) $(OPENROAD_ROUTE) $(FLOW_LIB)/hold.tcl > $(TOP_BUILD)/logs/6_hold.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/6_hold.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Cell ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# The stage stands beside the chain until it routes clean: its first test
+# on the slice stopped on one short (run 013), so finish reads the hold
+# stage's database.
+
+$(TOP_BUILD)/6_eco.stamp: $(TOP_BUILD)/6_hold.odb $(SLICE_VIEWS) $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/clock.tcl \
+    constraints/rpb_top.func.sdc $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/checks.tcl \
+    $(FLOW_LIB)/reports.tcl FORCE
+	$(call stamp,$(TOP_SETUP),eco route clock place)
+
+$(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/6_eco.stamp | $(TOP_BUILD)/logs
+	$(TOP_RUN) $(OPENROAD) $(FLOW_LIB)/eco.tcl > $(TOP_BUILD)/logs/6_eco.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/6_eco.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Fill, final netlist, parasitics and GDS

@@ -235,6 +235,27 @@ set hold_setup_margin          0
 set hold_rounds                3
 
 # ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# Cells are added on the routed database and only their nets are routed
+# again. Hold is mended to the hold stage's margin by delay cells at the
+# failing pins, at most eco_hold_cells_max a pin and never below the setup
+# margin there. BUFx2 in RVT adds about 11 ps at FF. eco_edit_script names
+# a Tcl edit of the database (a logic change), run ahead of the repairs.
+# The nets that keep their wires cannot be moved by the detailed router in
+# this stage, so a violation left after a few passes stays: routing stops
+# after eco_route_end_iteration passes rather than the route stage's 64.
+set eco_hold_margin            8
+set eco_setup_margin           0
+set eco_hold_cell              BUFx2_ASAP7_75t_R
+set eco_hold_cells_max         4
+set eco_edit_script            {}
+set eco_route_attempts         3
+set eco_route_end_iteration    8
+set eco_threads                4
+
+# ----------------------------------------------------------------------------
 # Routing and finish
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,497 @@
+# ============================================================================
+# eco.tcl
+# Cell ECO on the routed database
+# ============================================================================
+
+source $::env(FLOW_LIB)/session.tcl
+source $::env(FLOW_LIB)/floorplan.tcl
+source $::env(FLOW_LIB)/checks.tcl
+source $::env(FLOW_LIB)/clock.tcl
+source $::env(FLOW_LIB)/reports.tcl
+
+set stage_start [clock seconds]
+
+if {[info exists route_block_views_final]} {
+  set block_views_final $route_block_views_final
+}
+open_stage $build/6_hold.odb $clock_corners
+suppress_message STA 1111
+set_thread_count $eco_threads
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_checked_sdc $design_sdc
+unset_case_analysis [get_ports $place_scan_enable]
+
+# The hold stage extracted the routed wires, and its flavour swaps left
+# every wire as it was.
+foreach corner $clock_corners {
+  read_spef -corner $corner $build/6_hold.spef
+}
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+
+# Setup, hold and the hold endpoints under the margin at each corner, then
+# the slew and capacitance limits over both corners, in ps.
+proc eco_figures {label} {
+  global clock_corners eco_hold_margin
+  set lines {}
+  foreach corner $clock_corners {
+    set short [find_timing_paths -corner $corner -path_delay min -slack_max $eco_hold_margin \
+      -group_path_count 100000 -endpoint_path_count 1]
+    lappend lines [format "%-7s %-6s %10.1f %10.1f %10.1f %10d" $label $corner \
+      [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+      [worst_slack -corner $corner -min] [llength $short]]
+  }
+  lappend lines [format "%-7s %-6s %10d %10d %10.1f" $label limits [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] [sta::max_slew_check_slack]]
+  return $lines
+}
+
+set figures [eco_figures before]
+puts [join $figures \n]
+
+# ----------------------------------------------------------------------------
+# Database before the edits
+# ----------------------------------------------------------------------------
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc wire_shape {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return "" }
+  return [list [$wire count] [$wire length]]
+}
+
+proc signal_net {net} {
+  return [expr {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]}]
+}
+
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set old_nets [dict create]
+foreach net [$block getNets] {
+  if {![signal_net $net]} continue
+  dict set old_nets [$net getName] [list [net_pins $net] [wire_shape $net]]
+}
+
+# Which edit added each new cell
+set cause [dict create]
+proc mark_new_cells {label} {
+  global block old_cells cause
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $old_cells $name] && ![dict exists $cause $name]} {
+      dict set cause $name $label
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+
+# The global router takes the route stage's settings again, so that the
+# changed nets get guides like their neighbours'.
+set_routing_layers -signal $design_signal_layers -clock $design_clock_layers
+foreach {layers adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+if {[llength [info procs route_keep_outs]]} {
+  route_keep_outs
+}
+remove_fillers
+global_route -start_incremental
+
+# Logic change
+if {$eco_edit_script ne ""} {
+  source $eco_edit_script
+  mark_new_cells edit
+}
+
+# Slew and capacitance
+repair_design -max_wire_length $place_max_wire_length \
+  -slew_margin $design_slew_margin -cap_margin $design_cap_margin
+mark_new_cells slew
+
+# Hold. Each endpoint under the margin gets delay cells at its own pin, one
+# at a time while it still misses and while setup keeps its margin there.
+# A cell that costs setup its margin is taken out by hand: remove_buffers
+# strips every buffer of the design when its list matches nothing.
+proc remove_hold_cell {name} {
+  global block
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set short {}
+foreach end [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
+    -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+  lappend short [get_full_name [$end pin]]
+}
+set hold_ports {}
+foreach name $short {
+  if {[llength [get_ports -quiet $name]]} {
+    lappend hold_ports $name
+    continue
+  }
+  set pin [get_pins $name]
+  set before [get_property $pin slack_min]
+  set cells 0
+  while {$cells < $eco_hold_cells_max && [get_property $pin slack_min] < $eco_hold_margin} {
+    set cell [insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin \
+      -buffer_name eco_hold -net_name eco_hold_net]
+    if {[get_property $pin slack_max] < $eco_setup_margin} {
+      remove_hold_cell [get_full_name $cell]
+      break
+    }
+    incr cells
+  }
+  puts [format "eco: hold at %s %.1f -> %.1f ps with %d cells" $name $before \
+    [get_property $pin slack_min] $cells]
+}
+mark_new_cells hold
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+# Every cell that was there and kept its master is locked, so that only new
+# and resized cells move. Each gets its own status back afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $old_cells $name]} continue
+  if {[[$inst getMaster] getName] ne [lindex [dict get $old_cells $name] 0]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose -report_file_name [report_file 6_eco_legality.txt]
+
+set added {}
+set resized {}
+set moved {}
+set strays {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $old_cells $name]} {
+    lappend added $inst
+    continue
+  }
+  lassign [dict get $old_cells $name] master location
+  set swapped [expr {[[$inst getMaster] getName] ne $master}]
+  if {$swapped} {
+    lappend resized $inst
+  }
+  if {[$inst getLocation] ne $location} {
+    lappend moved $inst
+    if {!$swapped} {
+      lappend strays $name
+    }
+  }
+}
+set removed 0
+dict for {name value} $old_cells {
+  if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+
+# ----------------------------------------------------------------------------
+# Changed nets
+# ----------------------------------------------------------------------------
+
+# A net loses its wires when its pins changed or a cell on it moved or took
+# another master, so that the router connects it again. Every other net
+# keeps its wires, which the router takes as they are.
+set shifted [dict create]
+foreach inst [concat $moved $resized] {
+  dict set shifted [$inst getName] 1
+}
+set rerouted [dict create]
+foreach net [$block getNets] {
+  if {![signal_net $net]} continue
+  set name [$net getName]
+  set changed [expr {![dict exists $old_nets $name]}]
+  if {!$changed} {
+    set changed [expr {[net_pins $net] ne [lindex [dict get $old_nets $name] 0]}]
+  }
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $shifted [[$iterm getInst] getName]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} {
+    dict set rerouted $name 1
+  }
+}
+
+proc unroute {names} {
+  global block
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+unroute [dict keys $rerouted]
+puts [format "eco: %d cells added, %d resized, %d moved, %d removed, %d nets to reroute" \
+  [llength $added] [llength $resized] [llength $moved] $removed [dict size $rerouted]]
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+global_route -end_incremental -congestion_report_file [report_file 6_eco_congestion.rpt]
+
+# The detailed router assigns tracks to every net that has guides, and then
+# routes them all again over their own wires. Nets that keep their wires
+# therefore lose their guides while it runs, and get them back afterwards.
+set kept_guides [dict create]
+foreach net [$block getNets] {
+  if {![signal_net $net] || [dict exists $rerouted [$net getName]]} continue
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  dict set kept_guides [$net getName] $guides
+  $net clearGuides
+}
+
+proc restore_guides {names} {
+  global block kept_guides
+  foreach name $names {
+    if {![dict exists $kept_guides $name]} continue
+    set net [$block findNet $name]
+    foreach guide [dict get $kept_guides $name] {
+      lassign $guide layer via_layer box congested jumper connected
+      set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $copy setIsJumper $jumper
+      $copy setIsConnectedToTerm $connected
+    }
+    dict unset kept_guides $name
+  }
+}
+
+# Pin access is computed again for every cell, and a pin whose old wire
+# blocks its access points stops the router (DRT-1231) even on a net that
+# was not changed. That net loses its wires as well and routing starts
+# again. The error carries only its code, so the pin is read from the
+# router's own output.
+set access_nets {}
+set route_log [report_file 6_eco_route.log]
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {tee -file $route_log [list detailed_route -output_drc [report_file 6_eco_drc.rpt] \
+      -droute_end_iter $eco_route_end_iteration -verbose 1]} message]} break
+  set in [open $route_log]
+  set output [read $in]
+  close $in
+  if {$attempt >= $eco_route_attempts || ![regexp {DRT-1231} $output]} {
+    error "eco: detailed routing failed: $message"
+  }
+  set nets {}
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  if {![llength $nets]} {
+    error "eco: detailed routing failed: $message"
+  }
+  puts "eco: no access to [join $nets {, }], routing those nets again"
+  foreach name $nets {
+    dict set rerouted $name 1
+    lappend access_nets $name
+  }
+  unroute $nets
+  restore_guides $nets
+}
+restore_guides [dict keys $kept_guides]
+global_connect
+
+# Read back from the database, the router marks about a hundred spacing
+# faults between clock nets and the M1 and M2 supply rails that the route
+# stage never reported, and it marks the same ones on an unchanged
+# database. Only a marker on a rerouted net or on a new or moved cell stops
+# the stage, and the others are counted apart.
+set touched_cells [dict create]
+foreach inst [concat $added $moved] {
+  dict set touched_cells [$inst getName] 1
+}
+set violations 0
+set old_violations 0
+set in [open [report_file 6_eco_drc.rpt]]
+foreach marker [split [read $in] \n] {
+  if {![regexp {^\s*srcs:(.*)$} $marker -> sources]} continue
+  set own 0
+  foreach source [string map {\\ {}} $sources] {
+    if {[regexp {^net:(.*)$} $source -> name] && [dict exists $rerouted $name]} { set own 1 }
+    if {[regexp {^inst:(.*)$} $source -> name] && [dict exists $touched_cells $name]} { set own 1 }
+  }
+  if {$own} {
+    incr violations
+  } else {
+    incr old_violations
+  }
+}
+close $in
+
+set antennas [check_antennas -report_file [report_file 6_eco_antennas.txt]]
+
+# Wires of the nets that were not rerouted, against their state before
+set disturbed {}
+dict for {name value} $old_nets {
+  if {[dict exists $rerouted $name]} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[wire_shape $net] ne [lindex $value 1]} {
+    lappend disturbed $name
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+proc write_list {file title rows} {
+  set out [open [report_file $file] w]
+  puts $out $title
+  foreach row $rows {
+    puts $out $row
+  }
+  close $out
+}
+
+set rows {}
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  set name [$inst getName]
+  lappend rows [format "%-8s %-40s %-24s %10.3f %10.3f" added $name [[$inst getMaster] getName] \
+    [microns $x] [microns $y]]
+}
+foreach inst $resized {
+  set name [$inst getName]
+  lappend rows [format "%-8s %-40s %-24s from %s" resized $name [[$inst getMaster] getName] \
+    [lindex [dict get $old_cells $name] 0]]
+}
+foreach inst $moved {
+  lassign [$inst getLocation] x y
+  lassign [lindex [dict get $old_cells [$inst getName]] 1] x0 y0
+  lappend rows [format "%-8s %-40s %-24s %10.3f %10.3f from %.3f %.3f" moved [$inst getName] \
+    [[$inst getMaster] getName] [microns $x] [microns $y] [microns $x0] [microns $y0]]
+}
+write_list 6_eco_cells.txt [format "%-8s %-40s %-24s %10s %10s" change cell master x_um y_um] $rows
+
+set rows {}
+foreach name [lsort [dict keys $rerouted]] {
+  lappend rows [format "%-60s %s" $name [expr {$name in $access_nets ? "pin access" : "changed"}]]
+}
+write_list 6_eco_nets.txt [format "%-60s %s" net reason] $rows
+write_list 6_eco_disturbed.txt "nets not rerouted whose wires changed" $disturbed
+
+set counts [dict create]
+foreach name [dict keys $cause] {
+  if {[$block findInst $name] ne "NULL"} {
+    dict incr counts [dict get $cause $name]
+  }
+}
+set summary [list \
+  [format "%-24s %8d" cells_added [llength $added]] \
+  [format "%-24s %8d" cells_added_edit [count_or_zero $counts edit]] \
+  [format "%-24s %8d" cells_added_slew [count_or_zero $counts slew]] \
+  [format "%-24s %8d" cells_added_hold [count_or_zero $counts hold]] \
+  [format "%-24s %8d" cells_resized [llength $resized]] \
+  [format "%-24s %8d" cells_moved [llength $moved]] \
+  [format "%-24s %8d" cells_removed $removed] \
+  [format "%-24s %8d" nets_rerouted [dict size $rerouted]] \
+  [format "%-24s %8d" nets_pin_access [llength $access_nets]] \
+  [format "%-24s %8d" nets_disturbed [llength $disturbed]] \
+  [format "%-24s %8d" hold_ports_skipped [llength $hold_ports]] \
+  [format "%-24s %8d" route_violations $violations] \
+  [format "%-24s %8d" route_violations_other $old_violations] \
+  [format "%-24s %8d" antenna_violations $antennas]]
+
+proc write_figures {} {
+  global figures summary stage_start
+  set out [open [report_file 6_eco_figures.txt] w]
+  puts $out [format "%-7s %-6s %10s %10s %10s %10s" when corner setup_ps tns_ps hold_ps hold_short]
+  puts $out [format "%-7s %-6s %10s %10s %10s" when "" slews caps slew_ps]
+  puts $out [join $figures \n]
+  puts $out ""
+  puts $out [join $summary \n]
+  puts $out [format "%-24s %8.1f" run_minutes [expr {([clock seconds] - $stage_start) / 60.0}]]
+  close $out
+}
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# The database is written only once every check has passed, so that make
+# never takes a failed stage's database as done.
+set faults {}
+if {[llength $strays]} {
+  lappend faults "[llength $strays] cells moved that must stay ([join [lrange $strays 0 9] {, }])"
+}
+if {$violations > 0} {
+  lappend faults "$violations routing violations, see [report_file 6_eco_drc.rpt]"
+}
+if {$antennas > 0} {
+  lappend faults "$antennas antenna violations, see [report_file 6_eco_antennas.txt]"
+}
+if {[llength $faults]} {
+  write_figures
+  error "eco: [join $faults {; }]"
+}
+
+save_stage 6_eco
+
+# ----------------------------------------------------------------------------
+# Figures on the rerouted wires
+# ----------------------------------------------------------------------------
+
+# Extraction drops the router's patches from the database in memory, which
+# is why it follows the save.
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build/6_eco.spef
+foreach corner $clock_corners {
+  read_spef -corner $corner $build/6_eco.spef
+}
+lappend figures {*}[eco_figures after]
+puts [join $figures \n]
+write_figures
+
+set_case_analysis 0 [get_ports $place_scan_enable]
+report_clock_stage [report_file 6_eco_timing.txt] $place_report_paths
