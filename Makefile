@@ -74,6 +74,7 @@ include eco/rules.mk
 # Own checks of the finished layouts and netlists
 include flow/checks.mk
 include flow/signoff_checks.mk
+include flow/handoff.mk
 
 all: $(LEVEL_TARGETS)
 

@@ -130,14 +130,15 @@ between them. Both are timed with an uncertainty of 28 ps for setup and
 8 ps for hold, and the chip's clock jitter must fit within it.
 
 Each clock has one tree in the top, built from its pin in the middle of the
-north edge. The ``clk`` tree reaches the top's registers, the log SRAMs and
-the four slice clock pins, and it reaches each slice pin earlier by the
-slice's own insertion delay, so that the slices' registers are balanced
-with the top's. The insertion delay of the block is therefore one figure
-per clock and corner, from the pin to the mean arrival at all of its
-registers and SRAMs. The chip's tree must take the block's clock pin as a
-sink with that insertion delay, as the top does with its slices, so that
-the block's registers are balanced with the chip's.
+north edge. The ``clk`` register tree reaches the top's registers, clock
+gates and log SRAMs. Each slice clock pin hangs on a buffered branch of its
+own from the ``clk`` pin, timed so that the slice's registers, one insertion
+delay behind the pin, land within 15 ps of the mean of the top's registers
+at SS. The insertion delay of the block is therefore one figure per clock
+and corner, from the pin to the mean arrival at all of its registers and
+SRAMs. The chip's tree must take the block's clock pin as a sink with that
+insertion delay, as the top does with its slices, so that the block's
+registers are balanced with the chip's.
 
 The figures come from the clock report of the finished levels
 (``make clock-report``). For each corner (SS and FF) the file

@@ -76,7 +76,7 @@ proc buffer_chain {from_net sink master count name} {
       set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($step - $vertical)}]
       set y $y1
     }
-    set buffer [odb::dbInst_create $block $master "${name}_$index"]
+    set buffer [odb::dbInst_create $block $master "${name}_buffer_$index"]
     set out [odb::dbNet_create $block "${name}_$index"]
     $out setSigType CLOCK
     [$buffer findITerm A] connect $net
@@ -99,7 +99,7 @@ proc delay_loads {net loads master count name} {
   set y [expr {[$driver_box yMin] - 4000}]
   set from $net
   for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $block $master "${name}_$index"]
+    set buffer [odb::dbInst_create $block $master "${name}_buffer_$index"]
     set out [odb::dbNet_create $block "${name}_$index"]
     $out setSigType CLOCK
     [$buffer findITerm A] connect $from
