@@ -11,3 +11,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 010,rpb_slice,c09a13f,signoff,38.3,0.0,4.1,0,0,4256,46.3,010_whole_run_both_levels.rst
 011,rpb_top,c09a13f,signoff,57.8,0.0,-1.8,0,0,4524,70.3,010_whole_run_both_levels.rst
 012,rpb_slice,ffb70ef,signoff,37.1,0.0,9.6,0,0,4426,49.1,012_slice_outline_and_slew.rst
+013,rpb_top,984cbdc,signoff,59.4,0.0,-9.5,0,0,4283,69.1,013_top_clock_tree_and_hold.rst

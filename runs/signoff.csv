@@ -33,16 +33,16 @@ rpb_top,bench_reset_to_accept,199
 rpb_top,bench_same_cycle_done,4
 rpb_top,bench_storm_records_read,256
 rpb_top,bench_timeout_boundary,-1
-rpb_top,cell_area_um2,4523.75
-rpb_top,core_area_um2,108234
-rpb_top,die_area_um2,109493
+rpb_top,cell_area_um2,4282.92
+rpb_top,core_area_um2,106259
+rpb_top,die_area_um2,107507
 rpb_top,excepted_endpoints,448
 rpb_top,exceptions,17
-rpb_top,hold_slack_ns,-0.001758
+rpb_top,hold_slack_ns,-0.009488
 rpb_top,max_delays_ns,10.941
 rpb_top,period_ns,0.941
-rpb_top,power_mw,216.002
-rpb_top,setup_slack_ns,0.057819
+rpb_top,power_mw,215.364
+rpb_top,setup_slack_ns,0.059424
 rpb_top,synth_cells,17855
 rpb_top,timed_endpoints,34286
-rpb_top,wire_length_um,341417
+rpb_top,wire_length_um,328071
