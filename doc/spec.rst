@@ -712,7 +712,7 @@ below.
 =======================  ================  ========================================
 Region                   Size (um)         Contents
 =======================  ================  ========================================
-block                    466 x 231
+block                    465 x 231
 slice c (c = 0 to 3)     106.5 x 158.5     one partition
 channel between slices   11.4 wide         routing only, 12 um at most
 port buffer strip        464 x 3           ``dfi_`` and ``phy_`` buffers
@@ -724,9 +724,9 @@ slice sees the straps at the same offset. The least such pitch that leaves a
 channel of at least 10 um is 21 x 5.616 = 117.936 um, which leaves channels
 of 11.448 um beside the 106.488 um slices. The row of slices is
 3 x 117.936 + 106.488 = 460.3 um, and with the keep-outs and margins the
-block is 466.128 um wide. The height is the 3 um strip, the 158.5 um slices
-and a band of 251 rows (67.8 um), so the block is 466.128 x 231.390 um, at a
-ratio of 2.01:1 and 107,858 um2. The top's 17,000 cells take about 4,500 um2
+block is 464.616 um wide. The height is the 3 um strip, the 158.5 um slices
+and a band of 251 rows (67.8 um), so the block is 464.616 x 231.390 um, at a
+ratio of 2.01:1 and 107,507 um2. The top's 17,000 cells take about 4,500 um2
 with repair, and the two log SRAMs 1,404 um2, of the band's 31,400 um2. The
 band is sized by the outline, not by the top's area, and the room left is
 used by the four ingress buses as they spread from the north pins to the

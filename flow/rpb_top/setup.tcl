@@ -103,7 +103,7 @@ set floorplan_channel            11.448
 set floorplan_strip_rows         11
 
 # Band of top logic above the slices, 251 rows high. With the slice of
-# 158.490 um it gives a die of 466.128 x 231.390 um (107,858 um2), about
+# 158.490 um it gives a die of 464.616 x 231.390 um (107,507 um2), about
 # 2:1. The top's 17,000 cells take about 4,500 um2 of its 31,400 um2 after
 # repair, which leaves room for the four 320-bit ingress buses and the
 # north port registers.

@@ -25,27 +25,30 @@ rests on typical-only Liberty and is an estimate too.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput, window 96, syndromes at 180 cycles | 136 GB/s | 136.00 GB/s | sign-off bench `workload` | c09a13f |
-| Setup at SS, slice, routed | WNS >= 0 | +38.3 ps | 010 | c09a13f |
-| Hold, slice, routed | WNS >= 0 at every corner | +4.1 ps (FF) | 010 | c09a13f |
-| Setup at SS, top, routed | WNS >= 0 | +57.8 ps | 010 | c09a13f |
-| Hold, top, routed | WNS >= 0 | -1.8 ps at FF, 1 to 2 endpoints (pending) | 010 | c09a13f |
-| Flat timing, both netlists | setup and hold met | setup +31.9 ps; hold -16.9 ps at FF, 344 endpoints (pending) | 010 | c09a13f |
-| Setup at SS, placed | WNS >= -47 ps (5% of 941 ps) | slice +101.4 ps, top +85.4 ps | 006, 007 | e65002f |
-| Slice size | 25,000 cells | 20,542 logic cells at synthesis (sign-off count), ENTRIES = 128 | 010 | c09a13f |
-| Top size | 14,000 cells | 17,007 logic cells at synthesis (21% over) | 010 | c09a13f |
-| SLVT share | at most 32% | slice 9.1%, top 5.2% | 010 | 599253d |
-| Partition utilization | 48% | 46.3% | 010 | c09a13f |
-| Slice outline | about 1:1.5, taller than wide | 108.0 x 162.0 um | 010 | c09a13f |
-| Block outline | about 2:1 | 466.1 x 234.9 um | 010 | c09a13f |
-| Channels between slices | at most 12 um | 9.936 um | 010 | 599253d |
-| Replay latency, syndrome pins to first beat | at most 7 cycles | 6 to 7 over 97 checked replays | sign-off bench `replay` | c09a13f |
-| Coverage, lines / branches | at least 90% | slice 100% / 98.3%, top 100% / 98.2% | 010 | c09a13f |
-| Mutants caught, all / control | 85% / 70% | slice 30 of 30 / 19 of 20, top 28 of 30 / 20 of 20 | 010 | c09a13f |
-| Power, TT, workload | reported | slice 47.2 mW, block 216.0 mW | 010 | c09a13f |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.74%, top 2.88% on VDD (pending) | 010 | c09a13f |
-| Slice, whole sign-off | every check | 23 pass; electrical (slew at one net) open | 010 | c09a13f |
-| Top, whole sign-off | every check | 22 pass, structure and crossings since listed and passing; slack, clocks, electrical, ir, levels open | 010 | c09a13f |
+| Throughput, window 96, syndromes at 180 cycles | 136 GB/s | 136.00 GB/s | 012 (sign-off bench `workload`) | ffb70ef |
+| Setup at SS, slice, routed | WNS >= 0 | +37.1 ps | 012 | ffb70ef |
+| Hold, slice, routed | WNS >= 0 at every corner, 6 ps kept for flat timing | +9.6 ps (FF) | 012 | ffb70ef |
+| Setup at SS, top, routed | WNS >= 0 | +59.4 ps | 013 | 984cbdc |
+| Hold, top, routed | WNS >= 0 | -9.5 ps at FF, 133 endpoints (pending) | 013 | 984cbdc |
+| Flat timing, both netlists | setup and hold met | setup +36.4 ps; hold -15.4 ps at FF, 309 endpoints (pending) | 013 | 984cbdc |
+| Slice size | 25,000 cells | 20,542 logic cells at synthesis (sign-off count), ENTRIES = 128 | 012 | ffb70ef |
+| Top size | 14,000 cells | 17,007 logic cells at synthesis (21% over) | 013 | 984cbdc |
+| SLVT share | at most 32% | slice 8.4%, top 6.1% | 012, 013 | 984cbdc |
+| Partition utilization | 48 +- 1.5% | 49.1% | 012 | ffb70ef |
+| Slice outline | about 1:1.5, at most 16,900 um2 | 106.488 x 158.490 um, 16,877 um2 | 012 | ffb70ef |
+| Block outline | about 2:1, at most 109,500 um2 | 464.616 x 231.390 um, 107,507 um2 | 013 | 984cbdc |
+| Channels between slices | at most 12 um | 11.448 um | 013 | 984cbdc |
+| Top register skew after the tree, SS | about 60 ps | 52.5 ps at the tree stage, 41.4 ps routed | 013 | 984cbdc |
+| Top hold cells | a few hundred | 2,864 HB4 cells (pending row clock_tree) | 013 | 984cbdc |
+| Clock slew | at most 60 ps | slice 29.9 ps, top 42.1 ps | 012, 013 | 984cbdc |
+| Replay latency, syndrome pins to first beat | at most 7 cycles | 6 to 7 over 97 checked replays | 012 (sign-off bench `replay`) | ffb70ef |
+| Coverage, lines / branches | at least 90% | slice 100% / 98.3%, top 100% / 98.2% | 012, 013 | 984cbdc |
+| Mutants caught, all / control | 85% / 70% | slice 30 of 30 / 19 of 20, top 28 of 30 / 20 of 20 | 012, 013 | 984cbdc |
+| Power, TT, workload | reported | slice 47.2 mW, block 215.4 mW | 012, 013 | 984cbdc |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.74%, top 0.40% on VDD (split 1.14%) | 012, 013 | 984cbdc |
+| Slice, whole sign-off | every check | SIGNOFF PASS, 29 checks | 012 | aad2aff |
+| Top, whole sign-off | every check | 26 pass; slack (hold at FF) open | 013 | 984cbdc |
+| CI time | about 20 minutes | 22 minutes with other runs beside it | CI at 984cbdc | 984cbdc |
 
 ## Status
 
@@ -65,20 +68,34 @@ failing test, written in its commit. At the freeze, from run 010:
 | `rpb_slice` | 4,256 um2 | 3,521 um2 (6 SRAMs) | 105.84 x 159.84 um | 108.0 x 162.0 um | 46.3% |
 | `rpb_top` | 4,524 um2 | 71,388 um2 (4 slices, 2 SRAMs) | 463.97 x 233.28 um | 466.13 x 234.90 um | 70.3% |
 
-Open, each in `signoff/pending` with its figure:
+The slice's core was then derived again from these figures at 48%. The
+levels of runs 012 and 013 are listed below.
 
-- Slew over the 320 ps limit on long nets of both levels (the route stage
-  repairs no slew after global routing), clock slew at one leaf of the top,
-  and the top's hold at one input (-1.8 ps).
-- The top's VDD drop of 2.88% against 2%, so the IR split misses 3%.
-- Flat timing: hold at FF from the top's `phy_` inputs into the slices' port
-  registers, -16.9 ps over 344 endpoints, which the top's own sign-off does
-  not see through the slice's view.
+| Level | Cell area | Macro area | Core | Die | Utilization |
+|---|---|---|---|---|---|
+| `rpb_slice` | 4,426 um2 | 3,521 um2 (6 SRAMs) | 104.328 x 156.330 um | 106.488 x 158.490 um | 49.1% |
+| `rpb_top` | 4,283 um2 | 68,914 um2 (4 slices, 2 SRAMs) | 462.456 x 229.770 um | 464.616 x 231.390 um | 69.1% |
+
+Run 012 signs off the slice (SIGNOFF PASS, sign-off run at aad2aff on the
+layout that the flow of ffb70ef built). Runs 012 and 013 were built stage
+by stage in one checkout, not by one `make signoff` from a clean checkout.
+The top's run 013 ends in SIGNOFF FAIL on hold at FF alone. Open, each in
+`signoff/pending` with its figure and cause:
+
+- The top's hold at FF, -9.5 ps at 133 inputs into slice 3, and flat hold
+  at FF, -15.4 ps over 309 endpoints: after routing the slices' registers
+  come 41 to 72 ps after the top's mean, and the slow clock edge at each
+  slice pin leaves the slice's view optimistic.
+- The top's hold cells (2,864 against a few hundred), set by the derate on
+  the clock latency of every input port path.
+- The cell ECO stage on a routed database, which stopped on one short in its
+  test, so it is not yet in the chain.
 - The top logic is 21% over its estimate of 14,000 cells; it is neither
   padded nor cut.
 
-Nothing here is signed off: both sign-off runs of run 010 ended in
-SIGNOFF FAIL, and the misses that remain are on the pending list.
+Revision B exists as patches in `eco/` (RTL, reference model and bench,
+`make rev-b-tree`, `make rev-b-synth`); its ECO on the routed slice and its
+sign-off are not built yet. `make handoff` collects the views of revision A.
 
 <img src="doc/images/rpb_slice_route.png" width="200" alt="rpb_slice routed: SRAM columns on both sides, logic in the central channel">
 
@@ -97,6 +114,8 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make signoff` | both levels from synthesis to GDS, both sign-off runs with `--record` (figures in `runs/signoff.csv`) and the own checks; outside CI, about two and a half hours on 15 cores |
 | `make slice-picture`, `make top-picture` | the placed and final layout pictures |
 | `make model` | both Murphi models |
+| `make handoff` | the hand-off views of revision A under `build/handoff` with a manifest |
+| `make slice-eco`, `make top-eco` | the cell ECO stage on the routed database (not yet in the chain) |
 | `signoff run signoff/rpb_top.toml` | the sign-off of a level |
 
 `build/` holds every result and is rebuilt from the committed files. A stage
