@@ -223,3 +223,24 @@ covers each on the PHY.
      - None. The interface requires the PHY to pair the replayed data with
        the write command by tag.
      - none
+   * - W3
+     - Revision B replays every first transmission with two or more
+       corrected codewords. A slice replays one burst at a time, and each
+       replay holds the replay path for about 210 cycles to its verify
+       result at 180 cycles of syndrome latency. Above about 0.9% of such
+       bursts the replay queue grows without bound: the revision B bench
+       measured 134.61 GB/s at 0.54%, 133.61 GB/s at 0.9% and 89.02 GB/s
+       at 5%.
+     - medium
+     - None in revision B, whose change is limited to the replay decision.
+       The share that the DRAM's qualification gives must stay below the
+       limit.
+     - revision B bench, ``workload`` run (``+share_rev_b``)
+   * - W4
+     - The identifier register reads the same value in both revisions,
+       because revision B changes the slice alone and the register is in
+       the top. Software cannot tell the revisions apart by it.
+     - low
+     - None. A second value needs a change in the top, which the ECO
+       of the slice excludes.
+     - none
