@@ -48,7 +48,7 @@ rests on typical-only Liberty and is an estimate too.
 | Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.74%, top 0.40% on VDD (split 1.14%) | 012, 013 | 984cbdc |
 | Slice, whole sign-off | every check | SIGNOFF PASS, 29 checks | 012 | aad2aff |
 | Top, whole sign-off | every check | 26 pass; slack (hold at FF) open | 013 | 984cbdc |
-| CI time | about 20 minutes | 22 minutes with other runs beside it | CI at 984cbdc | 984cbdc |
+| CI time | about 20 minutes | 16 min 39 s on a clean clone, empty HOME | CI at be865ba | be865ba |
 
 ## Status
 
@@ -108,7 +108,7 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants of both levels side by side with the slice's placement, early sign-off of the placed slice and of the top's synthesized netlist, floorplan checks of the placed slice and of the top's floorplan, and the bad-case sets (22 minutes on 15 cores with other runs beside it, at 984cbdc) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of both levels side by side with the slice's placement, early sign-off of the placed slice and of the top's synthesized netlist, floorplan checks of the placed slice and of the top's floorplan, and the bad-case sets (17 minutes on 15 cores at be865ba) |
 | `make top-place`, `make top-check`, `make top-check-cases` | the top's placement and the floorplan checks that judge placed cells, which `make signoff` runs |
 | `make slice-place` | the slice through placement, into `build/` |
 | `make signoff` | both levels from synthesis to GDS, both sign-off runs with `--record` (figures in `runs/signoff.csv`) and the own checks; outside CI, about two and a half hours on 15 cores |
