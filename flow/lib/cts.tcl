@@ -21,7 +21,11 @@ set primary_vt [lindex $design_vts 0]
 # ----------------------------------------------------------------------------
 
 read_checked_sdc $design_sdc
-set_wire_rc -clock -layer $clock_wire_layer
+if {[info exists clock_wire_rc]} {
+  set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
+} else {
+  set_wire_rc -clock -layer $clock_wire_layer
+}
 
 set clock_buffer_cells {}
 foreach cell $clock_buffers {

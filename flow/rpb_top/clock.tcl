@@ -23,13 +23,20 @@ proc slice_insertion {liberty} {
   return [expr {$sum / 2}]
 }
 
+# Both corners are loaded, so a pin's earliest arrival is the fast
+# corner's. The slow corner's nominal arrival is its late arrival without
+# the SDC's late derate.
+proc arrival_nominal {pin} {
+  return [expr {[get_property $pin arrival_max_rise] / (1.0 + $::derate)}]
+}
+
 # Mean and spread of the arrival at the top's register clock pins
 proc register_arrivals {clock} {
   set arrivals {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
     if {[string match ICG* $cell] || [string match fakeram* $cell] || $cell in $::design_blocks} continue
-    lappend arrivals [get_property $pin arrival_max_rise]
+    lappend arrivals [arrival_nominal $pin]
   }
   set sorted [lsort -real $arrivals]
   set sum 0.0
@@ -47,7 +54,10 @@ proc path_length {net sink} {
 
 # A chain of buffers from a net to one sink pin, placed at even steps along
 # the path that runs from the driver south to the band's lowest row, then
-# along it to the pin.
+# along it to the pin, and one more beside the pin. The slice's views were
+# written for a sharp clock edge, and the 58 ps edge that 60 um of wire gave
+# at the pin in run 013 delayed the slice's tree by about 15 ps that only
+# flat timing saw.
 proc buffer_chain {from_net sink master count name} {
   set block [ord::get_db_block]
   set driver_box ""
@@ -67,8 +77,12 @@ proc buffer_chain {from_net sink master count name} {
   set length [expr {$vertical + $horizontal}]
 
   set net $from_net
-  for {set index 0} {$index < $count} {incr index} {
-    set step [expr {$length * ($index + 0.5) / $count}]
+  for {set index 0} {$index <= $count} {incr index} {
+    if {$index < $count} {
+      set step [expr {$length * ($index + 0.5) / $count}]
+    } else {
+      set step [expr {$length - 2000}]
+    }
     if {$step <= $vertical} {
       set x $x0
       set y [expr {$y0 - $step}]
@@ -167,11 +181,23 @@ proc build_branch {clock_net name pin master stages} {
 # Offset of each slice's registers from the top registers' mean, as a
 # dict by slice, after a report of the arrivals
 proc slice_offsets {clock pins insertion} {
+  global clock_wire_rc clock_branch_wire_layer
+  set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
+  estimate_parasitics -placement
   lassign [register_arrivals $clock] mean earliest latest count
   puts [format "clock: %d registers at %.1f to %.1f ps, mean %.1f ps" $count $earliest $latest $mean]
+
+  set_wire_rc -clock -layer $clock_branch_wire_layer
+  estimate_parasitics -placement
+  set arrivals [dict create]
+  foreach {name pin} $pins {
+    dict set arrivals $name [arrival_nominal [get_pins $name/$pin]]
+  }
+  set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
+
   set offsets [dict create]
   foreach {name pin} $pins {
-    set arrival [get_property [get_pins $name/$pin] arrival_max_rise]
+    set arrival [dict get $arrivals $name]
     set offset [expr {$arrival + $insertion - $mean}]
     puts [format "clock: %s/%s at %.1f ps, its registers at about %.1f ps (%+.1f from the mean)" \
       $name $pin $arrival [expr {$arrival + $insertion}] $offset]
@@ -195,7 +221,6 @@ set_propagated_clock [get_clocks $design_clock]
 puts [format "clock: slice insertion %.1f ps" $insertion]
 set delay_stages 0
 for {set round 0} {$round < $clock_branch_rounds} {incr round} {
-  estimate_parasitics -placement
   set offsets [slice_offsets $design_clock $slice_pins $insertion]
   set late 0
   set early 0

@@ -199,12 +199,18 @@ set scan_band_um               2.16
 # As in the slice, with the routed slice's timing views from here on.
 set clock_block_views_final    1
 set clock_corners              {SS FF}
-set clock_wire_layer           M5
 set clock_buffers              {BUFx4 BUFx8 BUFx12}
 set clock_root_buffer          BUFx12
 set clock_cluster_size         12
 set clock_cluster_diameter     25
 set clock_setup_margin         10
+
+# Estimated with M5, the register trees of run 013 came out 30 ps (8%)
+# later at SS than on their extracted wires, and the slice branches, single
+# long wires, within 4 ps. The trees are estimated with M5's resistance and
+# the capacitance that matched their extraction, the branches with M5.
+set clock_wire_rc              {0.0193 0.126}
+set clock_branch_wire_layer    M5
 set clock_hold_margin          8
 set clock_hold_buffer_percent  40
 
@@ -216,7 +222,8 @@ set clock_hold_cells           {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 
 # Each slice clock pin hangs on a branch of its own from the clock port,
 # with a buffer every 100 um to start. Rounds of balancing then bring each
-# slice's registers within 15 ps of the top registers' mean.
+# slice's registers within 15 ps of the top registers' mean, both taken
+# at their nominal arrival at SS.
 set clock_branch_buffer        BUFx12
 set clock_branch_step          100
 set clock_branch_tolerance     15
