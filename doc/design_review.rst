@@ -244,3 +244,155 @@ covers each on the PHY.
      - None. A second value needs a change in the top, which the ECO
        of the slice excludes.
      - none
+
+Revision B
+==========
+
+The replay decision of revision B was read against the requirements and the
+specification alone, without the RTL or the testbench, and worked through
+twenty cases. The findings are listed below with the change they led to and
+the test that covers them. Bench cases named here are those of the revision
+B ``corrected`` run (``+case=NAME`` runs one of them). B16 to B20 found nothing to
+change and are covered by the cases named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 31 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - B1
+     - Software reads the same identifier in both revisions, while the done
+       lanes, replay requests and counts differ between them.
+     - high
+     - None. This is W4: a second value needs the top to change, and the
+       ECO is limited to the slice.
+     - none
+   * - B2
+     - The ``corrected`` run expects revision A, where bursts with
+       corrected codewords retire on the syndrome lane, and no run
+       exercises the new term.
+     - high
+     - The bench reads the revision from the design and checks revision B's
+       decision. Every run of the bench runs on revision B too.
+     - revision B bench, all runs
+   * - B3
+     - The state table sends ``SENT`` with corrected syndromes to ``FREE``,
+       which contradicts the replay of revision B.
+     - medium
+     - The specification gives revision B's row of the state table under
+       its ECO provisions.
+     - ``two_corrected``, ``eight_corrected``
+   * - B4
+     - If the rule read the burst class instead of the corrected count,
+       ``>= 2`` could never hold and revision B would act as revision A.
+     - medium
+     - The rule reads the decoder's count of 0 to 8, as the specification
+       now says.
+     - ``two_corrected`` (every pair), ``one_corrected``
+   * - B5
+     - A first transmission could be taken from the scheduler's try
+       register, which holds the try of another burst under replay.
+     - medium
+     - A first transmission is a message for an entry in ``SENT``.
+     - ``core_reset`` (a revision B burst queued behind one in
+       ``VERIFY``)
+   * - B6
+     - Weak cells cannot use up the tries on syndromes, but read-back
+       mismatches and time-outs still count, so a burst that revision A
+       retires can fail.
+     - medium
+     - Stated in the specification. The verify-read compares raw data by
+       design.
+     - ``eight_corrected``, ``tries``
+   * - B7
+     - With nearly every burst corrected, every entry can be queued at once,
+       and the queue depth was not stated.
+     - medium
+     - The queue's store has a row for every entry, as the specification
+       now says.
+     - ``two_corrected`` (seven bursts queued behind the first), ``workload``
+       at 5%
+   * - B8
+     - The controller sees ``evt_decoded`` without a done report on the
+       syndrome lane, and the burst ends on the verify lane.
+     - low
+     - Stated in the specification.
+     - ``full_rate`` (exact latencies), ``two_corrected``
+   * - B9
+     - Each replay holds the slice's replay path for about 200 cycles, so
+       throughput falls once more than about 1% of the bursts are replayed,
+       and there is no switch to turn the term off.
+     - high
+     - None in revision B. This is W3, with the measured limit.
+     - ``workload`` (``+share_rev_b``)
+   * - B10
+     - An uncorrectable burst queued behind many revision B bursts waits for
+       all of them.
+     - medium
+     - None. Queue order is kept, and the wait is bounded by the entries
+       ahead of it.
+     - ``two_corrected`` (queued bursts)
+   * - B11
+     - A replayed burst holds its window slot and address for a second
+       round trip, which the monitor does not see.
+     - low
+     - None. The same-address rule holds in both revisions.
+     - revision B bench, ``same_address``
+   * - B12
+     - The monitor counts corrected codewords on every try, and no counter
+       gives the number of revision B replays.
+     - low
+     - None. The replay count is the sum of the done reports on the verify
+       lane.
+     - revision B bench, ``registers``
+   * - B13
+     - A revision B replay leaves no log record, so a later failure has no
+       record of its first cause.
+     - low
+     - None. The log keeps uncorrectable results, mismatches and time-outs,
+       as in revision A.
+     - ``tries``
+   * - B14
+     - New flops of the ECO would need the reset rule, the four-state check
+       and a scan chain of their own.
+     - low
+     - The change adds no flop. Scan shift and the four-state check run on
+       revision B's netlist.
+     - revision B scan shift and four-state reset
+   * - B15
+     - A stale read-back from a timed-out try can meet a later burst of the
+       same entry at the same try number.
+     - low
+     - None new. A timed-out verify-read stays outstanding until its try
+       number is used again, as in revision A.
+     - ``eight_corrected`` (time-out)
+   * - B16
+     - One uncorrectable and seven corrected codewords at try 0.
+     - none
+     - The burst is uncorrectable in both revisions.
+     - ``mixed``
+   * - B17
+     - Corrected codewords on a replay's own syndromes.
+     - none
+     - The verify-read decides, as in revision A.
+     - ``replay_corrected``
+   * - B18
+     - Corrected counts of 0, 1, 2 and 8 on a first transmission.
+     - none
+     - 0 and 1 retire on the syndrome lane, 2 and 8 are replayed.
+     - ``one_corrected``, ``two_corrected``, ``eight_corrected``
+   * - B19
+     - A core reset with revision B replays queued.
+     - none
+     - Entries end free without a report, and returns in the quiet period
+       are dropped.
+     - ``core_reset``
+   * - B20
+     - An APB reset during revision B traffic.
+     - none
+     - Traffic goes on, and the threshold is not a register.
+     - revision B bench, ``apb_reset``

@@ -9,18 +9,22 @@ Block
 
 ``rpb_top`` is a hard block in ASAP7 with one supply domain (``VDD`` and
 ``VSS``), two clocks (``clk`` and ``pclk``) and its signal pins on M5 along
-its north and south edges. It holds four instances of the hardened partition
-``rpb_slice`` in a row along the south edge, facing the PHY, and the top
-logic in the band above them. It routes up to M7, and every third M7 track
-over it is left to the chip. The function of every port is given in the
-document "rpb_top interface and register map", and the floorplan, clocking
-and budgets in the document "rpb_top write-data replay buffer
-specification".
+its north and south edges. Its die is 464.616 x 231.390 um (run 013). It
+holds four instances of the hardened partition ``rpb_slice`` in a row along
+the south edge, facing the PHY, and the top logic in the band above them.
+It routes up to M7, and every third M7 track over it is left to the chip.
+The function of every port is given in the document "rpb_top interface and
+register map", and the floorplan, clocking and budgets in the document
+"rpb_top write-data replay buffer specification".
 
-They describe revision A. Revision B changes the slice's logic alone and
-leaves its pins, macros, clock tree and power grid as they are (the
-specification's section "ECO provisions"), so the rules below hold for both
-revisions.
+The block is delivered in two revisions. Revision B changes the slice's
+logic alone and leaves its pins, macros, clock tree and power grid as they
+are (the specification's section "ECO provisions"), so every rule of these
+notes holds for both revisions. Section 2.2 gives the files that differ.
+
+Figures in these notes name the run in ``runs/`` that measured them. Run 012
+built and signed off the slice, and run 013 built the top on it. The top
+is not signed off yet (section 10).
 
 Hand-off views
 ==============
@@ -28,77 +32,151 @@ Hand-off views
 Views
 -----
 
-``make`` builds both levels to GDS together with the slice's views, from the
-checkout and the installed tools. The views of each level and the files that
-make writes are listed below.
+``make handoff`` collects the views of each revision named in
+``HANDOFF_REVS`` (``rev_a`` and ``rev_b``) under ``build/handoff/REV``, with
+a checksum of every file in ``MANIFEST.sha256``. Make builds whatever view
+is missing or out of date first, and collects a revision again whenever the
+content of one of its inputs changes. The files of each level are listed
+below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 40 42
+   :widths: 16 42 42
 
    * - View
-     - ``rpb_slice``
-     - ``rpb_top``
+     - ``rpb_slice/``
+     - ``rpb_top/``
    * - GDS
-     - ``build/rpb_slice/7_final.gds``
-     - ``build/rpb_top/7_final.gds``, which contains the slice's GDS
+     - ``rpb_slice.gds``
+     - ``rpb_top.gds``, which contains the layout of the slice
    * - LEF
-     - ``build/rpb_slice/views/rpb_slice.lef``
-     - none
+     - ``rpb_slice.lef``
+     - ``rpb_top.lef``
    * - Liberty
-     - ``build/rpb_slice/views/rpb_slice_SS.lib``, ``_TT.lib`` and
-       ``_FF.lib``
-     - none
+     - ``rpb_slice_SS.lib``, ``rpb_slice_TT.lib``, ``rpb_slice_FF.lib``
+     - ``rpb_top_SS.lib``, ``rpb_top_TT.lib``, ``rpb_top_FF.lib``
    * - netlist
-     - ``build/rpb_slice/7_final.v``
-     - ``build/rpb_top/7_final.v``
+     - ``rpb_slice.v``
+     - ``rpb_top.v``
    * - SPEF
-     - ``build/rpb_slice/7_final.spef``
-     - ``build/rpb_top/7_final.spef``
-   * - DEF
-     - ``build/rpb_slice/7_final.def``
-     - ``build/rpb_top/7_final.def``
+     - ``rpb_slice_SS.spef``, ``rpb_slice_TT.spef``, ``rpb_slice_FF.spef``
+     - ``rpb_top_SS.spef``, ``rpb_top_TT.spef``, ``rpb_top_FF.spef``
    * - SDC
-     - ``constraints/rpb_slice.func.sdc``, ``rpb_slice.shift.sdc``
-     - ``constraints/rpb_top.func.sdc``, ``rpb_top.shift.sdc``
+     - ``rpb_slice.func.sdc``, ``rpb_slice.shift.sdc``
+     - ``rpb_top.func.sdc``, ``rpb_top.shift.sdc``
    * - pin order
-     - ``build/rpb_slice/reports/2_floorplan_pins.txt``
-     - ``build/rpb_top/reports/2_floorplan_pins.txt``
+     - ``rpb_slice.pins.txt``
+     - ``rpb_top.pins.txt``
    * - scan chains
-     - ``build/rpb_slice/reports/4_scan_chains.tsv``
-     - ``build/rpb_top/reports/4_scan_chains.tsv``
-
-The make targets ``slice-final`` and ``top-final`` write a level's database,
-netlist, DEF and SPEF, ``slice-gds`` and ``top-gds`` its GDS, and
-``slice-views`` the slice's LEF and Liberty.
+     - ``rpb_slice.chains.tsv``
+     - ``rpb_top.chains.tsv``
 
 The netlists leave out taps and fillers. The top's netlist instantiates
 ``rpb_slice`` four times (``u_slice0`` to ``u_slice3``), so it is read
-together with the slice's netlist. Each level has one SPEF, which serves SS,
-TT and FF because the kit has a single set of extraction rules. The slice's
-SPEF is read once for each instance, with the instance name as its path.
-The SRAMs of the kit have no layout, so their cells are empty in both GDS
-files.
+together with the slice's netlist. The kit has a single set of extraction
+rules, so the three SPEF files of a level hold the same extraction. The
+slice's SPEF is read once for each instance, with the instance name as its
+path. The SRAMs of the kit have no layout, so their cells are empty in both
+GDS files.
+
+Before it copies the block GDS, make compares the cell ``rpb_slice`` inside
+it with the slice GDS of the same revision (``strmxor`` of KLayout, shape by
+shape), and stops if they differ. The block GDS is therefore complete and
+carries the slice that is handed over beside it.
 
 The slice's views are written from the routed slice. Its Liberty views
 carry the slice's clock insertion delay in their clock arcs and are written
 without a driving cell on any port, so a timer of the top takes the drive of
 the top's own cells at the slice pins. The top was placed and routed with
-the LEF of an abstract of the placed slice, which make keeps in
-``build/rpb_top/abstract``, and from its clock tree on it was timed with the
-routed slice's Liberty views.
+the LEF of an abstract of the placed slice, whose pins and outline equal
+those of the routed slice's LEF, and from its clock tree on it was timed with the routed slice's Liberty views.
+
+The block's views are written from the top's final database and SPEF, with
+the slice's Liberty views of the same revision and corner as its macros.
+Like the slice's, they carry no port driver, load or derate. The clock tree
+arcs of ``clk`` give the block's insertion delay from its earliest register
+to its latest, which is a slice register behind the slice's own tree. The
+LEF obstructs M1 to M7 and leaves every reserved M7 track of section 8 open.
+Make stops unless each view has every signal port, the LEF has the die size
+of the database and every signal pin on the die edge, and each Liberty view
+has the clock pins ``clk`` and ``pclk`` and a setup and a hold arc on every
+input (``scripts/check_block_views.py``). The inputs that the mode holds
+constant (``scan_en``, ``test_mode``) and those that no cell reads have no
+arc, and ``rst_n`` and ``presetn`` have a setup arc alone.
+
+Revisions
+---------
+
+Revision B also replays a burst whose first transmission returns two or
+more corrected codewords. Its slice is revision A's routed slice with a
+cell ECO, and its block is revision A's top layout with that slice placed
+in it, so the top is not implemented again. The sources of each revision
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - slice RTL
+     - ``rtl/``
+     - ``rtl/`` with the patches in ``eco/`` (``make rev-b-tree``)
+   * - slice layout
+     - ``build/rpb_slice``
+     - ``build/rev_b/rpb_slice``, the ECO on revision A's routed slice
+   * - slice pins, LEF and outline
+     - as built
+     - the same, which ``make handoff`` checks on the pin order
+   * - top layout, netlist, SPEF and SDC
+     - ``build/rpb_top``
+     - the same files
+   * - block GDS
+     - the top's GDS as streamed by the flow
+     - the top's DEF streamed again with the revision B slice's GDS
+   * - sign-off configuration
+     - ``signoff/rpb_slice.toml``, ``signoff/rpb_top.toml``
+     - ``signoff/rpb_slice_eco.toml``, ``signoff/rpb_top_eco.toml``
+
+To take revision B, the chip replaces the slice's GDS, netlist, Liberty
+and SPEF, the block GDS and the block's Liberty views with those of
+``build/handoff/rev_b``. The top's
+netlist, SPEF, SDC and pin order and both chain files are the same files in
+both revisions, as the two manifests show, and make stops if the revision
+B slice's pin order differs from revision A's.
+
+Software cannot tell the revisions apart, because the identifier register
+is in the top and reads the same value in both (design review, finding W4).
+Each burst with two or more corrected codewords costs its channel a replay,
+so revision B's throughput falls with their share, and above about 0.9% of
+bursts its replay queue grows without bound (finding W3).
 
 Pin order
 ---------
 
-The pin order is written by the flow when each level's pins are placed, and
-no later stage moves a pin. The file holds one row for each signal pin, with
-the port, the edge (north or south), the layer and the x and y of the pin's
-centre in um from the die's lower left corner, sorted by x. Supply pins are
-not listed, because they are the straps of section 6.1. Top ports are packed
-vectors with channel c in slice c's bit range, as the interface document's
-section "Conventions" gives, and each ``dfi_`` and ``phy_`` pin of the top
-lies straight below the matching pin of its slice.
+The pin order file of a level is written from its final database and holds
+one row for each signal pin. Each row gives the port, the edge, the order
+along that edge, the layer, the offset of the pin's centre along the edge
+in um, and the x and y of the centre from the die's lower left corner. Along
+the north and south edges the order and offset run from west to east.
+Supply pins are not listed, because they are the straps of section 7.1.
+The writer stops on a signal port without a pin shape and on a pin that
+does not touch the die edge. The pins of each level are listed below.
+
+===============  ==============  ==============  =====
+Level            North edge      South edge      Layer
+===============  ==============  ==============  =====
+``rpb_slice``    570             635             M5
+``rpb_top``      1,874           2,540           M5
+===============  ==============  ==============  =====
+
+Top ports are packed vectors with channel c in slice c's bit range, as the
+interface document's section "Conventions" gives. The ``ctl_`` and
+``sched_`` pins of channel c lie on the north edge above slice c, and the
+``apb_``, clock, reset and test pins in the middle of that edge. Each
+``dfi_`` and ``phy_`` pin of the top lies straight below the matching pin
+of its slice, on the same layer and at the same x.
 
 Constraints
 -----------
@@ -114,6 +192,9 @@ that procedure, or one that sets each delay against the same mean arrival.
 
 Clocks
 ======
+
+Clock pins
+----------
 
 The clocks at the top's pins are listed below.
 
@@ -132,81 +213,124 @@ between them. Both are timed with an uncertainty of 28 ps for setup and
 Each clock has one tree in the top, built from its pin in the middle of the
 north edge. The ``clk`` register tree reaches the top's registers, clock
 gates and log SRAMs. Each slice clock pin hangs on a buffered branch of its
-own from the ``clk`` pin, timed so that the slice's registers, one insertion
-delay behind the pin, land within 15 ps of the mean of the top's registers
-at SS. The insertion delay of the block is therefore one figure per clock
-and corner, from the pin to the mean arrival at all of its registers and
-SRAMs. The chip's tree must take the block's clock pin as a sink with that
-insertion delay, as the top does with its slices, so that the block's
-registers are balanced with the chip's.
+own from the ``clk`` pin, which was balanced on placement parasitics so that
+the slice's registers, one insertion delay behind its pin, land near the
+mean of the top's registers at SS.
 
-The figures come from the clock report of the finished levels
-(``make clock-report``). For each corner (SS and FF) the file
-``build/clock_report/flat_CORNER.tsv`` gives the minimum, mean and maximum
-arrival and the skew of each clock, in the row ``all``, and the rows of
-each slice and of the top's own registers beside it.
+Latency and skew
+----------------
+
+The mean arrival at the registers after routing, in ps from the ``clk`` pin
+and midway between early and late, is listed below for the top's own
+registers and for the registers of each slice (run 013).
+
+======  ===============  =====  ============  ============  ============  ============
+Corner  Top registers    Mean   ``u_slice0``  ``u_slice1``  ``u_slice2``  ``u_slice3``
+======  ===============  =====  ============  ============  ============  ============
+SS      322.6 to 363.9   342.1  411.9         383.1         387.6         414.1
+FF      186.7 to 218.0   203.1  257.6         229.0         232.3         261.3
+======  ===============  =====  ============  ============  ============  ============
+
+The top's registers lie within 41.4 ps of each other at SS, and the clock
+slew at the registers is 42.1 ps at worst (run 013). A slice's figure is the
+arrival at its clock pin plus its own insertion delay, which the routed
+slice's view gives as 201 to 265 ps at SS (run 013). The slices' registers
+therefore come 41 to 72 ps after the top's mean at SS, where the placement
+estimate had them within 12.5 ps. The last stage of each branch drives about
+50 um of wire, so each slice clock pin sees a slew of 58 ps, while the
+slice's views were written for a sharp edge (run 013). The arrival at each
+slice clock pin after routing and the insertion delay of ``pclk`` are not
+in the run records yet and will be given with the next whole run.
+
+The external delays of section 4 count from the mean arrival at the top's
+own registers, 342.1 ps at SS and 203.1 ps at FF. The chip's tree must take
+the block's ``clk`` pin as a sink with that insertion delay, as the top does
+with its slices, so that the block's registers are balanced with the chip's.
+``make clock-report`` writes these figures for each corner to
+``build/clock_report/flat_CORNER.tsv``.
 
 Port timing
 ===========
 
 Every budget is an external delay, counted from the mean clock arrival at
-the block's registers. The minimum external delay of every port is 0, so an
+the top's registers. The minimum external delay of every port is 0, so an
 input must hold its value until that arrival, and an output does not change
 before it. The budgets of the top's ports are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 10 18 14 18
+   :widths: 34 8 12 16 14 16
 
    * - Ports
      - Clock
-     - ``func``
-     - ``shift``
+     - Minimum
+     - ``func`` maximum
+     - ``shift`` maximum
      - Direction
    * - ``ctl_wvalid``, ``ctl_wlast``, ``ctl_wdata``, ``ctl_wcmd``
      - clk
+     - 0
      - 424 ps
      - 5 ns
      - in
    * - ``ctl_wready``
      - clk
+     - 0
      - 424 ps
      - 5 ns
      - out
    * - ``sched_``
      - clk
+     - 0
      - 518 ps
      - 5 ns
      - out
    * - ``dfi_``
      - clk
+     - 0
      - 376 ps
      - 5 ns
      - out
    * - ``phy_``
      - clk
+     - 0
      - 376 ps
      - 5 ns
      - in
    * - ``apb_``
      - pclk
+     - 0
      - 5 ns
      - 5 ns
      - in, out
    * - ``scan_in``, ``scan_out``, chains 0 to 6 and 8 to 39
      - clk
+     - 0
      - 376 ps (40%)
      - 5 ns
      - in, out
    * - ``scan_in[7]``, ``scan_out[7]``
      - pclk
+     - 0
      - 376 ps
      - 5 ns
      - in, out
 
 The budgets are the specification's, derived in its section "Budgets". The
-slice's own budgets apply only inside the block. The asynchronous inputs and
-the test inputs are constrained as listed below.
+slice's own budgets apply only inside the block. The ``dfi_`` and ``phy_``
+pins pass the top through a port buffer each and are registered in the
+slices, whose registers are clocked later than the top's (section 3.2).
+
+Hold at the ``phy_`` inputs is not met with a minimum delay of 0. Run 013
+misses it by 9.5 ps at FF on 133 endpoints, the ``phy_rd_data`` inputs of
+channel 3 into slice 3, which is an open item of the top's sign-off. Until
+it is closed, hold at these inputs is met only if the PHY holds
+``phy_rd_data`` of channel 3 for at least 9.5 ps after the mean arrival at
+FF. Flat timing, which is more pessimistic at the slice pins (section 10),
+has not been run with such a minimum delay.
+
+The asynchronous inputs and the test inputs are constrained as listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -234,6 +358,37 @@ Every input and output other than the clocks has a buffer of its own near
 its pin. The constraints drive every input, the clocks included, from a
 ``BUFx4_ASAP7_75t_R`` and load every output with 5 fF.
 
+Resets
+======
+
+Each reset is asserted asynchronously and released through a two-stage
+reset synchronizer of its own domain. The effect of each reset alone is
+given in the specification's section "Resets". No port accepts a transfer
+while the logic behind it is in reset: ``ctl_wready`` and ``apb_pready``
+are forced low by the asserted reset of their domain, so a reset asserted
+between two edges lets no transfer complete at the next edge.
+
+The flops inside the slices reset synchronously, from a copy of the
+synchronized core reset that the top registers once for each slice. ``clk``
+must therefore run while ``rst_n`` is asserted and after its release, and
+``pclk`` likewise for ``presetn``. The testbench asserts each reset alone
+in mid-traffic, ``rst_n`` both for 20 cycles and as a pulse shorter than
+one period, and ``presetn`` during an APB access.
+
+After a core reset the ingress stays closed for a quiet period. The slices
+drop, without counting them, the PHY returns that they sample up to 192
+edges after they leave reset, because syndromes of bursts sent before the
+reset may still arrive. ``sched_throttle`` is high from the assertion until
+the ingress opens again. In the testbench the first beat was accepted 199
+cycles after the release of ``rst_n`` at the pin (runs 012 and 013,
+``core_reset`` run). The controller must cancel or drain its outstanding
+verify-reads before it sends a new burst, and a burst whose end was not
+reported before the reset has an unknown outcome in DRAM.
+
+An APB reset alone leaves traffic running. The monitors and the slices then
+take the default configuration once the configuration copies have followed
+the registers' reset values.
+
 Test
 ====
 
@@ -258,8 +413,9 @@ mode of its own and must run at the shift period of 10 ns.
 Scan chains
 -----------
 
-The top's pins carry 40 chains. Their numbering is given below, and in the
-interface document's section "Clocks, resets and test".
+The top's pins carry 40 chains, with 28,572 scan flops in all (run 013).
+Their numbering is given below, and in the interface document's section
+"Clocks, resets and test".
 
 ==================  ==========  ==========================================
 Chains at the pins  Clock       Flops
@@ -277,7 +433,11 @@ position (0 next to ``scan_in``), the instance and the clock. Each flop takes
 its scan input from the inverted output ``QN`` of the flop before it, so the
 data is inverted at every position, and ``scan_out`` gives the ``QN`` of the
 last flop. Chains never mix clocks, and every flop is clocked on the rising
-edge.
+edge. A simulation of the final netlists in shift mode passed data through
+all 40 chains in the order of the chain files (run 013).
+
+The revision B ECO adds no flop, so both revisions have the same chains
+and the same chain files.
 
 Power
 =====
@@ -323,9 +483,24 @@ Static IR drop
 The static IR drop limit of 3% per rail is shared as 1% inside the slice and
 2% in the top, with every SRAM taken at 4 mW (the specification's section
 "Power and routing"). The block's analysis feeds each supply net along its
-M7 straps. The drop in the chip's grid down to those straps, and along a
-strap between the chip's vias onto it, is therefore outside the block's 3%
-and is the chip's to budget.
+M7 straps, and loads each slice with the power of the slice's own sign-off
+run. The measured drops on ``VDD`` are listed below.
+
+=================  =====  ======  ========
+Level              Share  Drop    Run
+=================  =====  ======  ========
+``rpb_slice``      1%     0.75%   012
+``rpb_top``        2%     0.40%   013
+both together      3%     1.14%   013
+=================  =====  ======  ========
+
+The top's worst drop is 2.8 mV, at the log SRAMs (run 013). The drop on
+``VSS`` is not in the run records. The drop in the chip's grid down to the
+M7 straps, and along a strap between the chip's vias onto it, is outside
+the block's 3% and is the chip's to budget.
+
+The power on the testbench's sustained workload at TT is 47.2 mW for one
+slice (run 012) and 215.4 mW for the block (run 013).
 
 Reserved M7 tracks
 ==================
@@ -350,13 +525,16 @@ What the chip provides
 The chip must provide the following to the block's pins:
 
 * ``clk`` and ``pclk`` from trees that take the block's insertion delay of
-  section 3 as a sink delay, with jitter within the block's uncertainty.
+  section 3.2 as a sink delay, with jitter within the block's uncertainty,
+  running during and after each reset.
 * A driver on every input whose transition at the pin is no slower than a
   ``BUFx4_ASAP7_75t_R`` gives, and at most 5 fF of wire and receivers on
   every output. A heavier load must be timed again with the block's
   netlist and SPEF.
 * Input arrivals and output requirements within the external delays of
-  section 4, counted from the mean clock arrival at the block's registers.
+  section 4, counted from the mean clock arrival at the top's registers,
+  and the hold of ``phy_rd_data`` of channel 3 given there until the top's
+  hold is closed.
 * ``scan_en`` and ``test_mode`` held at 0 in functional operation, and both
   resets inactive while it shifts.
 * ``VDD`` and ``VSS`` onto the M7 straps from above, with the drop above
@@ -375,3 +553,33 @@ returns (phy\_)", and the specification in its sections "Reports" and
   have left ``dfi_``, and both beats of every verify-read are returned.
 * Outstanding verify-reads are cancelled or drained after a core reset,
   before the controller sends a new burst.
+
+Status and open items
+=====================
+
+Revision A's slice passed its whole sign-off (run 012). The top's sign-off
+ended in SIGNOFF FAIL on hold at FF alone (run 013), and the items below
+are open:
+
+* Hold at FF in the top, -9.5 ps at 133 endpoints (section 4).
+* Flat timing of both final netlists met setup (+36.4 ps) and missed hold
+  at FF by 15.4 ps on 309 endpoints in ``func``, from top registers into
+  the slices' ``ing_cmd`` and ``phy_`` pins, where the slice's view is
+  optimistic for the slow clock edge at the slice pin (run 013).
+* The top holds 2,864 hold cells, where a few hundred were expected
+  (run 013).
+
+Runs 012 and 013 were built stage by stage in one checkout, not by one
+``make signoff`` from a clean checkout. Timing through the SRAMs rests on
+their typical-only Liberty with a 10% derate and is an estimate.
+
+For revision B, the slice's ECO sign-off (``signoff/rpb_slice_eco.toml``),
+the block's sign-off with the revision B slice (``signoff/rpb_top_eco.toml``),
+flat timing, the scan shift simulation and the IR drop have not been run,
+so none of its figures is measured yet. Of the block's sign-off, the checks
+that need only the sources (lock, design and the testbench on the revision
+B RTL) have been run.
+
+The hand-off does not include the block's DEF. The placement of the block in a chip, its orientation
+against the chip's M7 grid and the chip's use of the reserved tracks have
+not been checked.

@@ -811,15 +811,24 @@ the APB copy and the monitor counters, from the ``clk`` pin in the middle of
 the north edge. The log SRAMs hang on their nearest leaves, as in the slice.
 The four slice clock pins stay off that tree. Each gets a buffered branch of
 its own from the clock port, which runs south from the pin to the band's
-lowest row and then along it to the slice, with a BUFx12 about every 100 um.
-The branches are balanced in rounds at SS on placement parasitics. A slice
-whose registers, one mean insertion delay behind its pin, would come more
-than 15 ps after the mean of the top's registers gets a buffer ahead of the
-top's trees. One that comes more than 15 ps before it gets another stage on
-its branch. The tree builder alone had balanced the slice pins against the
+lowest row and then along it to the slice, with a BUFx12 about every 100 um
+and one more beside the slice pin. The slice's views were written for a
+sharp clock edge, and the last buffer keeps the edge at the pin sharp.
+The branches are balanced in rounds on placement parasitics, with the
+nominal arrivals at SS. A slice whose registers, one
+mean insertion delay behind its pin, would come more than 15 ps after the
+mean of the top's registers gets a buffer ahead of the top's trees. One that
+comes more than 15 ps before it gets another stage on its branch.
+
+The tree builder alone had balanced the slice pins against the
 registers with the slice's insertion delay and left the top's registers
 between 236 and 537 ps (run 010). A separate ``pclk`` tree serves the APB
 domain.
+
+The top's register trees are estimated with M5's resistance and a
+capacitance of 0.126 fF/um, which matched the extracted trees of run 013
+(M5's own capacitance made them 30 ps late at SS). The branches, single long
+wires, are estimated with M5, which matched their extraction within 4 ps.
 
 Hold is repaired at FF with the kit's delay cells (HB1 to HB4) at the top
 and with buffers in the slice. Functional paths keep a margin of 8 ps at the
@@ -1277,38 +1286,142 @@ cause.
 Sizes
 =====
 
-The sizes of the levels are listed below, as estimated and at the first
-synthesis with ``ENTRIES`` at 128.
+Planned sizes
+-------------
+
+The planned sizes follow the measured ones where they differ, and the
+estimates that the design started from are kept beside them. A synthesis
+count leaves out buffers, ties and macros, as the sign-off's size check
+does, and a placed count leaves out taps and fillers. A level's planned size
+is its synthesis count, rounded. ``ENTRIES`` is 128, the largest accepted
+value. The sizes of the levels are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 36 10 12
+   :widths: 14 11 11 26 18 10 10
 
    * - Level
      - Estimate
-     - First synthesis
+     - Planned
+     - Synthesis
+     - Placed
      - SRAMs
      - Instances
    * - ``rpb_slice``
      - 25,000
-     - 22,720 (20,837 without buffers, ties and macros)
+     - 20,500
+     - 20,542 (22,364 with buffers and ties), run 012
+     - 31,246, run 012
      - 6
      - 4
    * - ``rpb_top``
      - 14,000
-     - about 13,200
+     - 17,000
+     - 17,007 (17,855 with buffers and ties), run 013
+     - 26,497, run 013
      - 2
      - 1
    * - block
      - 114,000
-     - about 104,100
+     - 99,000
+     - 99,175
+     - 151,481
      - 26
      -
 
-``ENTRIES`` is set to 128, the largest accepted value. The slice stays below
-its estimate at 128 entries, so 128 is the accepted value nearest to it. Both
-levels stay below their estimates, the slice by 9% and the top by about 6%,
-and neither is padded to reach them.
+The slice is 18% under its estimate at 128 entries, so 128 is the accepted
+value nearest to it. The top is 21% over its estimate. Neither level is
+padded or cut to meet its estimate.
+
+Top logic
+---------
+
+The flat netlist of the top keeps a unit's name only on its registers, so
+the top's cells were counted by unit in a second synthesis of the same RTL
+with the flow's script and the hierarchy kept. It gives 18,204 cells, 7%
+more than the flat 17,007, because no logic is shared across the units'
+boundaries. The counts of each unit, over all of its instances, are listed
+below.
+
+========================  =========  =======  ===========  ======
+Unit                      Instances  Flops    Other cells  Cells
+========================  =========  =======  ===========  ======
+``rpb_ingress``           4          3,916    4,339        8,255
+``rpb_err_monitor``       4          1,000    4,876        5,876
+``rpb_apb_regs``          1          273      1,394        1,667
+``rpb_err_log``           1          688      846          1,534
+``rpb_top`` own logic     1          412      448          860
+``rpb_reset_sync``        2          4        8            12
+total                                6,293    11,911       18,204
+========================  =========  =======  ===========  ======
+
+The difference from the estimate lies in the inverters behind the flops.
+Every flop is mapped to ``DFFHQN``, whose only output is inverted, so
+synthesis adds an inverter behind most of them: the flat netlist holds
+4,794 inverters against 6,293 flops. The ingress pipelines, whose three
+beat stages are nearly all registers, carry 3,915 of these inverters, and
+the top's own registers 416. The four ingress pipelines therefore hold most
+of the difference, with 45% of the top's cells. Without the inverters the
+top would count 12,213 cells.
+
+Placed cells
+------------
+
+The placed cells of the block are 33% over the estimate of 114,000, while
+its synthesized logic is 13% under it. Repair, the clock trees and the
+port buffers add cells that the estimate did not count, and hold repair
+adds the most. The final databases of runs 012 and 013 hold the cells
+below, grouped by the step that added them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - Cells
+     - Each slice
+     - Top
+     - Block
+   * - synthesized logic, with scan flops in place of flops
+     - 20,545
+     - 17,018
+     - 99,198
+   * - hold cells (buffers in the slice, ``HB`` cells in the top)
+     - 7,236
+     - 2,864
+     - 31,808
+   * - port buffers
+     - 1,196
+     - 4,353
+     - 9,137
+   * - repair buffers for slew, capacitance, fanout and setup
+     - 1,566
+     - 1,331
+     - 7,595
+   * - clock tree buffers and inverters, slice branches
+     - 703
+     - 923
+     - 3,735
+   * - tie cells
+     - 0
+     - 8
+     - 8
+   * - placed cells
+     - 31,246
+     - 26,497
+     - 151,481
+   * - taps and row end caps
+     - 1,879
+     - 6,940
+     - 14,456
+   * - fillers
+     - 264,761
+     - 1,060,369
+     - 2,119,413
+
+Clock cells are the buffers and inverters that drive a clock net. The
+synthesized logic includes the clock gates and the buffers of synthesis
+(8 in the slice and 11 in the top). The top's hold cells are an open item
+of run 013, which expected a few hundred.
 
 ECO provisions
 ==============
@@ -1325,6 +1438,23 @@ slice database, and adds or moves at most 150 cells. It leaves the clock
 tree, macros, pins and power grid untouched and puts its new flops on
 existing clock leaves and scan chains. It is proved equivalent to the
 changed RTL, and both revisions are delivered.
+
+In revision B one row of the state table changes. An entry in ``SENT``
+whose syndromes hold two or more corrected codewords and none uncorrectable
+goes to ``QUEUED``, as if they were uncorrectable. The count is the
+decoder's corrected count of 0 to 8, not the burst class. A first
+transmission is a message for an entry in ``SENT``, whatever try the
+scheduler holds for the burst under replay. Such a burst gives
+``evt_decoded`` at N+4 as before but no done report on the syndrome lane,
+and it ends on the verify lane like any replay.
+
+The verify-read compares the raw read-back data, so mismatches and
+time-outs still use up tries, and a burst that revision A retires can fail
+in revision B. The replay queue's store has a row for every entry, so every
+entry can wait at once. Each replay holds the slice's replay path for about
+210 cycles at a syndrome latency of 180, and full rate therefore holds only
+while fewer than about 0.9% of the bursts return two or more corrected
+codewords (design review, W3).
 
 Protocol models
 ===============
