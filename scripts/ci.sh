@@ -46,6 +46,13 @@ slice_function() {
   signoff_step slice-function run signoff/rpb_slice.toml --only lock,design,bench,coverage$CI_MUTANTS --out "$out/slice-function"
 }
 
+# Revision B: the patched sources, their design checks and benches
+rev_b_function() {
+  step rev-b-tree make rev-b-tree
+  signoff_step rev-b-slice-function run signoff/rpb_slice_eco.toml --only lock,design,bench --out "$out/rev-b-slice-function"
+  signoff_step rev-b-top-function run signoff/rpb_top_eco.toml --only lock,design,bench --out "$out/rev-b-top-function"
+}
+
 # ----------------------------------------------------------------------------
 # Flow: the slice through placement, the top to its floorplan
 # ----------------------------------------------------------------------------
@@ -78,6 +85,7 @@ run_group() {
 run_group top-function top_function
 run_group slice-function slice_function
 run_group own-cases step own-check-cases make check-cases-own
+run_group rev-b-function rev_b_function
 step slice-place make slice-place
 step top-floorplan-stage make top-floorplan
 run_group layout layout_checks

@@ -42,18 +42,33 @@ signoff_step() {
 # ----------------------------------------------------------------------------
 
 step slice-layout make slice-gds slice-views
-# The slice's run goes on beside the top's layout. Its counts are kept
-# apart, since it runs in a subshell.
+# The slice's run goes on beside the layouts that follow. Its counts are
+# kept apart, since it runs in a subshell.
 ( signoff_step slice-signoff run signoff/rpb_slice.toml --record --out build/signoff/rpb_slice ) &
 slice_pid=$!
 
 # ----------------------------------------------------------------------------
-# Top: layout on the slice's views, sign-off
+# Revision B slice: ECO on revision A's routed slice, views, sign-off
+# ----------------------------------------------------------------------------
+
+rev_b_pid=
+if step rev-b-layout make rev-b-layout; then
+  ( signoff_step rev-b-slice-signoff run signoff/rpb_slice_eco.toml --record --out build/rev_b/signoff_slice ) &
+  rev_b_pid=$!
+fi
+
+# ----------------------------------------------------------------------------
+# Top: layout on the slice's views, sign-off of both revisions
 # ----------------------------------------------------------------------------
 
 step top-layout make top-gds
 wait $slice_pid && passed=$((passed + 1)) || failed=$((failed + 1))
+if [ -n "$rev_b_pid" ]; then
+  wait $rev_b_pid && passed=$((passed + 1)) || failed=$((failed + 1))
+fi
 signoff_step top-signoff run signoff/rpb_top.toml --record --out build/signoff/rpb_top
+step rev-b-block make rev-b-block-gds
+signoff_step rev-b-top-signoff run signoff/rpb_top_eco.toml --record --out build/rev_b/signoff_top
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -72,6 +87,17 @@ step xcheck-top make xcheck-top
 step flat-sta make flat-sta
 step clock-report make clock-report
 step targets make check-targets
+
+# Revision B: the same checks with the ECO slice in the top's instances
+step rev-b-scan-shift-slice make rev-b-scan-shift
+step rev-b-scan-shift-top make rev-b-scan-shift-top
+step rev-b-xcheck-slice make rev-b-xcheck
+step rev-b-xcheck-top make rev-b-xcheck-top
+step rev-b-flat-sta make rev-b-flat-sta
+step rev-b-targets make rev-b-targets
+
+# Hand-off views of both revisions
+step handoff make handoff
 
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -275,99 +275,189 @@ puts [format "eco: %d cells added, %d resized, %d moved, %d removed, %d nets to 
 global_route -end_incremental -congestion_report_file [report_file 6_eco_congestion.rpt]
 
 # The detailed router assigns tracks to every net that has guides, and then
-# routes them all again over their own wires. Nets that keep their wires
-# therefore lose their guides while it runs, and get them back afterwards.
-set kept_guides [dict create]
-foreach net [$block getNets] {
-  if {![signal_net $net] || [dict exists $rerouted [$net getName]]} continue
-  set guides {}
-  foreach guide [$net getGuides] {
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+# routes them all again over their own wires. A net that has wires
+# therefore gives up its guides while the router runs, and gets them back
+# afterwards.
+set held_guides [dict create]
+proc hold_guides {} {
+  global block held_guides
+  foreach net [$block getNets] {
+    if {![signal_net $net] || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    if {[dict exists $held_guides $name]} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set held_guides $name $guides
+    $net clearGuides
   }
-  dict set kept_guides [$net getName] $guides
-  $net clearGuides
 }
 
 proc restore_guides {names} {
-  global block kept_guides
+  global block held_guides
   foreach name $names {
-    if {![dict exists $kept_guides $name]} continue
+    if {![dict exists $held_guides $name]} continue
     set net [$block findNet $name]
-    foreach guide [dict get $kept_guides $name] {
+    foreach guide [dict get $held_guides $name] {
       lassign $guide layer via_layer box congested jumper connected
       set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
       $copy setIsJumper $jumper
       $copy setIsConnectedToTerm $connected
     }
-    dict unset kept_guides $name
+    dict unset held_guides $name
   }
 }
 
-# Pin access is computed again for every cell, and a pin whose old wire
-# blocks its access points stops the router (DRT-1231) even on a net that
-# was not changed. That net loses its wires as well and routing starts
-# again. The error carries only its code, so the pin is read from the
-# router's own output.
-set access_nets {}
-set route_log [report_file 6_eco_route.log]
-for {set attempt 0} {1} {incr attempt} {
-  if {![catch {tee -file $route_log [list detailed_route -output_drc [report_file 6_eco_drc.rpt] \
-      -droute_end_iter $eco_route_end_iteration -verbose 1]} message]} break
-  set in [open $route_log]
-  set output [read $in]
-  close $in
-  if {$attempt >= $eco_route_attempts || ![regexp {DRT-1231} $output]} {
-    error "eco: detailed routing failed: $message"
-  }
-  set nets {}
-  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend nets [[$iterm getNet] getName]
+# The clock tree's root nets keep double spacing by a non-default rule.
+# Reading their wires back, the router measures it from the cells' own
+# pins to the M1 and M2 rails as well, and marks about a hundred faults on
+# an unchanged database, which no pass can mend and which send every pass
+# over most of the die. Kept nets therefore route without their rules and
+# get them back afterwards. Their own wires do not move, but a new wire may
+# then pass them at the deck's spacing rather than twice that.
+set lifted_rules [dict create]
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || ![signal_net $net] || [dict exists $rerouted [$net getName]]} continue
+  dict set lifted_rules [$net getName] $rule
+  $net setNonDefaultRule NULL
+}
+
+# Each marker as its nets and cells
+proc read_markers {file} {
+  set markers {}
+  set in [open $file]
+  foreach line [split [read $in] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    set nets {}
+    set cells {}
+    foreach source [string map {\\ {}} $sources] {
+      if {[regexp {^net:(.*)$} $source -> name]} { lappend nets $name }
+      if {[regexp {^inst:(.*)$} $source -> name]} { lappend cells $name }
+      if {[regexp {^iterm:(.*)/[^/]*$} $source -> name]} { lappend cells $name }
     }
+    lappend markers [list $nets $cells]
   }
-  if {![llength $nets]} {
-    error "eco: detailed routing failed: $message"
-  }
-  puts "eco: no access to [join $nets {, }], routing those nets again"
-  foreach name $nets {
-    dict set rerouted $name 1
-    lappend access_nets $name
-  }
-  unroute $nets
-  restore_guides $nets
+  close $in
+  return $markers
 }
-restore_guides [dict keys $kept_guides]
-global_connect
 
-# Read back from the database, the router marks about a hundred spacing
-# faults between clock nets and the M1 and M2 supply rails that the route
-# stage never reported, and it marks the same ones on an unchanged
-# database. Only a marker on a rerouted net or on a new or moved cell stops
-# the stage, and the others are counted apart.
 set touched_cells [dict create]
 foreach inst [concat $added $moved] {
   dict set touched_cells [$inst getName] 1
 }
-set violations 0
-set old_violations 0
-set in [open [report_file 6_eco_drc.rpt]]
-foreach marker [split [read $in] \n] {
-  if {![regexp {^\s*srcs:(.*)$} $marker -> sources]} continue
-  set own 0
-  foreach source [string map {\\ {}} $sources] {
-    if {[regexp {^net:(.*)$} $source -> name] && [dict exists $rerouted $name]} { set own 1 }
-    if {[regexp {^inst:(.*)$} $source -> name] && [dict exists $touched_cells $name]} { set own 1 }
-  }
-  if {$own} {
-    incr violations
+
+# A round routes every net without wires. A marker on a rerouted net or on
+# a new or moved cell sends each signal net in it, kept ones too, back to
+# the router with its guides for another round. Markers elsewhere are
+# counted apart. A pin whose old wire blocks its access points stops the
+# router (DRT-1231) even on a kept net, and that net gets a round of its
+# own the same way. The error carries only its code, so the pin is read
+# from the router's own output.
+set reasons [dict create]
+dict for {name value} $rerouted {
+  dict set reasons $name changed
+}
+set route_log [report_file 6_eco_route.log]
+set route_minutes 0.0
+for {set round 1} {1} {incr round} {
+  hold_guides
+  set start [clock seconds]
+  set failed [catch {tee -file $route_log [list detailed_route -output_drc [report_file 6_eco_drc.rpt] \
+      -droute_end_iter $eco_route_end_iteration -verbose 1]} message]
+  set minutes [expr {([clock seconds] - $start) / 60.0}]
+  set route_minutes [expr {$route_minutes + $minutes}]
+
+  set names {}
+  if {$failed} {
+    set in [open $route_log]
+    set output [read $in]
+    close $in
+    if {![regexp {DRT-1231} $output]} {
+      error "eco: detailed routing failed: $message"
+    }
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend names [[$iterm getNet] getName]
+      }
+    }
+    set reason "pin access"
   } else {
-    incr old_violations
+    set violations 0
+    set old_violations 0
+    foreach marker [read_markers [report_file 6_eco_drc.rpt]] {
+      lassign $marker nets cells
+      set own 0
+      foreach name $nets {
+        if {[dict exists $rerouted $name]} { set own 1 }
+      }
+      foreach name $cells {
+        if {[dict exists $touched_cells $name]} { set own 1 }
+      }
+      if {!$own} {
+        incr old_violations
+        continue
+      }
+      incr violations
+      foreach name $nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [signal_net $net]} { lappend names $name }
+      }
+    }
+    puts [format "eco: round %d took %.1f min, %d violations, %d elsewhere" $round $minutes \
+      $violations $old_violations]
+    if {!$violations} break
+    set reason marker
+  }
+
+  set names [lsort -unique $names]
+  if {$round > $eco_route_attempts || ![llength $names]} {
+    if {$failed} {
+      error "eco: detailed routing failed: $message"
+    }
+    break
+  }
+  puts "eco: round $round leaves [join $names {, }] ($reason), routing them again"
+  foreach name $names {
+    if {![dict exists $rerouted $name]} {
+      dict set rerouted $name 1
+      dict set reasons $name $reason
+    }
+    if {[dict exists $lifted_rules $name]} {
+      [$block findNet $name] setNonDefaultRule [dict get $lifted_rules $name]
+      dict unset lifted_rules $name
+    }
+  }
+  unroute $names
+  restore_guides $names
+}
+set route_rounds $round
+restore_guides [dict keys $held_guides]
+dict for {name rule} $lifted_rules {
+  [$block findNet $name] setNonDefaultRule $rule
+}
+global_connect
+
+# Rerouted nets that the router left without wires
+set open_nets {}
+foreach name [dict keys $rerouted] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend open_nets $name
   }
 }
-close $in
 
+# The kit's LEF has no antenna rules and its library no diode cell, so the
+# check finds nothing to repair here. The layers with rules are counted to
+# show it.
+set antenna_layers 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer hasDefaultAntennaRule]} { incr antenna_layers }
+}
 set antennas [check_antennas -report_file [report_file 6_eco_antennas.txt]]
 
 # Wires of the nets that were not rerouted, against their state before
@@ -416,10 +506,15 @@ write_list 6_eco_cells.txt [format "%-8s %-40s %-24s %10s %10s" change cell mast
 
 set rows {}
 foreach name [lsort [dict keys $rerouted]] {
-  lappend rows [format "%-60s %s" $name [expr {$name in $access_nets ? "pin access" : "changed"}]]
+  lappend rows [format "%-60s %s" $name [dict get $reasons $name]]
 }
 write_list 6_eco_nets.txt [format "%-60s %s" net reason] $rows
 write_list 6_eco_disturbed.txt "nets not rerouted whose wires changed" $disturbed
+
+set reason_counts [dict create]
+dict for {name reason} $reasons {
+  dict incr reason_counts $reason
+}
 
 set counts [dict create]
 foreach name [dict keys $cause] {
@@ -436,11 +531,17 @@ set summary [list \
   [format "%-24s %8d" cells_moved [llength $moved]] \
   [format "%-24s %8d" cells_removed $removed] \
   [format "%-24s %8d" nets_rerouted [dict size $rerouted]] \
-  [format "%-24s %8d" nets_pin_access [llength $access_nets]] \
+  [format "%-24s %8d" nets_pin_access [count_or_zero $reason_counts "pin access"]] \
+  [format "%-24s %8d" nets_marker [count_or_zero $reason_counts marker]] \
+  [format "%-24s %8d" nets_open [llength $open_nets]] \
   [format "%-24s %8d" nets_disturbed [llength $disturbed]] \
+  [format "%-24s %8d" nets_rule_lifted [dict size $lifted_rules]] \
   [format "%-24s %8d" hold_ports_skipped [llength $hold_ports]] \
+  [format "%-24s %8d" route_rounds $route_rounds] \
+  [format "%-24s %8.1f" route_minutes $route_minutes] \
   [format "%-24s %8d" route_violations $violations] \
   [format "%-24s %8d" route_violations_other $old_violations] \
+  [format "%-24s %8d" antenna_rule_layers $antenna_layers] \
   [format "%-24s %8d" antenna_violations $antennas]]
 
 proc write_figures {} {
@@ -467,6 +568,9 @@ if {[llength $strays]} {
 }
 if {$violations > 0} {
   lappend faults "$violations routing violations, see [report_file 6_eco_drc.rpt]"
+}
+if {[llength $open_nets]} {
+  lappend faults "[llength $open_nets] rerouted nets without wires ([join [lrange $open_nets 0 9] {, }])"
 }
 if {$antennas > 0} {
   lappend faults "$antennas antenna violations, see [report_file 6_eco_antennas.txt]"

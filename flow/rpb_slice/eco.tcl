@@ -1,10 +1,200 @@
 # ============================================================================
 # eco.tcl
-# rpb_slice functional ECO on the routed database
+# rpb_slice revision B edit on the routed database
 # ============================================================================
 
-# The revision B change is applied here to the routed partition, within
-# 150 added or moved cells. This stage is not written yet, so it stops
-# rather than pass an unchanged database on.
+# Sourced by the ECO stage after incremental global routing has started.
+# The netlist edit in $build/eco_patch.tcl is written and proved by
+# eco/functional_patch.py on this database's own netlist. Every pin it moves
+# is checked against the database first, so that a patch made on another
+# netlist stops the stage instead of being applied.
 
-error "rpb_slice: the ECO stage is not written yet"
+set eco_db [ord::get_db]
+set eco_cells {}
+
+proc eco_fail {message} {
+  error "eco edit: $message"
+}
+
+# ----------------------------------------------------------------------------
+# Edit commands of the patch
+# ----------------------------------------------------------------------------
+
+proc eco_add_net {name} {
+  global block
+  if {[$block findNet $name] ne "NULL"} {
+    eco_fail "net $name exists already"
+  }
+  odb::dbNet_create $block $name
+}
+
+proc eco_add_cell {name master pins} {
+  global block eco_db eco_cells
+  set cell [$eco_db findMaster $master]
+  if {$cell eq "NULL"} {
+    eco_fail "no master $master for $name"
+  }
+  if {[$block findInst $name] ne "NULL"} {
+    eco_fail "cell $name exists already"
+  }
+  set inst [odb::dbInst_create $block $cell $name]
+  foreach {pin net_name} $pins {
+    set iterm [$inst findITerm $pin]
+    set net [$block findNet $net_name]
+    if {$iterm eq "NULL" || $net eq "NULL"} {
+      eco_fail "cannot connect $name/$pin to $net_name"
+    }
+    $iterm connect $net
+  }
+  lappend eco_cells $inst
+}
+
+proc eco_reconnect {instance pin old_name new_name} {
+  global block
+  set inst [$block findInst $instance]
+  if {$inst eq "NULL"} {
+    eco_fail "no cell $instance"
+  }
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getName] ne $old_name} {
+    eco_fail "$instance/$pin is not on $old_name, so the patch was made on another netlist"
+  }
+  set target [$block findNet $new_name]
+  if {$target eq "NULL"} {
+    eco_fail "no net $new_name"
+  }
+  $iterm disconnect
+  $iterm connect $target
+}
+
+# The cell's output nets have no loads left and go with it.
+proc eco_remove_cell {instance} {
+  global block
+  set inst [$block findInst $instance]
+  if {$inst eq "NULL"} {
+    eco_fail "no cell $instance"
+  }
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        eco_fail "$instance still drives [[$other getInst] getName]"
+      }
+    }
+    if {[llength [$net getBTerms]]} {
+      eco_fail "$instance still drives a port"
+    }
+    lappend outputs $net
+  }
+  odb::dbInst_destroy $inst
+  foreach net $outputs {
+    odb::dbNet_destroy $net
+  }
+}
+
+source $build/eco_patch.tcl
+
+# ----------------------------------------------------------------------------
+# Placement of the new cells
+# ----------------------------------------------------------------------------
+
+# The room is the read address registers' box grown by eco_room_margin,
+# inside the channel between the SRAM columns. Each new cell goes to the
+# mean of the pins it connects to, pulled into the room, and the stage's
+# legalizer then moves it to free sites with every old cell locked.
+proc eco_microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+set room {}
+foreach inst [$block getInsts] {
+  foreach pattern $eco_room_registers {
+    if {[string match $pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      if {![llength $room]} {
+        set room [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      lassign $room x0 y0 x1 y1
+      set room [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+  }
+}
+if {![llength $room]} {
+  eco_fail "no register matches $eco_room_registers"
+}
+
+set die [$block getDieArea]
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set channel_x0 [$die xMin]
+set channel_x1 [$die xMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMax] < $middle} {
+    set channel_x0 [expr {max($channel_x0, [$box xMax])}]
+  } else {
+    set channel_x1 [expr {min($channel_x1, [$box xMin])}]
+  }
+}
+set margin [expr {round($eco_room_margin * [$block getDbUnitsPerMicron])}]
+lassign $room room_x0 room_y0 room_x1 room_y1
+set room_x0 [expr {max($channel_x0 + $margin / 2, $room_x0 - $margin)}]
+set room_x1 [expr {min($channel_x1 - $margin / 2, $room_x1 + $margin)}]
+set room_y0 [expr {$room_y0 - $margin}]
+set room_y1 [expr {$room_y1 + $margin}]
+puts [format "eco edit: room %.2f %.2f %.2f %.2f um" [eco_microns $room_x0] [eco_microns $room_y0] \
+  [eco_microns $room_x1] [eco_microns $room_y1]]
+
+# Pins on placed cells count first. A new cell that meets only other new
+# cells takes their mean in a later pass.
+set location [dict create]
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst $eco_cells {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} continue
+        set name [$neighbour getName]
+        if {[dict exists $location $name]} {
+          lassign [dict get $location $name] x y
+        } elseif {[$neighbour isPlaced] && $neighbour ni $eco_cells} {
+          set box [$neighbour getBBox]
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        } else {
+          continue
+        }
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} continue
+    set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+    set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+    dict set location [$inst getName] [list $x $y]
+  }
+}
+
+foreach inst $eco_cells {
+  set name [$inst getName]
+  if {![dict exists $location $name]} {
+    eco_fail "$name connects to no placed cell"
+  }
+  lassign [dict get $location $name] x y
+  set x [expr {round(min(max($x, $room_x0), $room_x1 - [[$inst getMaster] getWidth]))}]
+  set y [expr {round(min(max($y, $room_y0), $room_y1 - [[$inst getMaster] getHeight]))}]
+  $inst setOrient R0
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts [format "eco edit: %-16s %-22s at %7.2f %7.2f um" $name [[$inst getMaster] getName] \
+    [eco_microns $x] [eco_microns $y]]
+}
+puts "eco edit: [llength $eco_cells] cells added"

@@ -250,9 +250,9 @@ set hold_rounds                3
 # failing pins, at most eco_hold_cells_max a pin and never below the setup
 # margin there. BUFx2 in RVT adds about 11 ps at FF. eco_edit_script names
 # a Tcl edit of the database (a logic change), run ahead of the repairs.
-# The nets that keep their wires cannot be moved by the detailed router in
-# this stage, so a violation left after a few passes stays: routing stops
-# after eco_route_end_iteration passes rather than the route stage's 64.
+# Routing stops after eco_route_end_iteration passes rather than the route
+# stage's 64. A marker left on a changed net sends its nets, kept ones too,
+# back for another round, up to eco_route_attempts rounds.
 set eco_hold_margin            8
 set eco_setup_margin           0
 set eco_hold_cell              BUFx2_ASAP7_75t_R
