@@ -49,6 +49,7 @@ slice_function() {
 # Revision B: the patched sources, their design checks and benches
 rev_b_function() {
   step rev-b-tree make rev-b-tree
+  step rev-b-patch-cases make rev-b-patch-cases
   signoff_step rev-b-slice-function run signoff/rpb_slice_eco.toml --only lock,design,bench --out "$out/rev-b-slice-function"
   signoff_step rev-b-top-function run signoff/rpb_top_eco.toml --only lock,design,bench --out "$out/rev-b-top-function"
 }
