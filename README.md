@@ -108,14 +108,19 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants of both levels side by side with the slice's placement, early sign-off of the placed slice and of the top's synthesized netlist, floorplan checks of the placed slice and of the top's floorplan, and the bad-case sets (17 minutes on 15 cores at be865ba) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of both levels, revision B's lock, design and bench on both levels with the ECO patch generator's bad inputs, side by side with the slice's placement, early sign-off of the placed slice and of the top's synthesized netlist, floorplan checks of the placed slice and of the top's floorplan, and the bad-case sets (17 minutes on 15 cores at be865ba) |
 | `make top-place`, `make top-check`, `make top-check-cases` | the top's placement and the floorplan checks that judge placed cells, which `make signoff` runs |
 | `make slice-place` | the slice through placement, into `build/` |
-| `make signoff` | both levels from synthesis to GDS, both sign-off runs with `--record` (figures in `runs/signoff.csv`) and the own checks; outside CI, about two and a half hours on 15 cores |
+| `make signoff` | both levels from synthesis to GDS, revision B's ECO on the routed slice, the sign-off runs of both levels of both revisions with `--record` (figures in `runs/signoff.csv`), the own checks of both revisions and `make handoff`; outside CI, about three hours on 15 cores |
 | `make slice-picture`, `make top-picture` | the placed and final layout pictures |
 | `make model` | both Murphi models |
-| `make handoff` | the hand-off views of revision A under `build/handoff` with a manifest |
-| `make slice-eco`, `make top-eco` | the cell ECO stage on the routed database (not yet in the chain) |
+| `make handoff` | the hand-off views of both revisions under `build/handoff`, each with a manifest of checksums; `make handoff-cases` shows its checks failing on seven bad inputs |
+| `make slice-eco`, `make top-eco` | the cell ECO stage on a level's routed database, outside revision A's chain |
+| `make rev-b-tree`, `make rev-b-synth` | revision B's patched copy of the sources under `build/rev_b`, and its slice synthesis |
+| `make rev-b-patch`, `make rev-b-patch-cases` | the functional patch of revision B on revision A's routed netlist, proved equivalent to the changed synthesis, and the generator's seven bad inputs |
+| `make rev-b-layout` | revision B's ECO on revision A's routed slice, fill, netlist, parasitics, GDS and views |
+| `make rev-b-signoff`, `make rev-b-signoff-top` | the sign-off runs of revision B's slice and block |
+| `make rev-b-checks`, `make rev-b-targets` | scan shift, four-state reset and flat timing with the revision B slice, and the targets on revision B's sign-off runs |
 | `signoff run signoff/rpb_top.toml` | the sign-off of a level |
 
 `build/` holds every result and is rebuilt from the committed files. A stage
