@@ -1113,9 +1113,39 @@ the endpoint and the other check keeps its margin at every pin of the cell.
 The stage makes up to three rounds and writes the figures before and after
 and each swap to its log and ``reports/6_hold_figures.txt``.
 
-Buffer insertion followed by incremental routing was tried first and
-rejected: the detailed router then routed every net again over the
-existing wires (773,117 violations in its first iteration on the slice).
+Cell ECO stage
+--------------
+
+A change that adds cells runs in the stage ``6_eco`` on the hold stage's
+database (``make slice-eco``, ``make top-eco``). Revision B's functional
+ECO uses it, and revision A's chain goes from ``6_hold`` to finish without
+it. The stage reads the hold stage's parasitics, removes the fillers,
+starts incremental global routing, and then applies in turn an edit script
+of the level (a netlist change), slew and capacitance repair, and hold
+cells at each endpoint whose hold slack is under the stage's margin, one
+BUFx2 at a time while setup keeps its margin. Every cell that was there
+and kept its master is locked while the new ones are legalized, so no old
+cell moves.
+
+A net loses its wires when its pins changed or a cell on it moved or took
+another master. Every other net keeps its wires and, while the detailed
+router runs, gives up its routing guides, so that the router takes its
+wires as they are instead of routing it again; a first version that kept
+the guides had the router route every net again (773,117 violations in its
+first iteration on the slice). Kept clock nets route without their
+non-default rule and get it back afterwards, since the router, reading their
+wires back, measured the double spacing from the cells' own pins to the
+rails and marked about a hundred faults on an unchanged database. Routing
+goes in rounds: a marker on a rerouted net or on a new cell sends each
+signal net in it, a kept one too, back to the router, and a pin without
+access point (DRT-1231) sends its net back the same way, up to three
+rounds. The stage then checks antennas (the kit's LEF has no antenna rules,
+so there is nothing to repair), compares the wires of the nets that were
+not rerouted with their state before, and writes the cells added, moved
+and removed, the nets rerouted with their reasons, the route time and the
+slack before and after to ``reports/6_eco_figures.txt``. It fails on any
+routing violation of its own, any rerouted net left open, any old cell that
+moved without a new master, and any antenna violation.
 
 Finish
 ------
