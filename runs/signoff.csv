@@ -15,13 +15,39 @@ rpb_slice,core_area_um2,16309.6
 rpb_slice,die_area_um2,16877.3
 rpb_slice,excepted_endpoints,0
 rpb_slice,exceptions,2
-rpb_slice,hold_slack_ns,0.009645
+rpb_slice,hold_slack_ns,0.011674
 rpb_slice,period_ns,0.941
-rpb_slice,power_mw,47.1593
-rpb_slice,setup_slack_ns,0.037137
+rpb_slice,power_mw,47.1602
+rpb_slice,setup_slack_ns,0.036783
 rpb_slice,synth_cells,22364
 rpb_slice,timed_endpoints,24196
-rpb_slice,wire_length_um,210540
+rpb_slice,wire_length_um,210597
+rpb_slice_eco,bench_cycles,14334
+rpb_slice_eco,bench_gbps,136
+rpb_slice_eco,bench_gbps_rev_b,134.61
+rpb_slice_eco,bench_log_dropped,0
+rpb_slice_eco,bench_log_records,0
+rpb_slice_eco,bench_replay_checks,97
+rpb_slice_eco,bench_replay_latency_max,7
+rpb_slice_eco,bench_replay_latency_min,6
+rpb_slice_eco,bench_reset_to_accept,199
+rpb_slice_eco,bench_same_cycle_done,4
+rpb_slice_eco,bench_share_rev_b_pct,0.54
+rpb_slice_eco,bench_storm_records_read,256
+rpb_slice_eco,bench_timeout_boundary,-1
+rpb_slice_eco,cell_area_um2,4426.66
+rpb_slice_eco,core_area_um2,16309.6
+rpb_slice_eco,die_area_um2,16877.3
+rpb_slice_eco,eco_cells_added_and_moved,5
+rpb_slice_eco,excepted_endpoints,0
+rpb_slice_eco,exceptions,2
+rpb_slice_eco,hold_slack_ns,0.011113
+rpb_slice_eco,period_ns,0.941
+rpb_slice_eco,power_mw,47.23
+rpb_slice_eco,setup_slack_ns,0.015091
+rpb_slice_eco,synth_cells,22432
+rpb_slice_eco,timed_endpoints,24196
+rpb_slice_eco,wire_length_um,210943
 rpb_top,bench_cycles,4493
 rpb_top,bench_gbps,136
 rpb_top,bench_log_dropped,0
