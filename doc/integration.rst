@@ -557,28 +557,31 @@ returns (phy\_)", and the specification in its sections "Reports" and
 Status and open items
 =====================
 
-Revision A's slice passed its whole sign-off (run 012). The top's sign-off
-ended in SIGNOFF FAIL on hold at FF alone (run 013), and the items below
-are open:
+Run 014 rebuilt both levels and made revision B by the ECO on the routed
+slice. Revision A's slice passed its whole sign-off. The top meets hold at
+FF (+1.2 ps) and setup at SS (+30.6 ps), and flat timing of both final
+netlists passes in both modes at SS and FF for both revisions (func SS
+setup +22.5 ps, FF hold +8.1 ps). The top registers' skew at SS is
+56.0 ps, and the slices' registers come 28 ps after the top's mean on
+average. Figures elsewhere in these notes that name run 012 or 013 were
+not yet read again on run 014. The items below are open:
 
-* Hold at FF in the top, -9.5 ps at 133 endpoints (section 4).
-* Flat timing of both final netlists met setup (+36.4 ps) and missed hold
-  at FF by 15.4 ps on 309 endpoints in ``func``, from top registers into
-  the slices' ``ing_cmd`` and ``phy_`` pins, where the slice's view is
-  optimistic for the slow clock edge at the slice pin (run 013).
-* The top holds 2,864 hold cells, where a few hundred were expected
-  (run 013).
+* The top's slew at one pin is 323.2 ps at SS against 320 ps, in both
+  revisions (run 014).
+* Four checks of revision A's top sign-off (sdc, exceptions, clocks,
+  constrained) timed out on a loaded machine and were not judged; they
+  passed on revision B's run of the same top layout (run 014).
+* Revision B's slice sign-off leaves one encoder register undecided in its
+  equivalence proof at the tool's conflict limit; the ECO's own proof over
+  every register and output and the check against revision B's RTL passed
+  (run 014).
+* The top holds 3,047 hold cells, where a few hundred were expected
+  (run 014).
 
-Runs 012 and 013 were built stage by stage in one checkout, not by one
-``make signoff`` from a clean checkout. Timing through the SRAMs rests on
-their typical-only Liberty with a 10% derate and is an estimate.
-
-For revision B, the slice's ECO sign-off (``signoff/rpb_slice_eco.toml``),
-the block's sign-off with the revision B slice (``signoff/rpb_top_eco.toml``),
-flat timing, the scan shift simulation and the IR drop have not been run,
-so none of its figures is measured yet. Of the block's sign-off, the checks
-that need only the sources (lock, design and the testbench on the revision
-B RTL) have been run.
+Run 014 was built stage by stage under make in an empty build folder, not
+by one ``make signoff``, and ``make handoff`` and the targets script were
+not run on it. Timing through the SRAMs rests on their typical-only
+Liberty with a 10% derate and is an estimate.
 
 The hand-off does not include the block's DEF. The placement of the block in a chip, its orientation
 against the chip's M7 grid and the chip's use of the reserved tracks have

@@ -12,3 +12,7 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 011,rpb_top,c09a13f,signoff,57.8,0.0,-1.8,0,0,4524,70.3,010_whole_run_both_levels.rst
 012,rpb_slice,ffb70ef,signoff,37.1,0.0,9.6,0,0,4426,49.1,012_slice_outline_and_slew.rst
 013,rpb_top,984cbdc,signoff,59.4,0.0,-9.5,0,0,4283,69.1,013_top_clock_tree_and_hold.rst
+014,rpb_slice,32a596f,signoff,36.8,0.0,11.7,0,0,4426,49.1,014_both_revisions.rst
+014,rpb_slice_eco,32a596f,signoff (equiv open),15.1,0.0,11.1,0,0,4427,49.1,014_both_revisions.rst
+014,rpb_top,32a596f,signoff (slew and timed-out session),30.6,0.0,1.2,0,0,4299,,014_both_revisions.rst
+014,rpb_top_eco,32a596f,signoff (slew),30.6,0.0,1.2,0,0,4299,,014_both_revisions.rst

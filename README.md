@@ -26,11 +26,11 @@ rests on typical-only Liberty and is an estimate too.
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Throughput, window 96, syndromes at 180 cycles | 136 GB/s | 136.00 GB/s | 012 (sign-off bench `workload`) | ffb70ef |
-| Setup at SS, slice, routed | WNS >= 0 | +37.1 ps | 012 | ffb70ef |
-| Hold, slice, routed | WNS >= 0 at every corner, 6 ps kept for flat timing | +9.6 ps (FF) | 012 | ffb70ef |
-| Setup at SS, top, routed | WNS >= 0 | +59.4 ps | 013 | 984cbdc |
-| Hold, top, routed | WNS >= 0 | -9.5 ps at FF, 133 endpoints (pending) | 013 | 984cbdc |
-| Flat timing, both netlists | setup and hold met | setup +36.4 ps; hold -15.4 ps at FF, 309 endpoints (pending) | 013 | 984cbdc |
+| Setup at SS, slice, routed | WNS >= 0 | +36.8 ps (revision B +15.1 ps) | 014 | 32a596f |
+| Hold, slice, routed | WNS >= 0 at every corner, 6 ps kept for flat timing | +11.7 ps at FF (revision B +11.1 ps) | 014 | 32a596f |
+| Setup at SS, top, routed | WNS >= 0 | +30.6 ps | 014 | 32a596f |
+| Hold, top, routed | WNS >= 0 | +1.2 ps at FF | 014 | 32a596f |
+| Flat timing, both netlists | setup and hold met | met in both modes at SS and FF: func SS setup +22.5 ps, FF hold +8.1 ps (revision B +16.4 ps, +8.1 ps) | 014 | 32a596f |
 | Slice size | 25,000 cells | 20,542 logic cells at synthesis (sign-off count), ENTRIES = 128 | 012 | ffb70ef |
 | Top size | 14,000 cells | 17,007 logic cells at synthesis (21% over) | 013 | 984cbdc |
 | SLVT share | at most 32% | slice 8.4%, top 6.1% | 012, 013 | 984cbdc |
@@ -38,17 +38,22 @@ rests on typical-only Liberty and is an estimate too.
 | Slice outline | about 1:1.5, at most 16,900 um2 | 106.488 x 158.490 um, 16,877 um2 | 012 | ffb70ef |
 | Block outline | about 2:1, at most 109,500 um2 | 464.616 x 231.390 um, 107,507 um2 | 013 | 984cbdc |
 | Channels between slices | at most 12 um | 11.448 um | 013 | 984cbdc |
-| Top register skew after the tree, SS | about 60 ps | 52.5 ps at the tree stage, 41.4 ps routed | 013 | 984cbdc |
-| Top hold cells | a few hundred | 2,864 HB4 cells (pending row clock_tree) | 013 | 984cbdc |
+| Top register skew, SS, routed | about 60 ps | 56.0 ps; slices' registers +28 ps from the top's mean on average | 014 | 32a596f |
+| Top hold cells | a few hundred | 3,047 HB4 cells (pending row clock_tree) | 014 | 32a596f |
 | Clock slew | at most 60 ps | slice 29.9 ps, top 42.1 ps | 012, 013 | 984cbdc |
 | Replay latency, syndrome pins to first beat | at most 7 cycles | 6 to 7 over 97 checked replays | 012 (sign-off bench `replay`) | ffb70ef |
 | Coverage, lines / branches | at least 90% | slice 100% / 98.3%, top 100% / 98.2% | 012, 013 | 984cbdc |
 | Mutants caught, all / control | 85% / 70% | slice 30 of 30 / 19 of 20, top 28 of 30 / 20 of 20 | 012, 013 | 984cbdc |
 | Power, TT, workload | reported | slice 47.2 mW, block 215.4 mW | 012, 013 | 984cbdc |
 | Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.74%, top 0.40% on VDD (split 1.14%) | 012, 013 | 984cbdc |
-| Slice, whole sign-off | every check | SIGNOFF PASS, 29 checks | 012 | aad2aff |
-| Top, whole sign-off | every check | 26 pass; slack (hold at FF) open | 013 | 984cbdc |
-| CI time | about 20 minutes | 16 min 39 s on a clean clone, empty HOME | CI at be865ba | be865ba |
+| Slice, whole sign-off | every check | SIGNOFF PASS, 29 checks | 014 | 32a596f |
+| Top, whole sign-off | every check | SIGNOFF FAIL: slew 3.2 ps over at one pin; four checks timed out under load (passed on revision B's run of the same top) | 014 | 32a596f |
+| Revision B slice, whole sign-off | every check | SIGNOFF FAIL on equiv alone, one register undecided by the tool (pending `tool:` row); 28 checks pass | 014 | 32a596f |
+| Revision B block, whole sign-off | every check | SIGNOFF FAIL: the same slew pin, and levels reads the slice's failed run; 27 checks pass | 014 | 32a596f |
+| ECO cells added and moved | at most 150 | 5 added, 0 moved, 16 nets rerouted | 014 | 32a596f |
+| Throughput, revision B, 0.54% of bursts corrected twice or more | reported | 134.61 GB/s | 014 (sign-off bench `workload`) | 32a596f |
+| Block placed cells | 114,000 | 151,671: 4 x 31,252 in the slices (7,231 hold cells each) and 26,663 in the top (3,047 hold cells); revision B 151,691 | 014 | 32a596f |
+| CI time | about 20 minutes | 21 min 12 s on a clean clone, empty HOME, beside a routing run | CI at e6eaebf | e6eaebf |
 
 ## Status
 
@@ -76,26 +81,33 @@ levels of runs 012 and 013 are listed below.
 | `rpb_slice` | 4,426 um2 | 3,521 um2 (6 SRAMs) | 104.328 x 156.330 um | 106.488 x 158.490 um | 49.1% |
 | `rpb_top` | 4,283 um2 | 68,914 um2 (4 slices, 2 SRAMs) | 462.456 x 229.770 um | 464.616 x 231.390 um | 69.1% |
 
-Run 012 signs off the slice (SIGNOFF PASS, sign-off run at aad2aff on the
-layout that the flow of ffb70ef built). Runs 012 and 013 were built stage
-by stage in one checkout, not by one `make signoff` from a clean checkout.
-The top's run 013 ends in SIGNOFF FAIL on hold at FF alone. Open, each in
-`signoff/pending` with its figure and cause:
+Run 014 built both levels again from synthesis at 32a596f in a build
+folder that started empty, stage by stage under make rather than by one
+`make signoff`, and made revision B by the ECO stage on its routed slice.
+The slice signs off (SIGNOFF PASS, 29 checks). The top meets hold at FF
+(+1.2 ps) and flat timing passes in both modes at SS and FF for both
+revisions. Open, each in `signoff/pending` with its figure and cause:
 
-- The top's hold at FF, -9.5 ps at 133 inputs into slice 3, and flat hold
-  at FF, -15.4 ps over 309 endpoints: after routing the slices' registers
-  come 41 to 72 ps after the top's mean, and the slow clock edge at each
-  slice pin leaves the slice's view optimistic.
-- The top's hold cells (2,864 against a few hundred), set by the derate on
+- The top's slew at one pin, 323.2 ps at SS against 320 ps, on both
+  revisions; not yet diagnosed.
+- The top's `func` SS timing session timed out after 60 minutes while
+  other runs shared the machine, so sdc, exceptions, clocks and constrained
+  were not judged on revision A; they passed on revision B's run of the
+  same top layout. Revision A's top needs one more sign-off run.
+- Revision B's equiv leaves one encoder register undecided at the tool's
+  conflict limit (a `tool:` row): the ECO patch generator's own ABC cec
+  proof over every sink and sign-off's rtl check against revision B's RTL
+  stand in. Revision B's block run fails levels because it reads that
+  slice run.
+- The top's hold cells (3,047 against a few hundred), set by the derate on
   the clock latency of every input port path.
-- The cell ECO stage on a routed database, which stopped on one short in its
-  test, so it is not yet in the chain.
+- The cell ECO stage has routed clean on the slice (revision B: 5 cells,
+  16 nets, one round of 37 minutes) but has not been run on the top.
 - The top logic is 21% over its estimate of 14,000 cells; it is neither
   padded nor cut.
 
-Revision B exists as patches in `eco/` (RTL, reference model and bench,
-`make rev-b-tree`, `make rev-b-synth`); its ECO on the routed slice and its
-sign-off are not built yet. `make handoff` collects the views of revision A.
+The targets script and `make handoff` were not run on run 014's build, and
+release 1.0 is not declared: it waits for one clean `make signoff`.
 
 <img src="doc/images/rpb_slice_route.png" width="200" alt="rpb_slice routed: SRAM columns on both sides, logic in the central channel">
 
