@@ -83,8 +83,15 @@ run_group() {
   groups+=($!)
 }
 
-run_group top-function top_function
-run_group slice-function slice_function
+# The two levels' function checks run one after the other: signoff's
+# mutants check once failed to start a mutant's bench ("Text file busy",
+# a race inside the tool) while both ran beside every other group.
+function_checks() {
+  top_function
+  slice_function
+}
+
+run_group function function_checks
 run_group own-cases step own-check-cases make check-cases-own
 run_group rev-b-function rev_b_function
 step slice-place make slice-place

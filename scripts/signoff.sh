@@ -62,42 +62,59 @@ fi
 # ----------------------------------------------------------------------------
 
 step top-layout make top-gds
+step rev-b-block make rev-b-block-gds
+
+# The own checks read the final netlists and parasitics only, so they run
+# beside the two block runs. Each background group prints its PASS and
+# FAIL lines to a file of its own, which is counted at the end.
+groups=()
+group() {
+  local name=$1
+  shift
+  ( "$@" ) > "$out/group_$name.txt" 2>&1 &
+  groups+=($!)
+}
+
+own_checks() {
+  step top-placed make top-check
+  step top-placed-cases make top-check-cases
+  step slice-floorplan make slice-check-final
+  step top-floorplan make top-check-final
+  step scan-shift-slice make scan-shift-slice
+  step scan-shift-top make scan-shift-top
+  step xcheck-slice make xcheck-slice
+  step xcheck-top make xcheck-top
+  step flat-sta make flat-sta
+  step clock-report make clock-report
+  # Revision B: the same checks with the ECO slice in the top's instances
+  step rev-b-scan-shift-slice make rev-b-scan-shift
+  step rev-b-scan-shift-top make rev-b-scan-shift-top
+  step rev-b-xcheck-slice make rev-b-xcheck
+  step rev-b-xcheck-top make rev-b-xcheck-top
+  step rev-b-flat-sta make rev-b-flat-sta
+  # Hand-off views of both revisions
+  step handoff make handoff
+}
+group own-checks own_checks
+
+# Each block run's levels check reads its slice's run, which must be over.
 wait $slice_pid && passed=$((passed + 1)) || failed=$((failed + 1))
 if [ -n "$rev_b_pid" ]; then
   wait $rev_b_pid && passed=$((passed + 1)) || failed=$((failed + 1))
 fi
-signoff_step top-signoff run signoff/rpb_top.toml --record --out build/signoff/rpb_top
-step rev-b-block make rev-b-block-gds
-signoff_step rev-b-top-signoff run signoff/rpb_top_eco.toml --record --out build/rev_b/signoff_top
+group top-signoff signoff_step top-signoff run signoff/rpb_top.toml --record --out build/signoff/rpb_top
+group rev-b-top-signoff signoff_step rev-b-top-signoff run signoff/rpb_top_eco.toml --record \
+  --out build/rev_b/signoff_top
+wait "${groups[@]}"
+for log in "$out"/group_*.txt; do
+  cat "$log"
+  passed=$((passed + $(grep -c '^PASS' "$log")))
+  failed=$((failed + $(grep -c '^FAIL' "$log")))
+done
 
-# ----------------------------------------------------------------------------
-# Own checks
-# ----------------------------------------------------------------------------
-
-# CI places only the slice, so the top's placed checks and their bad cases
-# run here.
-step top-placed make top-check
-step top-placed-cases make top-check-cases
-step slice-floorplan make slice-check-final
-step top-floorplan make top-check-final
-step scan-shift-slice make scan-shift-slice
-step scan-shift-top make scan-shift-top
-step xcheck-slice make xcheck-slice
-step xcheck-top make xcheck-top
-step flat-sta make flat-sta
-step clock-report make clock-report
+# The targets read both levels' sign-off reports.
 step targets make check-targets
-
-# Revision B: the same checks with the ECO slice in the top's instances
-step rev-b-scan-shift-slice make rev-b-scan-shift
-step rev-b-scan-shift-top make rev-b-scan-shift-top
-step rev-b-xcheck-slice make rev-b-xcheck
-step rev-b-xcheck-top make rev-b-xcheck-top
-step rev-b-flat-sta make rev-b-flat-sta
 step rev-b-targets make rev-b-targets
-
-# Hand-off views of both revisions
-step handoff make handoff
 
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -6,6 +6,11 @@
 include = "signoff/rpb_top.limits.toml"
 design = "design.json"
 
+# Each tool's time-out is three times the default: the functional mode's
+# timing session at SS ran past the default hour on the loaded machine
+# (run 014), with 152,000 cells and four slices' views.
+patience = 3
+
 # The routed slice's timing views. Before the slice is routed, the checks
 # before routing read the placed slice's abstract in their place
 # (-D slice_views=build/rpb_top/abstract).

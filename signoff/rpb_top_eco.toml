@@ -6,6 +6,11 @@
 include = "signoff/rpb_top.limits.toml"
 design = "build/rev_b/design.json"
 
+# Each tool's time-out is three times the default: the functional mode's
+# timing session at SS ran past the default hour on the loaded machine
+# (run 014), with 152,000 cells and four slices' views.
+patience = 3
+
 # The top's own layout is revision A's. Only the slice changes, so the
 # block's GDS is the top's DEF streamed again with the revision B slice's
 # GDS (make rev-b-block-gds), and the slice's views are those of the ECO

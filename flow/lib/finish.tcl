@@ -8,7 +8,9 @@ source $::env(FLOW_LIB)/floorplan.tcl
 source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/reports.tcl
 
-open_stage $build/6_hold.odb
+# The level's setup names the routed stage that finish reads: the hold
+# stage's database, or the cell ECO stage's where that stage is in the chain.
+open_stage $build/$finish_source.odb
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -180,6 +180,8 @@ set eco_threads                4
 set route_layer_adjustments    {M2-M6 0.25}
 set route_threads              8
 set route_end_iteration        64
+# Finish reads the hold stage's database: revision A has no cell ECO.
+set finish_source              6_hold
 set finish_fill_cells          {FILLER FILLERxp5}
 
 # ----------------------------------------------------------------------------

@@ -126,9 +126,8 @@ $(TOP_BUILD)/6_hold.odb: $(TOP_BUILD)/6_hold.stamp | $(TOP_BUILD)/logs
 # Cell ECO on the routed database
 # ----------------------------------------------------------------------------
 
-# The stage stands beside the chain until it routes clean: its first test
-# on the slice stopped on one short (run 013), so finish reads the hold
-# stage's database.
+# Slew and hold are repaired on the extracted wires of the routed top, and
+# only the changed nets are routed again; finish reads this database.
 
 $(TOP_BUILD)/6_eco.stamp: $(TOP_BUILD)/6_hold.odb $(SLICE_VIEWS) $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/clock.tcl \
     constraints/rpb_top.func.sdc $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/checks.tcl \
@@ -143,7 +142,7 @@ $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/6_eco.stamp | $(TOP_BUILD)/logs
 # Fill, final netlist, parasitics and GDS
 # ----------------------------------------------------------------------------
 
-$(TOP_BUILD)/7_final.stamp: $(TOP_BUILD)/6_hold.odb $(FLOW_LIB)/finish.tcl \
+$(TOP_BUILD)/7_final.stamp: $(TOP_BUILD)/6_eco.odb $(FLOW_LIB)/finish.tcl \
     $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/checks.tcl $(FLOW_LIB)/reports.tcl FORCE
 	$(call stamp,$(TOP_SETUP),finish)
 

@@ -260,7 +260,8 @@ set eco_hold_cells_max         4
 set eco_edit_script            {}
 set eco_route_attempts         3
 set eco_route_end_iteration    8
-set eco_threads                4
+# The top's ECO routes with the route stage's eight threads.
+set eco_threads                8
 
 # ----------------------------------------------------------------------------
 # Routing and finish
@@ -272,6 +273,10 @@ set route_block_views_final    1
 set route_layer_adjustments    {M2-M7 0.25}
 set route_threads              8
 set route_end_iteration        64
+# Finish reads the cell ECO stage's database, whose slew repair runs on
+# the extracted wires (run 014 left one pin 3.2 ps over the slew limit
+# after the route stage's repair on global-route estimates).
+set finish_source              6_eco
 set finish_fill_cells          {FILLER FILLERxp5}
 
 # ----------------------------------------------------------------------------
