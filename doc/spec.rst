@@ -1117,9 +1117,15 @@ Cell ECO stage
 --------------
 
 A change that adds cells runs in the stage ``6_eco`` on the hold stage's
-database (``make slice-eco``, ``make top-eco``). Revision B's functional
-ECO uses it, and revision A's chain goes from ``6_hold`` to finish without
-it. The stage reads the hold stage's parasitics, removes the fillers,
+database (``make slice-eco``, ``make top-eco``). The top's chain runs it
+after the hold stage and finishes from its database, so that slew and hold
+are repaired once more on the extracted wires of the routed top: run 014
+left one pin 3.2 ps over the slew limit after the route stage's repair on
+global-route estimates, whose M6 capacitance lies about a third under the
+extracted one on that net. Revision B's functional ECO runs it on the
+slice, and the slice's revision A chain goes from ``6_hold`` to finish
+without it. Each level's setup names the database that finish reads
+(``finish_source``). The stage reads the hold stage's parasitics, removes the fillers,
 starts incremental global routing, and then applies in turn an edit script
 of the level (a netlist change), slew and capacitance repair, and hold
 cells at each endpoint whose hold slack is under the stage's margin, one
@@ -1185,13 +1191,25 @@ listed below in the order in which they run.
      - ``make slice-gds slice-views``, the slice's GDS and its views for the
        top
    * - slice sign-off
-     - ``signoff run signoff/rpb_slice.toml``, run beside the top's layout
+     - ``signoff run signoff/rpb_slice.toml``, run beside the steps that
+       follow
+   * - revision B slice
+     - ``make rev-b-layout``, the ECO on the routed slice, then
+       ``signoff run signoff/rpb_slice_eco.toml`` beside the steps that
+       follow
    * - top layout
-     - ``make top-gds``, the top on the routed slice's views
-   * - top sign-off
-     - ``signoff run signoff/rpb_top.toml``
+     - ``make top-gds``, the top on the routed slice's views, and
+       ``make rev-b-block-gds``, the same top with the revision B slice
    * - own checks
-     - the checks of section 14.3, on the final databases and netlists
+     - the checks of section 14.3 on the final databases and netlists of
+       both revisions, and ``make handoff``, beside the two block runs
+   * - block sign-off
+     - ``signoff run signoff/rpb_top.toml`` and
+       ``signoff/rpb_top_eco.toml`` side by side, once both slice runs are
+       over, since each block's levels check reads its slice's run
+   * - targets
+     - ``make check-targets`` and ``make rev-b-targets``, which read the
+       four sign-off reports
 
 The log of each step is kept in ``build/signoff-run``, and each level's
 sign-off report in ``build/signoff/rpb_slice`` and ``build/signoff/rpb_top``.
