@@ -1204,9 +1204,10 @@ listed below in the order in which they run.
      - the checks of section 14.3 on the final databases and netlists of
        both revisions, and ``make handoff``, beside the two block runs
    * - block sign-off
-     - ``signoff run signoff/rpb_top.toml`` and
-       ``signoff/rpb_top_eco.toml`` side by side, once both slice runs are
-       over, since each block's levels check reads its slice's run
+     - ``signoff run signoff/rpb_top.toml``, then
+       ``signoff/rpb_top_eco.toml``, once both slice runs are over, since
+       each block's levels check reads its slice's run; the two block runs
+       side by side with the own checks overran the machine's memory
    * - targets
      - ``make check-targets`` and ``make rev-b-targets``, which read the
        four sign-off reports

@@ -65,7 +65,7 @@ step top-layout make top-gds
 step rev-b-block make rev-b-block-gds
 
 # The own checks read the final netlists and parasitics only, so they run
-# beside the two block runs. Each background group prints its PASS and
+# beside the block runs. Each background group prints its PASS and
 # FAIL lines to a file of its own, which is counted at the end.
 groups=()
 group() {
@@ -102,9 +102,14 @@ wait $slice_pid && passed=$((passed + 1)) || failed=$((failed + 1))
 if [ -n "$rev_b_pid" ]; then
   wait $rev_b_pid && passed=$((passed + 1)) || failed=$((failed + 1))
 fi
-group top-signoff signoff_step top-signoff run signoff/rpb_top.toml --record --out build/signoff/rpb_top
-group rev-b-top-signoff signoff_step rev-b-top-signoff run signoff/rpb_top_eco.toml --record \
-  --out build/rev_b/signoff_top
+# The two block runs go one after the other: side by side with the own
+# checks they overran the machine's 48 GB, and the kernel stopped one of
+# them (run 015).
+block_runs() {
+  signoff_step top-signoff run signoff/rpb_top.toml --record --out build/signoff/rpb_top
+  signoff_step rev-b-top-signoff run signoff/rpb_top_eco.toml --record --out build/rev_b/signoff_top
+}
+group block-signoff block_runs
 wait "${groups[@]}"
 for log in "$out"/group_*.txt; do
   cat "$log"
