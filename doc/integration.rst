@@ -22,9 +22,10 @@ logic alone and leaves its pins, macros, clock tree and power grid as they
 are (the specification's section "ECO provisions"), so every rule of these
 notes holds for both revisions. Section 2.2 gives the files that differ.
 
-Figures in these notes name the run in ``runs/`` that measured them. Run 012
-built and signed off the slice, and run 013 built the top on it. The top
-is not signed off yet (section 10).
+Figures in these notes name the run in ``runs/`` that measured them. Run 014
+built both levels and revision B, and run 015 added the ECO stage to the
+top's chain and ran the whole sign-off on that build. Revision A's slice
+and block are signed off (section 10).
 
 Hand-off views
 ==============
@@ -213,37 +214,38 @@ between them. Both are timed with an uncertainty of 28 ps for setup and
 Each clock has one tree in the top, built from its pin in the middle of the
 north edge. The ``clk`` register tree reaches the top's registers, clock
 gates and log SRAMs. Each slice clock pin hangs on a buffered branch of its
-own from the ``clk`` pin, which was balanced on placement parasitics so that
-the slice's registers, one insertion delay behind its pin, land near the
-mean of the top's registers at SS.
+own from the ``clk`` pin, balanced on the nominal SS arrival so that the
+slice's registers, one insertion delay behind its pin, land near the mean
+of the top's registers, with one more buffer 2 um from each slice pin so
+that the pin sees the sharp edge that the slice's views assume.
 
 Latency and skew
 ----------------
 
-The mean arrival at the registers after routing, in ps from the ``clk`` pin
-and midway between early and late, is listed below for the top's own
-registers and for the registers of each slice (run 013).
+The arrivals at the registers after routing, in ps from the ``clk`` pin and
+midway between early and late, are listed below for the top's own
+registers and for the registers of each slice, timed flat with both final
+netlists (``make clock-report``, run 015; the tree is run 014's, which the
+ECO stage left as it was).
 
 ======  ===============  =====  ============  ============  ============  ============
 Corner  Top registers    Mean   ``u_slice0``  ``u_slice1``  ``u_slice2``  ``u_slice3``
 ======  ===============  =====  ============  ============  ============  ============
-SS      322.6 to 363.9   342.1  411.9         383.1         387.6         414.1
-FF      186.7 to 218.0   203.1  257.6         229.0         232.3         261.3
+SS      366.9 to 422.9   400.5  408.3         403.9         405.0         428.5
+FF      214.2 to 255.5   238.4  249.5         240.7         241.9         268.5
 ======  ===============  =====  ============  ============  ============  ============
 
-The top's registers lie within 41.4 ps of each other at SS, and the clock
-slew at the registers is 42.1 ps at worst (run 013). A slice's figure is the
-arrival at its clock pin plus its own insertion delay, which the routed
-slice's view gives as 201 to 265 ps at SS (run 013). The slices' registers
-therefore come 41 to 72 ps after the top's mean at SS, where the placement
-estimate had them within 12.5 ps. The last stage of each branch drives about
-50 um of wire, so each slice clock pin sees a slew of 58 ps, while the
-slice's views were written for a sharp edge (run 013). The arrival at each
-slice clock pin after routing and the insertion delay of ``pclk`` are not
-in the run records yet and will be given with the next whole run.
+A slice's column is the mean over its 5,578 sinks. The top's registers lie
+within 55.9 ps of each other at SS (41.2 ps at FF), and the slices' means
+come 3.4 to 27.9 ps after the top's mean at SS. The slice clock pins are
+reached at 164.6 to 189.0 ps at SS, and the slice's own insertion delay is
+225.4 to 279.3 ps at SS at its registers (mean 256.7 ps). The log SRAMs
+are clocked at 429.7 ps at SS, 29.2 ps after the top's mean. ``pclk``
+reaches its 120 registers at 138.5 to 143.2 ps at SS and 80.6 to 83.8 ps
+at FF.
 
 The external delays of section 4 count from the mean arrival at the top's
-own registers, 342.1 ps at SS and 203.1 ps at FF. The chip's tree must take
+own registers, 400.5 ps at SS and 238.4 ps at FF. The chip's tree must take
 the block's ``clk`` pin as a sink with that insertion delay, as the top does
 with its slices, so that the block's registers are balanced with the chip's.
 ``make clock-report`` writes these figures for each corner to
@@ -321,13 +323,14 @@ slice's own budgets apply only inside the block. The ``dfi_`` and ``phy_``
 pins pass the top through a port buffer each and are registered in the
 slices, whose registers are clocked later than the top's (section 3.2).
 
-Hold at the ``phy_`` inputs is not met with a minimum delay of 0. Run 013
-misses it by 9.5 ps at FF on 133 endpoints, the ``phy_rd_data`` inputs of
-channel 3 into slice 3, which is an open item of the top's sign-off. Until
-it is closed, hold at these inputs is met only if the PHY holds
-``phy_rd_data`` of channel 3 for at least 9.5 ps after the mean arrival at
-FF. Flat timing, which is more pessimistic at the slice pins (section 10),
-has not been run with such a minimum delay.
+Hold is met at every input with a minimum delay of 0, at each corner and
+in both modes. The thinnest inputs in the block's own sign-off are
+``ctl_wdata`` into ``u_ingress2`` at FF (+4.4 ps) and, under the scan
+ports' functional budget, ``scan_in[6]`` at SS (+0.25 ps); flat timing of
+both netlists meets hold at the ``phy_`` and ``dfi_`` pins of the slices
+with 13.5 ps at FF (run 015). A chip that drives an input to change sooner
+than the mean clock arrival at FF must time hold again with the block's
+netlist and SPEF.
 
 The asynchronous inputs and the test inputs are constrained as listed
 below.
@@ -413,7 +416,7 @@ mode of its own and must run at the shift period of 10 ns.
 Scan chains
 -----------
 
-The top's pins carry 40 chains, with 28,572 scan flops in all (run 013).
+The top's pins carry 40 chains, with 28,572 scan flops in all (run 015).
 Their numbering is given below, and in the interface document's section
 "Clocks, resets and test".
 
@@ -434,7 +437,8 @@ its scan input from the inverted output ``QN`` of the flop before it, so the
 data is inverted at every position, and ``scan_out`` gives the ``QN`` of the
 last flop. Chains never mix clocks, and every flop is clocked on the rising
 edge. A simulation of the final netlists in shift mode passed data through
-all 40 chains in the order of the chain files (run 013).
+all 40 chains in the order of the chain files, for both revisions
+(run 015).
 
 The revision B ECO adds no flop, so both revisions have the same chains
 and the same chain files.
@@ -484,23 +488,25 @@ The static IR drop limit of 3% per rail is shared as 1% inside the slice and
 2% in the top, with every SRAM taken at 4 mW (the specification's section
 "Power and routing"). The block's analysis feeds each supply net along its
 M7 straps, and loads each slice with the power of the slice's own sign-off
-run. The measured drops on ``VDD`` are listed below.
+run. The measured drops on each rail are listed below.
 
-=================  =====  ======  ========
-Level              Share  Drop    Run
-=================  =====  ======  ========
-``rpb_slice``      1%     0.75%   012
-``rpb_top``        2%     0.40%   013
-both together      3%     1.14%   013
-=================  =====  ======  ========
+=================  =====  ======  ======  ========
+Level              Share  VDD     VSS     Run
+=================  =====  ======  ======  ========
+``rpb_slice``      1%     0.743%  0.754%  015
+``rpb_top``        2%     0.400%  0.392%  015
+both together      3%     1.143%  1.147%  015
+=================  =====  ======  ======  ========
 
-The top's worst drop is 2.8 mV, at the log SRAMs (run 013). The drop on
-``VSS`` is not in the run records. The drop in the chip's grid down to the
+The figures are those of the targets script's IR split on the sign-off
+runs of revision B (``make rev-b-targets``, run 015), whose top layout and
+grid are revision A's. The drop in the chip's grid down to the
 M7 straps, and along a strap between the chip's vias onto it, is outside
 the block's 3% and is the chip's to budget.
 
 The power on the testbench's sustained workload at TT is 47.2 mW for one
-slice (run 012) and 215.4 mW for the block (run 013).
+slice and 215.4 mW for the block, 215.5 mW with the revision B slice
+(run 015).
 
 Reserved M7 tracks
 ==================
@@ -532,9 +538,7 @@ The chip must provide the following to the block's pins:
   every output. A heavier load must be timed again with the block's
   netlist and SPEF.
 * Input arrivals and output requirements within the external delays of
-  section 4, counted from the mean clock arrival at the top's registers,
-  and the hold of ``phy_rd_data`` of channel 3 given there until the top's
-  hold is closed.
+  section 4, counted from the mean clock arrival at the top's registers.
 * ``scan_en`` and ``test_mode`` held at 0 in functional operation, and both
   resets inactive while it shifts.
 * ``VDD`` and ``VSS`` onto the M7 straps from above, with the drop above
@@ -557,31 +561,33 @@ returns (phy\_)", and the specification in its sections "Reports" and
 Status and open items
 =====================
 
-Run 014 rebuilt both levels and made revision B by the ECO on the routed
-slice. Revision A's slice passed its whole sign-off. The top meets hold at
-FF (+1.2 ps) and setup at SS (+30.6 ps), and flat timing of both final
-netlists passes in both modes at SS and FF for both revisions (func SS
-setup +22.5 ps, FF hold +8.1 ps). The top registers' skew at SS is
-56.0 ps, and the slices' registers come 28 ps after the top's mean on
-average. Figures elsewhere in these notes that name run 012 or 013 were
-not yet read again on run 014. The items below are open:
+Run 015 (``make signoff`` at 9106676, on run 014's build with the top's ECO
+stage) signs off revision A: ``rpb_slice`` SIGNOFF PASS with 29 checks, and
+``rpb_top`` SIGNOFF PASS with 29 checks, which was run alone at the same
+commit after the kernel stopped it inside the whole run for want of
+memory. The top meets setup at SS (+29.6 ps) and hold at every corner
+(+0.25 ps at SS, +4.4 ps at FF), and flat timing of both final netlists
+passes in both modes at SS and FF for both revisions (func SS setup
++22.0 ps, FF hold +8.1 ps; revision B +18.0 ps and +8.1 ps). Scan shift
+through all 40 chains, the four-state reset check, the clock report, the
+targets and ``make handoff`` pass for both revisions. The items below are
+open:
 
-* The top's slew at one pin is 323.2 ps at SS against 320 ps, in both
-  revisions (run 014).
-* Four checks of revision A's top sign-off (sdc, exceptions, clocks,
-  constrained) timed out on a loaded machine and were not judged; they
-  passed on revision B's run of the same top layout (run 014).
 * Revision B's slice sign-off leaves one encoder register undecided in its
   equivalence proof at the tool's conflict limit; the ECO's own proof over
-  every register and output and the check against revision B's RTL passed
-  (run 014).
-* The top holds 3,047 hold cells, where a few hundred were expected
-  (run 014).
+  every register and output and the check against revision B's RTL passed.
+  Revision B's slice and block runs are SIGNOFF OPEN on that item alone
+  (run 015).
+* The top holds 3,048 hold cells, where a few hundred were expected
+  (run 015).
+* The top's thinnest hold, +0.25 ps at SS, is at ``scan_in[6]`` in the
+  functional mode, under the scan ports' budget of 40% of the period; the
+  flow's own constraints give that path 10 ps (run 015).
+* One whole ``make signoff`` in which every step passes has not been made
+  since the block runs were set one after the other.
 
-Run 014 was built stage by stage under make in an empty build folder, not
-by one ``make signoff``, and ``make handoff`` and the targets script were
-not run on it. Timing through the SRAMs rests on their typical-only
-Liberty with a 10% derate and is an estimate.
+Timing through the SRAMs rests on their typical-only Liberty with a 10%
+derate and is an estimate.
 
 The hand-off does not include the block's DEF. The placement of the block in a chip, its orientation
 against the chip's M7 grid and the chip's use of the reserved tracks have

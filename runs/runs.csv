@@ -16,3 +16,7 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 014,rpb_slice_eco,32a596f,signoff (equiv open),15.1,0.0,11.1,0,0,4427,49.1,014_both_revisions.rst
 014,rpb_top,32a596f,signoff (slew and timed-out session),30.6,0.0,1.2,0,0,4299,,014_both_revisions.rst
 014,rpb_top_eco,32a596f,signoff (slew),30.6,0.0,1.2,0,0,4299,,014_both_revisions.rst
+015,rpb_slice,9106676,signoff,36.8,0.0,11.7,0,0,4426,49.1,015_top_eco_and_whole_run.rst
+015,rpb_slice_eco,9106676,signoff (equiv open),15.1,0.0,11.1,0,0,4427,49.1,015_top_eco_and_whole_run.rst
+015,rpb_top,9106676,signoff,29.6,0.0,0.25,0,0,4300,,015_top_eco_and_whole_run.rst
+015,rpb_top_eco,9106676,signoff (levels open),29.6,0.0,0.25,0,0,4300,,015_top_eco_and_whole_run.rst

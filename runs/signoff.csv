@@ -59,15 +59,19 @@ rpb_top,bench_reset_to_accept,199
 rpb_top,bench_same_cycle_done,4
 rpb_top,bench_storm_records_read,256
 rpb_top,bench_timeout_boundary,-1
-rpb_top,cell_area_um2,4299.38
+rpb_top,cell_area_um2,4300.33
 rpb_top,core_area_um2,106259
 rpb_top,die_area_um2,107507
-rpb_top,hold_slack_ns,0.001176
+rpb_top,excepted_endpoints,448
+rpb_top,exceptions,17
+rpb_top,hold_slack_ns,0.00025
+rpb_top,max_delays_ns,10.941
 rpb_top,period_ns,0.941
 rpb_top,power_mw,215.408
-rpb_top,setup_slack_ns,0.030551
+rpb_top,setup_slack_ns,0.029623
 rpb_top,synth_cells,17855
-rpb_top,wire_length_um,328249
+rpb_top,timed_endpoints,34286
+rpb_top,wire_length_um,328252
 rpb_top_eco,bench_cycles,14334
 rpb_top_eco,bench_gbps,136
 rpb_top_eco,bench_gbps_rev_b,134.61
@@ -81,16 +85,16 @@ rpb_top_eco,bench_same_cycle_done,4
 rpb_top_eco,bench_share_rev_b_pct,0.54
 rpb_top_eco,bench_storm_records_read,256
 rpb_top_eco,bench_timeout_boundary,-1
-rpb_top_eco,cell_area_um2,4299.38
+rpb_top_eco,cell_area_um2,4300.33
 rpb_top_eco,core_area_um2,106259
 rpb_top_eco,die_area_um2,107507
 rpb_top_eco,excepted_endpoints,448
 rpb_top_eco,exceptions,17
-rpb_top_eco,hold_slack_ns,0.001176
+rpb_top_eco,hold_slack_ns,0.00025
 rpb_top_eco,max_delays_ns,10.941
 rpb_top_eco,period_ns,0.941
-rpb_top_eco,power_mw,215.515
-rpb_top_eco,setup_slack_ns,0.030551
+rpb_top_eco,power_mw,215.516
+rpb_top_eco,setup_slack_ns,0.029623
 rpb_top_eco,synth_cells,17855
 rpb_top_eco,timed_endpoints,34286
-rpb_top_eco,wire_length_um,328249
+rpb_top_eco,wire_length_um,328252

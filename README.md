@@ -28,9 +28,9 @@ rests on typical-only Liberty and is an estimate too.
 | Throughput, window 96, syndromes at 180 cycles | 136 GB/s | 136.00 GB/s | 012 (sign-off bench `workload`) | ffb70ef |
 | Setup at SS, slice, routed | WNS >= 0 | +36.8 ps (revision B +15.1 ps) | 014 | 32a596f |
 | Hold, slice, routed | WNS >= 0 at every corner, 6 ps kept for flat timing | +11.7 ps at FF (revision B +11.1 ps) | 014 | 32a596f |
-| Setup at SS, top, routed | WNS >= 0 | +30.6 ps | 014 | 32a596f |
-| Hold, top, routed | WNS >= 0 | +1.2 ps at FF | 014 | 32a596f |
-| Flat timing, both netlists | setup and hold met | met in both modes at SS and FF: func SS setup +22.5 ps, FF hold +8.1 ps (revision B +16.4 ps, +8.1 ps) | 014 | 32a596f |
+| Setup at SS, top, routed | WNS >= 0 | +29.6 ps | 015 | 9106676 |
+| Hold, top, routed | WNS >= 0 | +0.25 ps at SS (`scan_in[6]` under the scan ports' functional budget), +4.4 ps at FF | 015 | 9106676 |
+| Flat timing, both netlists | setup and hold met | met in both modes at SS and FF: func SS setup +22.0 ps, FF hold +8.1 ps (revision B +18.0 ps, +8.1 ps) | 015 | 9106676 |
 | Slice size | 25,000 cells | 20,542 logic cells at synthesis (sign-off count), ENTRIES = 128 | 012 | ffb70ef |
 | Top size | 14,000 cells | 17,007 logic cells at synthesis (21% over) | 013 | 984cbdc |
 | SLVT share | at most 32% | slice 8.4%, top 6.1% | 012, 013 | 984cbdc |
@@ -38,22 +38,23 @@ rests on typical-only Liberty and is an estimate too.
 | Slice outline | about 1:1.5, at most 16,900 um2 | 106.488 x 158.490 um, 16,877 um2 | 012 | ffb70ef |
 | Block outline | about 2:1, at most 109,500 um2 | 464.616 x 231.390 um, 107,507 um2 | 013 | 984cbdc |
 | Channels between slices | at most 12 um | 11.448 um | 013 | 984cbdc |
-| Top register skew, SS, routed | about 60 ps | 56.0 ps; slices' registers +28 ps from the top's mean on average | 014 | 32a596f |
-| Top hold cells | a few hundred | 3,047 HB4 cells (pending row clock_tree) | 014 | 32a596f |
+| Top register skew, SS, routed | about 60 ps | 55.9 ps; slices' sink means 3.4 to 27.9 ps after the top's mean | 015 (tree of 014) | 9106676 |
+| Top hold cells | a few hundred | 3,047 HB4 cells and one ECO BUFx2 (pending row clock_tree) | 015 | 9106676 |
 | Clock slew | at most 60 ps | slice 29.9 ps, top 42.1 ps | 012, 013 | 984cbdc |
 | Replay latency, syndrome pins to first beat | at most 7 cycles | 6 to 7 over 97 checked replays | 012 (sign-off bench `replay`) | ffb70ef |
 | Coverage, lines / branches | at least 90% | slice 100% / 98.3%, top 100% / 98.2% | 012, 013 | 984cbdc |
 | Mutants caught, all / control | 85% / 70% | slice 30 of 30 / 19 of 20, top 28 of 30 / 20 of 20 | 012, 013 | 984cbdc |
-| Power, TT, workload | reported | slice 47.2 mW, block 215.4 mW | 012, 013 | 984cbdc |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.74%, top 0.40% on VDD (split 1.14%) | 012, 013 | 984cbdc |
-| Slice, whole sign-off | every check | SIGNOFF PASS, 29 checks | 014 | 32a596f |
-| Top, whole sign-off | every check | SIGNOFF FAIL: slew 3.2 ps over at one pin; four checks timed out under load (passed on revision B's run of the same top) | 014 | 32a596f |
-| Revision B slice, whole sign-off | every check | SIGNOFF FAIL on equiv alone, one register undecided by the tool (pending `tool:` row); 28 checks pass | 014 | 32a596f |
-| Revision B block, whole sign-off | every check | SIGNOFF FAIL: the same slew pin, and levels reads the slice's failed run; 27 checks pass | 014 | 32a596f |
+| Power, TT, workload | reported | slice 47.2 mW, block 215.4 mW (revision B 215.5 mW) | 015 | 9106676 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.742%, top 0.400% on VDD (1.142%), 1.146% on VSS | 015 (`make check-targets`) | 9106676 |
+| Slice, whole sign-off | every check | SIGNOFF PASS, 29 checks | 015 | 9106676 |
+| Top, whole sign-off | every check | SIGNOFF PASS, 29 checks (run alone after the kernel stopped it, out of memory, inside `make signoff`) | 015 | 9106676 |
+| Revision B slice, whole sign-off | every check | SIGNOFF OPEN: equiv leaves one register undecided by the tool (pending `tool:` row); 28 checks pass | 015 | 9106676 |
+| Revision B block, whole sign-off | every check | SIGNOFF OPEN: levels reads the slice's open run; 28 checks pass, setup +29.6 ps, hold +0.25 ps | 015 | 9106676 |
 | ECO cells added and moved | at most 150 | 5 added, 0 moved, 16 nets rerouted | 014 | 32a596f |
+| Top ECO stage | no pin over the slew limit | 12 slew buffers and one hold cell, 21 nets rerouted in one round of 36.3 minutes, 0 violations | 015 | 586685d |
 | Throughput, revision B, 0.54% of bursts corrected twice or more | reported | 134.61 GB/s | 014 (sign-off bench `workload`) | 32a596f |
-| Block placed cells | 114,000 | 151,671: 4 x 31,252 in the slices (7,231 hold cells each) and 26,663 in the top (3,047 hold cells); revision B 151,691 | 014 | 32a596f |
-| CI time | about 20 minutes | 21 min 12 s on a clean clone, empty HOME, beside a routing run | CI at e6eaebf | e6eaebf |
+| Block placed cells | 114,000 | 151,684: 4 x 31,252 in the slices (7,231 hold cells each) and 26,676 in the top (3,048 hold cells); revision B 151,704 | 015 | 9106676 |
+| CI time | about 20 minutes | 17 min at the last stop's CI (one step failed on a race inside the tool); 15 of 15 steps in 44 min on a clean clone, empty HOME, at low priority beside the top's ECO and sign-off runs | CI at 586685d | 586685d |
 
 ## Status
 
@@ -82,32 +83,38 @@ levels of runs 012 and 013 are listed below.
 | `rpb_top` | 4,283 um2 | 68,914 um2 (4 slices, 2 SRAMs) | 462.456 x 229.770 um | 464.616 x 231.390 um | 69.1% |
 
 Run 014 built both levels again from synthesis at 32a596f in a build
-folder that started empty, stage by stage under make rather than by one
-`make signoff`, and made revision B by the ECO stage on its routed slice.
-The slice signs off (SIGNOFF PASS, 29 checks). The top meets hold at FF
-(+1.2 ps) and flat timing passes in both modes at SS and FF for both
-revisions. Open, each in `signoff/pending` with its figure and cause:
+folder that started empty, and made revision B by the ECO stage on its
+routed slice. Run 015 added the cell ECO stage to the top's chain, whose
+slew repair on the extracted wires took the one pin that run 014 left
+3.2 ps over the limit, and ran `make signoff` at 9106676 on that build.
+Both levels of revision A sign off: `rpb_slice` SIGNOFF PASS (29 checks)
+inside the run, and `rpb_top` SIGNOFF PASS (29 checks) run alone at the
+same commit after the kernel stopped it inside the run, out of memory,
+while both block runs and the own checks shared the machine. `make
+signoff` now runs the block runs one after the other; one whole run with
+every step passing has not been made since. Flat timing, scan shift
+through all 40 chains, four-state reset, the clock report, the targets
+and `make handoff` pass for both revisions. Open items and weaknesses, the
+first three in `signoff/pending` with their figures and causes:
 
-- The top's slew at one pin, 323.2 ps at SS against 320 ps, on both
-  revisions; not yet diagnosed.
-- The top's `func` SS timing session timed out after 60 minutes while
-  other runs shared the machine, so sdc, exceptions, clocks and constrained
-  were not judged on revision A; they passed on revision B's run of the
-  same top layout. Revision A's top needs one more sign-off run.
 - Revision B's equiv leaves one encoder register undecided at the tool's
-  conflict limit (a `tool:` row): the ECO patch generator's own ABC cec
-  proof over every sink and sign-off's rtl check against revision B's RTL
-  stand in. Revision B's block run fails levels because it reads that
-  slice run.
-- The top's hold cells (3,047 against a few hundred), set by the derate on
+  conflict limit (a `tool:` row, tried again with signoff 1.6d): the ECO
+  patch generator's own ABC cec proof over every sink and sign-off's rtl
+  check against revision B's RTL stand in. Revision B's slice and block
+  runs are therefore SIGNOFF OPEN, with every other check passing.
+- The top's hold cells (3,048 against a few hundred), set by the derate on
   the clock latency of every input port path.
-- The cell ECO stage has routed clean on the slice (revision B: 5 cells,
-  16 nets, one round of 37 minutes) but has not been run on the top.
+- The ECO stage's count of disturbed nets compares wire encodings, not
+  shapes, and counts the kept clock nets whose rule it lifts (81 on the
+  top, not compared shape by shape).
+- The top's hold is +0.25 ps at SS on `scan_in[6]` under the scan ports'
+  functional budget, where the flow's own constraints see 10 ps: the flow
+  does not place that budget as sign-off does.
 - The top logic is 21% over its estimate of 14,000 cells; it is neither
   padded nor cut.
 
-The targets script and `make handoff` were not run on run 014's build, and
-release 1.0 is not declared: it waits for one clean `make signoff`.
+Release 1.0 is not declared: it waits for one whole `make signoff` with
+every step passing and for revision B's equiv.
 
 <img src="doc/images/rpb_slice_route.png" width="200" alt="rpb_slice routed: SRAM columns on both sides, logic in the central channel">
 
@@ -127,7 +134,7 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make slice-picture`, `make top-picture` | the placed and final layout pictures |
 | `make model` | both Murphi models |
 | `make handoff` | the hand-off views of both revisions under `build/handoff`, each with a manifest of checksums; `make handoff-cases` shows its checks failing on seven bad inputs |
-| `make slice-eco`, `make top-eco` | the cell ECO stage on a level's routed database, outside revision A's chain |
+| `make slice-eco`, `make top-eco` | the cell ECO stage on a level's routed database: slew and hold repair on the extracted wires, only the changed nets routed again; in the top's chain ahead of finish, beside the slice's |
 | `make rev-b-tree`, `make rev-b-synth` | revision B's patched copy of the sources under `build/rev_b`, and its slice synthesis |
 | `make rev-b-patch`, `make rev-b-patch-cases` | the functional patch of revision B on revision A's routed netlist, proved equivalent to the changed synthesis, and the generator's seven bad inputs |
 | `make rev-b-layout` | revision B's ECO on revision A's routed slice, fill, netlist, parasitics, GDS and views |
