@@ -54,7 +54,7 @@ rests on typical-only Liberty and is an estimate too.
 | Top ECO stage | no pin over the slew limit | 12 slew buffers and one hold cell, 21 nets rerouted in one round of 36.3 minutes, 0 violations | 015 | 586685d |
 | Throughput, revision B, 0.54% of bursts corrected twice or more | reported | 134.61 GB/s | 014 (sign-off bench `workload`) | 32a596f |
 | Block placed cells | 114,000 | 151,684: 4 x 31,252 in the slices (7,231 hold cells each) and 26,676 in the top (3,048 hold cells); revision B 151,704 | 015 | 9106676 |
-| CI time | about 20 minutes | 17 min at the last stop's CI (one step failed on a race inside the tool); 15 of 15 steps in 44 min on a clean clone, empty HOME, at low priority beside the top's ECO and sign-off runs | CI at 586685d | 586685d |
+| CI time | about 20 minutes | 15 of 15 steps in 17 min 17 s on a clean clone, empty HOME, idle machine | CI at 7b52470 | 7b52470 |
 
 ## Status
 
