@@ -11,30 +11,55 @@ rm -rf "$out"
 mkdir -p "$out"
 passed=0
 failed=0
+open_runs=0
 
+# A step passes on exit status 0. A sign-off run that ends SIGNOFF OPEN
+# exits 3 here: every miss of it is on the pending list, so it is counted
+# apart, as open, and never as passed.
 step() {
   local name=$1
   shift
-  local start=$SECONDS
-  if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    echo "FAIL  $name ($((SECONDS - start)) s)"
-    tail -25 "$out/$name.log" | sed 's/^/      /'
-    return 1
-  fi
+  local start=$SECONDS rc=0
+  "$@" > "$out/$name.log" 2>&1 || rc=$?
+  case $rc in
+    0) passed=$((passed + 1))
+       echo "PASS  $name ($((SECONDS - start)) s)" ;;
+    3) open_runs=$((open_runs + 1))
+       echo "OPEN  $name ($((SECONDS - start)) s)"
+       tail -25 "$out/$name.log" | sed 's/^/      /' ;;
+    *) failed=$((failed + 1))
+       echo "FAIL  $name ($((SECONDS - start)) s)"
+       tail -25 "$out/$name.log" | sed 's/^/      /' ;;
+  esac
+  return $rc
 }
 
-# A whole run passes only on SIGNOFF PASS. OPEN means that every miss is
-# on the pending list, which still leaves the level unsigned. Each whole
-# run records its main figures in runs/signoff.csv, which is committed
-# with the run's record.
+# A level is signed off only on SIGNOFF PASS. SIGNOFF OPEN means that
+# every miss is on the pending list, which still leaves the level
+# unsigned; any other last line fails the step. Each whole run records its
+# main figures in runs/signoff.csv, which is committed with the run's
+# record.
 signoff_step() {
   local name=$1
   shift
-  step "$name" bash -c 'signoff "$@" | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF PASS"' _ "$@"
+  step "$name" bash -c '
+    verdict=$(signoff "$@" | tee /dev/stderr | tail -1)
+    case $verdict in
+      "SIGNOFF PASS"*) exit 0 ;;
+      "SIGNOFF OPEN"*) exit 3 ;;
+      *) exit 1 ;;
+    esac' _ "$@"
+}
+
+# A step run in the background is counted from its exit status.
+count_bg() {
+  local rc=0
+  wait "$1" || rc=$?
+  case $rc in
+    0) passed=$((passed + 1)) ;;
+    3) open_runs=$((open_runs + 1)) ;;
+    *) failed=$((failed + 1)) ;;
+  esac
 }
 
 # ----------------------------------------------------------------------------
@@ -98,9 +123,9 @@ own_checks() {
 group own-checks own_checks
 
 # Each block run's levels check reads its slice's run, which must be over.
-wait $slice_pid && passed=$((passed + 1)) || failed=$((failed + 1))
+count_bg "$slice_pid"
 if [ -n "$rev_b_pid" ]; then
-  wait $rev_b_pid && passed=$((passed + 1)) || failed=$((failed + 1))
+  count_bg "$rev_b_pid"
 fi
 # The two block runs go one after the other: side by side with the own
 # checks they overran the machine's 48 GB, and the kernel stopped one of
@@ -115,11 +140,14 @@ for log in "$out"/group_*.txt; do
   cat "$log"
   passed=$((passed + $(grep -c '^PASS' "$log")))
   failed=$((failed + $(grep -c '^FAIL' "$log")))
+  open_runs=$((open_runs + $(grep -c '^OPEN' "$log")))
 done
 
 # The targets read both levels' sign-off reports.
 step targets make check-targets
 step rev-b-targets make rev-b-targets
 
-echo "signoff: $passed passed, $failed failed"
+# As with signoff itself, an open run leaves the exit status 0 and is
+# named on the last line; a level is signed off only where its step passed.
+echo "signoff: $passed passed, $open_runs open (every miss on the pending list), $failed failed"
 [ "$failed" -eq 0 ]
