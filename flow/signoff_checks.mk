@@ -129,3 +129,24 @@ check-cases-targets: $(CASES_NEEDS)
 	done < tests/cases/targets/cases.tsv; \
 	echo "target cases: $$((total - failed)) caught, $$failed missed"; \
 	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Placed cells by kind
+# ----------------------------------------------------------------------------
+
+# A report, not a check: the placed cells of each final database by kind,
+# for the block's count against the plan. It fails on a missing database.
+CELLS_DIR := build/cell_count
+CELLS_DBS := rpb_slice:$(SLICE_BUILD)/7_final.odb rpb_top:$(TOP_BUILD)/7_final.odb \
+             rpb_slice_rev_b:build/rev_b/rpb_slice/7_final.odb
+
+.PHONY: cell-count
+cell-count:
+	@mkdir -p $(CELLS_DIR)
+	@for entry in $(CELLS_DBS); do \
+	  name=$${entry%%:*}; db=$${entry#*:}; \
+	  CELL_DB=$$db CELL_OUT=$(CELLS_DIR)/$$name.txt openroad -no_init -exit -threads 1 scripts/cell_count.tcl \
+	    > $(CELLS_DIR)/$$name.log 2>&1 || { tail -3 $(CELLS_DIR)/$$name.log; exit 1; }; \
+	  grep '^CELLS' $(CELLS_DIR)/$$name.log; \
+	done
+	@cd $(CELLS_DIR) && { echo "kind rpb_slice rpb_top rpb_slice_rev_b"; paste -d' ' rpb_slice.txt rpb_top.txt rpb_slice_rev_b.txt | awk 'NR > 1 {print $$1, $$2, $$4, $$6}'; } | column -t
