@@ -1360,21 +1360,21 @@ value. The sizes of the levels are listed below.
      - 25,000
      - 20,500
      - 20,542 (22,364 with buffers and ties), run 012
-     - 31,246, run 012
+     - 31,246, run 016
      - 6
      - 4
    * - ``rpb_top``
      - 14,000
      - 17,000
      - 17,007 (17,855 with buffers and ties), run 013
-     - 26,497, run 013
+     - 26,676, run 016
      - 2
      - 1
    * - block
      - 114,000
      - 99,000
      - 99,175
-     - 151,481
+     - 151,660
      - 26
      -
 
@@ -1419,8 +1419,11 @@ Placed cells
 The placed cells of the block are 33% over the estimate of 114,000, while
 its synthesized logic is 13% under it. Repair, the clock trees and the
 port buffers add cells that the estimate did not count, and hold repair
-adds the most. The final databases of runs 012 and 013 hold the cells
-below, grouped by the step that added them.
+adds the most: without the hold and repair buffers the block holds 112,103
+cells. The final databases of the release run (run 016, the layouts of
+runs 014 and 015) hold the cells below, counted by ``make cell-count``,
+which sorts each cell by its master and by the name that its stage gave
+it.
 
 .. list-table::
    :header-rows: 1
@@ -1430,47 +1433,47 @@ below, grouped by the step that added them.
      - Each slice
      - Top
      - Block
-   * - synthesized logic, with scan flops in place of flops
-     - 20,545
-     - 17,018
-     - 99,198
-   * - hold cells (buffers in the slice, ``HB`` cells in the top)
-     - 7,236
-     - 2,864
-     - 31,808
+   * - synthesized logic, with scan flops in place of flops, clock gates,
+       synthesis buffers and tie cells
+     - 20,560
+     - 17,032
+     - 99,272
+   * - hold cells (buffers in the slice, ``HB4`` cells and one ECO buffer
+       in the top)
+     - 7,231
+     - 3,048
+     - 31,972
    * - port buffers
      - 1,196
      - 4,353
      - 9,137
-   * - repair buffers for slew, capacitance, fanout and setup
+   * - repair buffers for slew, capacitance, fanout and setup, the ECO
+       stage's slew buffers among them
      - 1,566
-     - 1,331
-     - 7,595
-   * - clock tree buffers and inverters, slice branches
-     - 703
-     - 923
-     - 3,735
-   * - tie cells
-     - 0
-     - 8
-     - 8
-   * - placed cells
+     - 1,321
+     - 7,585
+   * - clock tree buffers and inverters, slice branches, root and macro
+       clock buffers
+     - 693
+     - 922
+     - 3,694
+   * - placed standard cells
      - 31,246
-     - 26,497
-     - 151,481
+     - 26,676
+     - 151,660
    * - taps and row end caps
      - 1,879
      - 6,940
      - 14,456
-   * - fillers
+   * - fillers and decaps
      - 264,761
-     - 1,060,369
-     - 2,119,413
+     - 1,059,802
+     - 2,118,846
 
-Clock cells are the buffers and inverters that drive a clock net. The
-synthesized logic includes the clock gates and the buffers of synthesis
-(8 in the slice and 11 in the top). The top's hold cells are an open item
-of run 013, which expected a few hundred.
+The SRAMs (six in each slice, two in the top) are counted apart. Revision
+B's slice holds five more logic cells (31,251), and its block 151,680. The
+top's hold cells stay an open item (pending ``clock_tree``): the
+specification expects a few hundred.
 
 ECO provisions
 ==============
