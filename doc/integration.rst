@@ -23,9 +23,10 @@ are (the specification's section "ECO provisions"), so every rule of these
 notes holds for both revisions. Section 2.2 gives the files that differ.
 
 Figures in these notes name the run in ``runs/`` that measured them. Run 014
-built both levels and revision B, and run 015 added the ECO stage to the
-top's chain and ran the whole sign-off on that build. Revision A's slice
-and block are signed off (section 10).
+built both levels and revision B, run 015 added the ECO stage to the
+top's chain, and run 016, the release run, signed off that build in one
+``make signoff``. Revision A's slice and block are signed off; revision B
+is not (section 10).
 
 Hand-off views
 ==============
@@ -225,7 +226,7 @@ Latency and skew
 The arrivals at the registers after routing, in ps from the ``clk`` pin and
 midway between early and late, are listed below for the top's own
 registers and for the registers of each slice, timed flat with both final
-netlists (``make clock-report``, run 015; the tree is run 014's, which the
+netlists (``make clock-report``, run 016; the tree is run 014's, which the
 ECO stage left as it was).
 
 ======  ===============  =====  ============  ============  ============  ============
@@ -328,7 +329,7 @@ in both modes. The thinnest inputs in the block's own sign-off are
 ``ctl_wdata`` into ``u_ingress2`` at FF (+4.4 ps) and, under the scan
 ports' functional budget, ``scan_in[6]`` at SS (+0.25 ps); flat timing of
 both netlists meets hold at the ``phy_`` and ``dfi_`` pins of the slices
-with 13.5 ps at FF (run 015). A chip that drives an input to change sooner
+with 13.5 ps at FF (run 016). A chip that drives an input to change sooner
 than the mean clock arrival at FF must time hold again with the block's
 netlist and SPEF.
 
@@ -416,7 +417,7 @@ mode of its own and must run at the shift period of 10 ns.
 Scan chains
 -----------
 
-The top's pins carry 40 chains, with 28,572 scan flops in all (run 015).
+The top's pins carry 40 chains, with 28,572 scan flops in all (run 016).
 Their numbering is given below, and in the interface document's section
 "Clocks, resets and test".
 
@@ -438,7 +439,7 @@ data is inverted at every position, and ``scan_out`` gives the ``QN`` of the
 last flop. Chains never mix clocks, and every flop is clocked on the rising
 edge. A simulation of the final netlists in shift mode passed data through
 all 40 chains in the order of the chain files, for both revisions
-(run 015).
+(run 016).
 
 The revision B ECO adds no flop, so both revisions have the same chains
 and the same chain files.
@@ -493,20 +494,20 @@ run. The measured drops on each rail are listed below.
 =================  =====  ======  ======  ========
 Level              Share  VDD     VSS     Run
 =================  =====  ======  ======  ========
-``rpb_slice``      1%     0.743%  0.754%  015
-``rpb_top``        2%     0.400%  0.392%  015
-both together      3%     1.143%  1.147%  015
+``rpb_slice``      1%     0.743%  0.754%  016
+``rpb_top``        2%     0.400%  0.392%  016
+both together      3%     1.143%  1.147%  016
 =================  =====  ======  ======  ========
 
 The figures are those of the targets script's IR split on the sign-off
-runs of revision B (``make rev-b-targets``, run 015), whose top layout and
+runs of revision B (``make rev-b-targets``, run 016), whose top layout and
 grid are revision A's. The drop in the chip's grid down to the
 M7 straps, and along a strap between the chip's vias onto it, is outside
 the block's 3% and is the chip's to budget.
 
 The power on the testbench's sustained workload at TT is 47.2 mW for one
 slice and 215.4 mW for the block, 215.5 mW with the revision B slice
-(run 015).
+(run 016).
 
 Reserved M7 tracks
 ==================
@@ -561,30 +562,28 @@ returns (phy\_)", and the specification in its sections "Reports" and
 Status and open items
 =====================
 
-Run 015 (``make signoff`` at 9106676, on run 014's build with the top's ECO
-stage) signs off revision A: ``rpb_slice`` SIGNOFF PASS with 29 checks, and
-``rpb_top`` SIGNOFF PASS with 29 checks, which was run alone at the same
-commit after the kernel stopped it inside the whole run for want of
-memory. The top meets setup at SS (+29.6 ps) and hold at every corner
-(+0.25 ps at SS, +4.4 ps at FF), and flat timing of both final netlists
-passes in both modes at SS and FF for both revisions (func SS setup
-+22.0 ps, FF hold +8.1 ps; revision B +18.0 ps and +8.1 ps). Scan shift
-through all 40 chains, the four-state reset check, the clock report, the
-targets and ``make handoff`` pass for both revisions. The items below are
-open:
+Run 016 (``make signoff`` at 1720716 in a clean checkout, on the layouts
+of runs 014 and 015) is the release run, and its commit is release 1.0.
+It signs off revision A: ``rpb_slice`` SIGNOFF PASS with 29 checks and
+``rpb_top`` SIGNOFF PASS with 29 checks, both inside the one run. The top meets setup at SS
+(+29.6 ps) and hold at every corner (+0.25 ps at SS, +4.4 ps at FF), and
+flat timing of both final netlists passes in both modes at SS and FF for
+both revisions (func SS setup +22.0 ps, FF hold +8.1 ps; revision B
++18.0 ps and +8.1 ps). Scan shift through all 40 chains, the four-state
+reset check, the clock report, the targets and ``make handoff`` pass for
+both revisions. The items below are open:
 
-* Revision B's slice sign-off leaves one encoder register undecided in its
-  equivalence proof at the tool's conflict limit; the ECO's own proof over
-  every register and output and the check against revision B's RTL passed.
+* Revision B is not signed off. Its slice sign-off leaves one encoder
+  register undecided in its equivalence proof at the tool's conflict
+  limit, and every other check passes; the ECO's own proof over every
+  register and output and the check against revision B's RTL passed.
   Revision B's slice and block runs are SIGNOFF OPEN on that item alone
-  (run 015).
+  (run 016).
 * The top holds 3,048 hold cells, where a few hundred were expected
-  (run 015).
+  (run 016).
 * The top's thinnest hold, +0.25 ps at SS, is at ``scan_in[6]`` in the
   functional mode, under the scan ports' budget of 40% of the period; the
-  flow's own constraints give that path 10 ps (run 015).
-* One whole ``make signoff`` in which every step passes has not been made
-  since the block runs were set one after the other.
+  flow's own constraints give that path 10 ps (run 016).
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10%
 derate and is an estimate.

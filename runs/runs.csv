@@ -20,3 +20,7 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 015,rpb_slice_eco,9106676,signoff (equiv open),15.1,0.0,11.1,0,0,4427,49.1,015_top_eco_and_whole_run.rst
 015,rpb_top,9106676,signoff,29.6,0.0,0.25,0,0,4300,,015_top_eco_and_whole_run.rst
 015,rpb_top_eco,9106676,signoff (levels open),29.6,0.0,0.25,0,0,4300,,015_top_eco_and_whole_run.rst
+016,rpb_slice,1720716,signoff,36.8,0.0,11.7,0,0,4426,49.1,016_release_run.rst
+016,rpb_slice_eco,1720716,signoff (equiv open),15.1,0.0,11.1,0,0,4427,49.1,016_release_run.rst
+016,rpb_top,1720716,signoff,29.6,0.0,0.25,0,0,4300,,016_release_run.rst
+016,rpb_top_eco,1720716,signoff (levels open),29.6,0.0,0.25,0,0,4300,,016_release_run.rst

@@ -25,36 +25,36 @@ rests on typical-only Liberty and is an estimate too.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput, window 96, syndromes at 180 cycles | 136 GB/s | 136.00 GB/s | 012 (sign-off bench `workload`) | ffb70ef |
-| Setup at SS, slice, routed | WNS >= 0 | +36.8 ps (revision B +15.1 ps) | 014 | 32a596f |
-| Hold, slice, routed | WNS >= 0 at every corner, 6 ps kept for flat timing | +11.7 ps at FF (revision B +11.1 ps) | 014 | 32a596f |
-| Setup at SS, top, routed | WNS >= 0 | +29.6 ps | 015 | 9106676 |
-| Hold, top, routed | WNS >= 0 | +0.25 ps at SS (`scan_in[6]` under the scan ports' functional budget), +4.4 ps at FF | 015 | 9106676 |
-| Flat timing, both netlists | setup and hold met | met in both modes at SS and FF: func SS setup +22.0 ps, FF hold +8.1 ps (revision B +18.0 ps, +8.1 ps) | 015 | 9106676 |
+| Throughput, window 96, syndromes at 180 cycles | 136 GB/s | 136 GB/s | 016 (sign-off bench `workload`) | 1720716 |
+| Setup at SS, slice, routed | WNS >= 0 | +36.8 ps (revision B +15.1 ps) | 016 | 1720716 |
+| Hold, slice, routed | WNS >= 0 at every corner, 6 ps kept for flat timing | +11.7 ps at FF (revision B +11.1 ps) | 016 | 1720716 |
+| Setup at SS, top, routed | WNS >= 0 | +29.6 ps (revision B block the same) | 016 | 1720716 |
+| Hold, top, routed | WNS >= 0 | +0.25 ps at SS (`scan_in[6]` under the scan ports' functional budget), +4.4 ps at FF; revision B block the same | 016 | 1720716 |
+| Flat timing, both netlists | setup and hold met | met in both modes at SS and FF: func SS setup +22.0 ps, FF hold +8.1 ps (revision B +18.0 ps, +8.1 ps) | 016 | 1720716 |
 | Slice size | 25,000 cells | 20,542 logic cells at synthesis (sign-off count), ENTRIES = 128 | 012 | ffb70ef |
 | Top size | 14,000 cells | 17,007 logic cells at synthesis (21% over) | 013 | 984cbdc |
-| SLVT share | at most 32% | slice 8.4%, top 6.1% | 012, 013 | 984cbdc |
-| Partition utilization | 48 +- 1.5% | 49.1% | 012 | ffb70ef |
+| SLVT share | at most 32% | slice 8.4%, top 6.1% (both revisions) | 016 (`make check-targets`) | 1720716 |
+| Partition utilization | 48 +- 1.5% | 49.1% | 016 (`make check-targets`) | 1720716 |
 | Slice outline | about 1:1.5, at most 16,900 um2 | 106.488 x 158.490 um, 16,877 um2 | 012 | ffb70ef |
 | Block outline | about 2:1, at most 109,500 um2 | 464.616 x 231.390 um, 107,507 um2 | 013 | 984cbdc |
-| Channels between slices | at most 12 um | 11.448 um | 013 | 984cbdc |
-| Top register skew, SS, routed | about 60 ps | 55.9 ps; slices' sink means 3.4 to 27.9 ps after the top's mean | 015 (tree of 014) | 9106676 |
-| Top hold cells | a few hundred | 3,047 HB4 cells and one ECO BUFx2 (pending row clock_tree) | 015 | 9106676 |
+| Channels between slices | at most 12 um | 11.448 um | 016 (`make check-targets`) | 1720716 |
+| Top register skew, SS, routed | about 60 ps | 55.9 ps; slices' sink means 3.4 to 27.9 ps after the top's mean | 016 (tree of 014) | 1720716 |
+| Top hold cells | a few hundred | 3,047 HB4 cells and one ECO BUFx2 (pending row clock_tree, three attempts missed) | 016 (`make cell-count`) | 1720716 |
 | Clock slew | at most 60 ps | slice 29.9 ps, top 42.1 ps | 012, 013 | 984cbdc |
 | Replay latency, syndrome pins to first beat | at most 7 cycles | 6 to 7 over 97 checked replays | 012 (sign-off bench `replay`) | ffb70ef |
 | Coverage, lines / branches | at least 90% | slice 100% / 98.3%, top 100% / 98.2% | 012, 013 | 984cbdc |
 | Mutants caught, all / control | 85% / 70% | slice 30 of 30 / 19 of 20, top 28 of 30 / 20 of 20 | 012, 013 | 984cbdc |
-| Power, TT, workload | reported | slice 47.2 mW, block 215.4 mW (revision B 215.5 mW) | 015 | 9106676 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.742%, top 0.400% on VDD (1.142%), 1.146% on VSS | 015 (`make check-targets`) | 9106676 |
-| Slice, whole sign-off | every check | SIGNOFF PASS, 29 checks | 015 | 9106676 |
-| Top, whole sign-off | every check | SIGNOFF PASS, 29 checks (run alone after the kernel stopped it, out of memory, inside `make signoff`) | 015 | 9106676 |
-| Revision B slice, whole sign-off | every check | SIGNOFF OPEN: equiv leaves one register undecided by the tool (pending `tool:` row); 28 checks pass | 015 | 9106676 |
-| Revision B block, whole sign-off | every check | SIGNOFF OPEN: levels reads the slice's open run; 28 checks pass, setup +29.6 ps, hold +0.25 ps | 015 | 9106676 |
-| ECO cells added and moved | at most 150 | 5 added, 0 moved, 16 nets rerouted | 014 | 32a596f |
+| Power, TT, workload | reported | slice 47.2 mW, block 215.4 mW (revision B 215.5 mW) | 016 | 1720716 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.742%, top 0.400% on VDD (1.142%), 1.146% on VSS; revision B 1.143% and 1.147% | 016 (`make check-targets`) | 1720716 |
+| Slice, whole sign-off | every check | SIGNOFF PASS, 29 checks | 016 | 1720716 |
+| Top, whole sign-off | every check | SIGNOFF PASS, 29 checks | 016 | 1720716 |
+| Revision B slice, whole sign-off | every check | SIGNOFF OPEN, not signed off: equiv leaves one register undecided by the tool (pending `tool:` row); 28 checks pass | 016 | 1720716 |
+| Revision B block, whole sign-off | every check | SIGNOFF OPEN, not signed off: levels reads the slice's open run; 28 checks pass | 016 | 1720716 |
+| ECO cells added and moved | at most 150 | 5 added, 0 moved, 16 nets rerouted (014); sign-off's goal met with 5 | 016 | 1720716 |
 | Top ECO stage | no pin over the slew limit | 12 slew buffers and one hold cell, 21 nets rerouted in one round of 36.3 minutes, 0 violations | 015 | 586685d |
-| Throughput, revision B, 0.54% of bursts corrected twice or more | reported | 134.61 GB/s | 014 (sign-off bench `workload`) | 32a596f |
-| Block placed cells | 114,000 | 151,684: 4 x 31,252 in the slices (7,231 hold cells each) and 26,676 in the top (3,048 hold cells); revision B 151,704 | 015 | 9106676 |
-| CI time | about 20 minutes | 15 of 15 steps in 17 min 17 s on a clean clone, empty HOME, idle machine | CI at 7b52470 | 7b52470 |
+| Throughput, revision B, 0.54% of bursts corrected twice or more | reported | 134.61 GB/s | 016 (sign-off bench `workload`) | 1720716 |
+| Block placed cells | 114,000 | 151,660 standard cells and 26 SRAMs: 4 x 31,246 in the slices and 26,676 in the top; of these 31,972 hold cells (7,231 a slice, 3,048 in the top) and 7,585 repair buffers (1,566 a slice, 1,321 in the top), 112,103 without them; revision B 151,680 | 016 (`make cell-count`) | 1720716 |
+| CI time | about 20 minutes | 15 of 15 steps in 17 min 17 s on a clean clone, empty HOME, idle machine (7b52470); 15 of 15 in about 25 min beside a block sign-off run (ff1ae2d) | CI runs | 7b52470, ff1ae2d |
 
 ## Status
 
@@ -62,8 +62,8 @@ Closed: the specification, interface and review table; the two Murphi models
 (`make model`); the full RTL at its full size; the self-checking testbench,
 whose twelve runs pass on both levels; constraints by mode; both levels
 from synthesis to GDS through scan stitching, clock trees, routing, a timing
-ECO stage and finish; the slice's views; `make signoff`, which ran once on
-both levels from a clean checkout (run 010); coverage in CI.
+ECO stage and finish; the slice's views; `make signoff`, which ran on
+both levels from a clean checkout (runs 010 and 016); coverage in CI.
 
 RTL freeze is declared at commit c09a13f (the RTL last changed in e9b297d):
 from here on an RTL change needs a reason from a report, a review or a
@@ -86,24 +86,37 @@ Run 014 built both levels again from synthesis at 32a596f in a build
 folder that started empty, and made revision B by the ECO stage on its
 routed slice. Run 015 added the cell ECO stage to the top's chain, whose
 slew repair on the extracted wires took the one pin that run 014 left
-3.2 ps over the limit, and ran `make signoff` at 9106676 on that build.
-Both levels of revision A sign off: `rpb_slice` SIGNOFF PASS (29 checks)
-inside the run, and `rpb_top` SIGNOFF PASS (29 checks) run alone at the
-same commit after the kernel stopped it inside the run, out of memory,
-while both block runs and the own checks shared the machine. `make
-signoff` now runs the block runs one after the other; one whole run with
-every step passing has not been made since. Flat timing, scan shift
-through all 40 chains, four-state reset, the clock report, the targets
-and `make handoff` pass for both revisions. Open items and weaknesses, the
-first three in `signoff/pending` with their figures and causes:
+3.2 ps over the limit. Run 016, the release run, is one `make signoff` at
+1720716 in a clean checkout of main; the stamps found every layout of runs
+014 and 015 current, so its layout steps took seconds, and the four
+sign-off runs and every own check ran in full (2 h 14 min):
 
-- Revision B's equiv leaves one encoder register undecided at the tool's
-  conflict limit (a `tool:` row, tried again with signoff 1.6d): the ECO
-  patch generator's own ABC cec proof over every sink and sign-off's rtl
-  check against revision B's RTL stand in. Revision B's slice and block
-  runs are therefore SIGNOFF OPEN, with every other check passing.
+    signoff: 24 passed, 2 open (every miss on the pending list), 0 failed
+
+Revision A is signed off at both levels: `rpb_slice` SIGNOFF PASS and
+`rpb_top` SIGNOFF PASS, 29 checks each. Flat timing, scan shift through
+all 40 chains, four-state reset, the clock report, the targets and `make
+handoff` pass for both revisions.
+
+**Release 1.0 is commit 1720716**, the commit of run 016: revision A
+signed off at both levels, revision B delivered with its sign-off open on
+one tool limit, as listed below.
+
+Open items and weaknesses, the first three in `signoff/pending` with their
+figures and causes:
+
+- Revision B is not signed off. Its slice run is SIGNOFF OPEN: equiv
+  leaves one encoder register (`codeword[68]`, which the ECO does not
+  touch) undecided at the tool's conflict limit, in runs 014, 015 and 016
+  with signoff 1.6d (a `tool:` row). The ECO patch generator's own ABC cec
+  proof over every register and output sink and sign-off's rtl check
+  against revision B's RTL stand in. Every other check of the revision B
+  slice passes, and the revision B block is SIGNOFF OPEN only because its
+  levels check reads that slice run.
 - The top's hold cells (3,048 against a few hundred), set by the derate on
-  the clock latency of every input port path.
+  the clock latency of every input port path. Three attempts missed (runs
+  013 and 014); a shallower slice tree or useful skew for the port
+  registers, each a rebuild from the slice's tree, was not tried.
 - The ECO stage's count of disturbed nets compares wire encodings, not
   shapes, and counts the kept clock nets whose rule it lifts (81 on the
   top, not compared shape by shape).
@@ -112,9 +125,8 @@ first three in `signoff/pending` with their figures and causes:
   does not place that budget as sign-off does.
 - The top logic is 21% over its estimate of 14,000 cells; it is neither
   padded nor cut.
-
-Release 1.0 is not declared: it waits for one whole `make signoff` with
-every step passing and for revision B's equiv.
+- The release run signed off the layouts of runs 014 and 015; the last
+  rebuild from an empty build folder was run 014.
 
 <img src="doc/images/rpb_slice_route.png" width="200" alt="rpb_slice routed: SRAM columns on both sides, logic in the central channel">
 
@@ -130,7 +142,8 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make ci` | the test command: lock, design, bench, coverage and mutants of both levels, revision B's lock, design and bench on both levels with the ECO patch generator's bad inputs, side by side with the slice's placement, early sign-off of the placed slice and of the top's synthesized netlist, floorplan checks of the placed slice and of the top's floorplan, and the bad-case sets (17 minutes on 15 cores at be865ba) |
 | `make top-place`, `make top-check`, `make top-check-cases` | the top's placement and the floorplan checks that judge placed cells, which `make signoff` runs |
 | `make slice-place` | the slice through placement, into `build/` |
-| `make signoff` | both levels from synthesis to GDS, revision B's ECO on the routed slice, the sign-off runs of both levels of both revisions with `--record` (figures in `runs/signoff.csv`), the own checks of both revisions and `make handoff`; outside CI, about three hours on 15 cores |
+| `make signoff` | both levels from synthesis to GDS, revision B's ECO on the routed slice, the sign-off runs of both levels of both revisions with `--record` (figures in `runs/signoff.csv`), the own checks of both revisions and `make handoff`; outside CI, 2 h 14 min on 15 cores with the layouts current (run 016), about 3.5 hours more from an empty build folder; its last line counts the runs that passed, stayed open and failed |
+| `make cell-count` | the placed standard cells of each final database by kind (logic, flops, clock gates, tree, port buffers, repair, hold), into `build/cell_count` |
 | `make slice-picture`, `make top-picture` | the placed and final layout pictures |
 | `make model` | both Murphi models |
 | `make handoff` | the hand-off views of both revisions under `build/handoff`, each with a manifest of checksums; `make handoff-cases` shows its checks failing on seven bad inputs |
