@@ -150,3 +150,41 @@ cell-count:
 	  grep '^CELLS' $(CELLS_DIR)/$$name.log; \
 	done
 	@cd $(CELLS_DIR) && { echo "kind rpb_slice rpb_top rpb_slice_rev_b"; paste -d' ' rpb_slice.txt rpb_top.txt rpb_slice_rev_b.txt | awk 'NR > 1 {print $$1, $$2, $$4, $$6}'; } | column -t
+
+# ----------------------------------------------------------------------------
+# Wires the ECO stage kept
+# ----------------------------------------------------------------------------
+
+# The ECO stage counts a kept net as disturbed when its wire's encoding
+# changed. This compares those nets shape by shape against the database
+# before the stage, on the top's chain and on revision B's slice. The cases
+# compare the nets that the stage rerouted, which must differ.
+ECO_WIRES_DIR := build/eco_wires
+ECO_WIRES := openroad -python -exit scripts/compare_wires.py
+ECO_WIRES_PAIRS := rpb_top:$(TOP_BUILD)/6_hold.odb:$(TOP_BUILD)/6_eco.odb:$(TOP_BUILD)/reports \
+                   rpb_slice_rev_b:$(SLICE_BUILD)/6_hold.odb:build/rev_b/rpb_slice/6_eco.odb:build/rev_b/rpb_slice/reports
+
+.PHONY: eco-wires eco-wires-cases
+eco-wires:
+	@mkdir -p $(ECO_WIRES_DIR)
+	@failed=0; \
+	for pair in $(ECO_WIRES_PAIRS); do \
+	  set -- $$(echo $$pair | tr : " "); name=$$1; before=$$2; after=$$3; reports=$$4; \
+	  $(ECO_WIRES) $$before $$after $$reports/6_eco_disturbed.txt > $(ECO_WIRES_DIR)/$$name.log 2>&1 || failed=1; \
+	  echo "$$name: $$(grep -h '^WIRES' $(ECO_WIRES_DIR)/$$name.log || echo 'WIRES FAIL: no verdict')"; \
+	done; \
+	exit $$failed
+
+eco-wires-cases:
+	@mkdir -p $(ECO_WIRES_DIR)
+	@failed=0; \
+	for pair in $(ECO_WIRES_PAIRS); do \
+	  set -- $$(echo $$pair | tr : " "); name=$$1; before=$$2; after=$$3; reports=$$4; \
+	  awk 'NR > 1 {print $$1}' $$reports/6_eco_nets.txt > $(ECO_WIRES_DIR)/$$name.rerouted.txt; \
+	  if $(ECO_WIRES) $$before $$after $(ECO_WIRES_DIR)/$$name.rerouted.txt > $(ECO_WIRES_DIR)/$$name.case.log 2>&1; then \
+	    echo "$$name: rerouted nets not found different"; failed=1; \
+	  else \
+	    echo "$$name: rerouted nets: $$(grep -h '^WIRES' $(ECO_WIRES_DIR)/$$name.case.log || echo 'no verdict')"; \
+	  fi; \
+	done; \
+	exit $$failed

@@ -178,6 +178,23 @@ SRAMs (revision B 151,680), 33% over the plan's 114,000; without the
 records counted the slice's six SRAMs into its 31,252 and gave the block
 as 151,684.
 
+Wires kept by the ECO stages
+============================
+
+``make eco-wires`` (written after the run, on the run's build) compares
+the nets that each ECO stage counted as disturbed with the database
+before the stage, shape by shape::
+
+  rpb_top: WIRES PASS: 81 nets, 2185 shapes before, 0 nets differ
+  rpb_slice_rev_b: WIRES PASS: 49 nets, 1552 shapes before, 0 nets differ
+
+so the stages' own counts (81 and 49) are wire encodings that changed
+while every shape stayed. ``make eco-wires-cases`` compares the rerouted
+nets instead, which must differ, and the check fails on them::
+
+  rpb_top: rerouted nets: WIRES FAIL: 21 nets, 197 shapes before, 21 nets differ
+  rpb_slice_rev_b: rerouted nets: WIRES FAIL: 16 nets, 406 shapes before, 16 nets differ
+
 Figures
 =======
 
@@ -201,6 +218,5 @@ The figures written to ``runs/signoff.csv`` by the four runs' ``--record``
 are those of run 015, unchanged, since the layouts are the same.
 
 Not done in this run: a rebuild from an empty build folder (run 014 was
-the last; a rebuild and this run together take about six hours); a
-comparison of the 81 lifted-rule clock nets' shapes on the top; revision
+the last; a rebuild and this run together take about six hours); revision
 B's equiv, which the tool leaves undecided.

@@ -117,9 +117,12 @@ figures and causes:
   the clock latency of every input port path. Three attempts missed (runs
   013 and 014); a shallower slice tree or useful skew for the port
   registers, each a rebuild from the slice's tree, was not tried.
-- The ECO stage's count of disturbed nets compares wire encodings, not
+- The ECO stage's own count of disturbed nets compares wire encodings, not
   shapes, and counts the kept clock nets whose rule it lifts (81 on the
-  top, not compared shape by shape).
+  top, 49 on the slice). `make eco-wires`, written after the release run
+  and run on its build, compared those nets shape by shape with the
+  databases before the stage and found every shape the same on both
+  levels; the stage's count itself still overstates them.
 - The top's hold is +0.25 ps at SS on `scan_in[6]` under the scan ports'
   functional budget, where the flow's own constraints see 10 ps: the flow
   does not place that budget as sign-off does.
@@ -143,6 +146,7 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make top-place`, `make top-check`, `make top-check-cases` | the top's placement and the floorplan checks that judge placed cells, which `make signoff` runs |
 | `make slice-place` | the slice through placement, into `build/` |
 | `make signoff` | both levels from synthesis to GDS, revision B's ECO on the routed slice, the sign-off runs of both levels of both revisions with `--record` (figures in `runs/signoff.csv`), the own checks of both revisions and `make handoff`; outside CI, 2 h 14 min on 15 cores with the layouts current (run 016), about 3.5 hours more from an empty build folder; its last line counts the runs that passed, stayed open and failed |
+| `make eco-wires`, `make eco-wires-cases` | the nets that the ECO stage counted as disturbed, compared shape by shape with the database before the stage, on the top and on revision B's slice; the cases compare the rerouted nets, which must differ |
 | `make cell-count` | the placed standard cells of each final database by kind (logic, flops, clock gates, tree, port buffers, repair, hold), into `build/cell_count` |
 | `make slice-picture`, `make top-picture` | the placed and final layout pictures |
 | `make model` | both Murphi models |
