@@ -582,8 +582,10 @@ both revisions. The items below are open:
 * The top holds 3,048 hold cells, where a few hundred were expected
   (run 016).
 * The top's thinnest hold, +0.25 ps at SS, is at ``scan_in[6]`` in the
-  functional mode, under the scan ports' budget of 40% of the period; the
-  flow's own constraints give that path 10 ps (run 016).
+  functional mode, under the scan ports' budget of 40% of the period. The
+  flow's ECO stage saw 10 ps there, because its session picked another
+  register as the budget's reference, about 10 ps later than sign-off's
+  (run 016).
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10%
 derate and is an estimate.

@@ -195,6 +195,38 @@ nets instead, which must differ, and the check fails on them::
   rpb_top: rerouted nets: WIRES FAIL: 21 nets, 197 shapes before, 21 nets differ
   rpb_slice_rev_b: rerouted nets: WIRES FAIL: 16 nets, 406 shapes before, 16 nets differ
 
+The thinnest hold of the top
+============================
+
+The top's hold, +0.25 ps at SS from ``scan_in[6]`` into
+``sched_req_cmd[192]``, stood at 10 ps in the flow's ECO stage (run 015).
+Sign-off's path (``timing/func/SS/hold.rpt``) launches the input from the
+clock arrival at ``dropped_count[127]$_SDFF_PN0_/CLK``, a register behind
+a monitor's clock gate, which its SDC picked as the register nearest the
+mean (``at_mean_arrival``)::
+
+  0.3720 ^ dropped_count[127]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)   early, the budget's reference
+  0.4267 ^ sched_req_cmd[192]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)     late, capture
+  0.0000   clock reconvergence pessimism
+  0.0002   slack (MET)
+
+The two clock paths part after ``clock_root_delay_buffer_3``, yet no
+pessimism is given back, since the launch is an input port's. The pick
+depends on the session. An OpenROAD session on the top's ECO database
+with the flow's setup (a scratch script, not kept) gave::
+
+  SDC read before the SPEF, SS and FF loaded   g_slice_reset[2].copy_q      SS +9.99 ps, FF +12.87 ps
+  SDC read after the SPEF, SS and FF loaded    u_ingress1.port_data_q[150]  SS +1.90 ps, FF +7.72 ps
+  sign-off, one corner a session               dropped_count[127]           SS +0.25 ps
+
+The ECO stage reads the SDC first, as in the first row, and reported
+10.0 ps of hold at SS: it repaired this input against a reference about
+10 ps later than sign-off's.
+Hold is met at every corner; the margin is a weakness of the stage and is
+listed in the README. A fix would keep a hold margin at input ports of the
+spread among the registers near the mean, and needs the top's ECO stage
+and its sign-off again.
+
 Figures
 =======
 

@@ -124,8 +124,18 @@ figures and causes:
   databases before the stage and found every shape the same on both
   levels; the stage's count itself still overstates them.
 - The top's hold is +0.25 ps at SS on `scan_in[6]` under the scan ports'
-  functional budget, where the flow's own constraints see 10 ps: the flow
-  does not place that budget as sign-off does.
+  functional budget, where the flow's ECO stage saw 10 ps. An input budget
+  counts from the register nearest the mean clock arrival, which the SDC
+  picks in the session that reads it. The ECO stage reads the SDC before
+  the extracted parasitics and with SS and FF loaded, and picks
+  `g_slice_reset[2].copy_q`; read after the parasitics it picks
+  `u_ingress1.port_data_q[150]` (1.9 ps), and sign-off's one-corner
+  session picks `dropped_count[127]` behind a monitor's clock gate
+  (0.25 ps). The reference's early arrival differs by about 10 ps between
+  these registers, and the input path gets no credit for the clock path
+  it shares with the capturing register. Not fixed in release 1.0: the
+  stage would need a hold margin at input ports of the spread among the
+  registers near the mean.
 - The top logic is 21% over its estimate of 14,000 cells; it is neither
   padded nor cut.
 - The release run signed off the layouts of runs 014 and 015; the last
