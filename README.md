@@ -54,7 +54,7 @@ rests on typical-only Liberty and is an estimate too.
 | Top ECO stage | no pin over the slew limit | 12 slew buffers and one hold cell, 21 nets rerouted in one round of 36.3 minutes, 0 violations | 015 | 586685d |
 | Throughput, revision B, 0.54% of bursts corrected twice or more | reported | 134.61 GB/s | 016 (sign-off bench `workload`) | 1720716 |
 | Block placed cells | 114,000 | 151,660 standard cells and 26 SRAMs: 4 x 31,246 in the slices and 26,676 in the top; of these 31,972 hold cells (7,231 a slice, 3,048 in the top) and 7,585 repair buffers (1,566 a slice, 1,321 in the top), 112,103 without them; revision B 151,680 | 016 (`make cell-count`) | 1720716 |
-| CI time | about 20 minutes | 15 of 15 steps in 17 min 17 s on a clean clone, empty HOME, idle machine (7b52470); 15 of 15 in about 25 min beside a block sign-off run (ff1ae2d) | CI runs | 7b52470, ff1ae2d |
+| CI time | about 20 minutes | 15 of 15 steps in about 18 minutes on a clean clone, empty HOME, idle machine | CI run at 9f5b243 | 9f5b243 |
 
 ## Status
 
