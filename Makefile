@@ -23,11 +23,14 @@ FORCE:
 # ----------------------------------------------------------------------------
 
 # A stamp holds the hash of a stage's input files, the printout of its
-# settings and the tool versions. It is rewritten only when that content
-# changes, so a stage reruns on a change of content and never on a date
-# alone.
+# settings, the tools' versions and builds and the kit's content. It is
+# rewritten only when that content changes, so a stage reruns on a change
+# of content and never on a date alone.
 # $(call stamp,SETUP,STAGE)
-TOOL_VERSIONS := $(shell yosys -V; openroad -version)
+TOOL_VERSIONS := $(shell scripts/tool_stamp.sh || echo TOOL_STAMP_FAILED)
+ifneq ($(findstring TOOL_STAMP_FAILED,$(TOOL_VERSIONS)),)
+  $(error scripts/tool_stamp.sh failed: $(TOOL_VERSIONS))
+endif
 
 # The new stamp is written under a name of its own process, so that two
 # makes that judge one stage side by side never share it.

@@ -262,9 +262,13 @@ proc stitch_scan_chains {chains_by_clock report band_um buffer_cell} {
   close $out
   file rename -force $report.tmp $report
 
-  # Tie cells left without loads
+  # Tie cells left without loads. They go in the order of their nets'
+  # names: sorted as handles, the order followed the session's memory
+  # addresses, and with it the ids that later stages gave new objects.
   set removed 0
-  foreach net [lsort -unique $tied] {
+  set tied_names [lsort -unique [lmap net $tied { $net getName }]]
+  foreach name $tied_names {
+    set net [$block findNet $name]
     if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
     foreach iterm [$net getITerms] {
       odb::dbInst_destroy [$iterm getInst]
