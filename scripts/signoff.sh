@@ -51,55 +51,46 @@ signoff_step() {
     esac' _ "$@"
 }
 
-# A step run in the background is counted from its exit status.
-count_bg() {
-  local rc=0
-  wait "$1" || rc=$?
-  case $rc in
-    0) passed=$((passed + 1)) ;;
-    3) open_runs=$((open_runs + 1)) ;;
-    *) failed=$((failed + 1)) ;;
-  esac
+# Each background group prints its PASS, OPEN and FAIL lines to a file of
+# its own, which is counted at the end.
+group() {
+  local name=$1
+  shift
+  ( "$@" ) > "$out/group_$name.txt" 2>&1 &
 }
 
 # ----------------------------------------------------------------------------
 # Slice: layout, views, sign-off
 # ----------------------------------------------------------------------------
 
-step slice-layout make slice-gds slice-views
-# The slice's run goes on beside the layouts that follow. Its counts are
-# kept apart, since it runs in a subshell.
-( signoff_step slice-signoff run signoff/rpb_slice.toml --record --out build/signoff/rpb_slice ) &
-slice_pid=$!
+# The top's stages up to scan stitching read only the placed slice's
+# abstract, so they run beside the slice's later stages.
+step slice-layout make -j2 slice-gds slice-views top-scan
+group slice-signoff signoff_step slice-signoff run signoff/rpb_slice.toml --record --out build/signoff/rpb_slice
+slice_group=$!
 
 # ----------------------------------------------------------------------------
 # Revision B slice: ECO on revision A's routed slice, views, sign-off
 # ----------------------------------------------------------------------------
 
-rev_b_pid=
-if step rev-b-layout make rev-b-layout; then
-  ( signoff_step rev-b-slice-signoff run signoff/rpb_slice_eco.toml --record --out build/rev_b/signoff_slice ) &
-  rev_b_pid=$!
-fi
+# Revision B's slice and its run go on beside the top's layout.
+rev_b_slice() {
+  step rev-b-layout make rev-b-layout || return
+  signoff_step rev-b-slice-signoff run signoff/rpb_slice_eco.toml --record --out build/rev_b/signoff_slice
+}
+group rev-b-slice rev_b_slice
+rev_b_group=$!
 
 # ----------------------------------------------------------------------------
 # Top: layout on the slice's views, sign-off of both revisions
 # ----------------------------------------------------------------------------
 
 step top-layout make top-gds
+wait "$rev_b_group"
 step rev-b-block make rev-b-block-gds
 
 # The own checks read the final netlists and parasitics only, so they run
-# beside the block runs. Each background group prints its PASS and
-# FAIL lines to a file of its own, which is counted at the end.
-groups=()
-group() {
-  local name=$1
-  shift
-  ( "$@" ) > "$out/group_$name.txt" 2>&1 &
-  groups+=($!)
-}
-
+# beside the block runs.
 own_checks() {
   step top-placed make top-check
   step top-placed-cases make top-check-cases
@@ -123,10 +114,7 @@ own_checks() {
 group own-checks own_checks
 
 # Each block run's levels check reads its slice's run, which must be over.
-count_bg "$slice_pid"
-if [ -n "$rev_b_pid" ]; then
-  count_bg "$rev_b_pid"
-fi
+wait "$slice_group"
 # The two block runs go one after the other: side by side with the own
 # checks they overran the machine's 48 GB, and the kernel stopped one of
 # them (run 015).
@@ -135,7 +123,7 @@ block_runs() {
   signoff_step rev-b-top-signoff run signoff/rpb_top_eco.toml --record --out build/rev_b/signoff_top
 }
 group block-signoff block_runs
-wait "${groups[@]}"
+wait
 for log in "$out"/group_*.txt; do
   cat "$log"
   passed=$((passed + $(grep -c '^PASS' "$log")))
