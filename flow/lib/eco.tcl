@@ -325,11 +325,17 @@ foreach net [$block getNets] {
   $net setNonDefaultRule NULL
 }
 
-# Each marker as its nets and cells
+# Each marker as its nets, its cells and its box in database units
 proc read_markers {file} {
   set markers {}
   set in [open $file]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
   foreach line [split [read $in] \n] {
+    if {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      set box [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $units)} }]
+      lset markers end 2 $box
+      continue
+    }
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
     set nets {}
     set cells {}
@@ -338,10 +344,58 @@ proc read_markers {file} {
       if {[regexp {^inst:(.*)$} $source -> name]} { lappend cells $name }
       if {[regexp {^iterm:(.*)/[^/]*$} $source -> name]} { lappend cells $name }
     }
-    lappend markers [list $nets $cells]
+    lappend markers [list $nets $cells {}]
   }
   close $in
   return $markers
+}
+
+# Signal nets other than clock nets whose wires pass within the halo of
+# any of the boxes. A marker that sits between two rerouted nets and a
+# kept wire or pin stays where it is round after round, since the kept
+# wire never moves, so the kept nets around it are routed again as well.
+proc nets_near {boxes halo_um} {
+  global block
+  set halo [expr {round($halo_um * [$block getDbUnitsPerMicron])}]
+  set windows {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend windows [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+  }
+  set names {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {![signal_net $net] || [$net getSigType] eq "CLOCK"} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    set previous {}
+    set near 0
+    while {!$near} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} break
+      if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+          $odb::dbWireDecoder_VWIRE]} {
+        set previous {}
+        continue
+      }
+      if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
+      set point [$decoder getPoint]
+      if {$previous eq ""} { set previous $point }
+      lassign $previous xa ya
+      lassign $point xb yb
+      foreach window $windows {
+        lassign $window x0 y0 x1 y1
+        if {min($xa, $xb) <= $x1 && max($xa, $xb) >= $x0 && min($ya, $yb) <= $y1 && max($ya, $yb) >= $y0} {
+          set near 1
+          break
+        }
+      }
+      set previous $point
+    }
+    if {$near} { lappend names [$net getName] }
+  }
+  return $names
 }
 
 set touched_cells [dict create]
@@ -388,8 +442,9 @@ for {set round 1} {1} {incr round} {
   } else {
     set violations 0
     set old_violations 0
+    set boxes {}
     foreach marker [read_markers [report_file 6_eco_drc.rpt]] {
-      lassign $marker nets cells
+      lassign $marker nets cells box
       set own 0
       foreach name $nets {
         if {[dict exists $rerouted $name]} { set own 1 }
@@ -406,6 +461,12 @@ for {set round 1} {1} {incr round} {
         set net [$block findNet $name]
         if {$net ne "NULL" && [signal_net $net]} { lappend names $name }
       }
+      if {[llength $box]} { lappend boxes $box }
+    }
+    if {[llength $boxes]} {
+      set near [nets_near $boxes $eco_route_halo]
+      puts "eco: [llength $near] nets pass within $eco_route_halo um of the markers"
+      lappend names {*}$near
     }
     puts [format "eco: round %d took %.1f min, %d violations, %d elsewhere" $round $minutes \
       $violations $old_violations]

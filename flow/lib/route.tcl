@@ -35,7 +35,13 @@ global_route -congestion_iterations 50 -congestion_report_file [report_file 6_ro
 
 # Slew, capacitance and fanout are repaired on the global routes, whose
 # wires are longer than placement's estimate, then setup and hold once more
-# ahead of the wires.
+# ahead of the wires. A level may give a layer the capacitance that its
+# own extracted wires showed, where the kit's estimate lies under it.
+if {[info exists route_layer_capacitance]} {
+  foreach {layer resistance capacitance} $route_layer_capacitance {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+}
 estimate_parasitics -global_routing
 repair_design -max_wire_length $place_max_wire_length \
   -slew_margin $design_slew_margin -cap_margin $design_cap_margin

@@ -161,7 +161,10 @@ set hold_rounds                3
 # a Tcl edit of the database (a logic change), run ahead of the repairs.
 # Routing stops after eco_route_end_iteration passes rather than the route
 # stage's 64. A marker left on a changed net sends its nets, kept ones too,
-# back for another round, up to eco_route_attempts rounds.
+# back for another round, up to eco_route_attempts rounds, together with
+# every other signal net that passes within eco_route_halo um of it
+# (revision B's slice kept one M2 short between two rerouted nets for four
+# rounds in run 017).
 set eco_hold_margin            12
 set eco_setup_margin           0
 set eco_hold_cell              BUFx2_ASAP7_75t_R
@@ -169,6 +172,7 @@ set eco_hold_cells_max         4
 set eco_edit_script            {}
 set eco_route_attempts         3
 set eco_route_end_iteration    8
+set eco_route_halo             1.0
 set eco_threads                4
 
 # ----------------------------------------------------------------------------

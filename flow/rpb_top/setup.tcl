@@ -252,7 +252,10 @@ set hold_rounds                3
 # a Tcl edit of the database (a logic change), run ahead of the repairs.
 # Routing stops after eco_route_end_iteration passes rather than the route
 # stage's 64. A marker left on a changed net sends its nets, kept ones too,
-# back for another round, up to eco_route_attempts rounds.
+# back for another round, up to eco_route_attempts rounds, together with
+# every other signal net that passes within eco_route_halo um of it
+# (revision B's slice kept one M2 short between two rerouted nets for four
+# rounds in run 017).
 set eco_hold_margin            8
 set eco_setup_margin           0
 set eco_hold_cell              BUFx2_ASAP7_75t_R
@@ -260,6 +263,7 @@ set eco_hold_cells_max         4
 set eco_edit_script            {}
 set eco_route_attempts         3
 set eco_route_end_iteration    8
+set eco_route_halo             1.0
 # The top's ECO routes with the route stage's eight threads.
 set eco_threads                8
 
@@ -271,6 +275,14 @@ set eco_threads                8
 # so the router never uses them.
 set route_block_views_final    1
 set route_layer_adjustments    {M2-M7 0.25}
+
+# Fitted over the top's signal nets of 20 um and more (run 017), the
+# extracted capacitance per micron was 0.84, 0.72, 0.90, 0.68, 1.30 and
+# 0.90 times the kit's estimate on M2 to M7. M6 runs under the dense M7
+# straps, and its long nets came out of the route stage's repair up to
+# 50 ps over the slew limit, so the global routes are estimated with M6's
+# fitted capacitance and the kit's resistance (kOhm/um, fF/um).
+set route_layer_capacitance    {M6 1.18619E-02 0.2285}
 set route_threads              8
 set route_end_iteration        64
 # Finish reads the cell ECO stage's database, whose slew repair runs on
