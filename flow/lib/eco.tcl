@@ -636,8 +636,11 @@ if {[llength $open_nets]} {
 if {$antennas > 0} {
   lappend faults "$antennas antenna violations, see [report_file 6_eco_antennas.txt]"
 }
+# A failed stage keeps its database under a name that no stage reads, for
+# a look at the faults.
 if {[llength $faults]} {
   write_figures
+  write_db $build/6_eco_failed.odb
   error "eco: [join $faults {; }]"
 }
 
