@@ -124,7 +124,7 @@ if {$eco_edit_script ne ""} {
 
 # Slew and capacitance
 repair_design -max_wire_length $place_max_wire_length \
-  -slew_margin $design_slew_margin -cap_margin $design_cap_margin
+  -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 mark_new_cells slew
 
 # Hold. Each endpoint under the margin gets delay cells at its own pin, one

@@ -253,16 +253,24 @@ set hold_rounds                3
 # Routing stops after eco_route_end_iteration passes rather than the route
 # stage's 64. A marker left on a changed net sends its nets, kept ones too,
 # back for another round, up to eco_route_attempts rounds, together with
-# every other signal net that passes within eco_route_halo um of it
-# (revision B's slice kept one M2 short between two rerouted nets for four
-# rounds in run 017).
+# every other signal net that passes within eco_route_halo um of it. With
+# 8 passes, one M2 short at a new cell's pin stayed through every round on
+# both levels in run 017; the router's later passes, which rip up harder,
+# cleared it in one round on each.
+#
+# Slew and capacitance are repaired on the extracted wires, so without the
+# margin kept for estimates. With it, the top's stage added 10 buffers on
+# nets that met their limits, and a shift hop of one error-log register
+# beside them came out of routing 16.9 ps short of hold (run 017).
+set eco_slew_margin            0
+set eco_cap_margin             0
 set eco_hold_margin            8
 set eco_setup_margin           0
 set eco_hold_cell              BUFx2_ASAP7_75t_R
 set eco_hold_cells_max         4
 set eco_edit_script            {}
 set eco_route_attempts         3
-set eco_route_end_iteration    8
+set eco_route_end_iteration    30
 set eco_route_halo             1.0
 # The top's ECO routes with the route stage's eight threads.
 set eco_threads                8
