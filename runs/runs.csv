@@ -24,3 +24,7 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 016,rpb_slice_eco,1720716,signoff (equiv open),15.1,0.0,11.1,0,0,4427,49.1,016_release_run.rst
 016,rpb_top,1720716,signoff,29.6,0.0,0.25,0,0,4300,,016_release_run.rst
 016,rpb_top_eco,1720716,signoff (levels open),29.6,0.0,0.25,0,0,4300,,016_release_run.rst
+017,rpb_slice,3c6dac5,hold (two builds identical),40.7,0.0,12.0,0,,,,017_rebuild_from_empty.rst
+017,rpb_top,3c6dac5,hold (two builds identical; ECO failed),24.3,0.0,0.7,0,193,,,017_rebuild_from_empty.rst
+017,rpb_top,2c060f9,hold (M6 fitted),24.6,0.0,-0.5,0,,,,017_rebuild_from_empty.rst
+018,rpb_slice_eco,16736e2,equiv (two tries open),,,,,,,,018_rev_b_equiv_attempts.rst

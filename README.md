@@ -138,8 +138,24 @@ figures and causes:
   registers near the mean.
 - The top logic is 21% over its estimate of 14,000 cells; it is neither
   padded nor cut.
-- The release run signed off the layouts of runs 014 and 015; the last
-  rebuild from an empty build folder was run 014.
+- Release 1.0 did not rebuild from an empty build folder. It was signed
+  off on the layouts of runs 014 and 015; a `make signoff` at 538ff7f on
+  an empty folder failed in the top's cell ECO stage (201 routing
+  markers). Run 017 found the cause of builds that did not repeat (scan
+  stitching removed tie cells in the order of their handles' memory
+  addresses) and fixed it, after which two builds of the slice, and of
+  the top through its hold stage, gave byte-identical databases. It also
+  moved the top's slew repair onto M6's extracted capacitance (no pin over
+  the limit after routing) and gave the ECO stage 30 routing passes a
+  round, which routed both levels' ECOs clean in one round. The release
+  run of 1.0.1, one `make signoff` from an empty build folder, has not run
+  yet, so the figures above are still those of release 1.0.
+- The top's hold cells at slice 3's inputs (37 in run 017) are left to the
+  ECO stage, because the global routes' estimate puts the top's register
+  tree 16 to 24 ps later at FF than its extraction (run 017).
+- Revision B's equiv: two tries of run 018 from the cause (ABC's
+  tie-breaks follow the order of the whole netlist) missed, as listed in
+  the pending row.
 
 <img src="doc/images/rpb_slice_route.png" width="200" alt="rpb_slice routed: SRAM columns on both sides, logic in the central channel">
 
