@@ -270,7 +270,13 @@ and the top's in one round of 11.9 min. That top run then showed a shift
 hop from ``u_err_log.g_hold[0].record_q[23]`` to ``ing_data[244]``
 16.9 ps short of hold at FF on the rerouted wires, next to the 10 margin
 buffers. The ECO stage now repairs slew on the extracted wires without
-that margin (16736e2).
+that margin (16736e2). Run again at that commit on the same hold-stage
+database, the stage added 37 hold cells and no buffer, rerouted 74 nets
+clean in one round of 11.5 min, and ended on the extracted wires at::
+
+  after   SS           24.6        0.0       16.6          0
+  after   FF          263.8        0.0        8.0          0
+  after   limits          0          0        9.1
 
 .. list-table::
    :header-rows: 1
@@ -296,13 +302,17 @@ that margin (16736e2).
    * - ECO routing, 30 passes a round
      - not run
      - clean in round 1
+   * - ECO stage at 16736e2 (no slew margin)
+     - not run
+     - 37 hold cells, clean in one round, hold +8.0 ps FF
 
 7. Not done in this run
 =======================
 
-* The top's ECO stage with the slew margin at 0 and the whole ``make
-  signoff`` from an empty build folder (the release run of 1.0.1) were not
-  run to their end here.
+* The top's ECO stage at 16736e2 ran outside make, on the hold stage's
+  database of 2c060f9, and was not followed by finish or sign-off. The
+  whole ``make signoff`` from an empty build folder (the release run of
+  1.0.1) was not run.
 * The hold cells at slice 3's inputs come from the global routes' estimate
   of the top's register tree, 16 to 24 ps slower at FF than its
   extraction, and are still left to the ECO stage.
