@@ -149,7 +149,7 @@ figures and causes:
   the limit after routing) and gave the ECO stage 30 routing passes a
   round, which routed both levels' ECOs clean in one round (the top's
   with 37 hold cells and hold +8.0 ps at FF). `.ci/run` on a clean clone
-  of 16736e2 with an empty HOME passed 15 of 15 steps in about 18 minutes
+  of 16736e2 with an empty HOME passed 15 of 15 steps in about 11 minutes
   beside layout runs. The release
   run of 1.0.1, one `make signoff` from an empty build folder, has not run
   yet, so the figures above are still those of release 1.0.
