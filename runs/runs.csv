@@ -28,3 +28,7 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 017,rpb_top,3c6dac5,hold (two builds identical; ECO failed),24.3,0.0,0.7,0,193,,,017_rebuild_from_empty.rst
 017,rpb_top,2c060f9,hold (M6 fitted),24.6,0.0,-0.5,0,,,,017_rebuild_from_empty.rst
 018,rpb_slice_eco,16736e2,equiv (two tries open),,,,,,,,018_rev_b_equiv_attempts.rst
+019,rpb_slice,99ea0b9,signoff (release 1.0.1 from empty),40.7,0.0,10.5,0,0,4426,49.1,019_release_1_0_1.rst
+019,rpb_slice_eco,99ea0b9,signoff (equiv open),15.2,0.0,10.8,0,0,4427,,019_release_1_0_1.rst
+019,rpb_top,99ea0b9,signoff (release 1.0.1 from empty),29.8,0.0,0.74,0,0,4302,,019_release_1_0_1.rst
+019,rpb_top_eco,99ea0b9,signoff (levels open),29.8,0.0,0.74,0,0,4302,,019_release_1_0_1.rst

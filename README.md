@@ -25,36 +25,37 @@ rests on typical-only Liberty and is an estimate too.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput, window 96, syndromes at 180 cycles | 136 GB/s | 136 GB/s | 016 (sign-off bench `workload`) | 1720716 |
-| Setup at SS, slice, routed | WNS >= 0 | +36.8 ps (revision B +15.1 ps) | 016 | 1720716 |
-| Hold, slice, routed | WNS >= 0 at every corner, 6 ps kept for flat timing | +11.7 ps at FF (revision B +11.1 ps) | 016 | 1720716 |
-| Setup at SS, top, routed | WNS >= 0 | +29.6 ps (revision B block the same) | 016 | 1720716 |
-| Hold, top, routed | WNS >= 0 | +0.25 ps at SS (`scan_in[6]` under the scan ports' functional budget), +4.4 ps at FF; revision B block the same | 016 | 1720716 |
-| Flat timing, both netlists | setup and hold met | met in both modes at SS and FF: func SS setup +22.0 ps, FF hold +8.1 ps (revision B +18.0 ps, +8.1 ps) | 016 | 1720716 |
+| Throughput, window 96, syndromes at 180 cycles | 136 GB/s | 136 GB/s | 019 (sign-off bench `workload`) | 99ea0b9 |
+| Setup at SS, slice, routed | WNS >= 0 | +40.7 ps (revision B +15.2 ps); release 1.0: +36.8 ps | 019 | 99ea0b9 |
+| Hold, slice, routed | WNS >= 0 at every corner, 6 ps kept for flat timing | +10.5 ps at FF (revision B +10.8 ps); release 1.0: +11.7 ps | 019 | 99ea0b9 |
+| Setup at SS, top, routed | WNS >= 0 | +29.8 ps (revision B block the same); release 1.0: +29.6 ps | 019 | 99ea0b9 |
+| Hold, top, routed | WNS >= 0 | +0.74 ps at SS (`scan_in[6]` under the scan ports' functional budget), +4.6 ps at FF; revision B block the same; release 1.0: +0.25 and +4.4 ps | 019 | 99ea0b9 |
+| Flat timing, both netlists | setup and hold met | met in both modes at SS and FF: func SS setup +16.8 ps, FF hold +6.7 ps (revision B +17.7 ps, +7.2 ps) | 019 | 99ea0b9 |
 | Slice size | 25,000 cells | 20,542 logic cells at synthesis (sign-off count), ENTRIES = 128 | 012 | ffb70ef |
 | Top size | 14,000 cells | 17,007 logic cells at synthesis (21% over) | 013 | 984cbdc |
-| SLVT share | at most 32% | slice 8.4%, top 6.1% (both revisions) | 016 (`make check-targets`) | 1720716 |
-| Partition utilization | 48 +- 1.5% | 49.1% | 016 (`make check-targets`) | 1720716 |
+| SLVT share | at most 32% | slice 8.4%, top 6.1% (both revisions) | 019 (`make check-targets`) | 99ea0b9 |
+| Partition utilization | 48 +- 1.5% | 49.1% | 019 (`make check-targets`) | 99ea0b9 |
 | Slice outline | about 1:1.5, at most 16,900 um2 | 106.488 x 158.490 um, 16,877 um2 | 012 | ffb70ef |
 | Block outline | about 2:1, at most 109,500 um2 | 464.616 x 231.390 um, 107,507 um2 | 013 | 984cbdc |
-| Channels between slices | at most 12 um | 11.448 um | 016 (`make check-targets`) | 1720716 |
-| Top register skew, SS, routed | about 60 ps | 55.9 ps; slices' sink means 3.4 to 27.9 ps after the top's mean | 016 (tree of 014) | 1720716 |
-| Top hold cells | a few hundred | 3,047 HB4 cells and one ECO BUFx2 (pending row clock_tree, three attempts missed) | 016 (`make cell-count`) | 1720716 |
+| Channels between slices | at most 12 um | 11.448 um | 019 (`make check-targets`) | 99ea0b9 |
+| Top register skew, SS, routed | about 60 ps | 56.0 ps; slices' sink means 3.6 to 27.8 ps after the top's mean | 019 (`make clock-report`) | 99ea0b9 |
+| Top hold cells | a few hundred | 3,034, one of them the ECO stage's BUFx2 (pending row clock_tree, three attempts missed) | 019 (`make cell-count`) | 99ea0b9 |
 | Clock slew | at most 60 ps | slice 29.9 ps, top 42.1 ps | 012, 013 | 984cbdc |
 | Replay latency, syndrome pins to first beat | at most 7 cycles | 6 to 7 over 97 checked replays | 012 (sign-off bench `replay`) | ffb70ef |
 | Coverage, lines / branches | at least 90% | slice 100% / 98.3%, top 100% / 98.2% | 012, 013 | 984cbdc |
 | Mutants caught, all / control | 85% / 70% | slice 30 of 30 / 19 of 20, top 28 of 30 / 20 of 20 | 012, 013 | 984cbdc |
-| Power, TT, workload | reported | slice 47.2 mW, block 215.4 mW (revision B 215.5 mW) | 016 | 1720716 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.742%, top 0.400% on VDD (1.142%), 1.146% on VSS; revision B 1.143% and 1.147% | 016 (`make check-targets`) | 1720716 |
-| Slice, whole sign-off | every check | SIGNOFF PASS, 29 checks | 016 | 1720716 |
-| Top, whole sign-off | every check | SIGNOFF PASS, 29 checks | 016 | 1720716 |
-| Revision B slice, whole sign-off | every check | SIGNOFF OPEN, not signed off: equiv leaves one register undecided by the tool (pending `tool:` row); 28 checks pass | 016 | 1720716 |
-| Revision B block, whole sign-off | every check | SIGNOFF OPEN, not signed off: levels reads the slice's open run; 28 checks pass | 016 | 1720716 |
-| ECO cells added and moved | at most 150 | 5 added, 0 moved, 16 nets rerouted (014); sign-off's goal met with 5 | 016 | 1720716 |
-| Top ECO stage | no pin over the slew limit | 12 slew buffers and one hold cell, 21 nets rerouted in one round of 36.3 minutes, 0 violations | 015 | 586685d |
-| Throughput, revision B, 0.54% of bursts corrected twice or more | reported | 134.61 GB/s | 016 (sign-off bench `workload`) | 1720716 |
-| Block placed cells | 114,000 | 151,660 standard cells and 26 SRAMs: 4 x 31,246 in the slices and 26,676 in the top; of these 31,972 hold cells (7,231 a slice, 3,048 in the top) and 7,585 repair buffers (1,566 a slice, 1,321 in the top), 112,103 without them; revision B 151,680 | 016 (`make cell-count`) | 1720716 |
+| Power, TT, workload | reported | slice 47.2 mW, block 215.4 mW (revision B 215.5 mW) | 019 | 99ea0b9 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.742%, top 0.400% on VDD (1.142%), 1.146% on VSS; revision B 1.143% and 1.147% | 019 (`make check-targets`) | 99ea0b9 |
+| Slice, whole sign-off | every check | SIGNOFF PASS, 29 checks, built from an empty folder | 019 | 99ea0b9 |
+| Top, whole sign-off | every check | SIGNOFF PASS, 29 checks, built from an empty folder | 019 | 99ea0b9 |
+| Revision B slice, whole sign-off | every check | SIGNOFF OPEN, not signed off: equiv leaves one register undecided by the tool (pending `tool:` row); 28 checks pass | 019 | 99ea0b9 |
+| Revision B block, whole sign-off | every check | SIGNOFF OPEN, not signed off: levels reads the slice's open run; 28 checks pass | 019 | 99ea0b9 |
+| ECO cells added and moved | at most 150 | 5 added, 0 moved, 16 nets rerouted clean in one round; sign-off's goal met with 5 | 019 | 99ea0b9 |
+| Top ECO stage | no pin over the slew limit | no pin over it before the stage (44.1 ps of slew slack); one hold cell, 2 nets rerouted in one round of 14.2 minutes, 0 violations | 019 | 99ea0b9 |
+| Throughput, revision B, 0.54% of bursts corrected twice or more | reported | 134.61 GB/s | 019 (sign-off bench `workload`) | 99ea0b9 |
+| Block placed cells | 114,000 | 151,661 standard cells and 26 SRAMs: 4 x 31,246 in the slices and 26,677 in the top; of these 31,958 hold cells (7,231 a slice, 3,034 in the top) and 7,600 repair buffers (1,566 a slice, 1,336 in the top), 112,103 without them; revision B 151,681 | 019 (`make cell-count`) | 99ea0b9 |
 | CI time | about 20 minutes | 15 of 15 steps in about 18 minutes on a clean clone, empty HOME, idle machine | CI run at 9f5b243 | 9f5b243 |
+| `make signoff` from an empty build folder | both levels and revision B, every own check | 2 h 52 min on 15 cores: 24 passed, 2 open (revision B, the `tool:` row), 0 failed | 019 | 99ea0b9 |
 
 ## Status
 
@@ -63,7 +64,7 @@ Closed: the specification, interface and review table; the two Murphi models
 whose twelve runs pass on both levels; constraints by mode; both levels
 from synthesis to GDS through scan stitching, clock trees, routing, a timing
 ECO stage and finish; the slice's views; `make signoff`, which ran on
-both levels from a clean checkout (runs 010 and 016); coverage in CI.
+both levels from a clean checkout (runs 010, 016 and 019, the last from an empty build folder); coverage in CI.
 
 RTL freeze is declared at commit c09a13f (the RTL last changed in e9b297d):
 from here on an RTL change needs a reason from a report, a review or a
@@ -100,15 +101,37 @@ handoff` pass for both revisions.
 
 **Release 1.0 is commit 1720716**, the commit of run 016: revision A
 signed off at both levels, revision B delivered with its sign-off open on
-one tool limit, as listed below.
+one tool limit. Release 1.0 did not rebuild from an empty build folder:
+it was signed off on the layouts of runs 014 and 015, and a `make signoff`
+at 538ff7f on an empty folder failed in the top's cell ECO stage (201
+routing markers). Run 017 found why builds did not repeat (scan
+stitching removed tie cells in the order of their handles' memory
+addresses), fixed it, estimated the top's M6 with its fitted capacitance
+and gave the ECO stage 30 routing passes a round.
+
+**Release 1.0.1 is commit 99ea0b9** (tag `release-1.0.1`), signed off by
+run 019: one `make signoff` in a clean clone with `build/` linked to an
+empty folder, on a machine set up anew, built every level from synthesis
+and ended in 2 h 52 min:
+
+    signoff: 24 passed, 2 open (every miss on the pending list), 0 failed
+
+`rpb_slice` and `rpb_top` are SIGNOFF PASS with 29 checks each, and every
+own check passed for both revisions. The slice's files came out byte for
+byte as in run 017's two builds, from synthesis to the views, and the top's tree and hold stages as in a first release run
+of the same morning, which ended with its machine. The top's cell ECO
+stage was left one hold cell and routed it clean in one round. Revision B
+stays as before: delivered, its runs SIGNOFF OPEN on the `tool:` row of
+equiv, which was tried again in this run and left `codeword[68]`
+undecided. The figures in the table above are run 019's.
 
 Open items and weaknesses, the first three in `signoff/pending` with their
 figures and causes:
 
 - Revision B is not signed off. Its slice run is SIGNOFF OPEN: equiv
   leaves one encoder register (`codeword[68]`, which the ECO does not
-  touch) undecided at the tool's conflict limit, in runs 014, 015 and 016
-  with signoff 1.6d (a `tool:` row). The ECO patch generator's own ABC cec
+  touch) undecided at the tool's conflict limit, in runs 014, 015, 016
+  and 019 with signoff 1.6d (a `tool:` row). The ECO patch generator's own ABC cec
   proof over every register and output sink and sign-off's rtl check
   against revision B's RTL stand in. Every other check of the revision B
   slice passes, and the revision B block is SIGNOFF OPEN only because its
@@ -138,21 +161,8 @@ figures and causes:
   registers near the mean.
 - The top logic is 21% over its estimate of 14,000 cells; it is neither
   padded nor cut.
-- Release 1.0 did not rebuild from an empty build folder. It was signed
-  off on the layouts of runs 014 and 015; a `make signoff` at 538ff7f on
-  an empty folder failed in the top's cell ECO stage (201 routing
-  markers). Run 017 found the cause of builds that did not repeat (scan
-  stitching removed tie cells in the order of their handles' memory
-  addresses) and fixed it, after which two builds of the slice, and of
-  the top through its hold stage, gave byte-identical databases. It also
-  moved the top's slew repair onto M6's extracted capacitance (no pin over
-  the limit after routing) and gave the ECO stage 30 routing passes a
-  round, which routed both levels' ECOs clean in one round (the top's
-  with 37 hold cells and hold +8.0 ps at FF). `.ci/run` on a clean clone
-  of 16736e2 with an empty HOME passed 15 of 15 steps in about 11 minutes
-  beside layout runs. The release
-  run of 1.0.1, one `make signoff` from an empty build folder, has not run
-  yet, so the figures above are still those of release 1.0.
+- `.ci/run` on a clean clone of 16736e2 with an empty HOME passed 15 of
+  15 steps in about 11 minutes beside layout runs.
 - The top's hold cells at slice 3's inputs (37 in run 017) are left to the
   ECO stage, because the global routes' estimate puts the top's register
   tree 16 to 24 ps later at FF than its extraction (run 017).
@@ -174,7 +184,7 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make ci` | the test command: lock, design, bench, coverage and mutants of both levels, revision B's lock, design and bench on both levels with the ECO patch generator's bad inputs, side by side with the slice's placement, early sign-off of the placed slice and of the top's synthesized netlist, floorplan checks of the placed slice and of the top's floorplan, and the bad-case sets (17 minutes on 15 cores at be865ba) |
 | `make top-place`, `make top-check`, `make top-check-cases` | the top's placement and the floorplan checks that judge placed cells, which `make signoff` runs |
 | `make slice-place` | the slice through placement, into `build/` |
-| `make signoff` | both levels from synthesis to GDS, revision B's ECO on the routed slice, the sign-off runs of both levels of both revisions with `--record` (figures in `runs/signoff.csv`), the own checks of both revisions and `make handoff`; outside CI, 2 h 14 min on 15 cores with the layouts current (run 016), about 3.5 hours more from an empty build folder; its last line counts the runs that passed, stayed open and failed |
+| `make signoff` | both levels from synthesis to GDS, revision B's ECO on the routed slice, the sign-off runs of both levels of both revisions with `--record` (figures in `runs/signoff.csv`), the own checks of both revisions and `make handoff`; outside CI, 2 h 52 min on 15 cores from an empty build folder (run 019), 2 h 14 min with the layouts current (run 016); its last line counts the runs that passed, stayed open and failed |
 | `make eco-wires`, `make eco-wires-cases` | the nets that the ECO stage counted as disturbed, compared shape by shape with the database before the stage, on the top and on revision B's slice; the cases compare the rerouted nets, which must differ |
 | `make cell-count` | the placed standard cells of each final database by kind (logic, flops, clock gates, tree, port buffers, repair, hold), into `build/cell_count` |
 | `make slice-picture`, `make top-picture` | the placed and final layout pictures |
