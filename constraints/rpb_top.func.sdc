@@ -60,7 +60,22 @@ set_timing_derate -late  -cell_delay [expr {1.0 + $macro_derate}] $log_sram
 # ----------------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk]
+
+# Sign-off times each corner in a session of its own, where at_mean_arrival
+# takes the register nearest the mean arrival at that corner. The flow's
+# stages from the tree on load SS and FF together, where the same rule
+# would take another register. They name the register of one corner alone
+# in port_reference_pins (flow/lib/clock.tcl), so that the ports read as
+# in sign-off's run of that corner. Sign-off sets no such variable.
+set outside_pins {}
+if {[info exists ::port_reference_pins]} {
+  set outside_pins $::port_reference_pins
+}
+if {[dict exists $outside_pins clk]} {
+  set core_outside [list -clock clk -reference_pin [get_pins [dict get $outside_pins clk]]]
+} else {
+  set core_outside [at_mean_arrival clk]
+}
 
 # Controller ingress and ready
 set ctl_inputs [get_ports {ctl_wvalid* ctl_wlast* ctl_wdata* ctl_wcmd*}]
@@ -101,7 +116,11 @@ set_output_delay {*}$core_outside -min 0            [get_ports $core_scan_out]
 # APB clock interface
 # ----------------------------------------------------------------------------
 
-set apb_outside [at_mean_arrival pclk]
+if {[dict exists $outside_pins pclk]} {
+  set apb_outside [list -clock pclk -reference_pin [get_pins [dict get $outside_pins pclk]]]
+} else {
+  set apb_outside [at_mean_arrival pclk]
+}
 set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
 

@@ -830,11 +830,66 @@ capacitance of 0.126 fF/um, which matched the extracted trees of run 013
 (M5's own capacitance made them 30 ps late at SS). The branches, single long
 wires, are estimated with M5, which matched their extraction within 4 ps.
 
-Hold is repaired at FF with the kit's delay cells (HB1 to HB4) at the top
-and with buffers in the slice. Functional paths keep a margin of 8 ps at the
-top and 12 ps in the slice, so that at least 6 ps is left inside a slice at
-sign-off for flat timing. Shift paths run within one level and are repaired
-to 0 ps at the top. At most 32% of cells are SLVT.
+Hold is repaired at FF with the kit's delay cells (HB1 to HB4) on both
+levels. At the top, functional paths keep a margin of 8 ps and shift paths,
+which run within one level, 0 ps. The slice's margins follow the class of
+the path, as derived under "Hold margins by path class" below. At most 32%
+of cells are SLVT.
+
+Hold margins by path class
+--------------------------
+
+A hold margin covers what the timing that repairs a path does not yet see.
+Two such differences were measured on the slice, and one reserve is kept:
+
+* The routing allowance, 8 ps. The route stage repairs hold on the global
+  routes' estimate, and the extracted wires then took up to 8.2 ps from an
+  endpoint: 12.0 ps on the estimate and 3.8 ps extracted at the worst
+  endpoint of the slice built at 3c6dac5 (run 017), 8.0 and 0.2 ps with the
+  margins below (run 020).
+* The agreement of the flow's extraction with sign-off's, 1 ps: the hold
+  stage left 12.0 ps and sign-off read 11.7 ps on the same layout (run 016).
+* The flat-timing reserve, 6 ps, kept at the slice's boundary and judged
+  on the flat timing of both netlists (section "Sign-off", "Own checks"). In flat timing a path inside a slice sees the slice's own
+  tree from the slice's clock pin on, as in the slice's own run, and flat
+  timing read the same worst hold inside the slices as the slice's run did
+  (11.7 ps at FF in run 016). A path across the boundary runs between two
+  trees, and the top's branch, its derate and the views' arcs come in.
+
+The classes and their margins, on the estimates of the tree and route
+stages and on the extracted wires of the hold and ECO stages:
+
+==============================================  ==========  =========
+Class                                           Estimates   Extracted
+==============================================  ==========  =========
+Inside the slice: register to register          8 ps        1 ps
+Shift hops, ``QN`` to the next ``SI``           8 ps        1 ps
+Register to SRAM pin (the SRAMs' 50 ps hold)    8 ps        1 ps
+Port paths, ``scan_in`` and ``scan_out`` too    14 ps       7 ps
+==============================================  ==========  =========
+
+The repair stages repair every path to the internal margin in one pass,
+and the port paths to theirs by lowering the ports' minimum external delays
+by the difference, 6 ps, while they repair (``port_hold_extra`` of the
+slice's SDC, which sign-off leaves at its budget of 0). Their reports read
+the ports at their own budgets. The port budgets count from the register
+nearest the mean clock arrival at FF alone, the register that sign-off's
+FF run takes; with SS and FF loaded together the rule picked another one,
+0.7 ps away in hold at the worst input (run 020). The top's port hold
+bound at SS in release 1.0 (``scan_in[6]``) and at FF elsewhere, so the
+top's repairs take the SS register and then the FF register for ``clk``
+and ``pclk``. The hold and ECO stages of both levels report each corner's
+worst port hold with that corner's register (``6_hold_ports.txt``,
+``6_eco_ports.txt``), which is the figure that sign-off's run of that
+corner reads: on the slice they agreed within 0.1 ps at both corners
+(run 020).
+
+One HB4 cell adds about 45 ps at FF, where a BUFx2 adds 12 ps, so the slice
+repairs with the delay cells, as the top does. With buffers and a 12 ps
+margin on every path, the slice took 7,231 hold cells for 5,572 flops (run
+016), 3,131 of them on shift hops. Shift hops between flops on one leaf of
+the tree share the whole tree and need no cell, so the chains are ordered
+by clock leaf once the tree is built (section "Scan chains").
 
 Budgets
 -------
@@ -947,6 +1002,16 @@ so that both of its ends lie near the north edge, where the scan pins are.
 Each flop takes its ``SI`` from the ``QN`` of the flop before it, so the
 shifted data is inverted at every position.
 
+In the slice, the order within each chain is set again once the clock tree
+is built. A shift hop between two flops on one leaf net of the tree shares
+the whole tree, so its hold check sees neither skew nor derate on the
+tree. Each chain keeps its flops, its first flop and its last, and visits
+the rest leaf by leaf: leaves in the order in which the placed chain first
+reached them, and the flops of a leaf nearest first from the flop before.
+Along the placed chains the leaf changed 3,168 times, along the ordered
+ones 567 times, for 2% more placed wire (run 020). The order is written to
+``reports/5_cts_chains.tsv``, which then replaces the scan stage's table.
+
 Until the chains are stitched, every ``SI`` and the constant ``scan_out``
 bits of the RTL are driven by tie cells. Stitching removes the tie cells that
 are left without a load, and gives each ``scan_in`` port its own port buffer,
@@ -956,7 +1021,8 @@ then repaired with the placement's wire length limit, and the cells are
 legalized.
 
 The order of every chain is written to ``reports/4_scan_chains.tsv`` in the
-level's build folder. Each row gives the chain, the position (0 next to
+level's build folder, and the slice's final order to
+``reports/5_cts_chains.tsv``. Each row gives the chain, the position (0 next to
 ``scan_in``), the instance and the clock. The scan shift simulation of
 section 14.3 reads the chains from this file, which is handed over with the
 netlists.
@@ -997,7 +1063,7 @@ Slice tree
 
 Each slice builds its ``clk`` tree from its clock pin in the middle of the
 north edge, after the scan chains are stitched. The tree builder clusters
-the clock pins of the registers in groups of at most 12 within 25 um and
+the clock pins of the registers in groups of at most 20 within 35 um and
 drives them with ``BUFx4``, ``BUFx8`` and ``BUFx12`` of the LVT flavour,
 with a ``BUFx12`` at the root. The tree's wires are estimated with the resistance
 and capacitance of M5, and the tree is routed on the clock layers of
@@ -1046,13 +1112,14 @@ session.
 Timing repair
 -------------
 
-Once the tree is built, the constraints are read again, because the port
-budgets count from the mean clock arrival at the registers. Timing is then
-repaired with the SS and FF corners loaded, and setup is closed at SS and
-hold at FF. Setup is repaired with a margin of 10 ps. Hold is repaired
-with a margin of 8 ps, with hold buffers limited to 40% of the instances.
-The hold margin keeps the 6 ps that flat timing needs (section 10.1) and
-leaves 2 ps for the change from estimated to routed wires. ``scan_en`` is
+Once the tree is built and its wires estimated, the constraints are read
+again, because the port budgets count from the mean clock arrival at the
+registers; every later stage reads them after its parasitics, as sign-off
+does. Timing is then repaired with the SS and FF corners loaded, and setup
+is closed at SS and hold at FF. Setup is repaired with a margin of 10 ps.
+Hold is repaired to the margins of section "Clock tree and timing
+budgets": 8 ps at the top, and by path class in the slice, with hold
+cells limited to 40% of the instances. ``scan_en`` is
 left free during repair, so that the shift paths from ``QN`` to ``SI`` are
 repaired for hold as well. The cells are then legalized, and the stage's
 reports are taken in the functional mode. The routing stage repeats both
@@ -1099,8 +1166,8 @@ picoseconds at some endpoints; in the first whole slice run this left hold
 at FF 5.8 ps short at one SRAM data input. The stage ``6_hold`` therefore
 extracts the routed wires, reads their parasitics at SS and FF, and mends
 every endpoint whose setup slack is under 0 ps or whose hold slack is under
-the 8 ps margin of the clock stages, with ``scan_en`` free so that shift
-paths are mended too.
+the stage's margin (8 ps at the top; 1 ps inside the slice and 7 ps on its
+port paths), with ``scan_en`` free so that shift paths are mended too.
 
 It does so only by swapping cells on the endpoint's worst path to another
 threshold-voltage flavour: slower flavours (SLVT, then LVT, then RVT) for
@@ -1311,8 +1378,9 @@ report. They are listed below with their make targets.
      - The SLVT share of each level, the slice's utilization, the channels
        between slices and the M7 reservation of the final top, the IR drop
        of each level and of both together per supply net, 4 mW for every
-       SRAM in both configurations, and the slice's hold slack against the
-       6 ps that flat timing needs.
+       SRAM in both configurations, and the hold of the paths across the
+       slice boundary in flat timing, in both modes at SS and FF, against
+       the 6 ps reserve.
 
 The bad inputs of the own checks are kept under ``tests/cases``, and each
 must make its check fail. CI runs them with ``make top-check-cases``,

@@ -20,9 +20,8 @@ set eco_edit_script     flow/rpb_slice/eco.tcl
 set eco_room_registers  {u_replay_buffer.east_row_q*}
 set eco_room_margin     10.0
 
-# Hold repair in the ECO stage keeps to the 6 ps that the specification
-# reserves at the slice for flat timing, not the route stage's 12 ps: with
-# 12 ps it adds cells at revision A endpoints that sign-off already passes
-# (9.0 to 11.4 ps of hold slack), and those cells stack beside existing
-# hold cells, where the ECO's detailed routing left an M2 short.
-set eco_hold_margin     6
+# Hold repair in the ECO stage keeps revision A's margins by path class:
+# 1 ps inside the slice and 7 ps on the port paths, which keep the 6 ps
+# that the specification reserves for flat timing. Revision A's hold stage
+# left every path at those margins, so cells go only where the patch
+# changed a path.

@@ -245,7 +245,7 @@ rev-b-flat-sta: $(REV_B_SLICE)/7_final.v $(REV_B_SLICE)/7_final.spef
 # The targets of revision B read its two sign-off runs (make rev-b-signoff,
 # rev-b-signoff-top)
 rev-b-targets:
-	$(TARGETS) --rpb-slice-db $(REV_B_SLICE)/7_final.odb \
+	$(TARGETS) --rpb-slice-db $(REV_B_SLICE)/7_final.odb --flat-table $(REV_B_BUILD)/flat_sta/flat_sta.tsv \
 	  --rpb-slice-report $(REV_B_BUILD)/signoff_slice/report.json --rpb-slice-config signoff/rpb_slice_eco.toml \
 	  --rpb-top-report $(REV_B_BUILD)/signoff_top/report.json --rpb-top-config signoff/rpb_top_eco.toml
 

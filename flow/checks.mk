@@ -8,7 +8,7 @@ SCAN_SHIFT          := python3 scripts/scan_shift.py
 RESET_XCHECK        := python3 scripts/reset_xcheck.py
 
 CHECK_SLICE_NETLIST ?= build/rpb_slice/7_final.v
-CHECK_SLICE_CHAINS  ?= build/rpb_slice/reports/4_scan_chains.tsv
+CHECK_SLICE_CHAINS  ?= build/rpb_slice/reports/5_cts_chains.tsv
 CHECK_TOP_NETLIST   ?= build/rpb_top/7_final.v
 CHECK_TOP_CHAINS    ?= build/rpb_top/reports/4_scan_chains.tsv
 

@@ -11,8 +11,8 @@ PIN_ORDER    := openroad -python -exit scripts/pin_order.py
 # Its ECO adds no flop, so the slice keeps revision A's chains.
 HANDOFF_SLICE_rev_a  := $(SLICE_BUILD)
 HANDOFF_SLICE_rev_b  := $(REV_B_SLICE)
-HANDOFF_CHAINS_rev_a := $(SLICE_BUILD)/reports/4_scan_chains.tsv
-HANDOFF_CHAINS_rev_b := $(SLICE_BUILD)/reports/4_scan_chains.tsv
+HANDOFF_CHAINS_rev_a := $(SLICE_BUILD)/reports/5_cts_chains.tsv
+HANDOFF_CHAINS_rev_b := $(SLICE_BUILD)/reports/5_cts_chains.tsv
 
 .PHONY: handoff handoff-cases rev-b-block-gds
 handoff: $(foreach rev,$(HANDOFF_REVS),$(HANDOFF_DIR)/$(rev)/MANIFEST.sha256)

@@ -32,3 +32,7 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 019,rpb_slice_eco,99ea0b9,signoff (equiv open),15.2,0.0,10.8,0,0,4427,,019_release_1_0_1.rst
 019,rpb_top,99ea0b9,signoff (release 1.0.1 from empty),29.8,0.0,0.74,0,0,4302,,019_release_1_0_1.rst
 019,rpb_top_eco,99ea0b9,signoff (levels open),29.8,0.0,0.74,0,0,4302,,019_release_1_0_1.rst
+020,rpb_slice,7a918ed,tree (margins by class; 1521 hold cells),,,,,,,,020_slice_hold_by_class.rst
+020,rpb_slice,7a918ed,signoff (hold by class),18.8,0.0,1.2,0,0,4036,46.7,020_slice_hold_by_class.rst
+021,rpb_top,7a918ed,signoff (levels read the failed slice run),34.6,0.0,8.0,0,0,4315,,021_top_on_recovered_slice.rst
+021,rpb_slice_eco,7a918ed,signoff (equiv decided),16.8,0.0,0.6,0,0,4036,46.7,021_top_on_recovered_slice.rst

@@ -10,18 +10,18 @@ rpb_slice,bench_reset_to_accept,199
 rpb_slice,bench_same_cycle_done,4
 rpb_slice,bench_storm_records_read,256
 rpb_slice,bench_timeout_boundary,-1
-rpb_slice,cell_area_um2,4426.25
+rpb_slice,cell_area_um2,4035.53
 rpb_slice,core_area_um2,16309.6
 rpb_slice,die_area_um2,16877.3
 rpb_slice,excepted_endpoints,0
 rpb_slice,exceptions,2
-rpb_slice,hold_slack_ns,0.010547
+rpb_slice,hold_slack_ns,0.001199
 rpb_slice,period_ns,0.941
-rpb_slice,power_mw,47.1593
-rpb_slice,setup_slack_ns,0.040687
+rpb_slice,power_mw,46.6347
+rpb_slice,setup_slack_ns,0.018771
 rpb_slice,synth_cells,22364
 rpb_slice,timed_endpoints,24196
-rpb_slice,wire_length_um,210582
+rpb_slice,wire_length_um,206588
 rpb_slice_eco,bench_cycles,14334
 rpb_slice_eco,bench_gbps,136
 rpb_slice_eco,bench_gbps_rev_b,134.61
@@ -35,19 +35,19 @@ rpb_slice_eco,bench_same_cycle_done,4
 rpb_slice_eco,bench_share_rev_b_pct,0.54
 rpb_slice_eco,bench_storm_records_read,256
 rpb_slice_eco,bench_timeout_boundary,-1
-rpb_slice_eco,cell_area_um2,4426.66
+rpb_slice_eco,cell_area_um2,4036.11
 rpb_slice_eco,core_area_um2,16309.6
 rpb_slice_eco,die_area_um2,16877.3
-rpb_slice_eco,eco_cells_added_and_moved,5
+rpb_slice_eco,eco_cells_added_and_moved,7
 rpb_slice_eco,excepted_endpoints,0
 rpb_slice_eco,exceptions,2
-rpb_slice_eco,hold_slack_ns,0.010821
+rpb_slice_eco,hold_slack_ns,0.000609
 rpb_slice_eco,period_ns,0.941
-rpb_slice_eco,power_mw,47.2296
-rpb_slice_eco,setup_slack_ns,0.015181
+rpb_slice_eco,power_mw,46.7147
+rpb_slice_eco,setup_slack_ns,0.016797
 rpb_slice_eco,synth_cells,22432
 rpb_slice_eco,timed_endpoints,24196
-rpb_slice_eco,wire_length_um,210928
+rpb_slice_eco,wire_length_um,206934
 rpb_top,bench_cycles,4493
 rpb_top,bench_gbps,136
 rpb_top,bench_log_dropped,0

@@ -280,13 +280,43 @@ def check_macro_power(inputs):
 
 
 def check_hold_margin(inputs):
-    path, report = inputs.report("rpb_slice")
-    hold = report.get("figures", {}).get("hold_slack_ns")
-    if not isinstance(hold, (int, float)):
-        raise CannotRun(f"{path} has no figure hold_slack_ns")
-    summary = f"slice hold {1e3 * hold:.1f} ps, at least {1e3 * SLICE_HOLD_MIN_NS:.0f} ps"
-    faults = [f"slice hold slack {1e3 * hold:.1f} ps leaves under {1e3 * SLICE_HOLD_MIN_NS:.0f} ps for flat timing"] \
-        if hold < SLICE_HOLD_MIN_NS else []
+    """Hold at the slice's boundary in flat timing: every row of the flat
+    table, each mode and corner, keeps the reserve on the paths between the
+    top's logic and the slices' ports. Paths inside a slice see the same
+    tree flat as alone and are judged by the slice's own sign-off."""
+    path = inputs.arguments.flat_table
+    if not os.path.exists(path):
+        raise CannotRun(f"{path} does not exist")
+    with open(path) as stream:
+        lines = [line.rstrip("\n").split("\t") for line in stream if line.strip()]
+    if not lines or "boundary_hold" not in lines[0] or "mode" not in lines[0] or "corner" not in lines[0]:
+        raise CannotRun(f"{path} has no header with mode, corner and boundary_hold")
+    header = lines[0]
+    rows = lines[1:]
+    if not rows:
+        raise CannotRun(f"{path} has no rows")
+    parts = []
+    faults = []
+    for row in rows:
+        if len(row) != len(header):
+            raise CannotRun(f"{path}: unparsed line {' '.join(row)}")
+        fields = dict(zip(header, row))
+        label = f"{fields['mode']} {fields['corner']}"
+        try:
+            hold = float(fields["boundary_hold"])
+        except ValueError:
+            raise CannotRun(f"{path}: {label} has no boundary hold ({fields['boundary_hold']})")
+        if hold != hold or hold in (float("inf"), float("-inf")):
+            raise CannotRun(f"{path}: {label} times no boundary path ({fields['boundary_hold']})")
+        parts.append(f"{label} {hold:.1f}")
+        if hold < 1e3 * SLICE_HOLD_MIN_NS:
+            faults.append(f"{label}: boundary hold {hold:.1f} ps in flat timing leaves under "
+                          f"{1e3 * SLICE_HOLD_MIN_NS:.0f} ps")
+    modes = {dict(zip(header, row))["mode"] for row in rows}
+    for mode in ("func", "shift"):
+        if mode not in modes:
+            raise CannotRun(f"{path} has no row of mode {mode}")
+    summary = f"boundary hold in flat timing {', '.join(parts)} ps, at least {1e3 * SLICE_HOLD_MIN_NS:.0f} ps"
     return summary, faults
 
 
@@ -314,6 +344,7 @@ def main():
     parser.add_argument("--rpb-top-report", dest="rpb_top_report", default="build/signoff/rpb_top/report.json")
     parser.add_argument("--rpb-slice-config", dest="rpb_slice_config", default="signoff/rpb_slice.toml")
     parser.add_argument("--rpb-top-config", dest="rpb_top_config", default="signoff/rpb_top.toml")
+    parser.add_argument("--flat-table", dest="flat_table", default="build/flat_sta/flat_sta.tsv")
     parser.add_argument("--edit-rpb-slice", dest="edit_rpb_slice", help="Python run on the loaded slice block")
     parser.add_argument("--edit-rpb-top", dest="edit_rpb_top", help="Python run on the loaded top block")
     parser.add_argument("--only", help="run these checks alone, separated by commas")

@@ -19,15 +19,20 @@ suppress_message STA 1111
 set_thread_count $eco_threads
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-read_checked_sdc $design_sdc
-unset_case_analysis [get_ports $place_scan_enable]
-
 # The hold stage extracted the routed wires, and its flavour swaps left
-# every wire as it was.
+# every wire as it was. The SDC follows the parasitics, as in sign-off:
+# its port budgets count from the mean clock arrival on these wires.
 foreach corner $clock_corners {
   read_spef -corner $corner $build/6_hold.spef
 }
+set ::clock_tree_built 1
+read_stage_sdc
+unset_case_analysis [get_ports $place_scan_enable]
+
+# A level with a port margin above its internal one lowers its ports'
+# minimum delays by the difference while it mends hold (flow/lib/clock.tcl).
+set_port_hold_extra [port_hold_extra $eco_hold_margin eco_port_hold_margin]
+unset_case_analysis [get_ports $place_scan_enable]
 
 # ----------------------------------------------------------------------------
 # Figures
@@ -146,32 +151,38 @@ proc remove_hold_cell {name} {
   odb::dbNet_destroy $output
 }
 
-set short {}
-foreach end [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
-    -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
-  lappend short [get_full_name [$end pin]]
-}
+# A level whose ports' hold binds at more than one corner mends hold with
+# each corner's reference registers in turn (flow/lib/clock.tcl).
 set hold_ports {}
-foreach name $short {
-  if {[llength [get_ports -quiet $name]]} {
-    lappend hold_ports $name
-    continue
+foreach corner [reference_corners] {
+  read_reference_sdc $corner $place_scan_enable
+  set short {}
+  foreach end [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
+      -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+    lappend short [get_full_name [$end pin]]
   }
-  set pin [get_pins $name]
-  set before [get_property $pin slack_min]
-  set cells 0
-  while {$cells < $eco_hold_cells_max && [get_property $pin slack_min] < $eco_hold_margin} {
-    set cell [insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin \
-      -buffer_name eco_hold -net_name eco_hold_net]
-    if {[get_property $pin slack_max] < $eco_setup_margin} {
-      remove_hold_cell [get_full_name $cell]
-      break
+  foreach name $short {
+    if {[llength [get_ports -quiet $name]]} {
+      lappend hold_ports $name
+      continue
     }
-    incr cells
+    set pin [get_pins $name]
+    set before [get_property $pin slack_min]
+    set cells 0
+    while {$cells < $eco_hold_cells_max && [get_property $pin slack_min] < $eco_hold_margin} {
+      set cell [insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin \
+        -buffer_name eco_hold -net_name eco_hold_net]
+      if {[get_property $pin slack_max] < $eco_setup_margin} {
+        remove_hold_cell [get_full_name $cell]
+        break
+      }
+      incr cells
+    }
+    puts [format "eco: hold at %s %.1f -> %.1f ps with %d cells" $name $before \
+      [get_property $pin slack_min] $cells]
   }
-  puts [format "eco: hold at %s %.1f -> %.1f ps with %d cells" $name $before \
-    [get_property $pin slack_min] $cells]
 }
+set hold_ports [lsort -unique $hold_ports]
 mark_new_cells hold
 
 # ----------------------------------------------------------------------------
@@ -661,5 +672,8 @@ lappend figures {*}[eco_figures after]
 puts [join $figures \n]
 write_figures
 
+# The reports read the ports at their own budgets, as sign-off does.
+set_port_hold_extra 0
 set_case_analysis 0 [get_ports $place_scan_enable]
 report_clock_stage [report_file 6_eco_timing.txt] $place_report_paths
+report_port_hold [report_file 6_eco_ports.txt] $place_scan_enable

@@ -47,15 +47,21 @@ if {[info exists route_block_views_final]} {
 }
 open_stage $build/6_route.odb $clock_corners
 
-set ::clock_tree_built 1
-read_checked_sdc $design_sdc
-# Shift paths are mended too: scan_en is left free here, as in the stages
-# before, and held at 0 only for the reports.
-unset_case_analysis [get_ports $place_scan_enable]
-
+# The SDC follows the parasitics, as in sign-off: its port budgets count
+# from the mean clock arrival on these wires. Shift paths are mended too:
+# scan_en is left free here, as in the stages before, and held at 0 only
+# for the reports.
 foreach corner $clock_corners {
   read_spef -corner $corner $build/6_hold.spef
 }
+set ::clock_tree_built 1
+read_stage_sdc
+unset_case_analysis [get_ports $place_scan_enable]
+
+# A level with a port margin above its internal one lowers its ports'
+# minimum delays by the difference while it mends hold (flow/lib/clock.tcl).
+set_port_hold_extra [port_hold_extra $hold_margin hold_port_margin]
+unset_case_analysis [get_ports $place_scan_enable]
 
 # Worst slack over both corners: setup binds at SS and hold at FF. It is
 # read from the worst path rather than the timer's running worst slack,
@@ -227,7 +233,13 @@ set figures [list [eco_figures before]]
 puts [lindex $figures end]
 
 set setup_swaps [eco_swap_paths max $hold_setup_margin $hold_margin $hold_rounds]
-set hold_swaps [eco_swap_paths min $hold_margin $hold_setup_margin $hold_rounds]
+# A level whose ports' hold binds at more than one corner mends hold with
+# each corner's reference registers in turn (flow/lib/clock.tcl).
+set hold_swaps 0
+foreach corner [reference_corners] {
+  read_reference_sdc $corner $place_scan_enable
+  incr hold_swaps [eco_swap_paths min $hold_margin $hold_setup_margin $hold_rounds]
+}
 
 lappend figures [eco_figures after]
 lappend figures [format "swaps    setup %d  hold %d" $setup_swaps $hold_swaps]
@@ -238,5 +250,8 @@ close $out
 
 save_stage 6_hold
 
+# The reports read the ports at their own budgets, as sign-off does.
+set_port_hold_extra 0
 set_case_analysis 0 [get_ports $place_scan_enable]
 report_clock_stage [report_file 6_hold_timing.txt] $place_report_paths
+report_port_hold [report_file 6_hold_ports.txt] $place_scan_enable

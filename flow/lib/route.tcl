@@ -43,6 +43,9 @@ if {[info exists route_layer_capacitance]} {
   }
 }
 estimate_parasitics -global_routing
+# The port budgets count from the mean clock arrival on these estimates.
+read_stage_sdc
+unset_case_analysis [get_ports $place_scan_enable]
 repair_design -max_wire_length $place_max_wire_length \
   -slew_margin $design_slew_margin -cap_margin $design_cap_margin
 repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100

@@ -287,3 +287,177 @@ proc stitch_scan_chains {chains_by_clock report band_um buffer_cell} {
     }
   }
 }
+
+# ----------------------------------------------------------------------------
+# Chain order by clock leaf
+# ----------------------------------------------------------------------------
+
+# A shift hop between two flops on one leaf net of the clock tree shares
+# the whole tree up to that net, so its hold check sees no skew and no
+# derate on the tree; a hop between leaves sees both. Once the tree is
+# built, each chain keeps its flops, its first and its last, and visits the
+# rest leaf by leaf: leaves in the order in which the placed chain first
+# reached them, and the flops of a leaf nearest first from the flop before.
+
+# The scan flops whose SI a net reaches, directly or through buffers, and
+# the buffers passed on the way, as {flops buffers}.
+proc scan_loads {net} {
+  set flops {}
+  set buffers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend flops $inst
+      } elseif {[string match BUF* $master]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend buffers $inst
+          lappend nets $out
+        }
+      }
+    }
+  }
+  return [list $flops $buffers]
+}
+
+proc trace_scan_chain {chain} {
+  set net [port_net "scan_in\[$chain\]"]
+  set order {}
+  while {1} {
+    lassign [scan_loads $net] flops
+    if {![llength $flops]} break
+    if {[llength $flops] > 1} {
+      error "scan: chain $chain reaches [llength $flops] scan inputs after [llength $order] flops"
+    }
+    set inst [lindex $flops 0]
+    lappend order $inst
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL" || [llength $order] > 100000} {
+      error "scan: chain $chain ends without an output at [$inst getName]"
+    }
+  }
+  return $order
+}
+
+proc flop_distance {a b} {
+  lassign [flop_center $a] ax ay
+  lassign [flop_center $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Orders the flops of a leaf nearest first from the flop before them
+proc nearest_first {previous flops} {
+  set ordered {}
+  while {[llength $flops]} {
+    set best 0
+    set best_distance ""
+    for {set i 0} {$i < [llength $flops]} {incr i} {
+      set distance [flop_distance $previous [lindex $flops $i]]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $i
+        set best_distance $distance
+      }
+    }
+    set previous [lindex $flops $best]
+    lappend ordered $previous
+    set flops [lreplace $flops $best $best]
+  }
+  return $ordered
+}
+
+proc order_chains_by_leaf {chains_by_clock report} {
+  set block [ord::get_db_block]
+  set out [open $report.tmp w]
+  puts $out "chain\tposition\tinstance\tclock"
+  set before_hops 0
+  set after_hops 0
+  set freed {}
+  dict for {clock indices} $chains_by_clock {
+    foreach chain $indices {
+      set order [trace_scan_chain $chain]
+      set count [llength $order]
+      set first [lindex $order 0]
+      set last [lindex $order end]
+
+      # Leaves by first visit; the last flop's leaf goes last.
+      set leaves {}
+      set previous_leaf ""
+      foreach inst $order {
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {$leaf ne $previous_leaf} { incr before_hops }
+        set previous_leaf $leaf
+        if {$inst eq $last} continue
+        dict lappend leaves $leaf $inst
+      }
+      set last_leaf [[[$last findITerm CLK] getNet] getName]
+      set names [dict keys $leaves]
+      if {[dict exists $leaves $last_leaf]} {
+        set names [concat [lsearch -all -inline -not -exact $names $last_leaf] [list $last_leaf]]
+      }
+      set ordered [list $first]
+      foreach leaf $names {
+        set flops [lsearch -all -inline -not -exact [dict get $leaves $leaf] $first]
+        lappend ordered {*}[nearest_first [lindex $ordered end] $flops]
+      }
+      lappend ordered $last
+      if {[llength $ordered] != $count || [llength [lsort -unique $ordered]] != $count} {
+        error "scan: chain $chain reordered to [llength $ordered] flops from $count"
+      }
+
+      # Every SI after the first takes the QN net of the flop before it.
+      set previous_leaf ""
+      for {set position 0} {$position < $count} {incr position} {
+        set inst [lindex $ordered $position]
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {$leaf ne $previous_leaf} { incr after_hops }
+        set previous_leaf $leaf
+        if {$position > 0} {
+          set si [$inst findITerm SI]
+          set old [$si getNet]
+          set net [[[lindex $ordered [expr {$position - 1}]] findITerm QN] getNet]
+          if {$old ne $net} {
+            $si disconnect
+            $si connect $net
+            lappend freed [$old getName]
+          }
+        }
+        puts $out "$chain\t$position\t[$inst getName]\t$clock"
+      }
+      puts "scan: chain $chain on $clock, $count flops ordered by clock leaf"
+    }
+  }
+  close $out
+  file rename -force $report.tmp $report
+
+  # Buffers that drove only scan inputs are left without loads: removed
+  # in the order of their names, back along each chain of them.
+  set removed 0
+  set nets [lsort -unique $freed]
+  while {[llength $nets]} {
+    set next {}
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} continue
+      set loads 0
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+      }
+      if {$loads || [llength [$net getBTerms]] || $driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      if {$input ne "NULL"} { lappend next [$input getName] }
+    }
+    set nets [lsort -unique $next]
+  }
+  puts "scan: leaf changes along the chains $before_hops before, $after_hops after; $removed unloaded buffers removed"
+}

@@ -83,7 +83,7 @@ $(SLICE_BUILD)/4_scan.odb: $(SLICE_BUILD)/4_scan.stamp | $(SLICE_BUILD)/logs
 # Clock tree
 # ----------------------------------------------------------------------------
 
-$(SLICE_BUILD)/5_cts.stamp: $(SLICE_BUILD)/4_scan.odb flow/rpb_slice/clock.tcl $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/clock.tcl \
+$(SLICE_BUILD)/5_cts.stamp: $(SLICE_BUILD)/4_scan.odb flow/rpb_slice/clock.tcl $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/clock.tcl $(FLOW_LIB)/scan.tcl \
     constraints/rpb_slice.func.sdc $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/checks.tcl \
     $(FLOW_LIB)/reports.tcl FORCE
 	$(call stamp,$(SLICE_SETUP),clock place)

@@ -123,30 +123,51 @@ set scan_band_um               2.16
 # ----------------------------------------------------------------------------
 
 # Tree wires on M5, whose resistance the estimate should use. Timing from
-# here on is repaired at SS for setup and at FF for hold. The hold margin
-# keeps 6 ps for flat timing across the hierarchy, plus 6 ps for routing
-# and extraction: with 8 ps, run 010 left 4.1 ps at sign-off.
+# here on is repaired at SS for setup and at FF for hold, and the port
+# budgets count from the register that FF alone gives, as in sign-off's FF
+# run (run 020).
+#
+# Clusters of up to 20 registers within 35 um: with 12 within 25 um the
+# register tree was one level deeper (path depth 4 to 5 against 3 to 4)
+# and its arrivals at SS spread over 44.5 ps against 31.2 (run 020).
+# Once the tree is built each chain visits its flops leaf by leaf, so
+# that most shift hops share the whole tree: the placed chains changed
+# leaf 3,168 times, the ordered ones 567 (run 020).
+#
+# Hold margins by path class (specification, section "Hold margins by path
+# class"): the routing allowance of 8 ps inside the slice, on shift hops
+# and at the SRAM pins, which see the same tree in flat timing as here, and
+# 6 ps more at the ports for flat timing across the boundary. The kit's
+# delay cells repair hold: one HB4 (about 45 ps at FF) does the work of
+# four BUFx2, which took 7,231 cells in run 016.
 set clock_corners              {SS FF}
+set clock_reference_corner     FF
+set clock_reference_clocks     {clk}
 set clock_wire_layer           M5
 set clock_buffers              {BUFx4 BUFx8 BUFx12}
 set clock_root_buffer          BUFx12
-set clock_cluster_size         12
-set clock_cluster_diameter     25
+set clock_cluster_size         20
+set clock_cluster_diameter     35
+set clock_order_chains         1
 set clock_setup_margin         10
-set clock_hold_margin          12
+set clock_hold_margin          8
+set clock_port_hold_margin     14
 set clock_hold_buffer_percent  40
-set clock_shift_hold_margin    12
-set clock_hold_cells           {}
+set clock_shift_hold_margin    8
+set clock_hold_cells           {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 
 # ----------------------------------------------------------------------------
 # Timing ECO on the routed database
 # ----------------------------------------------------------------------------
 
-# Hold is mended once more on the extracted wires, to the clock stages'
-# margin, which keeps room for flat timing across the hierarchy, and setup
-# wherever the extracted wires missed it. Each round takes every failing
-# endpoint's path once.
-set hold_margin                12
+# Hold is mended once more on the extracted wires by flavour swaps, and
+# setup wherever the extracted wires missed it. On extracted wires the
+# routing allowance is spent: paths inside the slice keep 1 ps, the
+# agreement of the flow's extraction with sign-off's (0.3 ps in run 016),
+# and the port paths 6 ps more for flat timing. Each round takes every
+# failing endpoint's path once.
+set hold_margin                1
+set hold_port_margin           7
 set hold_setup_margin          0
 set hold_rounds                3
 
@@ -155,7 +176,7 @@ set hold_rounds                3
 # ----------------------------------------------------------------------------
 
 # Cells are added on the routed database and only their nets are routed
-# again. Hold is mended to the hold stage's margin by delay cells at the
+# again. Hold is mended to the hold stage's margins by delay cells at the
 # failing pins, at most eco_hold_cells_max a pin and never below the setup
 # margin there. BUFx2 in RVT adds about 11 ps at FF. eco_edit_script names
 # a Tcl edit of the database (a logic change), run ahead of the repairs.
@@ -173,7 +194,8 @@ set hold_rounds                3
 # beside them came out of routing 16.9 ps short of hold (run 017).
 set eco_slew_margin            0
 set eco_cap_margin             0
-set eco_hold_margin            12
+set eco_hold_margin            1
+set eco_port_hold_margin       7
 set eco_setup_margin           0
 set eco_hold_cell              BUFx2_ASAP7_75t_R
 set eco_hold_cells_max         4

@@ -88,7 +88,7 @@ $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/4_scan.stamp | $(TOP_BUILD)/logs
 # ----------------------------------------------------------------------------
 
 $(TOP_BUILD)/5_cts.stamp: $(TOP_BUILD)/4_scan.odb $(SLICE_VIEWS) flow/rpb_top/clock.tcl \
-    $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/clock.tcl constraints/rpb_top.func.sdc $(FLOW_LIB)/session.tcl \
+    $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/clock.tcl $(FLOW_LIB)/scan.tcl constraints/rpb_top.func.sdc $(FLOW_LIB)/session.tcl \
     $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/checks.tcl $(FLOW_LIB)/reports.tcl FORCE
 	$(call stamp,$(TOP_SETUP),clock place)
 

@@ -199,6 +199,14 @@ set scan_band_um               2.16
 # As in the slice, with the routed slice's timing views from here on.
 set clock_block_views_final    1
 set clock_corners              {SS FF}
+
+# The port budgets count from the register nearest the mean arrival, which
+# sign-off takes in each corner's run alone. The ports' hold bound at SS
+# in run 016 (scan_in[6]) and at FF elsewhere, so the repairs take each
+# corner's register in turn (flow/lib/clock.tcl), which the stages' own
+# port reports read as well.
+set clock_reference_corner     {SS FF}
+set clock_reference_clocks     {clk pclk}
 set clock_buffers              {BUFx4 BUFx8 BUFx12}
 set clock_root_buffer          BUFx12
 set clock_cluster_size         12

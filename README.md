@@ -125,6 +125,47 @@ stays as before: delivered, its runs SIGNOFF OPEN on the `tool:` row of
 equiv, which was tried again in this run and left `codeword[68]`
 undecided. The figures in the table above are run 019's.
 
+Since release 1.0.1, main holds the hold recovery of the next release
+(1.1), built and signed off level by level in its own build folder (runs
+020 and 021), not yet in a release run:
+
+- The slice repairs hold by path class (specification, "Hold margins by
+  path class"): 8 ps on the estimates and 1 ps on extracted wires inside
+  the slice and on shift hops, 14 ps and 7 ps at its ports, with the
+  kit's delay cells, chains ordered by clock leaf once the tree is built,
+  and clusters of 20 registers within 35 um. Hold cells 7,231 to 1,629 a
+  slice, standard cells 31,246 to 25,463, utilization 49.1% to 46.7%,
+  setup +40.7 to +18.8 ps, hold +10.5 to +1.2 ps at FF (inside the slice),
+  power 47.16 to 46.63 mW (run 020 against run 019).
+- The repair stages read the port budgets against the register that
+  sign-off takes at each corner; the flow's worst port hold and
+  sign-off's agreed within 0.1 ps at SS and FF on both levels (runs 020
+  and 021), where release 1.0 saw 10 ps against 0.25.
+- The block: 151,661 to 128,664 standard cells, hold cells 31,958 to
+  9,691, power 215.41 to 213.33 mW; top setup +34.6 ps, hold +9.7 ps at
+  SS and +8.0 ps at FF; flat timing met with 25.6 ps of boundary hold
+  (run 021).
+- Not met: the top's hold cells stay in the thousands (3,175), since the
+  slice's insertion delay did not fall (255.6 against 256.5 ps at SS):
+  two delay buffers at the root of its register tree balance it to the
+  gated branches (run 020). The `clock_tree` row names this third kind
+  of attempt.
+- Revision B's ECO on the recovered slice added 7 cells, and its equiv
+  decided every register there (run 021), with the same cone and the same
+  synthesis as in run 019; the `tool:` row stays until a release run
+  decides it.
+
+The sign-off runs of these builds, each whole with `--record` but for
+the top's first run:
+
+    SIGNOFF PASS rpb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS rpb_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL rpb_top (not signed off): 29 passed; failed: levels
+
+The top's `levels` had read the slice's first run, which failed on its
+recorded figures and on a bad input that no longer applied to the
+changed SDC; run again alone after the slice's run above, it passed.
+
 Open items and weaknesses, the first three in `signoff/pending` with their
 figures and causes:
 
@@ -136,29 +177,22 @@ figures and causes:
   against revision B's RTL stand in. Every other check of the revision B
   slice passes, and the revision B block is SIGNOFF OPEN only because its
   levels check reads that slice run.
-- The top's hold cells (3,048 against a few hundred), set by the derate on
-  the clock latency of every input port path. Three attempts missed (runs
-  013 and 014); a shallower slice tree or useful skew for the port
-  registers, each a rebuild from the slice's tree, was not tried.
+- The top's hold cells (3,034 in release 1.0.1, 3,175 on main, against a
+  few hundred), set by the derate on the clock latency of every input port
+  path. Four attempts missed (runs 013, 014 and 021, the last with the
+  shallower slice register tree, which kept the slice's insertion delay);
+  shorter gated branches in the slice's tree or useful skew for the port
+  registers were not tried.
 - The ECO stage's own count of disturbed nets compares wire encodings, not
   shapes, and counts the kept clock nets whose rule it lifts (81 on the
   top, 49 on the slice). `make eco-wires`, written after the release run
   and run on its build, compared those nets shape by shape with the
   databases before the stage and found every shape the same on both
   levels; the stage's count itself still overstates them.
-- The top's hold is +0.25 ps at SS on `scan_in[6]` under the scan ports'
-  functional budget, where the flow's ECO stage saw 10 ps. An input budget
-  counts from the register nearest the mean clock arrival, which the SDC
-  picks in the session that reads it. The ECO stage reads the SDC before
-  the extracted parasitics and with SS and FF loaded, and picks
-  `g_slice_reset[2].copy_q`; read after the parasitics it picks
-  `u_ingress1.port_data_q[150]` (1.9 ps), and sign-off's one-corner
-  session picks `dropped_count[127]` behind a monitor's clock gate
-  (0.25 ps). The reference's early arrival differs by about 10 ps between
-  these registers, and the input path gets no credit for the clock path
-  it shares with the capturing register. Not fixed in release 1.0: the
-  stage would need a hold margin at input ports of the spread among the
-  registers near the mean.
+- Release 1.0.1's top hold is +0.74 ps at SS on `scan_in[6]` (release
+  1.0: +0.25 ps), where its flow's ECO stage, reading SS and FF together,
+  picked another reference register. Fixed on main since (run 021), not in
+  a release yet.
 - The top logic is 21% over its estimate of 14,000 cells; it is neither
   padded nor cut.
 - `.ci/run` on a clean clone of 16736e2 with an empty HOME passed 15 of
