@@ -573,19 +573,37 @@ both revisions (func SS setup +22.0 ps, FF hold +8.1 ps; revision B
 reset check, the clock report, the targets and ``make handoff`` pass for
 both revisions. The items below are open:
 
-* Revision B is not signed off. Its slice sign-off leaves one encoder
-  register undecided in its equivalence proof at the tool's conflict
-  limit, and every other check passes; the ECO's own proof over every
-  register and output and the check against revision B's RTL passed.
-  Revision B's slice and block runs are SIGNOFF OPEN on that item alone
-  (run 016).
-* The top holds 3,048 hold cells, where a few hundred were expected
-  (run 016).
-* The top's thinnest hold, +0.25 ps at SS, is at ``scan_in[6]`` in the
-  functional mode, under the scan ports' budget of 40% of the period. The
-  flow's ECO stage saw 10 ps there, because its session picked another
-  register as the budget's reference, about 10 ps later than sign-off's
-  (run 016).
+* Revision B is not signed off in release 1.0 or 1.0.1. Its slice
+  sign-off leaves one encoder register undecided in its equivalence proof
+  at the tool's conflict limit, and every other check passes; the ECO's
+  own proof over every register and output and the check against
+  revision B's RTL passed. Revision B's slice and block runs are SIGNOFF
+  OPEN on that item alone (runs 016 and 019).
+* The top holds 3,034 hold cells in release 1.0.1, where a few hundred
+  were expected (run 019).
+* The top's thinnest hold in release 1.0.1, +0.74 ps at SS (+0.25 ps in
+  release 1.0), is at ``scan_in[6]`` in the functional mode, under the
+  scan ports' budget of 40% of the period. The flow's ECO stage saw more
+  there, because its session picked another register as the budget's
+  reference than sign-off's (run 016).
+
+Release 1.0.1 (commit 99ea0b9, run 019) was built by one ``make signoff``
+from an empty build folder, with the same verdicts as release 1.0: revision
+A SIGNOFF PASS on both levels, revision B SIGNOFF OPEN on the equivalence
+item, every own check passing. Its figures are in the README.
+
+Taking revision B. The flow on main after release 1.0.1 (commit 6802f2c,
+runs 020 and 021) rebuilt revision A's slice with hold repaired by path
+class and redid revision B's ECO on it: 7 cells added (the patch's 5 and
+2 slew buffers), none moved. On that build revision B's slice and block
+are SIGNOFF PASS, each in one whole run, with equivalence deciding every
+register, and scan shift, the four-state reset check, flat timing, the
+targets and ``make handoff`` pass for it. Revision B's synthesis and the
+cone of the register that stayed undecided are the same as in release
+1.0.1; the proof decided on the new routed netlist, not through a change
+made for it. These figures come from the branch build, not a release run:
+a chip team taking revision B should take it from the release that
+follows, whose release run repeats them from an empty build folder.
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10%
 derate and is an estimate.

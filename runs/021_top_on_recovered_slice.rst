@@ -78,8 +78,7 @@ byte run 019's, and ``scripts/cone_compare.py`` finds the cone of
 fewer). What changed is the rest of the routed netlist (5,602 fewer hold
 cells, other buffers), so the outcome rests on the path that the tool's
 SAT search takes within its 50,000 conflicts, not on a cause that was
-removed. The ``tool:`` row stays in the pending list until a whole run of
-a release decides it.
+removed. A later change of revision A's layout could leave it undecided again.
 
 The slice and revision B's slice were then signed off again, whole and
 with ``--record`` (``build/signoff/rpb_slice``, ``build/rev_b/signoff_slice``),
@@ -93,6 +92,39 @@ and the top's ``levels`` alone (``--only levels``) then read the slice's
 passing run::
 
   PASS  levels       1 of 1 items passed, 16 s
+
+Revision B's block, whole with ``--record`` after ``make rev-b-block-gds``
+(``--out build/rev_b/signoff_top``)::
+
+  SIGNOFF PASS rpb_top_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +34.6 ps, hold +8.0 ps and 213.49 mW. Revision B's own checks
+on this build, each through make::
+
+  rev-b-scan-shift rc=0 20 s
+  rev-b-scan-shift-top rc=0 240 s
+  rev-b-xcheck rc=0 7 s
+  rev-b-xcheck-top rc=0 37 s
+  rev-b-flat-sta rc=0 637 s
+  handoff rc=0 483 s
+  targets: 8 passed, 0 failed          (make rev-b-targets)
+
+and revision A's: ``scan-shift-slice``, ``scan-shift-top``,
+``xcheck-slice``, ``xcheck-top``, ``flat-sta`` and ``clock-report`` passed,
+and ``check_targets.py`` on the top's run above passed 8 of 8 (hold_margin:
+boundary hold in flat timing func SS 54.0, func FF 25.6, shift SS 54.0,
+shift FF 27.9 ps). Revision B's flat timing::
+
+  mode   corner  setup_wns  hold_wns  slice_hold  boundary_setup  boundary_hold
+  func   SS      26.9       12.2      12.2        109.8           55.5
+  func   FF      262.8      1.2       1.2         274.4           27.5
+  shift  SS      728.3      14.3      29.3        4543.0          55.5
+  shift  FF      834.7      8.1       9.3         4710.0          28.3
+
+Revision B's slice and block are therefore signed off on this build, each
+in one whole run, with their own checks passing, and the pending row of
+equiv is removed. The flow's files of this build are those of commit
+6802f2c on main.
 
 3. Revision B's ECO on the recovered slice
 ==========================================

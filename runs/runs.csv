@@ -36,3 +36,5 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 020,rpb_slice,7a918ed,signoff (hold by class),18.8,0.0,1.2,0,0,4036,46.7,020_slice_hold_by_class.rst
 021,rpb_top,7a918ed,signoff (levels read the failed slice run),34.6,0.0,8.0,0,0,4315,,021_top_on_recovered_slice.rst
 021,rpb_slice_eco,7a918ed,signoff (equiv decided),16.8,0.0,0.6,0,0,4036,46.7,021_top_on_recovered_slice.rst
+021,rpb_slice_eco,6802f2c,signoff --record (equiv decided),16.8,0.0,0.6,0,0,4036,46.7,021_top_on_recovered_slice.rst
+021,rpb_top_eco,6802f2c,signoff --record,34.6,0.0,8.0,0,0,4315,,021_top_on_recovered_slice.rst

@@ -85,16 +85,16 @@ rpb_top_eco,bench_same_cycle_done,4
 rpb_top_eco,bench_share_rev_b_pct,0.54
 rpb_top_eco,bench_storm_records_read,256
 rpb_top_eco,bench_timeout_boundary,-1
-rpb_top_eco,cell_area_um2,4301.51
+rpb_top_eco,cell_area_um2,4315.29
 rpb_top_eco,core_area_um2,106259
 rpb_top_eco,die_area_um2,107507
 rpb_top_eco,excepted_endpoints,448
 rpb_top_eco,exceptions,17
-rpb_top_eco,hold_slack_ns,0.000743
+rpb_top_eco,hold_slack_ns,0.00803
 rpb_top_eco,max_delays_ns,10.941
 rpb_top_eco,period_ns,0.941
-rpb_top_eco,power_mw,215.518
-rpb_top_eco,setup_slack_ns,0.029783
+rpb_top_eco,power_mw,213.488
+rpb_top_eco,setup_slack_ns,0.034565
 rpb_top_eco,synth_cells,17855
 rpb_top_eco,timed_endpoints,34286
-rpb_top_eco,wire_length_um,328189
+rpb_top_eco,wire_length_um,329926

@@ -48,8 +48,8 @@ rests on typical-only Liberty and is an estimate too.
 | Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.742%, top 0.400% on VDD (1.142%), 1.146% on VSS; revision B 1.143% and 1.147% | 019 (`make check-targets`) | 99ea0b9 |
 | Slice, whole sign-off | every check | SIGNOFF PASS, 29 checks, built from an empty folder | 019 | 99ea0b9 |
 | Top, whole sign-off | every check | SIGNOFF PASS, 29 checks, built from an empty folder | 019 | 99ea0b9 |
-| Revision B slice, whole sign-off | every check | SIGNOFF OPEN, not signed off: equiv leaves one register undecided by the tool (pending `tool:` row); 28 checks pass | 019 | 99ea0b9 |
-| Revision B block, whole sign-off | every check | SIGNOFF OPEN, not signed off: levels reads the slice's open run; 28 checks pass | 019 | 99ea0b9 |
+| Revision B slice, whole sign-off | every check | release 1.0.1: SIGNOFF OPEN, not signed off: equiv leaves one register undecided by the tool (its `tool:` row); 28 checks pass. On main: SIGNOFF PASS, 29 checks (run 021, 6802f2c) | 019, 021 | 99ea0b9, 6802f2c |
+| Revision B block, whole sign-off | every check | release 1.0.1: SIGNOFF OPEN, not signed off: levels reads the slice's open run; 28 checks pass. On main: SIGNOFF PASS, 29 checks (run 021, 6802f2c) | 019, 021 | 99ea0b9, 6802f2c |
 | ECO cells added and moved | at most 150 | 5 added, 0 moved, 16 nets rerouted clean in one round; sign-off's goal met with 5 | 019 | 99ea0b9 |
 | Top ECO stage | no pin over the slew limit | no pin over it before the stage (44.1 ps of slew slack); one hold cell, 2 nets rerouted in one round of 14.2 minutes, 0 violations | 019 | 99ea0b9 |
 | Throughput, revision B, 0.54% of bursts corrected twice or more | reported | 134.61 GB/s | 019 (sign-off bench `workload`) | 99ea0b9 |
@@ -150,10 +150,14 @@ Since release 1.0.1, main holds the hold recovery of the next release
   two delay buffers at the root of its register tree balance it to the
   gated branches (run 020). The `clock_tree` row names this third kind
   of attempt.
-- Revision B's ECO on the recovered slice added 7 cells, and its equiv
-  decided every register there (run 021), with the same cone and the same
-  synthesis as in run 019; the `tool:` row stays until a release run
-  decides it.
+- Revision B's ECO on the recovered slice added 7 cells and moved none.
+  Its equiv decided every register there, with the same synthesis and the
+  same cone of `codeword[68]` as in run 019, and revision B's slice and
+  block are SIGNOFF PASS, each in one whole run with `--record`, with scan
+  shift, four-state reset, flat timing, the targets and `make handoff`
+  passing (run 021). The equiv `tool:` row is removed from the pending
+  list. The proof decided on the new routed netlist, not through a change
+  made for it.
 
 The sign-off runs of these builds, each whole with `--record` but for
 the top's first run:
@@ -161,22 +165,20 @@ the top's first run:
     SIGNOFF PASS rpb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
     SIGNOFF PASS rpb_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF FAIL rpb_top (not signed off): 29 passed; failed: levels
+    SIGNOFF PASS rpb_top_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The top's `levels` had read the slice's first run, which failed on its
 recorded figures and on a bad input that no longer applied to the
 changed SDC; run again alone after the slice's run above, it passed.
 
-Open items and weaknesses, the first three in `signoff/pending` with their
-figures and causes:
+Open items and weaknesses, the two in `signoff/pending` (`clock_tree`,
+`eco_stage`) with their figures and causes:
 
-- Revision B is not signed off. Its slice run is SIGNOFF OPEN: equiv
-  leaves one encoder register (`codeword[68]`, which the ECO does not
-  touch) undecided at the tool's conflict limit, in runs 014, 015, 016
-  and 019 with signoff 1.6d (a `tool:` row). The ECO patch generator's own ABC cec
-  proof over every register and output sink and sign-off's rtl check
-  against revision B's RTL stand in. Every other check of the revision B
-  slice passes, and the revision B block is SIGNOFF OPEN only because its
-  levels check reads that slice run.
+- Revision B is not signed off in release 1.0.1: its slice run is SIGNOFF
+  OPEN because equiv leaves one encoder register (`codeword[68]`, which
+  the ECO does not touch) undecided at the tool's conflict limit, in runs
+  014, 015, 016 and 019 with signoff 1.6d. On main it passes (run 021,
+  above); a release run has not yet repeated that.
 - The top's hold cells (3,034 in release 1.0.1, 3,175 on main, against a
   few hundred), set by the derate on the clock latency of every input port
   path. Four attempts missed (runs 013, 014 and 021, the last with the
@@ -200,9 +202,11 @@ figures and causes:
 - The top's hold cells at slice 3's inputs (37 in run 017) are left to the
   ECO stage, because the global routes' estimate puts the top's register
   tree 16 to 24 ps later at FF than its extraction (run 017).
-- Revision B's equiv: two tries of run 018 from the cause (ABC's
-  tie-breaks follow the order of the whole netlist) missed, as listed in
-  the pending row.
+- Revision B's equiv on main decides on a routed netlist whose encoder
+  cone is built as before (run 018: 81 of the check bits' 800 XOR nodes
+  shared with revision A's synthesis), so it rests on the tool's search
+  within its 50,000 conflicts; a later change of revision A's layout can
+  leave it undecided again. Two tries of run 018 from that cause missed.
 
 <img src="doc/images/rpb_slice_route.png" width="200" alt="rpb_slice routed: SRAM columns on both sides, logic in the central channel">
 
