@@ -93,6 +93,13 @@ passing run::
 
   PASS  levels       1 of 1 items passed, 16 s
 
+The top was then signed off again, whole with ``--record``
+(``build/signoff/rpb_top``), after revision B's runs::
+
+  SIGNOFF PASS rpb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +34.6 ps, hold +8.0 ps and 213.33 mW, as in its first run.
+
 Revision B's block, whole with ``--record`` after ``make rev-b-block-gds``
 (``--out build/rev_b/signoff_top``)::
 

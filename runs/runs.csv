@@ -38,3 +38,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 021,rpb_slice_eco,7a918ed,signoff (equiv decided),16.8,0.0,0.6,0,0,4036,46.7,021_top_on_recovered_slice.rst
 021,rpb_slice_eco,6802f2c,signoff --record (equiv decided),16.8,0.0,0.6,0,0,4036,46.7,021_top_on_recovered_slice.rst
 021,rpb_top_eco,6802f2c,signoff --record,34.6,0.0,8.0,0,0,4315,,021_top_on_recovered_slice.rst
+021,rpb_top,6802f2c,signoff --record,34.6,0.0,8.0,0,0,4315,,021_top_on_recovered_slice.rst

@@ -59,19 +59,19 @@ rpb_top,bench_reset_to_accept,199
 rpb_top,bench_same_cycle_done,4
 rpb_top,bench_storm_records_read,256
 rpb_top,bench_timeout_boundary,-1
-rpb_top,cell_area_um2,4301.51
+rpb_top,cell_area_um2,4315.29
 rpb_top,core_area_um2,106259
 rpb_top,die_area_um2,107507
 rpb_top,excepted_endpoints,448
 rpb_top,exceptions,17
-rpb_top,hold_slack_ns,0.000743
+rpb_top,hold_slack_ns,0.00803
 rpb_top,max_delays_ns,10.941
 rpb_top,period_ns,0.941
-rpb_top,power_mw,215.407
-rpb_top,setup_slack_ns,0.029783
+rpb_top,power_mw,213.334
+rpb_top,setup_slack_ns,0.034565
 rpb_top,synth_cells,17855
 rpb_top,timed_endpoints,34286
-rpb_top,wire_length_um,328189
+rpb_top,wire_length_um,329926
 rpb_top_eco,bench_cycles,14334
 rpb_top_eco,bench_gbps,136
 rpb_top_eco,bench_gbps_rev_b,134.61

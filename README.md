@@ -159,17 +159,17 @@ Since release 1.0.1, main holds the hold recovery of the next release
   list. The proof decided on the new routed netlist, not through a change
   made for it.
 
-The sign-off runs of these builds, each whole with `--record` but for
-the top's first run:
+The sign-off runs of these builds, each whole with `--record` (run 021):
 
     SIGNOFF PASS rpb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
     SIGNOFF PASS rpb_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    SIGNOFF FAIL rpb_top (not signed off): 29 passed; failed: levels
     SIGNOFF PASS rpb_top_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS rpb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The top's `levels` had read the slice's first run, which failed on its
-recorded figures and on a bad input that no longer applied to the
-changed SDC; run again alone after the slice's run above, it passed.
+A first run of the top failed only `levels`, which had read a first run
+of the slice that failed on its recorded figures and on a bad input that
+no longer applied to the changed SDC. `.ci/run` on a clean clone of
+f562961 with an empty HOME passed 15 of 15 steps in 749 s.
 
 Open items and weaknesses, the two in `signoff/pending` (`clock_tree`,
 `eco_stage`) with their figures and causes:
