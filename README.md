@@ -148,8 +148,8 @@ Since release 1.0.1, main holds the hold recovery of the next release
 - Not met: the top's hold cells stay in the thousands (3,175), since the
   slice's insertion delay did not fall (255.6 against 256.5 ps at SS):
   two delay buffers at the root of its register tree balance it to the
-  gated branches (run 020). The `clock_tree` row names this third kind
-  of attempt.
+  gated branches (run 020). The `clock_tree` row lists it as the fourth
+  attempt that missed.
 - Revision B's ECO on the recovered slice added 7 cells and moved none.
   Its equiv decided every register there, with the same synthesis and the
   same cone of `codeword[68]` as in run 019, and revision B's slice and
