@@ -592,18 +592,28 @@ from an empty build folder, with the same verdicts as release 1.0: revision
 A SIGNOFF PASS on both levels, revision B SIGNOFF OPEN on the equivalence
 item, every own check passing. Its figures are in the README.
 
-Taking revision B. The flow on main after release 1.0.1 (commit 6802f2c,
-runs 020 and 021) rebuilt revision A's slice with hold repaired by path
-class and redid revision B's ECO on it: 7 cells added (the patch's 5 and
-2 slew buffers), none moved. On that build revision B's slice and block
-are SIGNOFF PASS, each in one whole run, with equivalence deciding every
-register, and scan shift, the four-state reset check, flat timing, the
-targets and ``make handoff`` pass for it. Revision B's synthesis and the
-cone of the register that stayed undecided are the same as in release
-1.0.1; the proof decided on the new routed netlist, not through a change
-made for it. These figures come from the branch build, not a release run:
-a chip team taking revision B should take it from the release that
-follows, whose release run repeats them from an empty build folder.
+Release 1.1 (commit 321ba30, run 022) was built by one ``make signoff``
+from an empty build folder and signs off both revisions: ``rpb_slice``,
+``rpb_slice_eco``, ``rpb_top`` and ``rpb_top_eco`` are SIGNOFF PASS with
+29 checks each, and every own check passes for both. It repairs the
+slice's hold by path class, which takes the block from 151,661 to 128,807
+placed standard cells (hold cells 31,958 to 9,834) and its power at TT
+from 215.41 to 213.34 mW. The top meets setup at SS (+34.7 ps) and hold
+at every corner (+10.3 ps at SS, +8.0 ps at FF); flat timing passes in
+both modes and corners for both revisions, with 23.6 ps of hold at the
+slice's boundary registers at FF.
+
+Taking revision B. Revision B's ECO on release 1.1's slice added 7 cells
+(the patch's 5 and 2 slew buffers) and moved none, and its equivalence
+proof decided every register, so a chip team takes revision B from
+release 1.1. Its synthesis and the cone of the register that stayed
+undecided in releases 1.0 and 1.0.1 are the same as there; the proof
+decided on the new routed netlist, not through a change made for it, and
+a later change of revision A's layout can leave it undecided again.
+
+Open in release 1.1: the top holds 3,174 hold cells, where a few hundred
+were expected; most sit on input port paths, which keep the derate on
+about 400 ps of clock latency (run 022, pending row ``clock_tree``).
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10%
 derate and is an estimate.

@@ -39,3 +39,7 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 021,rpb_slice_eco,6802f2c,signoff --record (equiv decided),16.8,0.0,0.6,0,0,4036,46.7,021_top_on_recovered_slice.rst
 021,rpb_top_eco,6802f2c,signoff --record,34.6,0.0,8.0,0,0,4315,,021_top_on_recovered_slice.rst
 021,rpb_top,6802f2c,signoff --record,34.6,0.0,8.0,0,0,4315,,021_top_on_recovered_slice.rst
+022,rpb_slice,321ba30,signoff (release 1.1 from empty),12.4,0.0,1.0,0,0,4039,46.7,022_release_1_1.rst
+022,rpb_slice_eco,321ba30,signoff (release 1.1; equiv decided),9.9,0.0,0.06,0,0,4040,46.7,022_release_1_1.rst
+022,rpb_top,321ba30,signoff (release 1.1 from empty),34.7,0.0,8.0,0,0,4315,,022_release_1_1.rst
+022,rpb_top_eco,321ba30,signoff (release 1.1),34.7,0.0,8.0,0,0,4315,,022_release_1_1.rst

@@ -25,37 +25,38 @@ rests on typical-only Liberty and is an estimate too.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput, window 96, syndromes at 180 cycles | 136 GB/s | 136 GB/s | 019 (sign-off bench `workload`) | 99ea0b9 |
-| Setup at SS, slice, routed | WNS >= 0 | +40.7 ps (revision B +15.2 ps); release 1.0: +36.8 ps | 019 | 99ea0b9 |
-| Hold, slice, routed | WNS >= 0 at every corner, 6 ps kept for flat timing | +10.5 ps at FF (revision B +10.8 ps); release 1.0: +11.7 ps | 019 | 99ea0b9 |
-| Setup at SS, top, routed | WNS >= 0 | +29.8 ps (revision B block the same); release 1.0: +29.6 ps | 019 | 99ea0b9 |
-| Hold, top, routed | WNS >= 0 | +0.74 ps at SS (`scan_in[6]` under the scan ports' functional budget), +4.6 ps at FF; revision B block the same; release 1.0: +0.25 and +4.4 ps | 019 | 99ea0b9 |
-| Flat timing, both netlists | setup and hold met | met in both modes at SS and FF: func SS setup +16.8 ps, FF hold +6.7 ps (revision B +17.7 ps, +7.2 ps) | 019 | 99ea0b9 |
+| Throughput, window 96, syndromes at 180 cycles | 136 GB/s | 136 GB/s | 022 (sign-off bench `workload`) | 321ba30 |
+| Setup at SS, slice, routed | WNS >= 0 | +12.4 ps (revision B +9.9 ps); release 1.0: +36.8 ps, release 1.0.1: +40.7 ps (run 019) | 022 | 321ba30 |
+| Hold, slice, routed | WNS >= 0 at every corner, 6 ps kept for flat timing at the boundary | +1.0 ps at FF on a shift hop inside the slice (revision B +0.06 ps); inputs +16.3 ps at FF; boundary registers 23.6 ps in flat timing; release 1.0: +11.7 ps, release 1.0.1: +10.5 ps, each path repaired to 12 ps | 022 | 321ba30 |
+| Setup at SS, top, routed | WNS >= 0 | +34.7 ps (revision B block the same); release 1.0: +29.6 ps | 022 | 321ba30 |
+| Hold, top, routed | WNS >= 0 | +10.3 ps at SS (`scan_in[6]`), +8.0 ps at FF; revision B block the same; the flow's port hold within 0.1 ps of sign-off's on both levels; release 1.0: +0.25 and +4.4 ps | 022 | 321ba30 |
+| Flat timing, both netlists | setup and hold met | met in both modes at SS and FF: func SS setup +26.4 ps, FF hold +1.0 ps, boundary hold 23.6 ps (revision B +25.0, +0.1, 25.5 ps); release 1.0: +22.0 ps, +8.1 ps | 022 | 321ba30 |
 | Slice size | 25,000 cells | 20,542 logic cells at synthesis (sign-off count), ENTRIES = 128 | 012 | ffb70ef |
 | Top size | 14,000 cells | 17,007 logic cells at synthesis (21% over) | 013 | 984cbdc |
-| SLVT share | at most 32% | slice 8.4%, top 6.1% (both revisions) | 019 (`make check-targets`) | 99ea0b9 |
-| Partition utilization | 48 +- 1.5% | 49.1% | 019 (`make check-targets`) | 99ea0b9 |
+| SLVT share | at most 32% | slice 10.3%, top 6.0% (both revisions) | 022 (`make check-targets`) | 321ba30 |
+| Partition utilization | 48 +- 1.5% | 46.7%; release 1.0: 49.1% | 022 (`make check-targets`) | 321ba30 |
 | Slice outline | about 1:1.5, at most 16,900 um2 | 106.488 x 158.490 um, 16,877 um2 | 012 | ffb70ef |
 | Block outline | about 2:1, at most 109,500 um2 | 464.616 x 231.390 um, 107,507 um2 | 013 | 984cbdc |
-| Channels between slices | at most 12 um | 11.448 um | 019 (`make check-targets`) | 99ea0b9 |
-| Top register skew, SS, routed | about 60 ps | 56.0 ps; slices' sink means 3.6 to 27.8 ps after the top's mean | 019 (`make clock-report`) | 99ea0b9 |
-| Top hold cells | a few hundred | 3,034, one of them the ECO stage's BUFx2 (pending row clock_tree, three attempts missed) | 019 (`make cell-count`) | 99ea0b9 |
-| Clock slew | at most 60 ps | slice 29.9 ps, top 42.1 ps | 012, 013 | 984cbdc |
+| Channels between slices | at most 12 um | 11.448 um | 022 (`make check-targets`) | 321ba30 |
+| Top register skew, SS, routed | about 60 ps | 56.5 ps at 399.7 ps mean insertion; slices' sink means 1.4 to 11.5 ps after the top's mean (release 1.0.1: 3.6 to 27.9 ps); slice 255.6 ps mean, 51.4 ps skew | 022 (`make clock-report`) | 321ba30 |
+| Slice hold cells | at most 2,000 | 1,665 (release 1.0: 7,231) | 022 (`make cell-count`) | 321ba30 |
+| Top hold cells | a few hundred | 3,174, two of them the ECO stage's (pending row clock_tree, four attempts missed); release 1.0: 3,048 | 022 (`make cell-count`) | 321ba30 |
+| Clock slew | at most 60 ps | slice 36.0 ps, top 42.8 ps at TT (release 1.0.1: 29.0 and 42.1 ps) | 022 | 321ba30 |
 | Replay latency, syndrome pins to first beat | at most 7 cycles | 6 to 7 over 97 checked replays | 012 (sign-off bench `replay`) | ffb70ef |
 | Coverage, lines / branches | at least 90% | slice 100% / 98.3%, top 100% / 98.2% | 012, 013 | 984cbdc |
 | Mutants caught, all / control | 85% / 70% | slice 30 of 30 / 19 of 20, top 28 of 30 / 20 of 20 | 012, 013 | 984cbdc |
-| Power, TT, workload | reported | slice 47.2 mW, block 215.4 mW (revision B 215.5 mW) | 019 | 99ea0b9 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.742%, top 0.400% on VDD (1.142%), 1.146% on VSS; revision B 1.143% and 1.147% | 019 (`make check-targets`) | 99ea0b9 |
-| Slice, whole sign-off | every check | SIGNOFF PASS, 29 checks, built from an empty folder | 019 | 99ea0b9 |
-| Top, whole sign-off | every check | SIGNOFF PASS, 29 checks, built from an empty folder | 019 | 99ea0b9 |
-| Revision B slice, whole sign-off | every check | release 1.0.1: SIGNOFF OPEN, not signed off: equiv leaves one register undecided by the tool (its `tool:` row); 28 checks pass. On main: SIGNOFF PASS, 29 checks (run 021, 6802f2c) | 019, 021 | 99ea0b9, 6802f2c |
-| Revision B block, whole sign-off | every check | release 1.0.1: SIGNOFF OPEN, not signed off: levels reads the slice's open run; 28 checks pass. On main: SIGNOFF PASS, 29 checks (run 021, 6802f2c) | 019, 021 | 99ea0b9, 6802f2c |
-| ECO cells added and moved | at most 150 | 5 added, 0 moved, 16 nets rerouted clean in one round; sign-off's goal met with 5 | 019 | 99ea0b9 |
-| Top ECO stage | no pin over the slew limit | no pin over it before the stage (44.1 ps of slew slack); one hold cell, 2 nets rerouted in one round of 14.2 minutes, 0 violations | 019 | 99ea0b9 |
-| Throughput, revision B, 0.54% of bursts corrected twice or more | reported | 134.61 GB/s | 019 (sign-off bench `workload`) | 99ea0b9 |
-| Block placed cells | 114,000 | 151,661 standard cells and 26 SRAMs: 4 x 31,246 in the slices and 26,677 in the top; of these 31,958 hold cells (7,231 a slice, 3,034 in the top) and 7,600 repair buffers (1,566 a slice, 1,336 in the top), 112,103 without them; revision B 151,681 | 019 (`make cell-count`) | 99ea0b9 |
+| Power, TT, workload | reported | slice 46.64 mW, block 213.34 mW (revision B 213.49 mW); release 1.0: 47.16 and 215.4 mW | 022 | 321ba30 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.742%, top 0.400% on VDD (1.142%), 1.146% on VSS; revision B 1.142% and 1.147% | 022 (`make check-targets`) | 321ba30 |
+| Slice, whole sign-off | every check | SIGNOFF PASS, 29 checks, built from an empty folder | 022 | 321ba30 |
+| Top, whole sign-off | every check | SIGNOFF PASS, 29 checks, built from an empty folder | 022 | 321ba30 |
+| Revision B slice, whole sign-off | every check | SIGNOFF PASS, 29 checks, built from an empty folder; equiv decides every register. Release 1.0.1: SIGNOFF OPEN on equiv (run 019) | 022 | 321ba30 |
+| Revision B block, whole sign-off | every check | SIGNOFF PASS, 29 checks. Release 1.0.1: SIGNOFF OPEN on levels (run 019) | 022 | 321ba30 |
+| ECO cells added and moved | at most 150 | 7 added (5 of the patch, 2 for slew), 0 moved, 20 nets rerouted clean in one round | 022 | 321ba30 |
+| Top ECO stage | no pin over the slew limit | no pin over it before the stage (18.5 ps of slew slack); two hold cells, 4 nets rerouted in one round of 7.2 minutes, 0 violations | 022 | 321ba30 |
+| Throughput, revision B, 0.54% of bursts corrected twice or more | reported | 134.61 GB/s | 022 (sign-off bench `workload`) | 321ba30 |
+| Block placed cells | 114,000 | 128,807 standard cells and 26 SRAMs: 4 x 25,499 in the slices and 26,811 in the top; of these 9,834 hold cells (1,665 a slice, 3,174 in the top) and 7,602 repair buffers (1,568 a slice, 1,330 in the top), 111,371 without them; revision B 128,835. Release 1.0: 151,660 with 31,972 hold cells | 022 (`make cell-count`) | 321ba30 |
 | CI time | about 20 minutes | 15 of 15 steps in about 18 minutes on a clean clone, empty HOME, idle machine | CI run at 9f5b243 | 9f5b243 |
-| `make signoff` from an empty build folder | both levels and revision B, every own check | 2 h 52 min on 15 cores: 24 passed, 2 open (revision B, the `tool:` row), 0 failed | 019 | 99ea0b9 |
+| `make signoff` from an empty build folder | both levels and revision B, every own check | 2 h 50 min on 15 cores: 26 passed, 0 open, 0 failed (release 1.0.1: 24 passed, 2 open) | 022 | 321ba30 |
 
 ## Status
 
@@ -64,7 +65,7 @@ Closed: the specification, interface and review table; the two Murphi models
 whose twelve runs pass on both levels; constraints by mode; both levels
 from synthesis to GDS through scan stitching, clock trees, routing, a timing
 ECO stage and finish; the slice's views; `make signoff`, which ran on
-both levels from a clean checkout (runs 010, 016 and 019, the last from an empty build folder); coverage in CI.
+both levels from a clean checkout (runs 010, 016, 019 and 022, the last two from an empty build folder); coverage in CI.
 
 RTL freeze is declared at commit c09a13f (the RTL last changed in e9b297d):
 from here on an RTL change needs a reason from a report, a review or a
@@ -123,90 +124,80 @@ of the same morning, which ended with its machine. The top's cell ECO
 stage was left one hold cell and routed it clean in one round. Revision B
 stays as before: delivered, its runs SIGNOFF OPEN on the `tool:` row of
 equiv, which was tried again in this run and left `codeword[68]`
-undecided. The figures in the table above are run 019's.
+undecided.
 
-Since release 1.0.1, main holds the hold recovery of the next release
-(1.1), built and signed off level by level in its own build folder (runs
-020 and 021), not yet in a release run:
+**Release 1.1 is commit 321ba30** (tag `release-1.1`), signed off by run
+022: one `make signoff` in a clean clone with `build/` linked to an empty
+folder and an empty HOME built every level from synthesis and ended in
+2 h 50 min:
+
+    signoff: 26 passed, 0 open (every miss on the pending list), 0 failed
+
+    SIGNOFF PASS rpb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS rpb_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rpb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS rpb_top_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Both levels of both revisions are signed off, and every own check passed
+for both. The figures in the table above are run 022's. Release 1.1 takes
+back hold-repair area and power (runs 020 to 022):
 
 - The slice repairs hold by path class (specification, "Hold margins by
   path class"): 8 ps on the estimates and 1 ps on extracted wires inside
   the slice and on shift hops, 14 ps and 7 ps at its ports, with the
   kit's delay cells, chains ordered by clock leaf once the tree is built,
-  and clusters of 20 registers within 35 um. Hold cells 7,231 to 1,629 a
-  slice, standard cells 31,246 to 25,463, utilization 49.1% to 46.7%,
-  setup +40.7 to +18.8 ps, hold +10.5 to +1.2 ps at FF (inside the slice),
-  power 47.16 to 46.63 mW (run 020 against run 019).
+  and clusters of 20 registers within 35 um. Slice hold cells 7,231 to
+  1,665, standard cells 31,246 to 25,499, utilization 49.1% to 46.7%,
+  setup +40.7 to +12.4 ps, hold +10.5 to +1.0 ps at FF (a shift hop
+  inside the slice), power 47.16 to 46.64 mW (run 022 against run 019).
 - The repair stages read the port budgets against the register that
   sign-off takes at each corner; the flow's worst port hold and
-  sign-off's agreed within 0.1 ps at SS and FF on both levels (runs 020
-  and 021), where release 1.0 saw 10 ps against 0.25.
-- The block: 151,661 to 128,664 standard cells, hold cells 31,958 to
-  9,691, power 215.41 to 213.33 mW; top setup +34.6 ps, hold +9.7 ps at
-  SS and +8.0 ps at FF; flat timing met with 25.6 ps of boundary hold
-  (run 021).
-- Not met: the top's hold cells stay in the thousands (3,175), since the
-  slice's insertion delay did not fall (255.6 against 256.5 ps at SS):
-  two delay buffers at the root of its register tree balance it to the
-  gated branches (run 020). The `clock_tree` row lists it as the fourth
-  attempt that missed.
-- Revision B's ECO on the recovered slice added 7 cells and moved none.
-  Its equiv decided every register there, with the same synthesis and the
-  same cone of `codeword[68]` as in run 019, and revision B's slice and
-  block are SIGNOFF PASS, each in one whole run with `--record`, with scan
-  shift, four-state reset, flat timing, the targets and `make handoff`
-  passing (run 021). The equiv `tool:` row is removed from the pending
-  list. The proof decided on the new routed netlist, not through a change
-  made for it.
-
-The sign-off runs of these builds, each whole with `--record` (run 021):
-
-    SIGNOFF PASS rpb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
-    SIGNOFF PASS rpb_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS rpb_top_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-    SIGNOFF PASS rpb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-
-A first run of the top failed only `levels`, which had read a first run
-of the slice that failed on its recorded figures and on a bad input that
-no longer applied to the changed SDC. `.ci/run` on a clean clone of
-f562961 with an empty HOME passed 15 of 15 steps in 749 s.
+  sign-off's agree within 0.1 ps at SS and FF, inputs and outputs, on both
+  levels (run 022), where release 1.0 saw 10 ps against 0.25.
+- The block: 151,661 to 128,807 standard cells, hold cells 31,958 to
+  9,834, power 215.41 to 213.34 mW; top setup +34.7 ps, hold +10.3 ps at
+  SS and +8.0 ps at FF; flat timing met with 23.6 ps of boundary hold at
+  FF.
+- Revision B's ECO on the new slice added 7 cells and moved none; its
+  equiv decided every register, so revision B's slice and block are
+  SIGNOFF PASS in a release run for the first time. The proof decided on
+  the new routed netlist, not through a change made for it (run 021).
+- Clock insertion, skew and slew of each level and flat, before and
+  after, are in run 022's record: the slice's insertion delay stayed at
+  255.6 ps at SS (256.5 before), the flat skew fell from 85.0 to 72.5 ps at
+  SS, and the slice's clock slew rose from 29.0 to 36.0 ps (limit 60).
 
 Open items and weaknesses, the two in `signoff/pending` (`clock_tree`,
 `eco_stage`) with their figures and causes:
 
-- Revision B is not signed off in release 1.0.1: its slice run is SIGNOFF
-  OPEN because equiv leaves one encoder register (`codeword[68]`, which
-  the ECO does not touch) undecided at the tool's conflict limit, in runs
-  014, 015, 016 and 019 with signoff 1.6d. On main it passes (run 021,
-  above); a release run has not yet repeated that.
-- The top's hold cells (3,034 in release 1.0.1, 3,175 on main, against a
-  few hundred), set by the derate on the clock latency of every input port
-  path. Four attempts missed (runs 013, 014 and 021, the last with the
-  shallower slice register tree, which kept the slice's insertion delay);
-  shorter gated branches in the slice's tree or useful skew for the port
-  registers were not tried.
+- The top's hold cells (3,174 in release 1.1, against a few hundred):
+  1,978 of them lie between a top input port and its register, where each
+  path keeps the 5% derate on about 400 ps of clock latency without
+  credit for the shared clock path. Four attempts missed (runs 013, 014
+  and 021); the slice's insertion delay did not fall, since two delay
+  buffers at the root of its register tree balance it to the branches
+  behind its clock gates. Shorter gated branches in the slice's tree and
+  useful skew for the port registers were not tried.
+- Revision B's ECO leaves one shift hop in the slice 0.1 ps at FF against
+  its own 1 ps margin; sign-off reads it met (+0.06 ps). The slice's own
+  hold is +1.0 ps at FF on the same hop, which is the routing allowance
+  that the specification gives paths inside the slice.
 - The ECO stage's own count of disturbed nets compares wire encodings, not
   shapes, and counts the kept clock nets whose rule it lifts (81 on the
-  top, 49 on the slice). `make eco-wires`, written after the release run
-  and run on its build, compared those nets shape by shape with the
-  databases before the stage and found every shape the same on both
-  levels; the stage's count itself still overstates them.
-- Release 1.0.1's top hold is +0.74 ps at SS on `scan_in[6]` (release
-  1.0: +0.25 ps), where its flow's ECO stage, reading SS and FF together,
-  picked another reference register. Fixed on main since (run 021), not in
-  a release yet.
+  top, 47 on revision B's slice in run 022). `make eco-wires` compared
+  those nets shape by shape with the databases before the stage on the
+  build of run 016 and found every shape the same on both levels; the
+  stage's count itself still overstates them.
 - The top logic is 21% over its estimate of 14,000 cells; it is neither
   padded nor cut.
-- `.ci/run` on a clean clone of 16736e2 with an empty HOME passed 15 of
-  15 steps in about 11 minutes beside layout runs.
 - The top's hold cells at slice 3's inputs (37 in run 017) are left to the
   ECO stage, because the global routes' estimate puts the top's register
   tree 16 to 24 ps later at FF than its extraction (run 017).
-- Revision B's equiv on main decides on a routed netlist whose encoder
-  cone is built as before (run 018: 81 of the check bits' 800 XOR nodes
-  shared with revision A's synthesis), so it rests on the tool's search
-  within its 50,000 conflicts; a later change of revision A's layout can
-  leave it undecided again. Two tries of run 018 from that cause missed.
+- Revision B's equiv decides on a routed netlist whose encoder cone is
+  built as before (run 018: 81 of the check bits' 800 XOR nodes shared
+  with revision A's synthesis), so it rests on the tool's search within
+  its 50,000 conflicts; a later change of revision A's layout can leave it
+  undecided again, as in releases 1.0 and 1.0.1.
 
 <img src="doc/images/rpb_slice_route.png" width="200" alt="rpb_slice routed: SRAM columns on both sides, logic in the central channel">
 
@@ -222,7 +213,7 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make ci` | the test command: lock, design, bench, coverage and mutants of both levels, revision B's lock, design and bench on both levels with the ECO patch generator's bad inputs, side by side with the slice's placement, early sign-off of the placed slice and of the top's synthesized netlist, floorplan checks of the placed slice and of the top's floorplan, and the bad-case sets (17 minutes on 15 cores at be865ba) |
 | `make top-place`, `make top-check`, `make top-check-cases` | the top's placement and the floorplan checks that judge placed cells, which `make signoff` runs |
 | `make slice-place` | the slice through placement, into `build/` |
-| `make signoff` | both levels from synthesis to GDS, revision B's ECO on the routed slice, the sign-off runs of both levels of both revisions with `--record` (figures in `runs/signoff.csv`), the own checks of both revisions and `make handoff`; outside CI, 2 h 52 min on 15 cores from an empty build folder (run 019), 2 h 14 min with the layouts current (run 016); its last line counts the runs that passed, stayed open and failed |
+| `make signoff` | both levels from synthesis to GDS, revision B's ECO on the routed slice, the sign-off runs of both levels of both revisions with `--record` (figures in `runs/signoff.csv`), the own checks of both revisions and `make handoff`; outside CI, 2 h 50 min on 15 cores from an empty build folder (run 022), 2 h 14 min with the layouts current (run 016); its last line counts the runs that passed, stayed open and failed |
 | `make eco-wires`, `make eco-wires-cases` | the nets that the ECO stage counted as disturbed, compared shape by shape with the database before the stage, on the top and on revision B's slice; the cases compare the rerouted nets, which must differ |
 | `make cell-count` | the placed standard cells of each final database by kind (logic, flops, clock gates, tree, port buffers, repair, hold), into `build/cell_count` |
 | `make slice-picture`, `make top-picture` | the placed and final layout pictures |
