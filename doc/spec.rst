@@ -881,15 +881,17 @@ top's repairs take the SS register and then the FF register for ``clk``
 and ``pclk``. The hold and ECO stages of both levels report each corner's
 worst port hold with that corner's register (``6_hold_ports.txt``,
 ``6_eco_ports.txt``), which is the figure that sign-off's run of that
-corner reads: on the slice they agreed within 0.1 ps at both corners
-(run 020).
+corner reads: they agreed within 0.1 ps at both corners on both levels,
+inputs and outputs (runs 020 and 022).
 
 One HB4 cell adds about 45 ps at FF, where a BUFx2 adds 12 ps, so the slice
 repairs with the delay cells, as the top does. With buffers and a 12 ps
 margin on every path, the slice took 7,231 hold cells for 5,572 flops (run
 016), 3,131 of them on shift hops. Shift hops between flops on one leaf of
 the tree share the whole tree and need no cell, so the chains are ordered
-by clock leaf once the tree is built (section "Scan chains").
+by clock leaf once the tree is built (section "Scan chains"); the top's
+chains are ordered the same way, which took its hold cells on shift hops
+from 797 to 167 (run 023).
 
 Budgets
 -------
@@ -1002,14 +1004,15 @@ so that both of its ends lie near the north edge, where the scan pins are.
 Each flop takes its ``SI`` from the ``QN`` of the flop before it, so the
 shifted data is inverted at every position.
 
-In the slice, the order within each chain is set again once the clock tree
-is built. A shift hop between two flops on one leaf net of the tree shares
+On both levels, the order within each chain is set again once the clock
+tree is built. A shift hop between two flops on one leaf net of the tree shares
 the whole tree, so its hold check sees neither skew nor derate on the
 tree. Each chain keeps its flops, its first flop and its last, and visits
 the rest leaf by leaf: leaves in the order in which the placed chain first
 reached them, and the flops of a leaf nearest first from the flop before.
-Along the placed chains the leaf changed 3,168 times, along the ordered
-ones 567 times, for 2% more placed wire (run 020). The order is written to
+Along the slice's placed chains the leaf changed 3,168 times, along the
+ordered ones 567 times, for 2% more placed wire (run 020); along the top's,
+3,437 and 723 times (run 023). The order is written to
 ``reports/5_cts_chains.tsv``, which then replaces the scan stage's table.
 
 Until the chains are stitched, every ``SI`` and the constant ``scan_out``
@@ -1021,11 +1024,10 @@ then repaired with the placement's wire length limit, and the cells are
 legalized.
 
 The order of every chain is written to ``reports/4_scan_chains.tsv`` in the
-level's build folder, and the slice's final order to
-``reports/5_cts_chains.tsv``. Each row gives the chain, the position (0 next to
-``scan_in``), the instance and the clock. The scan shift simulation of
-section 14.3 reads the chains from this file, which is handed over with the
-netlists.
+level's build folder, and the final order to ``reports/5_cts_chains.tsv``.
+Each row gives the chain, the position (0 next to ``scan_in``), the
+instance and the clock. The scan shift simulation of section 14.3 reads
+the chains from the final table, which is handed over with the netlists.
 
 Shift runs at 100 MHz on both clocks, and ``test_mode`` takes both resets
 straight from their pins so that the reset trees are controlled.

@@ -10,7 +10,7 @@ RESET_XCHECK        := python3 scripts/reset_xcheck.py
 CHECK_SLICE_NETLIST ?= build/rpb_slice/7_final.v
 CHECK_SLICE_CHAINS  ?= build/rpb_slice/reports/5_cts_chains.tsv
 CHECK_TOP_NETLIST   ?= build/rpb_top/7_final.v
-CHECK_TOP_CHAINS    ?= build/rpb_top/reports/4_scan_chains.tsv
+CHECK_TOP_CHAINS    ?= build/rpb_top/reports/5_cts_chains.tsv
 
 .PHONY: scan-shift-slice scan-shift-top xcheck-slice xcheck-top check-cases-own
 

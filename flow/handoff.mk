@@ -21,7 +21,7 @@ handoff: $(foreach rev,$(HANDOFF_REVS),$(HANDOFF_DIR)/$(rev)/MANIFEST.sha256)
 slice_files = $(addprefix $(1)/,7_final.odb 7_final.gds 7_final.v 7_final.spef \
   views/rpb_slice.lef views/rpb_slice_SS.lib views/rpb_slice_TT.lib views/rpb_slice_FF.lib)
 
-HANDOFF_TOP_FILES := $(addprefix $(TOP_BUILD)/,7_final.odb 7_final.v 7_final.spef reports/4_scan_chains.tsv)
+HANDOFF_TOP_FILES := $(addprefix $(TOP_BUILD)/,7_final.odb 7_final.v 7_final.spef reports/5_cts_chains.tsv)
 HANDOFF_COMMON    := $(foreach level,rpb_slice rpb_top,$(foreach mode,func shift,constraints/$(level).$(mode).sdc)) \
                      scripts/pin_order.py scripts/check_block_views.py flow/handoff.mk
 
@@ -108,7 +108,7 @@ define handoff_revision
 	cp $(HANDOFF_CHAINS_$(1)) $(HANDOFF_DIR)/$(1)/rpb_slice/rpb_slice.chains.tsv
 	cp $(HANDOFF_BLOCK_$(1)) $(HANDOFF_DIR)/$(1)/rpb_top/rpb_top.gds
 	cp $(TOP_BUILD)/7_final.v $(HANDOFF_DIR)/$(1)/rpb_top/rpb_top.v
-	cp $(TOP_BUILD)/reports/4_scan_chains.tsv $(HANDOFF_DIR)/$(1)/rpb_top/rpb_top.chains.tsv
+	cp $(TOP_BUILD)/reports/5_cts_chains.tsv $(HANDOFF_DIR)/$(1)/rpb_top/rpb_top.chains.tsv
 	cp $(call block_views,$(1)) $(HANDOFF_DIR)/$(1)/rpb_top/
 
 	cp $(HANDOFF_SLICE_$(1))/7_final.spef $(HANDOFF_DIR)/$(1)/rpb_slice/rpb_slice_SS.spef

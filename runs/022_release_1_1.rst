@@ -282,8 +282,8 @@ What is left
 ============
 
 * The top's hold cells stay in the thousands (3,174): 1,978 of them sit
-  between a top input port and its register (run 023 counts them by
-  path), where each path keeps the 5% derate on about 400 ps of clock
+  between a top input port and its register (``scripts/hold_paths.tcl``
+  counts them by path), where each path keeps the 5% derate on about 400 ps of clock
   latency without credit for the shared clock path. The ``clock_tree``
   pending row lists the attempts.
 * Revision B's ECO leaves one shift hop 0.1 ps at FF against its stage's

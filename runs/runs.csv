@@ -43,3 +43,6 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 022,rpb_slice_eco,321ba30,signoff (release 1.1; equiv decided),9.9,0.0,0.06,0,0,4040,46.7,022_release_1_1.rst
 022,rpb_top,321ba30,signoff (release 1.1 from empty),34.7,0.0,8.0,0,0,4315,,022_release_1_1.rst
 022,rpb_top_eco,321ba30,signoff (release 1.1),34.7,0.0,8.0,0,0,4315,,022_release_1_1.rst
+023,rpb_top,321ba30+,tree (chains by leaf; 1571 hold cells),,,,,,,,023_top_chains_by_leaf.rst
+023,rpb_top,321ba30+,global route (1011 hold cells),16.2,0.0,,0,,,,023_top_chains_by_leaf.rst
+023,rpb_top,321ba30+,signoff (chains by leaf; 2583 hold cells),31.5,0.0,8.1,0,0,4256,,023_top_chains_by_leaf.rst

@@ -222,6 +222,10 @@ set clock_branch_wire_layer    M5
 set clock_hold_margin          8
 set clock_hold_buffer_percent  40
 
+# Chains are ordered by clock leaf once the tree is built, as the slice's
+# are, so that a shift hop stays on one leaf where the chain allows.
+set clock_order_chains         1
+
 # Hold is repaired with the kit's delay cells, one of which stands for
 # about four buffers. Shift paths stay within one level, so they need none
 # of the margin kept for flat timing.

@@ -40,7 +40,7 @@ rests on typical-only Liberty and is an estimate too.
 | Channels between slices | at most 12 um | 11.448 um | 022 (`make check-targets`) | 321ba30 |
 | Top register skew, SS, routed | about 60 ps | 56.5 ps at 399.7 ps mean insertion; slices' sink means 1.4 to 11.5 ps after the top's mean (release 1.0.1: 3.6 to 27.9 ps); slice 255.6 ps mean, 51.4 ps skew | 022 (`make clock-report`) | 321ba30 |
 | Slice hold cells | at most 2,000 | 1,665 (release 1.0: 7,231) | 022 (`make cell-count`) | 321ba30 |
-| Top hold cells | a few hundred | 3,174, two of them the ECO stage's (pending row clock_tree, four attempts missed); release 1.0: 3,048 | 022 (`make cell-count`) | 321ba30 |
+| Top hold cells | a few hundred | 3,174, two of them the ECO stage's (pending row clock_tree, four attempts missed); release 1.0: 3,048. On main since: 2,583 with the chains ordered by leaf (run 023) | 022, 023 (`make cell-count`) | 321ba30 |
 | Clock slew | at most 60 ps | slice 36.0 ps, top 42.8 ps at TT (release 1.0.1: 29.0 and 42.1 ps) | 022 | 321ba30 |
 | Replay latency, syndrome pins to first beat | at most 7 cycles | 6 to 7 over 97 checked replays | 012 (sign-off bench `replay`) | ffb70ef |
 | Coverage, lines / branches | at least 90% | slice 100% / 98.3%, top 100% / 98.2% | 012, 013 | 984cbdc |
@@ -167,17 +167,29 @@ back hold-repair area and power (runs 020 to 022):
   255.6 ps at SS (256.5 before), the flat skew fell from 85.0 to 72.5 ps at
   SS, and the slice's clock slew rose from 29.0 to 36.0 ps (limit 60).
 
+Since release 1.1, main orders the top's scan chains by clock leaf once
+its tree is built, as the slice's are (run 023, a build of the branch, not
+a release run): the top's hold cells on shift hops fell from 797 to 167,
+the top's from 3,174 to 2,583 and the block's standard cells from 128,807
+to 128,223, with top setup +31.5 ps and hold +21.3 ps at SS and +8.1 ps
+at FF. On that build the top's sign-off is SIGNOFF PASS (30 checks, whole,
+without `--record`), and scan shift through all 40 chains, four-state
+reset, flat timing, the clock report and `make handoff` pass; revision
+B's block on it is SIGNOFF PASS (30 checks), with its scan shift,
+four-state reset and flat timing passing.
+
 Open items and weaknesses, the two in `signoff/pending` (`clock_tree`,
 `eco_stage`) with their figures and causes:
 
-- The top's hold cells (3,174 in release 1.1, against a few hundred):
-  1,978 of them lie between a top input port and its register, where each
-  path keeps the 5% derate on about 400 ps of clock latency without
-  credit for the shared clock path. Four attempts missed (runs 013, 014
-  and 021); the slice's insertion delay did not fall, since two delay
-  buffers at the root of its register tree balance it to the branches
-  behind its clock gates. Shorter gated branches in the slice's tree and
-  useful skew for the port registers were not tried.
+- The top's hold cells (3,174 in release 1.1, 2,583 on main, against a
+  few hundred): 1,970 of them lie between a top input port and its
+  register, where each path keeps the 5% derate on about 400 ps of clock
+  latency without credit for the shared clock path (counted by
+  `scripts/hold_paths.tcl`). Five attempts missed (runs 013, 014, 021 and
+  023); the slice's insertion delay did not fall, since two delay buffers
+  at the root of its register tree balance it to the branches behind its
+  clock gates. Shorter gated branches in the slice's tree and useful skew
+  for the port registers were not tried.
 - Revision B's ECO leaves one shift hop in the slice 0.1 ps at FF against
   its own 1 ps margin; sign-off reads it met (+0.06 ps). The slice's own
   hold is +1.0 ps at FF on the same hop, which is the routing allowance
