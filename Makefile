@@ -78,6 +78,7 @@ include eco/rules.mk
 include flow/checks.mk
 include flow/signoff_checks.mk
 include flow/handoff.mk
+include flow/masks.mk
 
 all: $(LEVEL_TARGETS)
 

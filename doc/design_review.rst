@@ -396,3 +396,101 @@ change and are covered by the cases named.
      - none
      - Traffic goes on, and the threshold is not a register.
      - revision B bench, ``apb_reset``
+
+Spare cells and the metal-only revision
+=======================================
+
+The spare-cell plan, the metal-only revision B and the blocked channels
+(specification, sections on spare cells, the metal-only revision B and the
+block floorplan) were read against the requirements and worked through the
+cases below before release 1.2. Delays are OpenSTA's on the kit's SS
+Liberty with the kit's signal wire of 0.173 fF and 32.3 ohm per um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 31 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - The first cluster held only revision B's kinds and the common
+       two-input gates. Three nearby fixes, synthesized and patched on
+       revision A (a threshold of three corrected codewords, two or more
+       on every message, a log record on two or more), each take an
+       ``OA211x2`` or an ``AND4x1``, which no cluster held. In the
+       slice's netlist 36% of the gates other than inverters are of
+       families that the cluster lacked, OA211 (1,449), OR3 (843) and
+       OA22 (766) the largest.
+     - high
+     - The slice's cluster now holds OA211, OR3, OA22 and AND4, and the
+       top's holds OA211. A patch cell still takes only a spare of its own
+       function, and a fix that needs another function is made as a cell
+       ECO. Mapping a patch onto the stocked functions is not built and
+       stays open.
+     - run 024 (placement report); the three fixes are not run as cases
+   * - S2
+     - With squares of 21.6 um and a 10% share, the top's 20 clusters
+       stood between x = 140 and 314 um, and the registers of
+       ``u_ingress0`` lay 100 um on average from the nearest one. A
+       one-gate fix there adds 120 to 220 ps against 134 ps of slack on
+       its path.
+     - high
+     - The top takes squares of 43.2 um and a 1% share, smaller clusters
+       of 13 cells, and no cell lies more than 43 um from a cluster.
+     - run 024 (placement report, distances by level)
+   * - S3
+     - The plan said that wires of a few tens of micrometres cost a few
+       picoseconds. A 30 um output wire adds 18 to 35 ps at SS to the
+       spare kinds, an LVT gate in place of an SLVT one 8 to 10 ps, and
+       the spare branch timed nothing before routing.
+     - medium
+     - The specification gives these figures. The ECO stage times the
+       patch's paths on placement estimates before routing and stops on a
+       setup miss, and the spare map lists each patch cell's slack.
+     - run 025 (``6_eco_spare_map.txt``)
+   * - S4
+     - One or two cells of a kind per cluster cannot serve a 7-bit select
+       (14 AO22 over 14 clusters) or a term on each of eight syndromes (56
+       XOR gates, 48 in the slice). Revision B also empties its clusters
+       of AND3, OA21, AND2 and OR2.
+     - medium
+     - None. The specification states that a fix of a few gates in one
+       place is what the clusters cover and that a wider fix is a cell
+       ECO.
+     - none
+   * - S5
+     - Revision A is rebuilt with spares and blocked channels, so revision
+       B is metal-only against release 1.2's revision A, not release 1.1's.
+     - medium
+     - Release 1.2 is a new release of both revisions: ``[frozen] start``
+       is the rebuilt revision A, and every level of both revisions is
+       signed off again in one run from an empty build folder.
+     - release run of 1.2
+   * - S6
+     - The spare hold loop's setup guard times a spare delay cell without
+       its wire: an ``HB2xp67`` 30 um from its load drives 5.2 fF (about
+       85 ps) where the guard sees about 52 ps.
+     - medium
+     - None. Revision B needs no hold cell (108 ps of hold at FF on its
+       paths). A change that takes spare delay cells must be checked after
+       routing.
+     - none
+   * - S7
+     - The goal ``eco_cells_added_and_moved`` reads 0 for revision B,
+       which takes five spares and moves eleven pins.
+     - low
+     - None in the sign-off configuration, whose figures are the frozen
+       check's. The spares taken are reported by the ECO stage and in the
+       integration notes.
+     - run 025 (``6_eco_spares.txt``)
+   * - S8
+     - The first text named 19 top clusters where the run placed 20, and
+       a comment named the delay cell's family HB where the code gives
+       HB2.
+     - low
+     - The figures now come from the placement reports, and the comment
+       is corrected.
+     - run 024

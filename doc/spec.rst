@@ -714,10 +714,20 @@ Region                   Size (um)         Contents
 =======================  ================  ========================================
 block                    465 x 231
 slice c (c = 0 to 3)     106.5 x 158.5     one partition
-channel between slices   11.4 wide         routing only, 12 um at most
+channel between slices   11.4 wide         routes only, no rows, 12 um at most
 port buffer strip        464 x 3           ``dfi_`` and ``phy_`` buffers
 top band                 464 x 68          ingress, monitors, log, APB
 =======================  ================  ========================================
+
+The channels hold no standard cells. Each is covered by a placement
+blockage over the slices' height, and its row pieces and their taps are
+removed at the floorplan, so that the top's logic stays in the band and in
+the strip. Without them, 1,004 cells of the error log and APB logic under
+the middle pins (706 logic gates, 173 scan flops, 2 clock gates and 123
+buffers and inverters) spread into the channel between slices 1 and 2,
+about 30 um below the band (release 1.1, run 022), and no route needs a
+buffer there, since no net joins the strip and the band. The floorplan
+check fails on any cell or row in a channel.
 
 The slice pitch must be a whole number of M5 strap pitches, so that every
 slice sees the straps at the same offset. The least such pitch that leaves a
@@ -1577,6 +1587,98 @@ entry can wait at once. Each replay holds the slice's replay path for about
 210 cycles at a syndrome latency of 180, and full rate therefore holds only
 while fewer than about 0.9% of the bursts return two or more corrected
 codewords (design review, W3).
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells in their base, so that a late
+fix of the function can be made in the metal and via layers alone.
+Revision B is made that way (section on the metal-only revision below). The
+kinds are those that a fix in this design takes: the cells of revision B's
+patch, two-input NAND and NOR, AOI21 and OAI21, the OA211, OR3 and OA22
+gates that are most common in the slice's netlist after those, XOR2 and
+XNOR2 for the codeword and syndrome logic, AO22 with an inverter as the
+multiplexer (the kit's library has no multiplexer cell), and a buffer and a
+delay cell for slew and hold repair in metal. Every spare is LVT, the first
+flavour, so the SLVT share is unchanged. A cluster holds the cells below.
+
+===============  =================================  =======  ====  =============================
+Kind             Cell                               Slice    Top   Use
+===============  =================================  =======  ====  =============================
+inverter         ``INVx2``                          2        1     inversion, multiplexer select
+buffer           ``BUFx4``                          1        1     slew repair
+delay            ``HB2xp67``                        1        1     hold repair
+NAND2, NOR2      ``NAND2x1``, ``NOR2x1``            1, 1     1, 0  logic
+AND2, OR2        ``AND2x2``, ``OR2x2``              1, 1     1, 1  logic, revision B's patch
+AND3, OR3, AND4  ``AND3x1``, ``OR3x1``, ``AND4x1``  1, 1, 1  0     logic, revision B's patch
+AOI21, OAI21     ``AOI21x1``, ``OAI21x1``           1, 1     1, 1  logic
+OA21             ``OA21x2``                         1        0     logic, revision B's patch
+OA211, OA22      ``OA211x2``, ``OA22x2``            1, 1     1, 0  logic
+AO22             ``AO22x1``                         1        1     2:1 multiplexer
+XOR2, XNOR2      ``XOR2x1``, ``XNOR2x1``            1, 1     1, 0  parity and syndrome terms
+tie              ``TIELOx1``                        2        2     input ties
+cells                                               21       13
+===============  =================================  =======  ====  =============================
+
+Every spare input is tied low by a tie cell of its own cluster, at most 24
+inputs to a tie, the flow's fanout bound, and every output is left open.
+Spares and their tie nets are marked dont_touch, so that no later repair
+sizes, buffers or removes them, and the placer still legalizes them with
+the other cells.
+
+The clusters are placed by query after global placement. The core is cut
+into squares, and every square that standard cells cover to a given share
+gets one cluster, at the placed cell nearest the centroid of the cells in
+it, so clusters stand in the logic and never under a macro. The slice uses
+squares of 21.6 um and a share of 10%, and the top, whose logic is thinner
+in the band and in the port buffer strip, squares of 43.2 um and a share of
+1%. The cluster sizes keep the spares at about 2% of each level's standard
+cells. The placement of each level's clusters and the distance from every
+standard cell to its nearest cluster are listed below (release 1.2, run
+XXRUN).
+
+XXSPARETABLE
+
+A spare keeps its flavour and drive, and its wires run longer than those of
+a cell placed for the purpose. At SS a 30 um wire (5.2 fF) on a spare's
+output adds about 18 ps to an XOR2x1, 23 ps to an AO22x1, 29 ps to a
+NAND2x1 and 35 ps to an HB2xp67, and an LVT gate in place of an SLVT one
+costs 8 to 10 ps. A metal-only fix therefore suits paths with some tens of
+picoseconds of setup slack, and the ECO stage times the patch's paths on
+placement estimates before routing and stops on a setup miss there.
+
+A fix of a few gates in one place is what the clusters cover: each kind
+once or twice in every square, so a patch of the size of revision B's
+takes its cells from one to three neighbouring clusters. A wider fix, such
+as a 7-bit select (14 AO22) or a term on each of the eight syndromes (56
+XOR gates), exceeds the nearby spares and is made as a cell ECO, which
+changes the base. So is a fix that needs a cell of a function that no
+cluster holds, since a patch cell takes only a spare of its own function,
+and a fix that needs a new register.
+
+No spare flops are placed. A spare flop would need a clock leaf and a place
+on a scan chain, and a dont_touch flop stops the tree builder. The scan,
+reset and equivalence checks see the spares as logic without loads: the
+chains and the reset tree are those of the design, and the equivalence
+check has no register to match for them.
+
+Metal-only revision B
+---------------------
+
+Revision B is made on the routed revision A slice as a metal-only change.
+The patch generator proves the netlist edit as before, and the ECO stage
+then gives each patch cell the free spare of its function nearest the mean
+of the placed pins on its nets, in the patch's order, and connects the
+spare's pins to the patch's nets in place of its ties. Slew is judged on
+the extracted wires after routing, and hold repair, where it is needed,
+takes spare delay cells wired in at the failing pin, so no cell is added,
+removed, moved or resized. The spare tie nets that lose loads, the patch's
+new nets and the nets whose pins moved are routed again, and every other
+net keeps its wires. Fill is placed by the same finish stage on the same
+cells, so it is that of revision A. The layers that differ between the two
+revisions' block GDS, which are the masks that revision B re-cuts, are
+listed in the integration notes and checked by ``make rev-b-masks``, which
+fails when a base layer differs.
 
 Protocol models
 ===============

@@ -25,3 +25,8 @@ set eco_room_margin     10.0
 # that the specification reserves for flat timing. Revision A's hold stage
 # left every path at those margins, so cells go only where the patch
 # changed a path.
+
+# Revision B is a metal-only change of revision A: every patch cell takes
+# a spare of its function, and any hold repair takes spare delay cells, so
+# no cell is added, removed, moved or resized.
+set eco_spares_only     1

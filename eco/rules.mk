@@ -152,8 +152,8 @@ rev-b-patch-cases:
 # ----------------------------------------------------------------------------
 
 $(REV_B_SLICE)/6_eco.stamp: $(REV_B_SLICE)/6_hold.odb $(REV_B_SLICE)/eco_patch.tcl flow/rpb_slice/eco.tcl \
-    $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/clock.tcl constraints/rpb_slice.func.sdc $(FLOW_LIB)/session.tcl \
-    $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/checks.tcl $(FLOW_LIB)/reports.tcl FORCE
+    $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/spare_eco.tcl $(FLOW_LIB)/clock.tcl \
+    constraints/rpb_slice.func.sdc $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/checks.tcl $(FLOW_LIB)/reports.tcl FORCE
 	$(call stamp,$(REV_B_SETUP),eco route clock place)
 
 $(REV_B_SLICE)/6_eco.odb: $(REV_B_SLICE)/6_eco.stamp | $(REV_B_SLICE)/logs $(REV_B_SLICE)/reports
@@ -169,7 +169,7 @@ $(REV_B_SLICE)/6_eco.odb: $(REV_B_SLICE)/6_eco.stamp | $(REV_B_SLICE)/logs $(REV
 # database, and the results are then moved up.
 REV_B_FINISH := $(REV_B_SLICE)/finish
 
-$(REV_B_SLICE)/7_final.stamp: $(REV_B_SLICE)/6_eco.odb $(FLOW_LIB)/finish.tcl \
+$(REV_B_SLICE)/7_final.stamp: $(REV_B_SLICE)/6_eco.odb $(FLOW_LIB)/finish.tcl $(FLOW_LIB)/spares.tcl \
     $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/checks.tcl $(FLOW_LIB)/reports.tcl FORCE
 	$(call stamp,$(REV_B_SETUP),finish)
 
@@ -206,6 +206,23 @@ $(REV_B_SLICE)/views/rpb_slice_%.lib: $(REV_B_SLICE)/views/views.stamp | $(REV_B
 	  ABSTRACT_SPEF=$(REV_B_SLICE)/7_final.spef LEVEL_SETUP=flow/rpb_top/setup.tcl LEVEL_BUILD=build/rpb_top \
 	  $(OPENROAD) flow/rpb_top/abstract.tcl > $(REV_B_SLICE)/logs/8_views_$*.log 2>&1 \
 	  || { tail -20 $(REV_B_SLICE)/logs/8_views_$*.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Spare picture
+# ----------------------------------------------------------------------------
+
+# The caption with the counts is written beside the picture, as
+# 7_final_spares.txt.
+.PHONY: rev-b-picture
+rev-b-picture: $(REV_B_SLICE)/7_final_spares.png
+
+$(REV_B_SLICE)/reports/6_eco_spare_map.txt $(REV_B_SLICE)/reports/6_eco_nets.txt: $(REV_B_SLICE)/6_eco.odb
+
+$(REV_B_SLICE)/7_final_spares.png: $(REV_B_SLICE)/7_final.odb $(REV_B_SLICE)/reports/6_eco_spare_map.txt \
+    $(REV_B_SLICE)/reports/6_eco_nets.txt $(FLOW_LIB)/picture.tcl $(FLOW_LIB)/picture_spares.tcl | $(REV_B_SLICE)/logs
+	$(REV_B_RUN) STAGE_DATABASE=$< PICTURE=$@ PICTURE_VIEW=picture_spares.tcl QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) $(FLOW_LIB)/picture.tcl > $(REV_B_SLICE)/logs/7_final_spares_picture.log 2>&1 \
+	  || { tail -20 $(REV_B_SLICE)/logs/7_final_spares_picture.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Sign-off and own checks

@@ -17,6 +17,7 @@
 #                 clock_root_delay_buffer*)
 #   port_buffers  input and output buffers (input*, output*, *_port_buffer)
 #   flops         flip-flops and latches; clock_gates the ICG cells
+#   spares        spare cells and their ties (spare_*), taken or free
 #   logic         every other cell, synthesis buffers and inverters too
 
 set db $::env(CELL_DB)
@@ -27,7 +28,7 @@ if {![file exists $db]} {
 }
 read_db $db
 
-set kinds {logic flops clock_gates clock_tree port_buffers repair hold}
+set kinds {logic flops clock_gates clock_tree port_buffers repair hold spares}
 set counts [dict create]
 foreach kind [concat $kinds macros taps fill] {
   dict set counts $kind 0
@@ -43,6 +44,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     set kind taps
   } elseif {[regexp {^(FILLER|DECAP)} $cell]} {
     set kind fill
+  } elseif {[string match spare_* $leaf]} {
+    set kind spares
   } elseif {[regexp {DFF|^SDF|^DHL|^DLL} $cell]} {
     set kind flops
   } elseif {[string match ICG* $cell]} {
@@ -69,6 +72,7 @@ foreach kind $kinds {
   incr sum [dict get $counts $kind]
 }
 puts $file "standard_cells $sum"
+puts $file "without_spares [expr {$sum - [dict get $counts spares]}]"
 foreach kind {macros taps fill} {
   puts $file "$kind [dict get $counts $kind]"
 }

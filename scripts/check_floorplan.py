@@ -24,7 +24,7 @@ NORTH_CHANNEL_PREFIXES = ("ctl_", "sched_")
 MIDDLE_PORTS = ("apb_*", "clk", "pclk", "rst_n", "presetn", "scan_en", "test_mode", "scan_in*", "scan_out*")
 ROTATED = {"R90", "R270", "MXR90", "MYR90"}
 FILL_PREFIXES = ("FILLER", "DECAP")
-PLACED_ONLY = ("utilization", "scan", "port_registers")
+PLACED_ONLY = ("utilization", "scan", "port_registers", "channel_cells")
 
 
 # ----------------------------------------------------------------------------
@@ -608,6 +608,44 @@ def check_channels(layout, settings):
     return summary, faults
 
 
+def check_channel_cells(layout, settings):
+    slices = sorted((layout.block.findInst(name) for name in setting(settings, "floorplan_slices")),
+                    key=lambda inst: inst.getBBox().xMin())
+    blockages = [blockage.getBBox() for blockage in layout.block.getBlockages() if not blockage.isSoft()]
+    faults = []
+    channels = []
+    blocked = 0
+    for west, east in zip(slices, slices[1:]):
+        box = (west.getBBox().xMax(), west.getBBox().yMin(), east.getBBox().xMin(), west.getBBox().yMax())
+        channels.append(box)
+        if any(b.xMin() <= box[0] and b.yMin() <= box[1] and b.xMax() >= box[2] and b.yMax() >= box[3]
+               for b in blockages):
+            blocked += 1
+        else:
+            faults.append(f"no placement blockage covers the channel between {west.getName()} and {east.getName()}")
+    for row in layout.block.getRows():
+        box = row.getBBox()
+        for x0, y0, x1, y1 in channels:
+            if box.xMin() < x1 and box.xMax() > x0 and box.yMin() < y1 and box.yMax() > y0:
+                faults.append(f"row {row.getName()} reaches into a channel at {layout.um(box.yMin()):.3f}")
+    kinds = {}
+    for inst in layout.block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or not inst.isPlaced():
+            continue
+        cell = inst.getBBox()
+        for x0, y0, x1, y1 in channels:
+            if cell.xMin() < x1 and cell.xMax() > x0 and cell.yMin() < y1 and cell.yMax() > y0:
+                kinds[master.getName()] = kinds.get(master.getName(), 0) + 1
+                if len(faults) < 40:
+                    faults.append(f"{inst.getName()} ({master.getName()}) stands in a channel at "
+                                  f"{layout.um(cell.xMin()):.3f} {layout.um(cell.yMin()):.3f}")
+    count = sum(kinds.values())
+    rows = sum(1 for fault in faults if fault.startswith("row "))
+    summary = f"{blocked} of {len(channels)} channels blocked, {count} cells and {rows} rows in them"
+    return summary, faults
+
+
 def check_m7_reservation(layout, settings):
     layer = layout.tech.findLayer("M7")
     offset = round(number(settings, "floorplan_m7_offset") * layout.dbu)
@@ -689,7 +727,8 @@ def main():
               ("orientation", check_orientation), ("scan", check_scan), ("layers", check_layers)]
     if "design_blocks" in settings:
         checks += [("pin_sides", check_top_pins), ("south_routes", check_south_routes),
-                   ("channels", check_channels), ("m7_reservation", check_m7_reservation),
+                   ("channels", check_channels), ("channel_cells", check_channel_cells),
+                   ("m7_reservation", check_m7_reservation),
                    ("port_registers", check_port_registers)]
     else:
         checks += [("pin_sides", check_slice_pins)]

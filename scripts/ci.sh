@@ -93,6 +93,7 @@ function_checks() {
 
 run_group function function_checks
 run_group own-cases step own-check-cases make check-cases-own
+run_group mask-cases step gds-layers-cases make gds-layers-cases
 run_group rev-b-function rev_b_function
 step slice-place make slice-place
 step top-floorplan-stage make top-floorplan

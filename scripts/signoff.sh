@@ -88,6 +88,7 @@ rev_b_group=$!
 step top-layout make top-gds
 wait "$rev_b_group"
 step rev-b-block make rev-b-block-gds
+step rev-b-masks make rev-b-masks
 
 # The own checks read the final netlists and parasitics only, so they run
 # beside the block runs.

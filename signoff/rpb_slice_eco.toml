@@ -90,12 +90,12 @@ reason = "scan flops replace the plain flops at placement, and the chains are st
 # Functional ECO
 # ----------------------------------------------------------------------------
 
-# Revision A's final database is the start. The ECO adds cells beside the
-# read address registers and leaves ports, pins, outline and clock tree as
-# they are.
+# Revision A's final database is the start. The ECO takes spare cells of
+# revision A's base and changes only wires and vias, so cells, places and
+# fill stay as they are, with ports, pins, outline and clock tree.
 [frozen]
 start = "build/rpb_slice/7_final.odb"
-keep  = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+keep  = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 
 [[goal]]
 figure = "eco_cells_added_and_moved"

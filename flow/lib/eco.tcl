@@ -8,6 +8,8 @@ source $::env(FLOW_LIB)/floorplan.tcl
 source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/clock.tcl
 source $::env(FLOW_LIB)/reports.tcl
+source $::env(FLOW_LIB)/spares.tcl
+source $::env(FLOW_LIB)/spare_eco.tcl
 
 set stage_start [clock seconds]
 
@@ -127,10 +129,13 @@ if {$eco_edit_script ne ""} {
   mark_new_cells edit
 }
 
-# Slew and capacitance
-repair_design -max_wire_length $place_max_wire_length \
-  -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-mark_new_cells slew
+# Slew and capacitance. A metal-only change adds no cell, so its slew is
+# judged on the extracted wires after routing.
+if {!$eco_spares_only} {
+  repair_design -max_wire_length $place_max_wire_length \
+    -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  mark_new_cells slew
+}
 
 # Hold. Each endpoint under the margin gets delay cells at its own pin, one
 # at a time while it still misses and while setup keeps its margin there.
@@ -170,11 +175,23 @@ foreach corner [reference_corners] {
     set before [get_property $pin slack_min]
     set cells 0
     while {$cells < $eco_hold_cells_max && [get_property $pin slack_min] < $eco_hold_margin} {
-      set cell [insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin \
-        -buffer_name eco_hold -net_name eco_hold_net]
-      if {[get_property $pin slack_max] < $eco_setup_margin} {
-        remove_hold_cell [get_full_name $cell]
-        break
+      if {$eco_spares_only} {
+        set cell [spare_insert_at_pin $name $eco_hold_spare_family]
+        if {$cell eq ""} {
+          puts "eco: no $eco_hold_spare_family spare left for $name"
+          break
+        }
+        if {[get_property $pin slack_max] < $eco_setup_margin} {
+          spare_release $cell
+          break
+        }
+      } else {
+        set cell [insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin \
+          -buffer_name eco_hold -net_name eco_hold_net]
+        if {[get_property $pin slack_max] < $eco_setup_margin} {
+          remove_hold_cell [get_full_name $cell]
+          break
+        }
       }
       incr cells
     }
@@ -582,6 +599,7 @@ foreach name [lsort [dict keys $rerouted]] {
 }
 write_list 6_eco_nets.txt [format "%-60s %s" net reason] $rows
 write_list 6_eco_disturbed.txt "nets not rerouted whose wires changed" $disturbed
+report_spares [report_file 6_eco_spares.txt]
 
 set reason_counts [dict create]
 dict for {name reason} $reasons {

@@ -7,6 +7,7 @@ source $::env(FLOW_LIB)/session.tcl
 source $::env(FLOW_LIB)/floorplan.tcl
 source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/reports.tcl
+source $::env(FLOW_LIB)/spares.tcl
 
 # The level's setup names the routed stage that finish reads: the hold
 # stage's database, or the cell ECO stage's where that stage is in the chain.
@@ -43,4 +44,5 @@ extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build/7_final.spef
 
 report_cell_mix [report_file 7_final_cells.txt]
+report_spares [report_file 7_final_spares.txt]
 tee -file [report_file 7_final_design.txt] -quiet {report_design_area}

@@ -93,6 +93,16 @@ foreach {port value} $place_case_ports {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_LIB)/spares.tcl
+place_spare_clusters $place_spare_pitch $place_spare_min_share \
+  [concat {*}[lmap {cell count} $place_spare_kinds {list [kit_cell $cell $place_spare_vt] $count}]] \
+  [kit_cell TIELOx1 $place_spare_vt] $place_spare_tie_loads [report_file 3_place_spare_sites.txt]
+global_connect
+
+# ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
 
@@ -112,6 +122,7 @@ check_macro_placement $design_macro_orientations
 estimate_parasitics -placement
 report_stage_timing [report_file 3_place_timing.txt] $place_report_paths
 report_cell_mix [report_file 3_place_cells.txt]
+report_spares [report_file 3_place_spares.txt]
 tee -file [report_file 3_place_design.txt] -quiet {report_design_area}
 
 save_stage 3_place

@@ -12,6 +12,10 @@
 set eco_db [ord::get_db]
 set eco_cells {}
 
+proc eco_microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 proc eco_fail {message} {
   error "eco edit: $message"
 }
@@ -29,10 +33,14 @@ proc eco_add_net {name} {
 }
 
 proc eco_add_cell {name master pins} {
-  global block eco_db eco_cells
+  global block eco_db eco_cells eco_spares_only eco_requests
   set cell [$eco_db findMaster $master]
   if {$cell eq "NULL"} {
     eco_fail "no master $master for $name"
+  }
+  if {$eco_spares_only} {
+    lappend eco_requests [list $name $master $pins]
+    return
   }
   if {[$block findInst $name] ne "NULL"} {
     eco_fail "cell $name exists already"
@@ -95,7 +103,104 @@ proc eco_remove_cell {instance} {
   }
 }
 
+set eco_requests {}
 source $build/eco_patch.tcl
+
+# ----------------------------------------------------------------------------
+# Patch on spares
+# ----------------------------------------------------------------------------
+
+# In a metal-only change each patch cell takes the free spare of its
+# function nearest the mean of the placed pins on its nets. A cell that
+# meets only other patch cells takes their mean in a later pass. Patch
+# cells are taken in the patch's order.
+if {$eco_spares_only} {
+  set location [dict create]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    foreach request $eco_requests {
+      lassign $request name master pins
+      set xs {}
+      set ys {}
+      foreach {pin net_name} $pins {
+        set net [$block findNet $net_name]
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {[is_spare $neighbour] || ![$neighbour isPlaced]} continue
+          lassign [inst_center $neighbour] x y
+          lappend xs $x
+          lappend ys $y
+        }
+        foreach peer $eco_requests {
+          lassign $peer peer_name peer_master peer_pins
+          if {$peer_name eq $name || ![dict exists $location $peer_name]} continue
+          if {$net_name in [dict values $peer_pins]} {
+            lassign [dict get $location $peer_name] x y
+            lappend xs $x
+            lappend ys $y
+          }
+        }
+      }
+      if {![llength $xs]} continue
+      dict set location $name [list [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}] \
+        [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]]
+    }
+  }
+
+  set eco_spare_map {}
+  foreach request $eco_requests {
+    lassign $request name master pins
+    if {![dict exists $location $name]} {
+      eco_fail "$name connects to no placed cell"
+    }
+    lassign [dict get $location $name] x y
+    set family [spare_family $master]
+    set spare [take_spare $family $x $y]
+    if {$spare eq ""} {
+      eco_fail "no free $family spare for $name"
+    }
+    spare_connect $spare $pins
+    lassign [inst_center $spare] sx sy
+    lappend eco_spare_map [list $name $master $spare [eco_microns $sx] [eco_microns $sy] \
+      [eco_microns [expr {abs($sx - $x) + abs($sy - $y)}]]]
+  }
+
+  # Patch paths before routing
+  # A spare keeps its flavour and drive, and its wires are longer than a
+  # placed cell's, so the patch's paths are timed on placement estimates
+  # before any wire is routed, and the stage stops on a setup miss there.
+  # The hold stage's parasitics are read back afterwards.
+  estimate_parasitics -placement
+  set late {}
+  set rows {}
+  foreach entry $eco_spare_map {
+    lassign $entry name master spare sx sy distance
+    set output {}
+    foreach iterm [$spare getITerms] {
+      if {[$iterm isOutputSignal]} { set output [$spare getName]/[[$iterm getMTerm] getName] }
+    }
+    set setup [get_property [get_pins $output] slack_max]
+    set hold [get_property [get_pins $output] slack_min]
+    if {$setup < $eco_setup_margin} {
+      lappend late "$name on [$spare getName] ([format %.1f $setup] ps)"
+    }
+    lappend rows [format "%-14s %-24s %-28s %-24s %8.2f %8.2f %8.2f %9.1f %9.1f" $name $master \
+      [$spare getName] [[$spare getMaster] getName] $sx $sy $distance $setup $hold]
+    puts [lindex $rows end]
+  }
+  foreach corner $clock_corners {
+    read_spef -corner $corner $build/6_hold.spef
+  }
+  set out [open [report_file 6_eco_spare_map.txt] w]
+  puts $out [format "%-14s %-24s %-28s %-24s %8s %8s %8s %9s %9s" patch_cell patch_master spare spare_master \
+    x_um y_um from_um setup_ps hold_ps]
+  puts $out [join $rows \n]
+  close $out
+  if {[llength $late]} {
+    eco_fail "patch paths miss setup on placement estimates: [join $late {, }]"
+  }
+  puts "eco edit: [llength $eco_requests] patch cells on spares"
+  return
+}
 
 # ----------------------------------------------------------------------------
 # Placement of the new cells
@@ -105,9 +210,6 @@ source $build/eco_patch.tcl
 # inside the channel between the SRAM columns. Each new cell goes to the
 # mean of the pins it connects to, pulled into the room, and the stage's
 # legalizer then moves it to free sites with every old cell locked.
-proc eco_microns {value} {
-  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-}
 
 set room {}
 foreach inst [$block getInsts] {

@@ -58,7 +58,7 @@ $(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/2_floorplan.stamp | $(SLICE_BUILD
 # ----------------------------------------------------------------------------
 
 $(SLICE_BUILD)/3_place.stamp: $(SLICE_BUILD)/2_floorplan.odb constraints/rpb_slice.func.sdc \
-    $(FLOW_LIB)/place.tcl $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl \
+    $(FLOW_LIB)/place.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl \
     $(FLOW_LIB)/floorplan.tcl $(FLOW_LIB)/checks.tcl $(FLOW_LIB)/scan.tcl \
     $(FLOW_LIB)/reports.tcl FORCE
 	$(call stamp,$(SLICE_SETUP),place)
@@ -126,7 +126,7 @@ $(SLICE_BUILD)/6_hold.odb: $(SLICE_BUILD)/6_hold.stamp | $(SLICE_BUILD)/logs
 # on the slice stopped on one short (run 013), so finish reads the hold
 # stage's database.
 
-$(SLICE_BUILD)/6_eco.stamp: $(SLICE_BUILD)/6_hold.odb $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/clock.tcl \
+$(SLICE_BUILD)/6_eco.stamp: $(SLICE_BUILD)/6_hold.odb $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/spare_eco.tcl $(FLOW_LIB)/clock.tcl \
     constraints/rpb_slice.func.sdc $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/checks.tcl \
     $(FLOW_LIB)/reports.tcl FORCE
 	$(call stamp,$(SLICE_SETUP),eco route clock place)
@@ -139,7 +139,7 @@ $(SLICE_BUILD)/6_eco.odb: $(SLICE_BUILD)/6_eco.stamp | $(SLICE_BUILD)/logs
 # Fill, final netlist, parasitics and GDS
 # ----------------------------------------------------------------------------
 
-$(SLICE_BUILD)/7_final.stamp: $(SLICE_BUILD)/6_hold.odb $(FLOW_LIB)/finish.tcl \
+$(SLICE_BUILD)/7_final.stamp: $(SLICE_BUILD)/6_hold.odb $(FLOW_LIB)/finish.tcl $(FLOW_LIB)/spares.tcl \
     $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/checks.tcl $(FLOW_LIB)/reports.tcl FORCE
 	$(call stamp,$(SLICE_SETUP),finish)
 

@@ -109,6 +109,19 @@ set place_report_paths        20
 # Test inputs and their functional values, as the func SDC sets them
 set place_case_ports          {scan_en 0}
 
+# Spare clusters for metal-only changes, in squares of 21.6 um that
+# standard cells cover to at least 10% after global placement, which
+# leaves 0.1% of the cells more than 43 um from a cluster. Each cluster
+# holds the kinds below in the first flavour and two ties, 21 cells, so
+# that the spares stay under 2% of the slice's cells.
+set place_spare_pitch         21.6
+set place_spare_min_share     0.10
+set place_spare_vt            LVT
+set place_spare_tie_loads     24
+set place_spare_kinds         {INVx2 2 BUFx4 1 HB2xp67 1 NAND2x1 1 NOR2x1 1 AND2x2 1 OR2x2 1 AND3x1 1
+                               OR3x1 1 AND4x1 1 AOI21x1 1 OAI21x1 1 OA21x2 1 OA211x2 1 OA22x2 1 AO22x1 1
+                               XOR2x1 1 XNOR2x1 1}
+
 # ----------------------------------------------------------------------------
 # Scan stitching
 # ----------------------------------------------------------------------------
@@ -204,6 +217,8 @@ set eco_route_attempts         3
 set eco_route_end_iteration    30
 set eco_route_halo             1.0
 set eco_threads                4
+set eco_spares_only            0
+set eco_hold_spare_family      HB2
 
 # ----------------------------------------------------------------------------
 # Routing and finish

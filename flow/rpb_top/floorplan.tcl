@@ -126,6 +126,49 @@ tapcell \
   -halo_width_x $halo_x \
   -halo_width_y $halo_y
 
+# Channels between slices
+# The channels carry routes only. Without a blockage the log and APB logic
+# under the middle pins spread into the channel between slices 1 and 2,
+# 30 um below the band, in release 1.1. Each channel gets a placement
+# blockage, and its row pieces go with their taps, since the detailed
+# placer counts a tap under a blockage as off its row.
+set slices [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+  [lmap name $floorplan_slices {$block findInst $name}]]
+set channels {}
+foreach west [lrange $slices 0 end-1] east [lrange $slices 1 end] {
+  set west_box [$west getBBox]
+  set east_box [$east getBBox]
+  set channel [list [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]
+  odb::dbBlockage_create $block {*}$channel
+  lappend channels $channel
+}
+
+proc in_channel {box channels} {
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set channel_taps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [in_channel [$inst getBBox] $channels]} {
+    odb::dbInst_destroy $inst
+    incr channel_taps
+  }
+}
+set channel_rows 0
+foreach row [$block getRows] {
+  if {[in_channel [$row getBBox] $channels]} {
+    odb::dbRow_destroy $row
+    incr channel_rows
+  }
+}
+puts "channels: [llength $channels] blocked, $channel_rows rows and $channel_taps taps removed"
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------

@@ -129,7 +129,7 @@ $(TOP_BUILD)/6_hold.odb: $(TOP_BUILD)/6_hold.stamp | $(TOP_BUILD)/logs
 # Slew and hold are repaired on the extracted wires of the routed top, and
 # only the changed nets are routed again; finish reads this database.
 
-$(TOP_BUILD)/6_eco.stamp: $(TOP_BUILD)/6_hold.odb $(SLICE_VIEWS) $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/clock.tcl \
+$(TOP_BUILD)/6_eco.stamp: $(TOP_BUILD)/6_hold.odb $(SLICE_VIEWS) $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/spare_eco.tcl $(FLOW_LIB)/clock.tcl \
     constraints/rpb_top.func.sdc $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/checks.tcl \
     $(FLOW_LIB)/reports.tcl FORCE
 	$(call stamp,$(TOP_SETUP),eco route clock place)
@@ -142,7 +142,7 @@ $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/6_eco.stamp | $(TOP_BUILD)/logs
 # Fill, final netlist, parasitics and GDS
 # ----------------------------------------------------------------------------
 
-$(TOP_BUILD)/7_final.stamp: $(TOP_BUILD)/6_eco.odb $(FLOW_LIB)/finish.tcl \
+$(TOP_BUILD)/7_final.stamp: $(TOP_BUILD)/6_eco.odb $(FLOW_LIB)/finish.tcl $(FLOW_LIB)/spares.tcl \
     $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/checks.tcl $(FLOW_LIB)/reports.tcl FORCE
 	$(call stamp,$(TOP_SETUP),finish)
 
@@ -162,7 +162,7 @@ $(TOP_BUILD)/7_final.gds: $(TOP_BUILD)/7_final.odb $(SLICE_BUILD)/7_final.gds
 # ----------------------------------------------------------------------------
 
 $(TOP_BUILD)/3_place.stamp: $(TOP_BUILD)/2_floorplan.odb $(TOP_VIEWS) constraints/rpb_top.func.sdc \
-    $(FLOW_LIB)/place.tcl $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl \
+    $(FLOW_LIB)/place.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl \
     $(FLOW_LIB)/floorplan.tcl $(FLOW_LIB)/checks.tcl $(FLOW_LIB)/scan.tcl \
     $(FLOW_LIB)/reports.tcl FORCE
 	$(call stamp,$(TOP_SETUP),place)
@@ -232,7 +232,7 @@ define floorplan_cases
 	[ $$failed -eq 0 ]
 endef
 
-PLACED_ONLY_CHECKS := utilization scan port_registers
+PLACED_ONLY_CHECKS := utilization scan port_registers channel_cells
 
 top-check-cases: $(TOP_BUILD)/3_place.odb $(SLICE_BUILD)/3_place.odb
 	$(call floorplan_cases,$(TOP_BUILD)/3_place.odb,placed)

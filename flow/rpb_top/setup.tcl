@@ -89,7 +89,8 @@ set synth_keep_registers         {g_slice_reset* sched_* syn_done_q ver_done_q}
 # that every slice sees the top's straps at the same offset: for the slice
 # of 106.488 um the least such pitch is 117.936 um (21 x 5.616), which
 # leaves channels of 11.448 um, given here (20 x 5.616 would leave 5.832,
-# under the 9.936 um that a channel's buffers need).
+# under the 10 um that the plan gives a channel's routes). The channels
+# hold no cells: the floorplan blocks them and removes their rows.
 set floorplan_site               asap7sc7p5t
 set floorplan_margin             1.08
 set floorplan_south_margin       0.54
@@ -181,6 +182,18 @@ set place_scan_keep              {*u_core_reset_sync.* *u_apb_reset_sync.* *firs
 
 # Test inputs and their functional values, as the func SDC sets them
 set place_case_ports             {scan_en 0 test_mode 0}
+
+# Spare clusters in squares of 43.2 um that standard cells cover to at
+# least 1%, so that the thin logic of the band and the port buffer strip
+# get clusters too and no cell lies more than 43 um from one. A top
+# cluster holds 11 kinds and two ties, 13 cells, about 2% of the top's
+# cells in all.
+set place_spare_pitch            43.2
+set place_spare_min_share        0.01
+set place_spare_vt               LVT
+set place_spare_tie_loads        24
+set place_spare_kinds            {INVx2 1 BUFx4 1 HB2xp67 1 NAND2x1 1 AND2x2 1 OR2x2 1 AOI21x1 1 OAI21x1 1
+                                  OA211x2 1 AO22x1 1 XOR2x1 1}
 
 # ----------------------------------------------------------------------------
 # Scan stitching
@@ -286,6 +299,8 @@ set eco_route_end_iteration    30
 set eco_route_halo             1.0
 # The top's ECO routes with the route stage's eight threads.
 set eco_threads                8
+set eco_spares_only            0
+set eco_hold_spare_family      HB2
 
 # ----------------------------------------------------------------------------
 # Routing and finish
