@@ -111,8 +111,9 @@ Revisions
 
 Revision B also replays a burst whose first transmission returns two or
 more corrected codewords. Its slice is revision A's routed slice with a
-cell ECO, and its block is revision A's top layout with that slice placed
-in it, so the top is not implemented again. The sources of each revision
+metal-only ECO on the spare cells of revision A's base, and its block is
+revision A's top layout with that slice placed in it, so the top is not
+implemented again. The sources of each revision
 are listed below.
 
 .. list-table::
@@ -127,7 +128,8 @@ are listed below.
      - ``rtl/`` with the patches in ``eco/`` (``make rev-b-tree``)
    * - slice layout
      - ``build/rpb_slice``
-     - ``build/rev_b/rpb_slice``, the ECO on revision A's routed slice
+     - ``build/rev_b/rpb_slice``, the metal-only ECO on revision A's
+       routed slice
    * - slice pins, LEF and outline
      - as built
      - the same, which ``make handoff`` checks on the pin order
@@ -147,6 +149,19 @@ and SPEF, the block GDS and the block's Liberty views with those of
 netlist, SPEF, SDC and pin order and both chain files are the same files in
 both revisions, as the two manifests show, and make stops if the revision
 B slice's pin order differs from revision A's.
+
+Revision B can be taken as a metal-only stepping of revision A. Its ECO
+takes five spares (one each of AND3, OA21, INV, AND2 and OR2) and adds,
+removes, moves or resizes no cell, and the fill is revision A's. The
+layers in which the two revisions' block GDS differ, which are the masks
+that revision B re-cuts, are listed below (``make rev-b-masks``, release
+1.2, run 026). Every other layer, every layer under M1 among them, is the
+same in both.
+
+XXMASKS
+
+The top's spare clusters and the slice's remaining spares stay free for a
+later fix (specification, section on spare cells).
 
 Software cannot tell the revisions apart, because the identifier register
 is in the top and reads the same value in both (design review, finding W4).

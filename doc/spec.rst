@@ -1212,6 +1212,10 @@ BUFx2 at a time while setup keeps its margin. Every cell that was there
 and kept its master is locked while the new ones are legalized, so no old
 cell moves.
 
+Revision B runs the stage as a metal-only change (section on the
+metal-only revision B): the edit takes spare cells in place of new ones,
+no slew repair runs before routing, and hold cells are spare delay cells.
+
 A net loses its wires when its pins changed or a cell on it moved or took
 another master. Every other net keeps its wires and, while the detailed
 router runs, gives up its routing guides, so that the router takes its

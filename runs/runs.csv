@@ -46,3 +46,7 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 023,rpb_top,321ba30+,tree (chains by leaf; 1571 hold cells),,,,,,,,023_top_chains_by_leaf.rst
 023,rpb_top,321ba30+,global route (1011 hold cells),16.2,0.0,,0,,,,023_top_chains_by_leaf.rst
 023,rpb_top,321ba30+,signoff (chains by leaf; 2583 hold cells),31.5,0.0,8.1,0,0,4256,,023_top_chains_by_leaf.rst
+024,rpb_slice,a986656+,signoff (first spare plan; 480 spares),11.1,0.0,1.1,0,0,4087,47.0,024_spare_cells_and_channels.rst
+024,rpb_top,a986656+,global route (first spare plan; channels blocked),15.3,0.0,8.1,0,,,,024_spare_cells_and_channels.rst
+024,rpb_slice,a986656+,signoff timing (final spare plan; 504 spares),11.5,0.0,1.6,0,,,47.0,024_spare_cells_and_channels.rst
+025,rpb_slice_eco,a986656+,signoff frozen and timing (metal-only; 5 spares taken),11.2,0.0,1.4,0,0,,,025_rev_b_metal_only.rst
