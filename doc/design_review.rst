@@ -468,7 +468,7 @@ Liberty with the kit's signal wire of 0.173 fF and 32.3 ohm per um.
      - Release 1.2 is a new release of both revisions: ``[frozen] start``
        is the rebuilt revision A, and every level of both revisions is
        signed off again in one run from an empty build folder.
-     - release run of 1.2
+     - run 026, the first release run of 1.2 (its top not signed off)
    * - S6
      - The spare hold loop's setup guard times a spare delay cell without
        its wire: an ``HB2xp67`` 30 um from its load drives 5.2 fF (about

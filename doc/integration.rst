@@ -154,11 +154,24 @@ Revision B can be taken as a metal-only stepping of revision A. Its ECO
 takes five spares (one each of AND3, OA21, INV, AND2 and OR2) and adds,
 removes, moves or resizes no cell, and the fill is revision A's. The
 layers in which the two revisions' block GDS differ, which are the masks
-that revision B re-cuts, are listed below (``make rev-b-masks``, release
-1.2, run 026). Every other layer, every layer under M1 among them, is the
-same in both.
+that revision B re-cuts, are listed below (``make rev-b-masks`` on the
+first release run of 1.2, run 026). Every other layer, every layer under
+M1 among them, is the same in both, and so are V5, M6 and the top's own
+layers.
 
-XXMASKS
+=====  ======  ==================================================
+Layer  GDS     Revision B
+=====  ======  ==================================================
+M1     19/0    pin connections of the five spares taken
+V1     21/0    vias of the rerouted nets
+M2     20/0    rerouted nets
+V2     25/0    vias of the rerouted nets
+M3     30/0    rerouted nets
+V3     35/0    vias of the rerouted nets
+M4     40/0    rerouted nets
+V4     45/0    vias of the rerouted nets
+M5     50/0    rerouted nets
+=====  ======  ==================================================
 
 The top's spare clusters and the slice's remaining spares stay free for a
 later fix (specification, section on spare cells).
@@ -617,6 +630,14 @@ from 215.41 to 213.34 mW. The top meets setup at SS (+34.7 ps) and hold
 at every corner (+10.3 ps at SS, +8.0 ps at FF); flat timing passes in
 both modes and corners for both revisions, with 23.6 ps of hold at the
 slice's boundary registers at FF.
+
+Release 1.2 is not made. Its first release run (run 026, at dfea328,
+from an empty build folder) signs off ``rpb_slice`` and ``rpb_slice_eco``
+with the spare clusters and revision B as a metal-only change, and
+``rpb_top`` fails its clock slew at TT (74.3 ps against 60 on four pins of
+a gated APB branch), while flat timing leaves no hold margin at slice 3's
+boundary registers at FF. Until it is repeated, release 1.1 is the
+release to integrate; its revision B changes the base.
 
 Taking revision B. Revision B's ECO on release 1.1's slice added 7 cells
 (the patch's 5 and 2 slew buffers) and moved none, and its equivalence

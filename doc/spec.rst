@@ -1637,11 +1637,16 @@ it, so clusters stand in the logic and never under a macro. The slice uses
 squares of 21.6 um and a share of 10%, and the top, whose logic is thinner
 in the band and in the port buffer strip, squares of 43.2 um and a share of
 1%. The cluster sizes keep the spares at about 2% of each level's standard
-cells. The placement of each level's clusters and the distance from every
-standard cell to its nearest cluster are listed below (release 1.2, run
-XXRUN).
+cells. The clusters of each level, their share of the other standard
+cells and the distance from every standard cell to its nearest cluster
+are listed below (run 026, ``scripts/spare_distance.tcl``).
 
-XXSPARETABLE
+=======  ========  =====  ======  ==============  ==================
+Level    Clusters  Cells  Share   Distance, mean  Beyond 43 um (max)
+=======  ========  =====  ======  ==============  ==================
+slice    24        504    1.98%   11.3 um         0.1% (57.5 um)
+top      39        507    1.93%   13.0 um         0.4% (52.2 um)
+=======  ========  =====  ======  ==============  ==================
 
 A spare keeps its flavour and drive, and its wires run longer than those of
 a cell placed for the purpose. At SS a 30 um wire (5.2 fF) on a spare's

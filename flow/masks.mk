@@ -45,6 +45,9 @@ gds-layers-cases:
 # ----------------------------------------------------------------------------
 
 # Revision B must differ from revision A in metal and via layers only.
+# The stream writes the top's placement blockages over the channels on
+# 31/0, which the kit's maps do not name. It is no mask, and the check
+# names it so that it is compared like the others, as a base layer.
 # The block's GDS of revision A is the top's own stream, and revision B's
 # is the same top with the revision B slice.
 .PHONY: rev-b-masks
@@ -54,4 +57,4 @@ rev-b-masks: $(SLICE_BUILD)/7_final.gds $(REV_B_SLICE)/7_final.gds $(TOP_BUILD)/
 	$(GDS_LAYERS) --before $(SLICE_BUILD)/7_final.gds --after $(REV_B_SLICE)/7_final.gds --top rpb_slice \
 	  --report $(REV_B_CHECKS)/masks_slice.txt
 	$(GDS_LAYERS) --before $(TOP_BUILD)/7_final.gds --after $(HANDOFF_BLOCK_B)/rpb_top.gds --top rpb_top \
-	  --report $(REV_B_CHECKS)/masks_block.txt
+	  --name 31/0=channel_blockage --report $(REV_B_CHECKS)/masks_block.txt

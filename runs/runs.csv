@@ -50,3 +50,6 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 024,rpb_top,a986656+,global route (first spare plan; channels blocked),15.3,0.0,8.1,0,,,,024_spare_cells_and_channels.rst
 024,rpb_slice,a986656+,signoff timing (final spare plan; 504 spares),11.5,0.0,1.6,0,,,47.0,024_spare_cells_and_channels.rst
 025,rpb_slice_eco,a986656+,signoff frozen and timing (metal-only; 5 spares taken),11.2,0.0,1.4,0,0,,,025_rev_b_metal_only.rst
+026,rpb_slice,dfea328,signoff (release 1.2 first run; 504 spares),11.5,0.0,1.6,0,0,4089,47.0,026_release_1_2_run.rst
+026,rpb_slice_eco,dfea328,signoff (metal-only; 5 spares taken),11.2,0.0,1.4,0,0,4089,47.0,026_release_1_2_run.rst
+026,rpb_top,dfea328,signoff (FAIL clocks: slew 74.3 ps at TT),72.3,0.0,8.0,0,0,4297,,026_release_1_2_run.rst

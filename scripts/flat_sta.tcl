@@ -141,11 +141,16 @@ puts [format "%-6s %-3s  setup %8s ps  tns %10s ps  %6d ends  hold %8s ps  tns %
         $mode $corner [dict get $figures setup_wns] [dict get $figures setup_tns] [dict get $figures setup_viol] \
         [dict get $figures hold_wns] [dict get $figures hold_tns] [dict get $figures hold_viol] $slice_hold]
 
+# The slacks are rounded to 0.1 ps, so a miss of under 0.05 ps reads
+# -0.0; the count of violating endpoints decides as well (release 1.2's
+# first run passed one such hold miss at FF).
 set negative {}
-foreach name {setup_wns hold_wns} {
+foreach {name count} {setup_wns setup_viol hold_wns hold_viol} {
   set value [dict get $figures $name]
   if {$value eq "inf"} { fail "no path is timed for $name" }
-  if {$value < 0} { lappend negative "$name $value ps" }
+  if {$value < 0 || [dict get $figures $count] > 0} {
+    lappend negative "$name $value ps at [dict get $figures $count] endpoints"
+  }
 }
 if {[llength $negative]} { fail [join $negative ", "] }
 if {$stage eq "placed"} {

@@ -279,6 +279,11 @@ def compare(before, after, names):
 
 def judge(arguments):
     names = read_layer_names(arguments.layers)
+    for entry in arguments.name or []:
+        match = re.fullmatch(r"(\d+)/(\d+)=(\S+)", entry)
+        if not match:
+            raise Unjudged(f"--name {entry} is not LAYER/DATATYPE=NAME")
+        names.setdefault((int(match.group(1)), int(match.group(2))), match.group(3))
     before = Side("before", arguments.before, arguments.top)
     after = Side("after", arguments.after, arguments.top)
     if before.layout.dbu != after.layout.dbu:
@@ -355,6 +360,7 @@ def main():
     parser.add_argument("--layers", required=True, nargs="+", help=".lyp and .lyt files, the first to name a layer wins")
     parser.add_argument("--report", required=True)
     parser.add_argument("--base", nargs="+", help="layer names counted as base beyond the metal rule")
+    parser.add_argument("--name", nargs="+", help="LAYER/DATATYPE=NAME for a layer that the maps leave out")
     arguments = parser.parse_args()
 
     # Anything that stops the comparison is a failure to judge, never a pass

@@ -9,7 +9,7 @@ holds the ingress pipelines with admission control, an error-rate monitor per
 channel, a 256-record error log and the APB4 registers. The block is built in
 ASAP7 for 1.0625 GHz at SS, 0.63 V and 100 C, with 26 SRAMs in all.
 
-<img src="doc/images/rpb_top_route.png" width="480" alt="rpb_top routed: four slices on the south edge, top logic and log SRAMs in the band above">
+<img src="doc/images/rpb_top_route.png" width="480" alt="rpb_top routed (run 026): four slices on the south edge, top logic and log SRAMs in the band above, the channels between slices empty">
 
 The documents are `doc/spec.rst` (specification, floorplan and clocking),
 `doc/interface.rst` (ports, registers and ordering rules),
@@ -37,7 +37,9 @@ rests on typical-only Liberty and is an estimate too.
 | Partition utilization | 48 +- 1.5% | 46.7%; release 1.0: 49.1% | 022 (`make check-targets`) | 321ba30 |
 | Slice outline | about 1:1.5, at most 16,900 um2 | 106.488 x 158.490 um, 16,877 um2 | 012 | ffb70ef |
 | Block outline | about 2:1, at most 109,500 um2 | 464.616 x 231.390 um, 107,507 um2 | 013 | 984cbdc |
-| Channels between slices | at most 12 um | 11.448 um | 022 (`make check-targets`) | 321ba30 |
+| Channels between slices | at most 12 um | 11.448 um; since run 026 blocked, no cells or rows in them | 022 (`make check-targets`), 026 | 321ba30, dfea328 |
+| Spare cells | about 2% of each level's standard cells | slice 504 (1.98%), top 507 (1.93%); none in release 1.1 | 026 (`scripts/spare_distance.tcl`) | dfea328 |
+| Revision B as a metal-only change | 0 cells added or moved, no base layer changed | 0 added, 0 moved, 5 spares taken; M1 to M5 and V1 to V4 differ (release 1.1: 7 cells added, 16 base layers differ) | 026 (`make rev-b-masks`) | dfea328 |
 | Top register skew, SS, routed | about 60 ps | 56.5 ps at 399.7 ps mean insertion; slices' sink means 1.4 to 11.5 ps after the top's mean (release 1.0.1: 3.6 to 27.9 ps); slice 255.6 ps mean, 51.4 ps skew | 022 (`make clock-report`) | 321ba30 |
 | Slice hold cells | at most 2,000 | 1,665 (release 1.0: 7,231) | 022 (`make cell-count`) | 321ba30 |
 | Top hold cells | a few hundred | 3,174, two of them the ECO stage's (pending row clock_tree, four attempts missed); release 1.0: 3,048. On main since: 2,583 with the chains ordered by leaf (run 023) | 022, 023 (`make cell-count`) | 321ba30 |
@@ -178,8 +180,47 @@ reset, flat timing, the clock report and `make handoff` pass; revision
 B's block on it is SIGNOFF PASS (30 checks), with its scan shift,
 four-state reset and flat timing passing.
 
-Open items and weaknesses, the two in `signoff/pending` (`clock_tree`,
-`eco_stage`) with their figures and causes:
+Release 1.2 is not made yet. Its work is on main: spare clusters in the
+base of both levels, revision B as a metal-only change on them, and the
+top's channels between slices blocked (runs 024 to 026). Its first release
+run (run 026, `make signoff` at dfea328 in a clean clone with `build/`
+linked to an empty folder and an empty HOME) signed off the slice and
+revision B's slice and missed at the top:
+
+    SIGNOFF PASS rpb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS rpb_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL rpb_top (not signed off): 28 passed; failed: clocks
+    SIGNOFF FAIL rpb_top_eco (not signed off): 28 passed; failed: clocks
+    signoff: 21 passed, 0 open (every miss on the pending list), 6 failed
+
+- Spares: 24 clusters of 21 cells in the slice (504 cells, 1.98% of its
+  other standard cells) and 39 clusters of 13 cells in the top (507,
+  1.93%), every standard cell 11.3 um (slice) and 13.0 um (top) from its
+  nearest cluster on average; kinds by level in the specification,
+  section on spare cells. Slice utilization 47.0%.
+- Revision B takes five spares (AND3, OA21, INV, AND2 and OR2), adds,
+  removes, moves and resizes no cell, and routes 19 nets; sign-off's
+  `frozen` check passes with `base_layers`, and the two revisions' block
+  GDS differ in M1 to M5 and V1 to V4 alone (`make rev-b-masks`, 9 of
+  39 layers, none a base layer).
+- Block: 130,770 placed standard cells, 128,247 without the 2,523 spares
+  (release 1.1: 128,807); power at TT on the workload 213.45 mW (release
+  1.1: 213.34 mW).
+- Missed: the top's clock slew at TT, 74.3 ps against 60 on 4 pins of a
+  gated APB branch that now runs round a log SRAM; flat timing's hold at
+  FF at slice 3's boundary registers, -0.0 ps (revision B -0.2 ps)
+  against the 6 ps kept for it, because slice 3's clock pin arrives up to
+  33 ps after the others on the routed wires. `make flat-sta` passed
+  that miss inside the run, since it compared rounded slacks; it now
+  counts violating endpoints too. `make rev-b-masks` could not name
+  layer 31/0, on which the stream writes the channel blockages; it now
+  names it, and passes on the run's files. Both misses are in
+  `signoff/pending` and must be fixed before the release run is
+  repeated.
+
+Open items and weaknesses, with their figures and causes in
+`signoff/pending` (`clock_tree`, `eco_stage`, and from run 026
+`rpb_top:clocks`, `rpb_top_eco:clocks`, `flat_sta`, `hold_margin`):
 
 - The top's hold cells (3,174 in release 1.1, 2,583 on main, against a
   few hundred): 1,970 of them lie between a top input port and its
@@ -211,7 +252,8 @@ Open items and weaknesses, the two in `signoff/pending` (`clock_tree`,
   its 50,000 conflicts; a later change of revision A's layout can leave it
   undecided again, as in releases 1.0 and 1.0.1.
 
-<img src="doc/images/rpb_slice_route.png" width="200" alt="rpb_slice routed: SRAM columns on both sides, logic in the central channel">
+<img src="doc/images/rpb_slice_route.png" width="200" alt="rpb_slice routed (run 026): SRAM columns on both sides, logic in the central channel">
+<img src="doc/images/rpb_slice_rev_b_spares.png" width="200" alt="rpb_slice revision B: spare clusters in cyan, the five spares that revision B takes ringed in red, its 19 rerouted nets in yellow (run 026)">
 
 ## Tools and commands
 
@@ -229,6 +271,8 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make eco-wires`, `make eco-wires-cases` | the nets that the ECO stage counted as disturbed, compared shape by shape with the database before the stage, on the top and on revision B's slice; the cases compare the rerouted nets, which must differ |
 | `make cell-count` | the placed standard cells of each final database by kind (logic, flops, clock gates, tree, port buffers, repair, hold), into `build/cell_count` |
 | `make slice-picture`, `make top-picture` | the placed and final layout pictures |
+| `make rev-b-picture` | revision B's slice with the spare clusters, the spares taken and the rerouted nets |
+| `make rev-b-masks` | the layers in which revision B's GDS differs from revision A's, failing on a base layer |
 | `make model` | both Murphi models |
 | `make handoff` | the hand-off views of both revisions under `build/handoff`, each with a manifest of checksums; `make handoff-cases` shows its checks failing on seven bad inputs |
 | `make slice-eco`, `make top-eco` | the cell ECO stage on a level's routed database: slew and hold repair on the extracted wires, only the changed nets routed again; in the top's chain ahead of finish, beside the slice's |
