@@ -204,3 +204,12 @@ Next
 The top's gated APB branch beside ``u_log_low`` needs its own buffer
 south of the SRAM, and the top's branch to slice 3 must be balanced to
 the other slices again, before the release run of 1.2 is repeated.
+
+The branches to slices 0 and 3 are the same in release 1.1 and in this
+run: three ``BUFx12`` stages each, at the same places ((232.3, 170.1),
+(116.6, 163.6) and (57.4, 163.6) um for slice 0, (232.3, 169.8), (348.1,
+163.6) and (407.2, 163.6) um for slice 3), and the branches to slices 1
+and 2 gained a fifth stage. Yet at FF slice 3's sinks average 282.4 ps in
+flat timing against 257.2 ps for slice 0's, so the 25 ps lie in the
+routed wires or parasitics of slice 3's branch, which were not read in
+this session.
