@@ -222,8 +222,14 @@ Open items and weaknesses, with their figures and causes in
 `signoff/pending` (`clock_tree`, `eco_stage`, and from run 026
 `rpb_top:clocks`, `rpb_top_eco:clocks`, `flat_sta`, `hold_margin`):
 
-- The top's hold cells (3,174 in release 1.1, 2,583 on main, against a
-  few hundred): 1,970 of them lie between a top input port and its
+- Spare cells (design review, S1, S4, S6 and S7): a patch cell takes
+  only a spare of its own function, and no mapping onto the stocked
+  functions is built; one or two cells of a kind per cluster cover a fix
+  of a few gates, and a wider one is a cell ECO; the spare hold loop's
+  setup guard does not time the wire to the spare; the goal of 150 cells
+  counts no spare taken. A fix that needs a register has no spare flop.
+- The top's hold cells (3,174 in release 1.1, 2,583 in run 023 and 2,601
+  in run 026, against a few hundred): 1,970 of them lie between a top input port and its
   register, where each path keeps the 5% derate on about 400 ps of clock
   latency without credit for the shared clock path (counted by
   `scripts/hold_paths.tcl`). Five attempts missed (runs 013, 014, 021 and
