@@ -63,6 +63,40 @@ clock-report:
 	[ $$failed = 0 ]
 
 # ----------------------------------------------------------------------------
+# Clock slew and the top's slice branches
+# ----------------------------------------------------------------------------
+
+# Reports, not checks: sign-off judges clock slew, and the targets judge
+# the slice clock pins' spread from the clock report. Each fails only when
+# it cannot be made.
+SLEW_DIR   := build/clock_slew
+BRANCH_DIR := build/branch_report
+
+.PHONY: clock-slew branch-report
+clock-slew:
+	@mkdir -p $(SLEW_DIR)
+	@failed=0; \
+	for level in rpb_slice rpb_top; do \
+	  log=$(SLEW_DIR)/$${level}_TT.log; \
+	  STA_OUT=$(SLEW_DIR) STA_LEVEL=$$level STA_CORNER=TT $(STA) scripts/clock_slew.tcl < /dev/null > $$log 2>&1 || failed=1; \
+	  sed -n '/^clock slew: /,$$p' $$log; \
+	  grep -h '^CLOCK SLEW FAIL' $$log; \
+	done; \
+	[ $$failed = 0 ]
+
+branch-report:
+	@mkdir -p $(BRANCH_DIR)
+	@failed=0; \
+	for corner in $(STA_CORNERS); do \
+	  log=$(BRANCH_DIR)/branches_$$corner.log; \
+	  BRANCH_OUT=$(BRANCH_DIR) BRANCH_CORNER=$$corner openroad -no_init -exit -threads 4 scripts/branch_report.tcl \
+	    < /dev/null > $$log 2>&1 || failed=1; \
+	  grep -h '^branches: \|^BRANCH FAIL' $$log || { echo "BRANCH FAIL $$corner: no report, see $$log"; failed=1; }; \
+	  column -t $(BRANCH_DIR)/branches_$$corner.tsv 2>/dev/null; \
+	done; \
+	[ $$failed = 0 ]
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 

@@ -35,6 +35,10 @@ IR_DROP_MAX_PCT     = {"rpb_slice": 1.0, "rpb_top": 2.0}
 IR_DROP_SUM_PCT     = 3.0
 SRAM_MW             = 4.0
 SLICE_HOLD_MIN_NS   = 0.006
+# The four slices' clock pins lie within about 10 ps of each other on the
+# routed wires, as in release 1.1 (10.1 ps at SS, run 022).
+SLICE_PIN_SPREAD_PS = 11.0
+SLICE_PIN_CORNERS   = ("SS", "FF")
 
 PHYSICAL_PREFIXES   = ("TAPCELL", "FILLER", "DECAP")
 SLVT_SUFFIX         = "_SL"
@@ -320,6 +324,42 @@ def check_hold_margin(inputs):
     return summary, faults
 
 
+def check_slice_clock_pins(inputs):
+    """Spread of the top's four slice clock pins on the routed wires, from
+    the clock report's row of slice pins at SS and FF."""
+    parts = []
+    faults = []
+    for corner in SLICE_PIN_CORNERS:
+        path = os.path.join(inputs.arguments.clock_dir, f"rpb_top_{corner}.tsv")
+        if not os.path.exists(path):
+            raise CannotRun(f"{path} does not exist")
+        with open(path) as stream:
+            lines = [line.rstrip("\n").split("\t") for line in stream if line.strip()]
+        if not lines or "sinks" not in lines[0] or "skew_ps" not in lines[0] or "count" not in lines[0]:
+            raise CannotRun(f"{path} has no header with sinks, count and skew_ps")
+        header = lines[0]
+        found = []
+        for row in lines[1:]:
+            if len(row) != len(header):
+                raise CannotRun(f"{path}: unparsed line {' '.join(row)}")
+            fields = dict(zip(header, row))
+            if fields["sinks"] == "slice pins" and fields["clock"] == "clk":
+                found.append(fields)
+        if len(found) != 1:
+            raise CannotRun(f"{path} has {len(found)} rows of clk slice pins, not 1")
+        fields = found[0]
+        if fields["count"] != "4":
+            raise CannotRun(f"{path}: {fields['count']} slice pins, not 4")
+        try:
+            spread = float(fields["skew_ps"])
+        except ValueError:
+            raise CannotRun(f"{path}: slice pins have no spread ({fields['skew_ps']})")
+        parts.append(f"{corner} {spread:.1f}")
+        if spread > SLICE_PIN_SPREAD_PS:
+            faults.append(f"{corner}: slice clock pins spread over {spread:.1f} ps, more than {SLICE_PIN_SPREAD_PS:.0f} ps")
+    return f"slice clock pins spread {', '.join(parts)} ps, at most {SLICE_PIN_SPREAD_PS:.0f} ps", faults
+
+
 CHECKS = [
     ("slvt_slice",     lambda inputs: check_slvt(inputs, "rpb_slice")),
     ("slvt_top",       lambda inputs: check_slvt(inputs, "rpb_top")),
@@ -329,6 +369,7 @@ CHECKS = [
     ("ir_split",       check_ir_split),
     ("macro_power",    check_macro_power),
     ("hold_margin",    check_hold_margin),
+    ("slice_clock_pins", check_slice_clock_pins),
 ]
 
 
@@ -344,6 +385,7 @@ def main():
     parser.add_argument("--rpb-top-report", dest="rpb_top_report", default="build/signoff/rpb_top/report.json")
     parser.add_argument("--rpb-slice-config", dest="rpb_slice_config", default="signoff/rpb_slice.toml")
     parser.add_argument("--rpb-top-config", dest="rpb_top_config", default="signoff/rpb_top.toml")
+    parser.add_argument("--clock-dir", dest="clock_dir", default="build/clock_report")
     parser.add_argument("--flat-table", dest="flat_table", default="build/flat_sta/flat_sta.tsv")
     parser.add_argument("--edit-rpb-slice", dest="edit_rpb_slice", help="Python run on the loaded slice block")
     parser.add_argument("--edit-rpb-top", dest="edit_rpb_top", help="Python run on the loaded top block")

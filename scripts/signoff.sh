@@ -103,6 +103,8 @@ own_checks() {
   step xcheck-top make xcheck-top
   step flat-sta make flat-sta
   step clock-report make clock-report
+  step clock-slew make clock-slew
+  step branch-report make branch-report
   # Revision B: the same checks with the ECO slice in the top's instances
   step rev-b-scan-shift-slice make rev-b-scan-shift
   step rev-b-scan-shift-top make rev-b-scan-shift-top

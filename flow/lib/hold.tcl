@@ -132,6 +132,115 @@ proc eco_replace {inst master} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Hardened blocks' clock branches on the extracted wires
+# ----------------------------------------------------------------------------
+
+# A level with hardened blocks balances their clock branches at the tree
+# stage on estimated wires (flow/rpb_top/clock.tcl). In release 1.2's
+# first run (run 026) the routed branches' stages took 1.2 to 3.7 times
+# the tree stage's estimate, and slice 3's, whose first stage the router
+# put on M2, reached its clock pin 33.2 ps after the earliest slice at SS.
+# Here the pins' arrivals are read on the extracted wires, at SS (late,
+# nominal) and FF (early, nominal), and while they spread over more than
+# hold_branch_tolerance ps at either corner, branch buffers take another
+# flavour. A swap keeps the cell's outline and pins, so no wire changes.
+# The branch buffers are the cells named <block>_clock_buffer_<n>.
+proc branch_pin_arrivals {pins} {
+  global derate
+  set arrivals [dict create]
+  foreach pin $pins {
+    set object [get_pins $pin]
+    set late  [get_property $object arrival_max_rise]
+    set early [get_property $object arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6} {
+      error "hold: $pin has no clock arrival"
+    }
+    dict set arrivals $pin [list [expr {$late / (1.0 + $derate)}] [expr {$early / (1.0 - $derate)}]]
+  }
+  return $arrivals
+}
+
+# {corner spread earliest latest} of the corner whose pins spread most
+proc branch_spread {arrivals} {
+  set worst {}
+  foreach corner {SS FF} index {0 1} {
+    set values [lmap pin [dict keys $arrivals] { lindex [dict get $arrivals $pin] $index }]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set earliest ""
+    set latest ""
+    dict for {pin value} $arrivals {
+      if {[lindex $value $index] == $low} { set earliest $pin }
+      if {[lindex $value $index] == $high} { set latest $pin }
+    }
+    if {![llength $worst] || $high - $low > [lindex $worst 1]} {
+      set worst [list $corner [expr {$high - $low}] $earliest $latest]
+    }
+  }
+  return $worst
+}
+
+proc branch_buffers {pin} {
+  set block_name [lindex [split $pin /] 0]
+  set buffers [get_cells -quiet ${block_name}_clock_buffer_*]
+  # From the pin back to the port
+  return [lsort -decreasing -dictionary [lmap buffer $buffers { get_full_name $buffer }]]
+}
+
+proc balance_branches {blocks clock tolerance file} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $blocks} { lappend pins [$inst getName]/$clock }
+  }
+  set out [open $file w]
+  puts $out "# block clock pins on the extracted wires, nominal arrival in ps at SS (late) and FF (early)"
+  set arrivals [branch_pin_arrivals $pins]
+  dict for {pin value} $arrivals { puts $out [format "before %-14s SS %6.1f  FF %6.1f" $pin {*}$value] }
+  set buffers {}
+  foreach pin $pins { lappend buffers {*}[branch_buffers $pin] }
+  set swaps 0
+  # Each round tries every branch buffer one flavour faster and one
+  # slower, and keeps the swap that narrows the larger of the two
+  # corners' spreads most; it stops within the tolerance or when no swap
+  # narrows it.
+  for {set round 0} {$round < 24} {incr round} {
+    lassign [branch_spread $arrivals] corner spread earliest latest
+    puts $out [format "round %2d: spread %.1f ps at %s, earliest %s, latest %s" $round $spread $corner $earliest $latest]
+    if {$spread <= $tolerance} break
+    set best ""
+    set best_spread $spread
+    foreach name $buffers {
+      set inst [get_cells $name]
+      set master [get_property [get_lib_cells -of_objects $inst] name]
+      foreach step {1 -1} {
+        set next [eco_next_master $master $step]
+        if {$next eq ""} continue
+        eco_replace $inst $next
+        set trial [lindex [branch_spread [branch_pin_arrivals $pins]] 1]
+        eco_replace $inst $master
+        if {$trial < $best_spread - 0.05} {
+          set best_spread $trial
+          set best [list $name $next]
+        }
+      }
+    }
+    if {$best eq ""} {
+      puts $out "no swap narrows the spread"
+      break
+    }
+    eco_replace [get_cells [lindex $best 0]] [lindex $best 1]
+    incr swaps
+    puts $out "  swap [lindex $best 0] to [lindex $best 1]"
+    set arrivals [branch_pin_arrivals $pins]
+  }
+  dict for {pin value} $arrivals { puts $out [format "after  %-14s SS %6.1f  FF %6.1f" $pin {*}$value] }
+  lassign [branch_spread $arrivals] corner spread
+  puts $out [format "spread %.1f ps at %s after %d swaps (tolerance %.1f ps)" $spread $corner $swaps $tolerance]
+  close $out
+  puts [format "hold: block clock pins within %.1f ps at %s after %d branch buffer swaps" $spread $corner $swaps]
+}
+
 # Worst slack of a check at the cell's pins, in ps
 proc eco_cell_slack {inst min_max} {
   set worst 1e9
@@ -227,6 +336,10 @@ proc eco_swap_paths {check margin other_margin rounds} {
     if {!$swaps} break
   }
   return $kept
+}
+
+if {[info exists hold_branch_tolerance] && [info exists design_blocks]} {
+  balance_branches $design_blocks $design_clock $hold_branch_tolerance [report_file 6_hold_branches.txt]
 }
 
 set figures [list [eco_figures before]]

@@ -12,6 +12,102 @@ source $::env(FLOW_LIB)/reports.tcl
 if {[info exists route_block_views_final]} {
   set block_views_final $route_block_views_final
 }
+# ----------------------------------------------------------------------------
+# Clock nets on the clock layers
+# ----------------------------------------------------------------------------
+
+# The global router keeps clock nets above the leaves on the clock layers,
+# but in release 1.2's first run (run 026) it routed the top's branch to
+# slice 3 (u_slice3_clock_0, two pins, 122 um) with 98 um of its guides on
+# M2, where release 1.1 had it on M6; its extracted wire put slice 3's
+# clock pin 25 ps after the others, which the tree stage, estimating the
+# branch on M5, never saw. Each pin's access takes about a gcell on M1 to
+# M3, so a net is counted off its layers when its guides below the lowest
+# clock layer exceed allowance um a pin plus 10 um. Such nets are routed
+# once more, alone, with every layer but the clock layers closed; the
+# stage fails if one is still off them.
+proc low_guides {net floor} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set low 0.0
+  foreach guide [$net getGuides] {
+    set level [[$guide getLayer] getRoutingLevel]
+    if {$level == 0 || $level >= $floor} continue
+    set box [$guide getBox]
+    set low [expr {$low + max([$box dx], [$box dy]) / double($dbu)}]
+  }
+  return $low
+}
+
+proc clock_floor {clock_layers} {
+  set lowest [lindex [split $clock_layers -] 0]
+  return [[[ord::get_db_tech] findLayer $lowest] getRoutingLevel]
+}
+
+proc clock_layer_misses {clock_layers allowance} {
+  set floor [clock_floor $clock_layers]
+  set misses {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set leaf 0
+    set pins [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      incr pins
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ![$master isBlock] && [$master isSequential]} { set leaf 1 }
+    }
+    if {$leaf} continue
+    set low [low_guides $net $floor]
+    if {$low > $allowance * $pins + 10} {
+      lappend misses [list $net $low $pins]
+    }
+  }
+  return $misses
+}
+
+proc relayer_clock_nets {signal_layers clock_layers allowance file} {
+  set out [open $file w]
+  puts $out "# clock nets above the leaves with guides below $clock_layers beyond $allowance um a pin plus 10 um"
+  puts $out "# net pins low_um_before low_um_after"
+  set misses [clock_layer_misses $clock_layers $allowance]
+  if {![llength $misses]} {
+    puts $out "none"
+    close $out
+    puts "route: every clock net above the leaves lies on $clock_layers"
+    return
+  }
+  # The router takes only the listed nets, with every layer but the clock
+  # layers closed, and keeps every other net's guides. (Within an
+  # incremental round a net is routed again only if its pins moved: a
+  # driver moved one site and back, or one site alone, left run 026's
+  # branch on M2.)
+  set before [dict create]
+  set_routing_layers -signal $clock_layers -clock $clock_layers
+  foreach miss $misses {
+    lassign $miss net low pins
+    dict set before [$net getName] [list $pins $low]
+    grt::add_net_to_route $net
+  }
+  global_route -verbose
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+
+  set after [dict create]
+  foreach miss [clock_layer_misses $clock_layers $allowance] {
+    lassign $miss net low pins
+    dict set after [$net getName] $low
+  }
+  set floor [clock_floor $clock_layers]
+  dict for {name figures} $before {
+    lassign $figures pins low
+    set left [low_guides [[ord::get_db_block] findNet $name] $floor]
+    puts $out [format "%s %d %.1f %.1f" $name $pins $low $left]
+    puts [format "route: %s (%d pins) had %.1f um of guides below %s, routed again" $name $pins $low $clock_layers]
+  }
+  close $out
+  if {[dict size $after]} {
+    error "route: [dict size $after] clock nets still below $clock_layers: [dict keys $after]"
+  }
+}
+
 open_stage $build/5_cts.odb $clock_corners
 set_thread_count $route_threads
 
@@ -55,6 +151,9 @@ check_placement -verbose -report_file_name [report_file 6_route_legality.txt]
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file [report_file 6_route_congestion_late.rpt]
 global_connect
+
+relayer_clock_nets $design_signal_layers $design_clock_layers $route_clock_pin_allowance \
+  [report_file 6_route_clock_layers.txt]
 
 set_case_analysis 0 [get_ports $place_scan_enable]
 estimate_parasitics -global_routing

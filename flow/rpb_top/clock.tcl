@@ -146,6 +146,158 @@ clock_tree_synthesis -buf_list $clock_buffer_cells -root_buf $clock_root_cell \
 attach_sram_clocks $detached $design_clock
 
 # ----------------------------------------------------------------------------
+# Leaves split at macros
+# ----------------------------------------------------------------------------
+
+# The tree builder estimates a leaf's wire as a Steiner tree over the
+# macros, and legalizes a leaf buffer that it wants inside a macro to the
+# nearest free row. In release 1.2's first run (run 026) the gated leaf
+# clknet_3_0_0_u_apb_regs.copy_clk kept its buffer east of the log SRAM
+# u_log_low and its registers west of it, above and below; routed round
+# the macro its wire gave 74.3 ps of clock slew at TT against 60, which
+# the tree stage's estimate never showed. A leaf whose box overlaps a
+# macro is split into groups of sinks that lie within the cluster
+# diameter of each other with no macro between them. The group nearest
+# the leaf buffer stays on it, and each other group gets a copy of the
+# buffer at its centre, driven from the leaf buffer's own input, so that
+# the registers keep their number of stages.
+proc macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc box_hits_macro {x0 y0 x1 y1 boxes} {
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {max($x0, $x1) > $bx0 && min($x0, $x1) < $bx1 && max($y0, $y1) > $by0 && min($y0, $y1) < $by1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc split_leaves_at_macros {link_um} {
+  set block [ord::get_db_block]
+  set link [expr {round($link_um * [$block getDbUnitsPerMicron])}]
+  set boxes [macro_boxes]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set sinks {}
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+        if {[[[$iterm getInst] getMaster] isSequential]} { incr flops }
+      }
+    }
+    if {$driver eq "NULL" || !$flops || [llength $sinks] < 2} continue
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+
+    set points {}
+    foreach iterm [concat [list $driver] $sinks] { lappend points [iterm_center $iterm] }
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    if {$x1 - $x0 + $y1 - $y0 <= 2 * $link} continue
+    if {![box_hits_macro $x0 $y0 $x1 $y1 $boxes]} continue
+
+    # Groups by single linkage: two sinks join when they lie within the
+    # link of each other and no macro stands in the box between them.
+    set count [llength $sinks]
+    set group {}
+    for {set index 0} {$index < $count} {incr index} { lappend group $index }
+    set changed 1
+    while {$changed} {
+      set changed 0
+      for {set a 0} {$a < $count} {incr a} {
+        lassign [lindex $points [expr {$a + 1}]] ax ay
+        for {set b [expr {$a + 1}]} {$b < $count} {incr b} {
+          if {[lindex $group $a] == [lindex $group $b]} continue
+          lassign [lindex $points [expr {$b + 1}]] bx by
+          if {abs($ax - $bx) + abs($ay - $by) > $link} continue
+          if {[box_hits_macro $ax $ay $bx $by $boxes]} continue
+          set from [lindex $group $b]
+          set to [lindex $group $a]
+          set low [expr {min($from, $to)}]
+          set high [expr {max($from, $to)}]
+          for {set index 0} {$index < $count} {incr index} {
+            if {[lindex $group $index] == $high} { lset group $index $low }
+          }
+          set changed 1
+        }
+      }
+    }
+    set groups [lsort -unique -integer $group]
+    if {[llength $groups] < 2} continue
+
+    # The group with the sink nearest the leaf buffer stays on it.
+    lassign [lindex $points 0] dx dy
+    set nearest ""
+    set best ""
+    for {set index 0} {$index < $count} {incr index} {
+      lassign [lindex $points [expr {$index + 1}]] sx sy
+      set distance [expr {abs($sx - $dx) + abs($sy - $dy)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set nearest [lindex $group $index]
+      }
+    }
+
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    set number 0
+    foreach id $groups {
+      if {$id == $nearest} continue
+      set members {}
+      set sx 0
+      set sy 0
+      for {set index 0} {$index < $count} {incr index} {
+        if {[lindex $group $index] != $id} continue
+        lappend members [lindex $sinks $index]
+        lassign [lindex $points [expr {$index + 1}]] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set cx [expr {$sx / [llength $members]}]
+      set cy [expr {$sy / [llength $members]}]
+      set name "[$buffer getName]_split_$number"
+      set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+      set out [odb::dbNet_create $block "[$net getName]_split_$number"]
+      $out setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $out
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $out
+      }
+      $copy setLocation [expr {int($cx)}] [expr {int($cy)}]
+      $copy setPlacementStatus PLACED
+      puts [format "clock: leaf %s split at a macro: %d of its %d sinks on %s at (%.1f, %.1f)" \
+        [$net getName] [llength $members] $count $name \
+        [expr {$cx / double([$block getDbUnitsPerMicron])}] [expr {$cy / double([$block getDbUnitsPerMicron])}]]
+      incr number
+      incr split
+    }
+  }
+  puts "clock: $split leaf buffers added where a leaf's sinks lie on two sides of a macro"
+}
+
+split_leaves_at_macros $clock_cluster_diameter
+
+# ----------------------------------------------------------------------------
 # Slice branches
 # ----------------------------------------------------------------------------
 

@@ -246,11 +246,14 @@ set clock_shift_hold_margin    0
 set clock_hold_cells           {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 
 # Each slice clock pin hangs on a branch of its own from the clock port,
-# with a buffer every 100 um to start. Rounds of balancing then bring each
+# with a buffer every 60 um to start. Rounds of balancing then bring each
 # slice's registers within 15 ps of the top registers' mean, both taken
-# at their nominal arrival at SS.
+# at their nominal arrival at SS. With a buffer every 100 um, the routed
+# branches of run 026 had stages of 122 um whose far buffer's input saw
+# 81.7 ps of clock slew at TT on M6 (slice 0) and 138.5 ps on M2 (slice 3)
+# (scripts/clock_slew.tcl).
 set clock_branch_buffer        BUFx12
-set clock_branch_step          100
+set clock_branch_step          60
 set clock_branch_tolerance     15
 set clock_branch_rounds        12
 
@@ -265,6 +268,10 @@ set clock_branch_rounds        12
 set hold_margin                8
 set hold_setup_margin          0
 set hold_rounds                3
+# The slices' clock pins are balanced once more on the extracted wires,
+# to within 8 ps at SS and FF, by the branch buffers' flavours
+# (flow/lib/hold.tcl): the target is about 10 ps.
+set hold_branch_tolerance      8
 
 # ----------------------------------------------------------------------------
 # ECO on the routed database
@@ -319,6 +326,11 @@ set route_layer_adjustments    {M2-M7 0.25}
 # fitted capacitance and the kit's resistance (kOhm/um, fF/um).
 set route_layer_capacitance    {M6 1.18619E-02 0.2285}
 set route_threads              8
+# A clock net above the leaves counts as off the clock layers when its
+# guides below them exceed 3.5 um a pin (a gcell on each of M1 to M3 for
+# the pin's access) plus 10 um; such nets are routed again on the clock
+# layers alone (flow/lib/route.tcl).
+set route_clock_pin_allowance  3.5
 set route_end_iteration        64
 # Finish reads the cell ECO stage's database, whose slew repair runs on
 # the extracted wires (run 014 left one pin 3.2 ps over the slew limit
