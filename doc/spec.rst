@@ -821,8 +821,9 @@ the APB copy and the monitor counters, from the ``clk`` pin in the middle of
 the north edge. The log SRAMs hang on their nearest leaves, as in the slice.
 The four slice clock pins stay off that tree. Each gets a buffered branch of
 its own from the clock port, which runs south from the pin to the band's
-lowest row and then along it to the slice, with a BUFx12 about every 100 um
-and one more beside the slice pin. The slice's views were written for a
+lowest row and then along it to the slice, with a BUFx12 about every 60 um
+and one more beside the slice pin (100 um until run 027, whose record
+found 82 to 139 ps of clock slew at the far end of 122 um stages). The slice's views were written for a
 sharp clock edge, and the last buffer keeps the edge at the pin sharp.
 The branches are balanced in rounds on placement parasitics, with the
 nominal arrivals at SS. A slice whose registers, one
@@ -837,8 +838,30 @@ domain.
 
 The top's register trees are estimated with M5's resistance and a
 capacitance of 0.126 fF/um, which matched the extracted trees of run 013
-(M5's own capacitance made them 30 ps late at SS). The branches, single long
-wires, are estimated with M5, which matched their extraction within 4 ps.
+(M5's own capacitance made them 30 ps late at SS). The branches are
+estimated with M5. That matched their extraction within 4 ps in run 013,
+but in run 026 every branch stage of 30 um or more took 1.3 to 3.1 times
+its estimate at SS, so the longer branches (slices 0 and 3) come later on
+the routed wires than the tree stage balanced them. Two steps after the
+tree stage correct this:
+
+* The route stage routes again, alone and on the clock layers (M4 to M7),
+  any clock net above the leaves whose guides lie below them beyond pin
+  access, and fails if one is still off them. In run 026 the router left
+  slice 3's first stage on M2 (98 um of guides), which put its clock pin
+  25 ps after slice 0's.
+* The hold stage balances the four slice clock pins on the extracted
+  wires, at SS and FF, by the flavours of the branch buffers (same
+  outline and pins, no wire change), to within 8 ps. The four pins are to
+  lie within about 10 ps of each other on the routed wires (the target
+  ``slice_clock_pins`` allows 11 ps, release 1.1 had 10.1 ps).
+
+A leaf of the register or gated trees whose sinks lie on two sides of a
+macro is split after the tree is built: the sinks beyond the macro get a
+copy of the leaf buffer at their centre, driven from the buffer's input,
+so that they keep their number of stages. In run 026 such a leaf of the
+APB copy registers was routed round ``u_log_low`` and gave 74.3 ps of
+clock slew at TT against 60.
 
 Hold is repaired at FF with the kit's delay cells (HB1 to HB4) on both
 levels. At the top, functional paths keep a margin of 8 ps and shift paths,
