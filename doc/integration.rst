@@ -636,8 +636,14 @@ from an empty build folder) signs off ``rpb_slice`` and ``rpb_slice_eco``
 with the spare clusters and revision B as a metal-only change, and
 ``rpb_top`` fails its clock slew at TT (74.3 ps against 60 on four pins of
 a gated APB branch), while flat timing leaves no hold margin at slice 3's
-boundary registers at FF. Until it is repeated, release 1.1 is the
-release to integrate; its revision B changes the base.
+boundary registers at FF. The second release run (run 028, at 08679ae)
+fixed both: worst clock slew at TT 45.6 ps on the top, 17.4 ps of hold at
+the slice's boundary registers at FF in flat timing (revision B 17.6 ps).
+It still did not sign off the top, since sign-off refuses the pending
+row of the fixed clock slew (removed since), and the four slice clock
+pins lie 11.2 ps apart at SS and 12.1 ps at FF, over the 11 ps of the
+target. Until a release run passes, release 1.1 is the release to
+integrate; its revision B changes the base.
 
 Taking revision B. Revision B's ECO on release 1.1's slice added 7 cells
 (the patch's 5 and 2 slew buffers) and moved none, and its equivalence

@@ -839,11 +839,11 @@ domain.
 The top's register trees are estimated with M5's resistance and a
 capacitance of 0.126 fF/um, which matched the extracted trees of run 013
 (M5's own capacitance made them 30 ps late at SS). The branches are
-estimated with M5. That matched their extraction within 4 ps in run 013,
-but in run 026 every branch stage of 30 um or more took 1.3 to 3.1 times
-its estimate at SS, so the longer branches (slices 0 and 3) come later on
-the routed wires than the tree stage balanced them. Two steps after the
-tree stage correct this:
+estimated with M5, which matches their extraction within 7 ps a stage
+where they are routed on M4 to M6 (runs 013, 026 and 027). The tree stage
+balances each slice to within 15 ps of the top registers' mean, and a
+stage moves a branch by about 21 ps, so the slices can leave it up to
+about 16 ps apart. Two steps after the tree stage follow:
 
 * The route stage routes again, alone and on the clock layers (M4 to M7),
   any clock net above the leaves whose guides lie below them beyond pin

@@ -17,29 +17,34 @@ Slice 3's branch: read
 
 ``scripts/branch_report.tcl`` (new) lists each stage of the four
 branches: routed length by layer against the Manhattan length, vias,
-the non-default rule as routed, and the stage's delay on the tree
-stage's estimate (placement wires, clock nets estimated on M5, as
-``flow/rpb_top/clock.tcl`` balances them) against the extracted wires.
-On run 026's top at SS (excerpt; lengths in um, delays in ps)::
+the non-default rule as routed, and the stage's delay (driver input to
+load pin) on placement estimates with the kit's layer parasitics and
+the clock nets on M5, as ``flow/rpb_top/clock.tcl`` balances them,
+against the extracted wires. On run 026's top at SS (excerpt; lengths in
+um, delays in ps)::
 
-  slice     stage  net               ndr        manhattan  routed  M2    M4    M5    M6    vias  estimated  extracted
-  u_slice0  1      u_slice0_clock_0  -          122.7      122.6   0.8   24.7  5.9   90.8  26    27.4       66.1
-  u_slice0  2      u_slice0_clock_1  -          59.7       59.5    0.7   58.7  0.0   0.0   6     22.1       51.4
-  u_slice1  1      u_slice1_clock_0  -          32.1       32.5    0.8   0.3   31.4  0.0   12    27.4       38.6
-  u_slice3  1      u_slice3_clock_0  -          121.5      121.6   92.4  22.6  0.0   0.0   18    27.4       83.7
-  u_slice3  2      u_slice3_clock_1  -          58.7       58.7    0.0   58.4  0.1   0.0   8     22.1       61.7
+  slice     stage  net               manhattan  routed  M2    M4    M5    M6    vias  estimated  extracted
+  u_slice0  1      u_slice0_clock_0  122.7      122.6   0.8   24.7  5.9   90.8  26    67.8       66.1
+  u_slice0  2      u_slice0_clock_1  59.7       59.5    0.7   58.7  0.0   0.0   6     50.3       51.4
+  u_slice1  1      u_slice1_clock_0  32.1       32.5    0.8   0.3   31.4  0.0   12    42.4       38.6
+  u_slice3  1      u_slice3_clock_0  121.5      121.6   92.4  22.6  0.0   0.0   18    67.3       83.7
+  u_slice3  2      u_slice3_clock_1  58.7       58.7    0.0   58.4  0.1   0.0   8     49.7       61.7
 
 No branch net detours (routed length within 1% of Manhattan) and none
 carries a non-default rule; only the root net ``clk`` has one
-(``CTS_NDR_0``). Slice 3's first stage lies 92.4 um on M2, where slice
-0's mirror stage lies on M6 and release 1.1 had slice 3's on M6 (115.1
-um). That stage takes 83.7 ps extracted against slice 0's 66.1 ps, and
-the edge it leaves slows the next stage by 10 ps more: slice 3's pin
-came 27.6 ps after slice 0's at SS. The tree stage estimated both at
-27.4 ps. Every stage of 30 um or more takes 1.3 to 3.1 times its
-estimate at SS on the extracted wires (up to 4.2 times at FF), so a
-branch with long stages comes later than the tree stage balanced it,
-and the more so the longer its stages.
+(``CTS_NDR_0``). Every stage lies within 7 ps of its estimate (the root
+net 6 to 7 ps early, the others within 4 ps) except slice 3's first two:
+its first stage lies 92.4 um on M2, where slice 0's mirror stage lies on
+M6 and release 1.1 had slice 3's on M6 (115.1 um), and takes 83.7 ps
+against an estimate of 67.3 ps; the slow edge it leaves adds 12.0 ps to
+the next stage. Slice 3's pin came 28 ps later than the tree stage
+balanced it; the tree stage's own arrivals of run 026 put the four pins
+within 2.2 ps (187.4 to 189.6 ps at SS).
+
+(A first form of the report read the estimate without the kit's layer
+parasitics and showed every long stage 1.3 to 3.1 times its estimate;
+that figure was wrong and was withdrawn. The tables above and below are
+the corrected report's.)
 
 The global router put it there. The route stage's guides for
 ``u_slice3_clock_0`` in run 026 held 98.0 um on M2 although the level
@@ -99,8 +104,7 @@ Fixes
 
    and every other net kept its guides (30,772 nets with guides).
 3. Branch stages of 60 um (``clock_branch_step``, was 100), so that the
-   branches' stages are short and alike, their extraction nearer the
-   estimate and their far buffers' edges sharper.
+   far buffer of each stage sees a sharper edge.
 4. Branches balanced on the extracted wires (``flow/lib/hold.tcl``,
    ``hold_branch_tolerance`` 8 ps at the top): the hold stage reads the
    four slice pins' nominal arrivals at SS (late) and FF (early) on the
@@ -124,11 +128,16 @@ The four slice pins on this run's routed top (``make branch-report``,
   branches: FF, slice clock pins at 116.8 to 127.0 ps on the extracted wires (spread 10.1 ps)
 
 Every branch stage lies on M4 to M6 (M2 at most 1.4 um, pin access);
-the clock-layer step found nothing to route again on this layout.
-Slices 0 and 3, whose branches are twice as long, came 20 ps after
-slices 1 and 2 on the extracted wires although the tree stage had them
-within 16 ps on its estimate; the balance took slices 0 and 3's last
-three or four buffers to SLVT and slices 1 and 2's last ones to RVT.
+the clock-layer step found nothing to route again on this layout. The
+tree stage left the pins 15.8 ps apart on its estimate (212.6, 198.0,
+196.8 and 210.5 ps at SS): it balances each slice to within 15 ps of the
+top registers' mean, and a stage moves a branch by about 21 ps. On the
+extracted wires the long branches of slices 0 and 3 came 1.6 and 2.3 ps
+later than that and slices 1 and 2 4.3 and 4.5 ps earlier, 22.0 ps
+apart. The hold stage's balance took slices 0 and 3's last buffers to
+SLVT and slices 1 and 2's to RVT. A flavour swap moves a pin about twice
+as far at SS as at FF, so the balance stops where a swap that narrows
+one corner widens the other.
 
 Worst clock pins at TT on the routed top (``make clock-slew``)::
 

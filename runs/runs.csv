@@ -54,3 +54,7 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 026,rpb_slice_eco,dfea328,signoff (metal-only; 5 spares taken),11.2,0.0,1.4,0,0,4089,47.0,026_release_1_2_run.rst
 026,rpb_top,dfea328,signoff (FAIL clocks: slew 74.3 ps at TT),72.3,0.0,8.0,0,0,4297,,026_release_1_2_run.rst
 027,rpb_top,08679ae,ECO stage on extracted wires (trial top on run 026's slice; slice pins 8.9/10.1 ps),32.1,0.0,8.1,0,0,,,027_top_clock_fixes.rst
+028,rpb_slice,08679ae,signoff (release 1.2 second run; as run 026),11.5,0.0,1.6,0,0,4089,47.0,028_release_1_2_second_run.rst
+028,rpb_slice_eco,08679ae,signoff (metal-only; 5 spares taken),11.2,0.0,1.4,0,0,4089,47.0,028_release_1_2_second_run.rst
+028,rpb_top,08679ae,signoff (FAIL clocks on the stale pending row alone; slice pins 11.2/12.1 ps),27.0,0.0,8.0,0,0,4298,,028_release_1_2_second_run.rst
+028,rpb_top_eco,08679ae,signoff (FAIL clocks on the stale pending row alone),27.0,0.0,7.6,0,0,4298,,028_release_1_2_second_run.rst

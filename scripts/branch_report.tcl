@@ -53,6 +53,8 @@ foreach file [concat [kit_liberty_files $corner {LVT RVT SLVT}] \
   read_liberty [need $file]
 }
 read_db $db
+# The kit's layer and wire parasitics, as the flow's sessions read them
+source $kit_dir/setRC.tcl
 set block [ord::get_db_block]
 if {$block eq "NULL"} { fail "$db has no block" }
 set ::clock_tree_built 1

@@ -137,10 +137,11 @@ proc eco_replace {inst master} {
 # ----------------------------------------------------------------------------
 
 # A level with hardened blocks balances their clock branches at the tree
-# stage on estimated wires (flow/rpb_top/clock.tcl). In release 1.2's
-# first run (run 026) the routed branches' stages took 1.2 to 3.7 times
-# the tree stage's estimate, and slice 3's, whose first stage the router
-# put on M2, reached its clock pin 33.2 ps after the earliest slice at SS.
+# stage on estimated wires, each to within a tolerance of the top
+# registers' mean, so the blocks' pins can be that far apart, and a
+# branch routed off its estimate comes later still: in release 1.2's first
+# run (run 026) slice 3's, whose first stage the router put on M2,
+# reached its clock pin 33.2 ps after the earliest slice at SS.
 # Here the pins' arrivals are read on the extracted wires, at SS (late,
 # nominal) and FF (early, nominal), and while they spread over more than
 # hold_branch_tolerance ps at either corner, branch buffers take another

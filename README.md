@@ -42,8 +42,10 @@ rests on typical-only Liberty and is an estimate too.
 | Revision B as a metal-only change | 0 cells added or moved, no base layer changed | 0 added, 0 moved, 5 spares taken; M1 to M5 and V1 to V4 differ (release 1.1: 7 cells added, 16 base layers differ) | 026 (`make rev-b-masks`) | dfea328 |
 | Top register skew, SS, routed | about 60 ps | 56.5 ps at 399.7 ps mean insertion; slices' sink means 1.4 to 11.5 ps after the top's mean (release 1.0.1: 3.6 to 27.9 ps); slice 255.6 ps mean, 51.4 ps skew | 022 (`make clock-report`) | 321ba30 |
 | Slice hold cells | at most 2,000 | 1,665 (release 1.0: 7,231) | 022 (`make cell-count`) | 321ba30 |
-| Top hold cells | a few hundred | 3,174, two of them the ECO stage's (pending row clock_tree, four attempts missed); release 1.0: 3,048. On main since: 2,583 with the chains ordered by leaf (run 023) | 022, 023 (`make cell-count`) | 321ba30 |
+| Top hold cells | a few hundred | 3,174, two of them the ECO stage's (pending row clock_tree, four attempts missed); release 1.0: 3,048. On main since: 2,583 with the chains ordered by leaf (run 023); 2,486 in run 028, five of them the ECO stage's | 022, 023, 028 (`make cell-count`) | 321ba30, 08679ae |
 | Clock slew | at most 60 ps | slice 36.0 ps, top 42.8 ps at TT (release 1.0.1: 29.0 and 42.1 ps) | 022 | 321ba30 |
+| Clock slew, release 1.2 runs | at most 60 ps | run 028: slice 36.9 ps, top 45.6 ps at TT (run 026: top 74.3 ps on a gated APB leaf) | 026, 028 (`make clock-slew`) | dfea328, 08679ae |
+| Slice clock pins, routed | within about 10 ps (target `slice_clock_pins`: 11 ps) at SS and FF | run 028: 11.2 ps at SS, 12.1 ps at FF, missed (run 026: 33.2 and 37.2 ps; release 1.1: 10.1 ps at SS) | 028 (`make clock-report`) | 08679ae |
 | Replay latency, syndrome pins to first beat | at most 7 cycles | 6 to 7 over 97 checked replays | 012 (sign-off bench `replay`) | ffb70ef |
 | Coverage, lines / branches | at least 90% | slice 100% / 98.3%, top 100% / 98.2% | 012, 013 | 984cbdc |
 | Mutants caught, all / control | 85% / 70% | slice 30 of 30 / 19 of 20, top 28 of 30 / 20 of 20 | 012, 013 | 984cbdc |
@@ -207,20 +209,62 @@ revision B's slice and missed at the top:
   (release 1.1: 128,807); power at TT on the workload 213.45 mW (release
   1.1: 213.34 mW).
 - Missed: the top's clock slew at TT, 74.3 ps against 60 on 4 pins of a
-  gated APB branch that now runs round a log SRAM; flat timing's hold at
-  FF at slice 3's boundary registers, -0.0 ps (revision B -0.2 ps)
-  against the 6 ps kept for it, because slice 3's clock pin arrives up to
-  33 ps after the others on the routed wires. `make flat-sta` passed
-  that miss inside the run, since it compared rounded slacks; it now
-  counts violating endpoints too. `make rev-b-masks` could not name
-  layer 31/0, on which the stream writes the channel blockages; it now
-  names it, and passes on the run's files. Both misses are in
-  `signoff/pending` and must be fixed before the release run is
-  repeated.
+  gated APB branch that ran round a log SRAM; flat timing's hold at FF at
+  slice 3's boundary registers, -0.0 ps (revision B -0.2 ps), because
+  slice 3's clock pin arrived up to 33 ps after the others on the routed
+  wires.
+
+Run 027 read both misses on run 026's databases (`scripts/branch_report.tcl`,
+`scripts/clock_slew.tcl`): the global router had put slice 3's first
+branch stage on M2 (92.4 um) against the clock layers M4 to M7, and the
+tree builder had left the APB leaf's buffer east of `u_log_low` and its
+registers west of it. The fixes (08679ae): a leaf whose sinks lie on two
+sides of a macro gets a copy of its buffer beyond it; the route stage
+routes any clock net above the leaves that lies off the clock layers
+again on them alone; branch stages of 60 um; and the hold stage balances
+the slice pins on the extracted wires by the branch buffers' flavours.
+The second release run (run 028, `make signoff` at 08679ae from an empty
+build folder and an empty HOME, 2 h 40 min) gave:
+
+    SIGNOFF PASS rpb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS rpb_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL rpb_top (not signed off): 28 passed; failed: clocks
+    SIGNOFF FAIL rpb_top_eco (not signed off): 28 passed; failed: clocks
+    signoff: 25 passed, 0 open (every miss on the pending list), 4 failed
+
+- The top's `clocks` failed on one item alone: the pending row that run
+  026 left, under which nothing failed any more (sign-off refuses such a
+  row). Every clock item passed; worst clock slew at TT 45.6 ps on the top
+  (an ungated leaf; no gated branch among the ten worst) and 36.9 ps on
+  the slice. The row is removed since.
+- `targets` and `rev-b-targets` failed on `slice_clock_pins` alone: the
+  four slice clock pins lie 11.2 ps apart at SS and 12.1 ps at FF
+  (run 026: 33.2 and 37.2 ps) against 11 ps.
+- Flat timing passes on both revisions with 17.4 ps (revision B 17.6 ps)
+  of hold at the slice's boundary registers at FF; func setup at SS is
+  +1.8 ps (revision B +0.1 ps), since the flavour swaps slowed slices 1
+  and 2 at SS.
+- The top's ECO stage added 5 hold cells (run 026: 342, all of them on
+  paths into slice 3, whose clock came late); top hold cells 2,486, block
+  130,668 standard cells (128,145 without spares), 213.53 mW at TT.
+
+Run 029 (a top built on run 028's slice from the tree stage on) moves
+each branch's last buffer away from its slice pin until the four pins
+lie within 3 ps on the tree stage's estimate; see its record for what it
+gave. Release 1.2 waits for a release run of main with the stale rows
+gone and the slice pins within the target.
 
 Open items and weaknesses, with their figures and causes in
-`signoff/pending` (`clock_tree`, `eco_stage`, and from run 026
-`rpb_top:clocks`, `rpb_top_eco:clocks`, `flat_sta`, `hold_margin`):
+`signoff/pending` (`clock_tree`, `eco_stage`, and from run 028
+`slice_clock_pins`):
+
+- The slice clock pins' spread (run 028: 11.2 ps at SS, 12.1 ps at FF
+  against 11 ps).
+- The leaf split puts a copy of a register-tree leaf buffer beyond a log
+  SRAM on its parent net, whose loads then see up to 82.3 ps of clock slew
+  at TT (run 027, `clkbuf_leaf_143_clk_regs_split_0/A`; sign-off counts
+  only register and macro clock pins, worst 45.6 ps). Not repaired.
+- Flat func setup at SS is thin in run 028: +1.8 ps (revision B +0.1 ps).
 
 - Spare cells (design review, S1, S4, S6 and S7): a patch cell takes
   only a spare of its own function, and no mapping onto the stocked
@@ -228,8 +272,8 @@ Open items and weaknesses, with their figures and causes in
   of a few gates, and a wider one is a cell ECO; the spare hold loop's
   setup guard does not time the wire to the spare; the goal of 150 cells
   counts no spare taken. A fix that needs a register has no spare flop.
-- The top's hold cells (3,174 in release 1.1, 2,583 in run 023 and 2,601
-  in run 026, against a few hundred): 1,970 of them lie between a top input port and its
+- The top's hold cells (3,174 in release 1.1, 2,583 in run 023, 2,601
+  in run 026 and 2,486 in run 028, against a few hundred): 1,838 of them (run 028) lie between a top input port and its
   register, where each path keeps the 5% derate on about 400 ps of clock
   latency without credit for the shared clock path (counted by
   `scripts/hold_paths.tcl`). Five attempts missed (runs 013, 014, 021 and
@@ -249,9 +293,9 @@ Open items and weaknesses, with their figures and causes in
   stage's count itself still overstates them.
 - The top logic is 21% over its estimate of 14,000 cells; it is neither
   padded nor cut.
-- The top's hold cells at slice 3's inputs (37 in run 017) are left to the
-  ECO stage, because the global routes' estimate puts the top's register
-  tree 16 to 24 ps later at FF than its extraction (run 017).
+- The top's hold cells at slice inputs are left to the ECO stage, because
+  the global routes' estimate puts the top's register tree 16 to 24 ps
+  later at FF than its extraction (run 017); 4 such cells in run 028.
 - Revision B's equiv decides on a routed netlist whose encoder cone is
   built as before (run 018: 81 of the check bits' 800 XOR nodes shared
   with revision A's synthesis), so it rests on the tool's search within
