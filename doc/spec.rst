@@ -843,7 +843,11 @@ estimated with M5, which matches their extraction within 7 ps a stage
 where they are routed on M4 to M6 (runs 013, 026 and 027). The tree stage
 balances each slice to within 15 ps of the top registers' mean, and a
 stage moves a branch by about 21 ps, so the slices can leave it up to
-about 16 ps apart. Two steps after the tree stage follow:
+about 16 ps apart. The tree stage then moves each branch's last buffer
+away from its slice pin into the band, up to 30 um, which lengthens the
+wires of the branch's last two stages, until the four pins lie within
+3 ps of the latest on its estimate (run 029: from 15.8 to 2.0 ps). Two
+steps after the tree stage follow:
 
 * The route stage routes again, alone and on the clock layers (M4 to M7),
   any clock net above the leaves whose guides lie below them beyond pin

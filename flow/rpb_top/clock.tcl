@@ -99,6 +99,7 @@ proc buffer_chain {from_net sink master count name} {
     $buffer setPlacementStatus PLACED
     set net $out
   }
+  set ::branch_last($name) [list $buffer [expr {int($x)}] [expr {int($y)}]]
   $sink connect $net
   return [expr {$length / double([$block getDbUnitsPerMicron])}]
 }
@@ -404,5 +405,58 @@ for {set round 0} {$round < $clock_branch_rounds} {incr round} {
 }
 if {$round == $clock_branch_rounds} {
   error "clock: slices not within $clock_branch_tolerance ps of the top's mean after $round rounds"
+}
+# ----------------------------------------------------------------------------
+# Fine balance of the slices
+# ----------------------------------------------------------------------------
+
+# The rounds above bring each slice within the tolerance of the top's
+# mean by whole stages of about 21 ps, which left the four pins 15.8 ps
+# apart on the estimate in run 027 and 22 ps apart on its extracted wires.
+# The last buffer of each branch, beside the slice pin, is then moved
+# away from the pin into the band, which lengthens the last two stages'
+# wires, until every slice comes within clock_branch_trim_spread ps of the
+# latest on the estimate. Each round takes the distance from the gap and
+# the slope (ps per um) that the slice's last move gave, starting from
+# clock_branch_trim_slope, up to clock_branch_trim_max um.
+proc move_last_buffer {name trim} {
+  lassign $::branch_last(${name}_clock) buffer x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $buffer setLocation $x [expr {$y + round($trim * $dbu)}]
+}
+
+set trims [dict create]
+set slopes [dict create]
+foreach {name pin} $slice_pins {
+  dict set trims $name 0.0
+  dict set slopes $name $clock_branch_trim_slope
+}
+set previous {}
+for {set round 0} {$round < 8} {incr round} {
+  set offsets [slice_offsets $design_clock $slice_pins $insertion]
+  if {[llength $previous]} {
+    lassign $previous old_offsets old_trims
+    foreach {name pin} $slice_pins {
+      set moved [expr {[dict get $trims $name] - [dict get $old_trims $name]}]
+      set gained [expr {[dict get $offsets $name] - [dict get $old_offsets $name]}]
+      if {abs($moved) > 1.0 && $gained > 0.1} { dict set slopes $name [expr {$gained / $moved}] }
+    }
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $offsets]]
+  set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $offsets]]}]
+  puts [format "clock: slices within %.1f ps of each other, last buffers %s um from their pins" $spread \
+    [join [lmap {name trim} $trims { format %.1f $trim }] " "]]
+  if {$spread <= $clock_branch_trim_spread} break
+  set previous [list $offsets $trims]
+  foreach {name pin} $slice_pins {
+    set gap [expr {$latest - [dict get $offsets $name]}]
+    if {$gap <= 0.5 * $clock_branch_trim_spread} continue
+    set trim [expr {min($clock_branch_trim_max, [dict get $trims $name] + $gap / [dict get $slopes $name])}]
+    dict set trims $name $trim
+    move_last_buffer $name $trim
+  }
+}
+if {$spread > $clock_branch_trim_spread} {
+  puts [format "clock: slices still %.1f ps apart after the fine balance" $spread]
 }
 unset_propagated_clock [get_clocks $design_clock]

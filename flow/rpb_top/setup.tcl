@@ -256,6 +256,12 @@ set clock_branch_buffer        BUFx12
 set clock_branch_step          60
 set clock_branch_tolerance     15
 set clock_branch_rounds        12
+# The slices are then brought within 3 ps of each other on the estimate
+# by moving each branch's last buffer up to 30 um from its pin into the
+# band (flow/rpb_top/clock.tcl), starting from 0.5 ps per um.
+set clock_branch_trim_spread   3
+set clock_branch_trim_slope    0.5
+set clock_branch_trim_max      30
 
 # ----------------------------------------------------------------------------
 # Timing ECO on the routed database

@@ -248,10 +248,13 @@ build folder and an empty HOME, 2 h 40 min) gave:
   paths into slice 3, whose clock came late); top hold cells 2,486, block
   130,668 standard cells (128,145 without spares), 213.53 mW at TT.
 
-Run 029 (a top built on run 028's slice from the tree stage on) moves
-each branch's last buffer away from its slice pin until the four pins
-lie within 3 ps on the tree stage's estimate; see its record for what it
-gave. Release 1.2 waits for a release run of main with the stale rows
+Run 029 (a top built on run 028's slice from the tree stage on, not a
+release run) moves each branch's last buffer away from its slice pin
+until the four pins lie within 3 ps on the tree stage's estimate: on its
+routed wires they lie 4.1 ps apart at SS and 7.8 ps at FF, flat timing
+passes with 13.6 ps of boundary hold at FF, and hold inside the slices in
+flat timing falls from 2.4 to 1.4 ps, since two slice pins now see up to
+30 um of wire after their last buffer. Release 1.2 waits for a release run of main with the stale rows
 gone and the slice pins within the target.
 
 Open items and weaknesses, with their figures and causes in
