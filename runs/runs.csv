@@ -58,4 +58,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 028,rpb_slice_eco,08679ae,signoff (metal-only; 5 spares taken),11.2,0.0,1.4,0,0,4089,47.0,028_release_1_2_second_run.rst
 028,rpb_top,08679ae,signoff (FAIL clocks on the stale pending row alone; slice pins 11.2/12.1 ps),27.0,0.0,8.0,0,0,4298,,028_release_1_2_second_run.rst
 028,rpb_top_eco,08679ae,signoff (FAIL clocks on the stale pending row alone),27.0,0.0,7.6,0,0,4298,,028_release_1_2_second_run.rst
-029,rpb_top,33816fc+,ECO stage on extracted wires (fine branch balance; slice pins 4.1/7.8 ps),30.0,0.0,8.0,0,0,,,029_slice_branch_fine_balance.rst
+029,rpb_top,058fc8a,ECO stage on extracted wires (fine branch balance; slice pins 4.1/7.8 ps),30.0,0.0,8.0,0,0,,,029_slice_branch_fine_balance.rst
