@@ -77,9 +77,8 @@ proc relayer_clock_nets {signal_layers clock_layers allowance file} {
   }
   # The router takes only the listed nets, with every layer but the clock
   # layers closed, and keeps every other net's guides. (Within an
-  # incremental round a net is routed again only if its pins moved: a
-  # driver moved one site and back, or one site alone, left run 026's
-  # branch on M2.)
+  # incremental round, the driver moved one site and back, or one site
+  # alone, left run 026's branch on M2.)
   set before [dict create]
   set_routing_layers -signal $clock_layers -clock $clock_layers
   foreach miss $misses {
