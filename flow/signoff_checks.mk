@@ -66,22 +66,31 @@ clock-report:
 # Clock slew and the top's slice branches
 # ----------------------------------------------------------------------------
 
-# Reports, not checks: sign-off judges clock slew, and the targets judge
-# the slice clock pins' spread from the clock report. Each fails only when
-# it cannot be made.
-SLEW_DIR   := build/clock_slew
-BRANCH_DIR := build/branch_report
+# Sign-off judges clock slew on register and macro clock pins. make
+# clock-slew lists the worst clock pins of each level at TT, SS and FF, the
+# slice clock pins' slew and the slew that the slice's constraints give its
+# clock port, and judges two targets on them: every clock-net pin of both
+# levels within the clock slew limit at TT (clock_net_slew), and each
+# slice clock pin within the slice's own port slew at each corner
+# (slice_pin_slew). The branch report fails only when it cannot be made.
+SLEW_DIR     := build/clock_slew
+SLEW_CORNERS := TT SS FF
+BRANCH_DIR   := build/branch_report
 
 .PHONY: clock-slew branch-report
 clock-slew:
 	@mkdir -p $(SLEW_DIR)
+	@rm -f $(SLEW_DIR)/*.tsv
 	@failed=0; \
-	for level in rpb_slice rpb_top; do \
-	  log=$(SLEW_DIR)/$${level}_TT.log; \
-	  STA_OUT=$(SLEW_DIR) STA_LEVEL=$$level STA_CORNER=TT $(STA) scripts/clock_slew.tcl < /dev/null > $$log 2>&1 || failed=1; \
-	  sed -n '/^clock slew: /,$$p' $$log; \
-	  grep -h '^CLOCK SLEW FAIL' $$log; \
+	for corner in $(SLEW_CORNERS); do \
+	  for level in rpb_slice rpb_top; do \
+	    log=$(SLEW_DIR)/$${level}_$$corner.log; \
+	    STA_OUT=$(SLEW_DIR) STA_LEVEL=$$level STA_CORNER=$$corner $(STA) scripts/clock_slew.tcl < /dev/null > $$log 2>&1 || failed=1; \
+	    if [ $$corner = TT ]; then sed -n '/^clock slew: /,$$p' $$log; else sed -n '/slice clock pins\|clock port as/,$$p' $$log; fi; \
+	    grep -h '^CLOCK SLEW FAIL' $$log; \
+	  done; \
 	done; \
+	$(TARGETS) --only clock_net_slew,slice_pin_slew --slew-dir $(SLEW_DIR) || failed=1; \
 	[ $$failed = 0 ]
 
 branch-report:

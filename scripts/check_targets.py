@@ -39,6 +39,15 @@ SLICE_HOLD_MIN_NS   = 0.006
 # routed wires, as in release 1.1 (10.1 ps at SS, run 022).
 SLICE_PIN_SPREAD_PS = 11.0
 SLICE_PIN_CORNERS   = ("SS", "FF")
+# The clock slew limit of sign-off, 60 ps at TT on register and macro
+# clock pins, held on every pin of the clock networks of both levels, the
+# inputs of the tree's buffers and gates among them
+CLOCK_NET_SLEW_PS   = 60.0
+CLOCK_NET_LEVELS    = ("rpb_slice", "rpb_top")
+# The slew at each slice clock pin on the routed top stays within the
+# slew that the slice's constraints give its clock port (the port driver
+# cell's), with which the slice is signed off and its views are written
+SLICE_SLEW_CORNERS  = ("TT", "SS", "FF")
 
 PHYSICAL_PREFIXES   = ("TAPCELL", "FILLER", "DECAP")
 SLVT_SUFFIX         = "_SL"
@@ -360,6 +369,77 @@ def check_slice_clock_pins(inputs):
     return f"slice clock pins spread {', '.join(parts)} ps, at most {SLICE_PIN_SPREAD_PS:.0f} ps", faults
 
 
+def read_table(path, columns):
+    """Rows of a tab-separated table as dicts, with the named columns."""
+    if not os.path.exists(path):
+        raise CannotRun(f"{path} does not exist")
+    with open(path) as stream:
+        lines = [line.rstrip("\n").split("\t") for line in stream if line.strip()]
+    if not lines or any(column not in lines[0] for column in columns):
+        raise CannotRun(f"{path} has no header with {', '.join(columns)}")
+    rows = []
+    for row in lines[1:]:
+        if len(row) != len(lines[0]):
+            raise CannotRun(f"{path}: unparsed line {' '.join(row)}")
+        rows.append(dict(zip(lines[0], row)))
+    if not rows:
+        raise CannotRun(f"{path} has no rows")
+    return rows
+
+
+def slew_of(path, row, name):
+    try:
+        value = float(row["slew_ps"])
+    except ValueError:
+        raise CannotRun(f"{path}: {name} has no slew ({row['slew_ps']})")
+    if value != value or value in (float("inf"), float("-inf")):
+        raise CannotRun(f"{path}: {name} has no slew ({row['slew_ps']})")
+    return value
+
+
+def check_clock_net_slew(inputs):
+    """Clock slew at TT on every clock-net pin of both levels, from the
+    worst row of make clock-slew's table of all kinds of pins."""
+    parts = []
+    faults = []
+    for level in CLOCK_NET_LEVELS:
+        path = os.path.join(inputs.arguments.slew_dir, f"{level}_TT_all.tsv")
+        rows = read_table(path, ("rank", "pin", "slew_ps", "kind", "net"))
+        worst = max(rows, key=lambda row: slew_of(path, row, row["pin"]))
+        slew = slew_of(path, worst, worst["pin"])
+        parts.append(f"{level} {slew:.1f} ps at {worst['pin']} ({worst['kind']})")
+        for row in rows:
+            value = slew_of(path, row, row["pin"])
+            if value > CLOCK_NET_SLEW_PS:
+                faults.append(f"{level}: {row['pin']} ({row['kind']} on {row['net']}) at {value:.1f} ps, "
+                              f"more than {CLOCK_NET_SLEW_PS:.0f} ps at TT")
+    return f"worst clock-net pin at TT: {'; '.join(parts)}, at most {CLOCK_NET_SLEW_PS:.0f} ps", faults
+
+
+def check_slice_pin_slew(inputs):
+    """Slew at the top's four slice clock pins against the slew that the
+    slice's constraints give its clock port, at each corner."""
+    parts = []
+    faults = []
+    for corner in SLICE_SLEW_CORNERS:
+        port_path = os.path.join(inputs.arguments.slew_dir, f"rpb_slice_{corner}_clock_port.tsv")
+        ports = read_table(port_path, ("port", "slew_ps"))
+        if len(ports) != 1:
+            raise CannotRun(f"{port_path}: {len(ports)} rows, not 1")
+        limit = slew_of(port_path, ports[0], ports[0]["port"])
+        pin_path = os.path.join(inputs.arguments.slew_dir, f"rpb_top_{corner}_slice_pins.tsv")
+        pins = read_table(pin_path, ("pin", "slew_ps"))
+        if len(pins) != 4:
+            raise CannotRun(f"{pin_path}: {len(pins)} slice clock pins, not 4")
+        values = [slew_of(pin_path, row, row["pin"]) for row in pins]
+        parts.append(f"{corner} {min(values):.1f} to {max(values):.1f} ps (port {limit:.1f})")
+        for row, value in zip(pins, values):
+            if value > limit:
+                faults.append(f"{corner}: {row['pin']} at {value:.1f} ps, more than the {limit:.1f} ps "
+                              "that the slice's constraints give its clock port")
+    return f"slice clock pins' slew {', '.join(parts)}", faults
+
+
 CHECKS = [
     ("slvt_slice",     lambda inputs: check_slvt(inputs, "rpb_slice")),
     ("slvt_top",       lambda inputs: check_slvt(inputs, "rpb_top")),
@@ -370,6 +450,8 @@ CHECKS = [
     ("macro_power",    check_macro_power),
     ("hold_margin",    check_hold_margin),
     ("slice_clock_pins", check_slice_clock_pins),
+    ("clock_net_slew", check_clock_net_slew),
+    ("slice_pin_slew", check_slice_pin_slew),
 ]
 
 
@@ -387,6 +469,7 @@ def main():
     parser.add_argument("--rpb-top-config", dest="rpb_top_config", default="signoff/rpb_top.toml")
     parser.add_argument("--clock-dir", dest="clock_dir", default="build/clock_report")
     parser.add_argument("--flat-table", dest="flat_table", default="build/flat_sta/flat_sta.tsv")
+    parser.add_argument("--slew-dir", dest="slew_dir", default="build/clock_slew")
     parser.add_argument("--edit-rpb-slice", dest="edit_rpb_slice", help="Python run on the loaded slice block")
     parser.add_argument("--edit-rpb-top", dest="edit_rpb_top", help="Python run on the loaded top block")
     parser.add_argument("--only", help="run these checks alone, separated by commas")

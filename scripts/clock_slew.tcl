@@ -5,15 +5,20 @@
 
 # STA_LEVEL=rpb_top|rpb_slice STA_CORNER=TT sta -no_init -no_splash -exit -threads 4 scripts/clock_slew.tcl
 #
-# A report, not a verdict: sign-off judges clock slew. From each clock's
-# source the clock network is followed through buffers, inverters and
-# clock gates to its sinks, and each pin on it is listed with its slew at
-# the corner, the net it sits on and the gate or clock whose branch that
-# net belongs to. The STA_COUNT worst pins (10 unless given) are listed
-# twice: of every kind, and of the sinks alone (register and macro clock
-# pins), which are the pins that sign-off's clock slew counts. The report
-# fails only when it cannot be made: a missing file, a pin without slew,
-# or fewer clock pins than asked for.
+# A report: sign-off judges clock slew on register and macro clock pins,
+# and make check-targets judges these tables (clock_net_slew,
+# slice_pin_slew). From each clock's source the clock network is followed
+# through buffers, inverters and clock gates to its sinks, and each pin on
+# it is listed with its slew at the corner, the net it sits on and the
+# gate or clock whose branch that net belongs to. The STA_COUNT worst pins
+# (10 unless given) are listed twice: of every kind, and of the sinks
+# alone (register and macro clock pins), which are the pins that
+# sign-off's clock slew counts. On the top, the slew at each slice's
+# clock pin is listed as well (${level}_${corner}_slice_pins.tsv); on the
+# slice, the slew that its constraints give its clock port, from the
+# port driver cell (rpb_slice_${corner}_clock_port.tsv). The report fails
+# only when it cannot be made: a missing file, a pin without slew, or
+# fewer clock pins than asked for.
 
 proc fail {message} {
   puts "CLOCK SLEW FAIL $::level $::corner: $message"
@@ -136,3 +141,44 @@ foreach {name list} [list all $rows sinks $sinks] {
   puts -nonewline [read $in]
   close $in
 }
+
+# ----------------------------------------------------------------------------
+# Slice clock pins and the slice's clock port
+# ----------------------------------------------------------------------------
+
+# The worst of rising and falling, early and late
+proc edge_slew {pin} {
+  set worst ""
+  foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+    set value [get_property $pin $property]
+    if {![string is double -strict $value]} { fail "[get_full_name $pin] has no $property" }
+    if {$worst eq "" || $value > $worst} { set worst $value }
+  }
+  return $worst
+}
+
+if {$level eq "rpb_top"} {
+  set file $out_dir/${level}_${corner}_slice_pins.tsv
+  set out [open $file w]
+  puts $out "pin\tslew_ps"
+  set found 0
+  foreach cell [lsort [lmap inst [get_cells -filter "ref_name == rpb_slice" *] { get_full_name $inst }]] {
+    set pin [get_pins $cell/clk]
+    puts $out [format "%s\t%.1f" [get_full_name $pin] [edge_slew $pin]]
+    incr found
+  }
+  close $out
+  if {$found != 4} { fail "$found slice clock pins, not 4" }
+} else {
+  set port [get_ports clk]
+  if {![llength $port]} { fail "no clock port clk" }
+  set file $out_dir/${level}_${corner}_clock_port.tsv
+  set out [open $file w]
+  puts $out "port\tslew_ps"
+  puts $out [format "clk\t%.1f" [edge_slew $port]]
+  close $out
+}
+puts "clock slew: $level at $corner, [expr {$level eq "rpb_top" ? "slice clock pins" : "clock port as constrained"}]"
+set in [open $file]
+puts -nonewline [read $in]
+close $in

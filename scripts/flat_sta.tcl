@@ -18,6 +18,45 @@ set label   ""
 set started [clock seconds]
 source [file join [file dirname [info script]] sta_design.tcl]
 
+# The register of the top's own, the SRAMs and the slices' registers left
+# out, nearest to their mean arrival of a rising edge at the session's
+# corner, the first by name on a tie, as at_mean_arrival of the SDC takes
+# it in the top's sign-off; and how far its arrival lies from that of the
+# register that the SDC took among all sinks.
+proc top_reference_register {clock} {
+  if {![llength [get_clocks -quiet $clock]]} { error "$clock is no clock of the SDC" }
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {[dict size $means] != 1} { error "clock $clock has [dict size $means] corners of arrival, not 1" }
+  set arrivals [dict create]
+  set all_sum 0.0
+  set all_count 0
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set time [lindex [dict values [dict get $rising $name]] 0]
+    set full [sta::get_full_name $pin]
+    set all_sum [expr {$all_sum + $time}]
+    incr all_count
+    if {[llength [split $full /]] != 2} continue
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    dict set arrivals $full $time
+  }
+  if {![dict size $arrivals]} { error "clock $clock reaches no register of the top upright" }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set ranked {}
+  dict for {full time} $arrivals { lappend ranked [list [expr {abs($time - $mean)}] $full $time] }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off full time
+  set all_mean [expr {$all_sum / $all_count}]
+  set all_best ""
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set t [lindex [dict values [dict get $rising $name]] 0]
+    if {$all_best eq "" || abs($t - $all_mean) < abs($all_best - $all_mean)} { set all_best $t }
+  }
+  return [list $full [sta::time_sta_ui [expr {$time - $all_best}]]]
+}
+
 set mode    [sta_setting STA_MODE ""]
 set corner  [sta_setting STA_CORNER ""]
 set label   "$mode $corner"
@@ -54,7 +93,33 @@ if {[catch {
     progress "parasitics read"
   }
 
-  read_mode_sdc [sta_setting STA_SDC constraints/rpb_top.$mode.sdc] [expr {$stage eq "final"}]
+  set sdc [sta_setting STA_SDC constraints/rpb_top.$mode.sdc]
+  read_mode_sdc $sdc [expr {$stage eq "final"}]
+
+  # The SDC's port budgets count from the register nearest the mean clock
+  # arrival. Here that mean would take the slices' registers too, which
+  # the top's own sign-off and the block's views (make handoff) leave out,
+  # since they time each slice as a block: in release 1.2's second run
+  # (run 028) the slices' registers sat 24 to 36 ps after the top's at SS,
+  # and every top port path lost 25.2 ps that no other timing of the block
+  # saw. The ports keep the block's budgets: the SDC is read again with the
+  # register that the top's sign-off takes, the nearest to the mean of the
+  # top's own registers, SRAMs and slices left out.
+  set reference_clocks [sta_setting STA_REFERENCE_CLOCKS {clk pclk}]
+  foreach clock $reference_clocks {
+    if {![llength [get_clocks -quiet $clock]]} { error "$clock is no clock of the SDC" }
+  }
+  if {$stage eq "final"} {
+    set pins [dict create]
+    foreach clock $reference_clocks {
+      lassign [top_reference_register $clock] pin shift
+      dict set pins $clock $pin
+      puts [format "flat_sta: port budgets of %s count from %s, %+.1f ps from the register nearest the mean of every sink" \
+              $clock $pin $shift]
+    }
+    set ::port_reference_pins $pins
+    read_mode_sdc $sdc 1
+  }
 
   # The top's constraints double the derate of its own SRAM type alone.
   # The slices' other two SRAMs have only a typical view too, so they take

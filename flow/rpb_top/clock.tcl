@@ -77,6 +77,7 @@ proc buffer_chain {from_net sink master count name} {
   set length [expr {$vertical + $horizontal}]
 
   set net $from_net
+  set placed {}
   for {set index 0} {$index <= $count} {incr index} {
     if {$index < $count} {
       set step [expr {$length * ($index + 0.5) / $count}]
@@ -97,9 +98,19 @@ proc buffer_chain {from_net sink master count name} {
     [$buffer findITerm Y] connect $out
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
+    lappend placed [list $buffer [expr {int($x)}] [expr {int($y)}]]
     set net $out
   }
-  set ::branch_last($name) [list $buffer [expr {int($x)}] [expr {int($y)}]]
+  set ::branch_last($name) [lindex $placed end]
+  # The buffer ahead of the last, with its neighbours' places, for the
+  # fine balance
+  set ahead [expr {[llength $placed] - 2}]
+  if {$ahead == 0} {
+    set before [list NULL [expr {int($x0)}] [expr {int($y0)}]]
+  } else {
+    set before [lindex $placed [expr {$ahead - 1}]]
+  }
+  set ::branch_trim($name) [list {*}[lindex $placed $ahead] [lrange $before 1 2] [lrange [lindex $placed end] 1 2]]
   $sink connect $net
   return [expr {$length / double([$block getDbUnitsPerMicron])}]
 }
@@ -181,6 +192,36 @@ proc box_hits_macro {x0 y0 x1 y1 boxes} {
     }
   }
   return 0
+}
+
+# The net that drives a leaf buffer's copy. In run 029 two copies of
+# clkbuf_leaf_143_clk_regs, beyond a macro on either side, hung on the
+# leaf buffer's own input net, clknet_5_13__leaf_clk_regs, whose 16 buffer
+# inputs then saw 70.6 to 79.0 ps of clock slew at TT, where the other
+# nets of that level saw at most 55.1 ps. Where that input net is driven by
+# a buffer, the copy gets a buffer of its own of the same cell beside it,
+# fed from that buffer's input, so the copy keeps its number of stages
+# and the long wire to it carries one load on a net of its own. Behind a
+# clock gate or a port the copy stays on the leaf buffer's input net.
+proc split_feed {input name} {
+  set block [ord::get_db_block]
+  set parent NULL
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal]} { set parent [$iterm getInst] }
+  }
+  if {$parent eq "NULL" || ![string match BUF* [[$parent getMaster] getName]]} { return $input }
+  set upstream [[$parent findITerm A] getNet]
+  if {$upstream eq "NULL"} { return $input }
+  set feed [odb::dbInst_create $block [$parent getMaster] "${name}_feed"]
+  set net [odb::dbNet_create $block "${name}_feed"]
+  $net setSigType CLOCK
+  [$feed findITerm A] connect $upstream
+  [$feed findITerm Y] connect $net
+  lassign [$parent getLocation] x y
+  $feed setLocation $x $y
+  $feed setPlacementStatus PLACED
+  puts "clock: $name fed by ${name}_feed beside [$parent getName]"
+  return $net
 }
 
 proc split_leaves_at_macros {link_um} {
@@ -278,7 +319,7 @@ proc split_leaves_at_macros {link_um} {
       set copy [odb::dbInst_create $block [$buffer getMaster] $name]
       set out [odb::dbNet_create $block "[$net getName]_split_$number"]
       $out setSigType CLOCK
-      [$copy findITerm A] connect $input
+      [$copy findITerm A] connect [split_feed $input $name]
       [$copy findITerm Y] connect $out
       foreach iterm $members {
         $iterm disconnect
@@ -413,48 +454,93 @@ if {$round == $clock_branch_rounds} {
 # The rounds above bring each slice within the tolerance of the top's
 # mean by whole stages of about 21 ps, which left the four pins 15.8 ps
 # apart on the estimate in run 027 and 22 ps apart on its extracted wires.
-# The last buffer of each branch, beside the slice pin, is then moved
-# away from the pin into the band, which lengthens the last two stages'
-# wires, until every slice comes within clock_branch_trim_spread ps of the
-# latest on the estimate. Each round takes the distance from the gap and
-# the slope (ps per um) that the slice's last move gave, starting from
-# clock_branch_trim_slope, up to clock_branch_trim_max um.
-proc move_last_buffer {name trim} {
-  lassign $::branch_last(${name}_clock) buffer x y
+# The last buffer of each branch stays beside the slice pin, so that the
+# pin sees the sharp edge that the slice's views were written for (run
+# 029 moved it up to 30 um away, and slices 1 and 2 saw 26 ps of slew at
+# TT where the slice's constraints give 25). The buffer ahead of it is
+# moved north of its place, away from the slice row into the band, which
+# lengthens the two stages on either side of it, until every slice comes
+# within clock_branch_trim_spread ps of the others on the estimate. Each
+# round takes the distance from the gap and the slope (ps per um) that the
+# slice's last move gave, starting from clock_branch_trim_slope, up to
+# clock_branch_trim_max um, and no further than leaves each of the two
+# stages at most clock_branch_step um long, so that their far ends keep
+# the slew of a whole stage.
+proc trim_room {name limit} {
+  lassign $::branch_trim(${name}_clock) buffer x y before after
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set step [expr {round($::clock_branch_step * $dbu)}]
+  set room 0.0
+  for {set trim 0.5} {$trim <= $limit} {set trim [expr {$trim + 0.5}]} {
+    set ny [expr {$y + round($trim * $dbu)}]
+    foreach point [list $before $after] {
+      lassign $point px py
+      if {abs($px - $x) + abs($py - $ny) > $step} { return $room }
+    }
+    set room $trim
+  }
+  return $room
+}
+
+proc move_trim_buffer {name trim} {
+  lassign $::branch_trim(${name}_clock) buffer x y
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   $buffer setLocation $x [expr {$y + round($trim * $dbu)}]
 }
 
 set trims [dict create]
 set slopes [dict create]
+set rooms [dict create]
 foreach {name pin} $slice_pins {
   dict set trims $name 0.0
   dict set slopes $name $clock_branch_trim_slope
+  dict set rooms $name [trim_room $name $clock_branch_trim_max]
+  puts [format "clock: %s can move the buffer ahead of its last up to %.1f um" $name [dict get $rooms $name]]
 }
+# The slices that cannot move set the aim, the latest of them; with none,
+# the latest slice of the first round. A slice that overshoots moves back.
+set fixed {}
+foreach {name pin} $slice_pins {
+  if {[dict get $rooms $name] < 1.0} { lappend fixed $name }
+}
+set aim ""
 set previous {}
 for {set round 0} {$round < 8} {incr round} {
   set offsets [slice_offsets $design_clock $slice_pins $insertion]
+  if {$aim eq ""} {
+    if {[llength $fixed]} {
+      set aim [tcl::mathfunc::max {*}[lmap name $fixed { dict get $offsets $name }]]
+    } else {
+      set aim [tcl::mathfunc::max {*}[dict values $offsets]]
+    }
+  }
   if {[llength $previous]} {
     lassign $previous old_offsets old_trims
     foreach {name pin} $slice_pins {
       set moved [expr {[dict get $trims $name] - [dict get $old_trims $name]}]
       set gained [expr {[dict get $offsets $name] - [dict get $old_offsets $name]}]
-      if {abs($moved) > 1.0 && $gained > 0.1} { dict set slopes $name [expr {$gained / $moved}] }
+      if {abs($moved) > 1.0 && abs($gained) > 0.1 && $gained / $moved > 0} {
+        dict set slopes $name [expr {$gained / $moved}]
+      }
     }
   }
-  set latest [tcl::mathfunc::max {*}[dict values $offsets]]
-  set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $offsets]]}]
-  puts [format "clock: slices within %.1f ps of each other, last buffers %s um from their pins" $spread \
-    [join [lmap {name trim} $trims { format %.1f $trim }] " "]]
+  set spread [expr {[tcl::mathfunc::max {*}[dict values $offsets]] - [tcl::mathfunc::min {*}[dict values $offsets]]}]
+  puts [format "clock: slices within %.1f ps of each other, aim %+.1f ps, buffers ahead of the last moved %s um" \
+    $spread $aim [join [lmap {name trim} $trims { format %.1f $trim }] " "]]
   if {$spread <= $clock_branch_trim_spread} break
   set previous [list $offsets $trims]
+  set changed 0
   foreach {name pin} $slice_pins {
-    set gap [expr {$latest - [dict get $offsets $name]}]
-    if {$gap <= 0.5 * $clock_branch_trim_spread} continue
-    set trim [expr {min($clock_branch_trim_max, [dict get $trims $name] + $gap / [dict get $slopes $name])}]
+    set gap [expr {$aim - [dict get $offsets $name]}]
+    if {abs($gap) <= 0.5 * $clock_branch_trim_spread} continue
+    set trim [expr {[dict get $trims $name] + $gap / [dict get $slopes $name]}]
+    set trim [expr {max(0.0, min([dict get $rooms $name], $trim))}]
+    if {abs($trim - [dict get $trims $name]) < 0.5} continue
     dict set trims $name $trim
-    move_last_buffer $name $trim
+    move_trim_buffer $name $trim
+    set changed 1
   }
+  if {!$changed} break
 }
 if {$spread > $clock_branch_trim_spread} {
   puts [format "clock: slices still %.1f ps apart after the fine balance" $spread]

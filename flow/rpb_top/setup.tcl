@@ -257,8 +257,9 @@ set clock_branch_step          60
 set clock_branch_tolerance     15
 set clock_branch_rounds        12
 # The slices are then brought within 3 ps of each other on the estimate
-# by moving each branch's last buffer up to 30 um from its pin into the
-# band (flow/rpb_top/clock.tcl), starting from 0.5 ps per um.
+# by moving the buffer ahead of each branch's last up to 30 um into the
+# band, no stage longer than clock_branch_step (flow/rpb_top/clock.tcl),
+# starting from 0.5 ps per um.
 set clock_branch_trim_spread   3
 set clock_branch_trim_slope    0.5
 set clock_branch_trim_max      30
