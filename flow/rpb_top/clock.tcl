@@ -212,8 +212,11 @@ proc split_feed {input name} {
   if {$parent eq "NULL" || ![string match BUF* [[$parent getMaster] getName]]} { return $input }
   set upstream [[$parent findITerm A] getNet]
   if {$upstream eq "NULL"} { return $input }
+  # The net's name differs from every instance's: a SPEF names nets and
+  # instances in one map, and a net named as its driver was left
+  # unannotated in the trial of run 030.
   set feed [odb::dbInst_create $block [$parent getMaster] "${name}_feed"]
-  set net [odb::dbNet_create $block "${name}_feed"]
+  set net [odb::dbNet_create $block "${name}_feed_net"]
   $net setSigType CLOCK
   [$feed findITerm A] connect $upstream
   [$feed findITerm Y] connect $net
