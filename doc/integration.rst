@@ -642,8 +642,22 @@ the slice's boundary registers at FF in flat timing (revision B 17.6 ps).
 It still did not sign off the top, since sign-off refuses the pending
 row of the fixed clock slew (removed since), and the four slice clock
 pins lie 11.2 ps apart at SS and 12.1 ps at FF, over the 11 ps of the
-target. Until a release run passes, release 1.1 is the release to
-integrate; its revision B changes the base.
+target. The third release run (run 031, at 6428b52) signs off all four
+runs (``rpb_slice``, ``rpb_slice_eco``, ``rpb_top``, ``rpb_top_eco``
+SIGNOFF PASS) and meets the slice clock pins' target (5.0 ps at SS, 7.7
+ps at FF), and its flat timing fails hold at FF by 2.5 ps (revision B
+2.9 ps) on ``phy_rd_data`` into slice 3's ``u_comparator.port_data_q``.
+Flat timing counts the port budgets, since run 030, from the mean clock
+arrival at the top's own registers, as section "Port timing" states for
+the chip; the earlier runs counted them from the mean of every sink, the
+slices' registers among them, which hid these paths. A chip that drives
+``phy_rd_data`` with no hold time after that arrival is what this miss
+concerns: the top's own sign-off, which times the slices through their
+views, reads every hold path at +8.0 ps or more at FF, and on run 030's
+trial top flat timing read these inputs 11 ps lower than the top's own
+timing did.
+Until a release run passes, release 1.1 is the release to integrate; its
+revision B changes the base.
 
 Taking revision B. Revision B's ECO on release 1.1's slice added 7 cells
 (the patch's 5 and 2 slew buffers) and moved none, and its equivalence

@@ -843,11 +843,17 @@ estimated with M5, which matches their extraction within 7 ps a stage
 where they are routed on M4 to M6 (runs 013, 026 and 027). The tree stage
 balances each slice to within 15 ps of the top registers' mean, and a
 stage moves a branch by about 21 ps, so the slices can leave it up to
-about 16 ps apart. The tree stage then moves each branch's last buffer
-away from its slice pin into the band, up to 30 um, which lengthens the
-wires of the branch's last two stages, until the four pins lie within
-3 ps of the latest on its estimate (run 029: from 15.8 to 2.0 ps). Two
-steps after the tree stage follow:
+about 16 ps apart. The tree stage then moves the buffer ahead of each
+branch's last north into the band, up to 30 um and no further than leaves
+each of its two stages at most 60 um long, which lengthens both stages,
+until the four pins lie within 3 ps of each other on its estimate. The
+last buffer stays beside the slice pin. The branches that cannot move set
+the aim, the latest of them. In run 029 the last buffer itself was moved
+up to 30 um from the pin, and slices 1 and 2 then saw 25.9 and 26.5 ps of
+slew at their pins at TT, more than the 24.9 ps that the slice's
+constraints give its clock port; the slew at each slice pin is now a
+target at TT, SS and FF (``slice_pin_slew``, below). Two steps after the
+tree stage follow:
 
 * The route stage routes again, alone and on the clock layers (M4 to M7),
   any clock net above the leaves whose guides lie below them beyond pin
@@ -862,10 +868,19 @@ steps after the tree stage follow:
 
 A leaf of the register or gated trees whose sinks lie on two sides of a
 macro is split after the tree is built: the sinks beyond the macro get a
-copy of the leaf buffer at their centre, driven from the buffer's input,
-so that they keep their number of stages. In run 026 such a leaf of the
-APB copy registers was routed round ``u_log_low`` and gave 74.3 ps of
-clock slew at TT against 60.
+copy of the leaf buffer at their centre, so that they keep their number
+of stages. In run 026 such a leaf of the APB copy registers was routed
+round ``u_log_low`` and gave 74.3 ps of clock slew at TT against 60. Each
+copy is driven by a buffer of its own, of the cell that drives the leaf
+buffer and placed beside it, fed from that cell's input, so that the long
+wire to the copy is a net with one load. Run 029 drove the copies from
+the leaf buffer's input net itself, and the 16 buffer inputs of
+``clknet_5_13__leaf_clk_regs``, which carried two copies beyond a macro,
+saw 70.6 to 79.0 ps at TT. Behind a clock gate the copy stays on the leaf
+buffer's input net. Every pin of both levels' clock networks, the inputs
+of the tree's buffers and gates among them, is held to the 60 ps of the
+clock slew limit at TT (``clock_net_slew``, below), where sign-off counts
+register and macro clock pins alone.
 
 Hold is repaired at FF with the kit's delay cells (HB1 to HB4) on both
 levels. At the top, functional paths keep a margin of 8 ps and shift paths,
@@ -1410,7 +1425,19 @@ report. They are listed below with their make targets.
      - Both final netlists linked in OpenSTA, with the top's SPEF and each
        slice's SPEF read for its instance, in both modes at SS and FF.
        It fails on negative setup or hold slack, and reports hold inside
-       the slices and the paths across the slice boundary.
+       the slices and the paths across the slice boundary. The top's port
+       budgets count from the register that the top's own sign-off takes,
+       the nearest to the mean arrival of the top's registers. Among all
+       sinks, the slices' registers, 24 to 36 ps after the top's at SS in
+       run 028, moved that register 25.2 ps later, and every top port path
+       lost that much in flat timing alone (1.8 ps against 27.0 ps on
+       ``ctl_wlast[1]``); a path inside a slice read 41.8 ps in both.
+   * - clock slew
+     - ``clock-slew``
+     - The worst clock pins of each level at TT, SS and FF, of every kind
+       and of the sinks alone, the slew at each slice clock pin on the
+       top, and the slew that the slice's constraints give its clock port.
+       It fails on the targets ``clock_net_slew`` and ``slice_pin_slew``.
    * - clock report
      - ``clock-report``
      - Insertion delay and skew of each clock per level and flat, at SS
@@ -1421,9 +1448,12 @@ report. They are listed below with their make targets.
      - The SLVT share of each level, the slice's utilization, the channels
        between slices and the M7 reservation of the final top, the IR drop
        of each level and of both together per supply net, 4 mW for every
-       SRAM in both configurations, and the hold of the paths across the
+       SRAM in both configurations, the hold of the paths across the
        slice boundary in flat timing, in both modes at SS and FF, against
-       the 6 ps reserve.
+       the 6 ps reserve, the spread of the four slice clock pins at SS and
+       FF (11 ps), every clock-net pin of both levels within 60 ps at TT,
+       and the slew at each slice clock pin within the slew of the slice's
+       own clock port at TT, SS and FF.
 
 The bad inputs of the own checks are kept under ``tests/cases``, and each
 must make its check fail. CI runs them with ``make top-check-cases``,

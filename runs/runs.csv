@@ -59,3 +59,8 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 028,rpb_top,08679ae,signoff (FAIL clocks on the stale pending row alone; slice pins 11.2/12.1 ps),27.0,0.0,8.0,0,0,4298,,028_release_1_2_second_run.rst
 028,rpb_top_eco,08679ae,signoff (FAIL clocks on the stale pending row alone),27.0,0.0,7.6,0,0,4298,,028_release_1_2_second_run.rst
 029,rpb_top,058fc8a,ECO stage on extracted wires (fine branch balance; slice pins 4.1/7.8 ps),30.0,0.0,8.0,0,0,,,029_slice_branch_fine_balance.rst
+030,rpb_top,6428b52,trial top from the tree stage (flat on the top's port budgets: setup +26.8 ps; flat hold at FF -3.8 ps on phy_rd_data into slices 0 and 3; slice pins 8.1/8.5 ps; 3002 hold cells),27.8,0.0,8.0,0,0,,,030_flat_setup_and_slice_edge.rst
+031,rpb_slice,6428b52,signoff (release run; slice as in run 028),11.5,0.0,1.6,0,0,4089,47.0,031_release_1_2_third_run.rst
+031,rpb_slice_eco,6428b52,signoff (metal-only; 0 added or moved),11.2,0.0,1.4,0,0,4089,47.0,031_release_1_2_third_run.rst
+031,rpb_top,6428b52,signoff PASS (flat-sta FAIL hold at FF -2.5 ps on phy_rd_data into slice 3; slice pins 5.0/7.7 ps),68.8,0.0,8.0,0,0,4287,,031_release_1_2_third_run.rst
+031,rpb_top_eco,6428b52,signoff PASS (rev-b-flat-sta FAIL hold at FF -2.9 ps),68.8,0.0,8.0,0,0,4287,,031_release_1_2_third_run.rst

@@ -42,10 +42,12 @@ rests on typical-only Liberty and is an estimate too.
 | Revision B as a metal-only change | 0 cells added or moved, no base layer changed | 0 added, 0 moved, 5 spares taken; M1 to M5 and V1 to V4 differ (release 1.1: 7 cells added, 16 base layers differ) | 026 (`make rev-b-masks`) | dfea328 |
 | Top register skew, SS, routed | about 60 ps | 56.5 ps at 399.7 ps mean insertion; slices' sink means 1.4 to 11.5 ps after the top's mean (release 1.0.1: 3.6 to 27.9 ps); slice 255.6 ps mean, 51.4 ps skew | 022 (`make clock-report`) | 321ba30 |
 | Slice hold cells | at most 2,000 | 1,665 (release 1.0: 7,231) | 022 (`make cell-count`) | 321ba30 |
-| Top hold cells | a few hundred | 3,174, two of them the ECO stage's (pending row clock_tree, four attempts missed); release 1.0: 3,048. On main since: 2,583 with the chains ordered by leaf (run 023); 2,486 in run 028, five of them the ECO stage's | 022, 023, 028 (`make cell-count`) | 321ba30, 08679ae |
+| Top hold cells | a few hundred | 3,174, two of them the ECO stage's (pending row clock_tree, four attempts missed); release 1.0: 3,048. On main since: 2,583 with the chains ordered by leaf (run 023); 2,486 in run 028, five of them the ECO stage's; 2,361 in run 031, one of them the ECO stage's (run 030's trial of the same commit: 3,002) | 022, 023, 028, 031 (`make cell-count`) | 321ba30, 08679ae, 6428b52 |
 | Clock slew | at most 60 ps | slice 36.0 ps, top 42.8 ps at TT (release 1.0.1: 29.0 and 42.1 ps) | 022 | 321ba30 |
-| Clock slew, release 1.2 runs | at most 60 ps | run 028: slice 36.9 ps, top 45.6 ps at TT (run 026: top 74.3 ps on a gated APB leaf) | 026, 028 (`make clock-slew`) | dfea328, 08679ae |
-| Slice clock pins, routed | within about 10 ps (target `slice_clock_pins`: 11 ps) at SS and FF | run 028: 11.2 ps at SS, 12.1 ps at FF, missed (run 026: 33.2 and 37.2 ps; release 1.1: 10.1 ps at SS) | 028 (`make clock-report`) | 08679ae |
+| Clock slew, release 1.2 runs | at most 60 ps | run 031: slice 36.9 ps, top 45.2 ps at TT on register and macro clock pins; on every clock-net pin (target `clock_net_slew`) slice 54.7 ps, top 55.1 ps (run 029's trial: 79.0 ps); run 028: top 45.6 ps, run 026: 74.3 ps | 031 (`make clock-slew`) | 6428b52 |
+| Slice clock pins, routed | within about 10 ps (target `slice_clock_pins`: 11 ps) at SS and FF | run 031: 5.0 ps at SS, 7.7 ps at FF (run 028: 11.2 and 12.1 ps, missed; release 1.1: 10.1 ps at SS) | 031 (`make clock-report`) | 6428b52 |
+| Slew at the slice clock pins | within the slice's own clock port's (24.9 / 37.1 / 18.2 ps at TT / SS / FF), target `slice_pin_slew` | run 031: 12.3 to 14.1 ps at TT, 17.1 to 20.4 ps at SS, 10.0 to 10.9 ps at FF (run 029's trial: up to 26.5 ps at TT) | 031 (`make clock-slew`) | 6428b52 |
+| Flat timing, release 1.2 runs | setup and hold met, boundary hold at least 6 ps | run 031, port budgets counted from the top's reference register: func SS setup +41.8 ps (revision B +39.5 ps), both inside the slices; func FF hold -2.5 ps at 20 endpoints (revision B -2.9 ps at 24), `phy_rd_data` into slice 3, missed (pending row `flat_port_hold`); boundary hold 6.6 ps at FF (revision B 6.8 ps). Run 028, counted from the mean of every sink: setup +1.8 ps, hold +2.4 ps | 031 (`make flat-sta`) | 6428b52 |
 | Replay latency, syndrome pins to first beat | at most 7 cycles | 6 to 7 over 97 checked replays | 012 (sign-off bench `replay`) | ffb70ef |
 | Coverage, lines / branches | at least 90% | slice 100% / 98.3%, top 100% / 98.2% | 012, 013 | 984cbdc |
 | Mutants caught, all / control | 85% / 70% | slice 30 of 30 / 19 of 20, top 28 of 30 / 20 of 20 | 012, 013 | 984cbdc |
@@ -254,20 +256,74 @@ until the four pins lie within 3 ps on the tree stage's estimate: on its
 routed wires they lie 4.1 ps apart at SS and 7.8 ps at FF, flat timing
 passes with 13.6 ps of boundary hold at FF, and hold inside the slices in
 flat timing falls from 2.4 to 1.4 ps, since two slice pins now see up to
-30 um of wire after their last buffer. Release 1.2 waits for a release run of main with the stale rows
-gone and the slice pins within the target.
+30 um of wire after their last buffer.
+
+Run 030 read four findings of the review of 1ba0dc9 on run 028's
+databases and a trial top (record `runs/030_flat_setup_and_slice_edge.rst`):
+
+- Flat setup's 25 ps went to the port budgets' reference register, not to
+  the slices: flat timing took the register nearest the mean of every
+  sink, the slices' registers among them (24 to 36 ps after the top's at
+  SS), where the top's sign-off and the block's port contract count from
+  the top's own registers; the worst path, `ctl_wlast[1]` to
+  `u_ingress1.ready_q`, read +1.8 ps flat and +27.0 ps in the top's
+  sign-off, while the slice paths read 41.8 ps in both. Flat timing now
+  counts from the top's register.
+- The last branch buffer stays beside each slice pin, and the fine balance
+  moves the buffer ahead of it instead; the slice pins' slew is a target
+  at TT, SS and FF against the slice's own port slew.
+- Each copy of a split leaf buffer gets a feed buffer of its own; every
+  clock-net pin of both levels is held to 60 ps at TT (`clock_net_slew`).
+- The trial and the release run part in the tree stage's second half
+  because the flow's results depend on the process environment: the tree
+  stage run again under the release run's `env -i` gave its database byte
+  for byte, and under the interactive shell the trial's.
+
+The third release run (run 031, `make signoff` at 6428b52 from an empty
+build folder and an empty HOME, 2 h 32 min) gave:
+
+    SIGNOFF PASS rpb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS rpb_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rpb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS rpb_top_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff: 27 passed, 0 open (every miss on the pending list), 2 failed
+
+- `flat-sta` and `rev-b-flat-sta` failed: hold at FF -2.5 ps at 20
+  endpoints (revision B -2.9 ps at 24), top input ports `phy_rd_data`
+  into `u_slice3/u_comparator.port_data_q`. On the top's port budgets,
+  which flat timing takes since run 030, an input that changes at the
+  top's mean arrival meets slice 3's registers 18.3 ps after the top's at
+  FF; the top's own timing reads the same ports through the slice's view
+  11 ps more hopefully. Pending row `flat_port_hold`.
+- Every target of both revisions passed: slice clock pins 5.0 ps apart at
+  SS and 7.7 ps at FF, their slew 12.3 to 14.1 ps at TT, worst clock-net
+  pin 55.1 ps at TT, boundary hold 6.6 ps at FF (revision B 6.8 ps).
+- Top setup +68.8 ps at SS, hold +8.0 ps, both revisions; 2,361 top hold
+  cells, one of them the ECO stage's; block 130,553 standard cells,
+  128,030 without spares, 213.59 mW at TT on the workload (revision B
+  213.73 mW). Revision B: 0 cells added or moved, 9 layers differ, none a
+  base layer.
+
+Release 1.2 is not made, no tag is set, and release 1.1 stays the
+signed-off release. The layout pictures were not redrawn.
 
 Open items and weaknesses, with their figures and causes in
-`signoff/pending` (`clock_tree`, `eco_stage`, and from run 028
-`slice_clock_pins`):
+`signoff/pending` (`clock_tree`, `eco_stage`, and from runs 030 and 031
+`flat_port_hold`):
 
-- The slice clock pins' spread (run 028: 11.2 ps at SS, 12.1 ps at FF
-  against 11 ps).
-- The leaf split puts a copy of a register-tree leaf buffer beyond a log
-  SRAM on its parent net, whose loads then see up to 82.3 ps of clock slew
-  at TT (run 027, `clkbuf_leaf_143_clk_regs_split_0/A`; sign-off counts
-  only register and macro clock pins, worst 45.6 ps). Not repaired.
-- Flat func setup at SS is thin in run 028: +1.8 ps (revision B +0.1 ps).
+- Flat hold at FF on `phy_rd_data` into the latest slice (run 031: -2.5
+  ps, revision B -2.9 ps; run 030's trial: -3.8 ps in slices 0 and 3).
+  The slices' registers sit 10.6 to 18.3 ps after the top's at FF and
+  15.6 to 21.3 ps at SS on the routed wires, where the tree stage aims
+  within 15 ps of the top's mean on its estimate. Not tried: aiming the
+  slices at the top's mean on the routed wires.
+- The flow's results depend on the process environment from the tree
+  stage's repairs on (run 030): a trial predicts a release run only under
+  the release run's environment, and the two tops of 6428b52 held 3,002
+  and 2,361 hold cells. The flow does not pin its tools' environment.
+- The top's register skew at SS rose to 65.5 ps (run 031; run 028: 53.8
+  ps), its earliest registers at 392.9 ps against 399.8 ps; which leaves
+  moved, and whether the split copies' feeds moved them, was not read.
 
 - Spare cells (design review, S1, S4, S6 and S7): a patch cell takes
   only a spare of its own function, and no mapping onto the stocked
