@@ -61,7 +61,7 @@ rests on typical-only Liberty and is an estimate too.
 | Top ECO stage | no pin over the slew limit | no pin over it before the stage (18.5 ps of slew slack); two hold cells, 4 nets rerouted in one round of 7.2 minutes, 0 violations | 022 | 321ba30 |
 | Throughput, revision B, 0.54% of bursts corrected twice or more | reported | 134.61 GB/s | 022 (sign-off bench `workload`) | 321ba30 |
 | Block placed cells | 114,000 | 128,807 standard cells and 26 SRAMs: 4 x 25,499 in the slices and 26,811 in the top; of these 9,834 hold cells (1,665 a slice, 3,174 in the top) and 7,602 repair buffers (1,568 a slice, 1,330 in the top), 111,371 without them; revision B 128,835. Release 1.0: 151,660 with 31,972 hold cells | 022 (`make cell-count`) | 321ba30 |
-| CI time | about 20 minutes | 16 of 16 steps in 768 s on a clean clone, empty HOME (627 s at 08679ae, 521 s at c2e1d3f) | CI run at ce3c85f | ce3c85f |
+| CI time | about 20 minutes | 16 of 16 steps in 499 s on a clean clone, empty HOME, the new bad cases caught (768 s at ce3c85f, 627 s at 08679ae) | CI run at 8554e74 | 8554e74 |
 | `make signoff` from an empty build folder | both levels and revision B, every own check | 2 h 50 min on 15 cores: 26 passed, 0 open, 0 failed (release 1.0.1: 24 passed, 2 open) | 022 | 321ba30 |
 
 ## Status
