@@ -9,10 +9,12 @@ export FLOW_LIB := flow/lib
 
 # Single-threaded Yosys and four OpenROAD threads, so that runs repeat
 export YOSYS_MAX_THREADS := 1
-YOSYS    := yosys -q
-OPENROAD := openroad -no_init -exit -threads 4
-OPENROAD_ROUTE := openroad -no_init -exit -threads 8
-SIGNOFF  := signoff
+# Every tool step runs in the fixed environment of scripts/tool_env.sh.
+TOOL_ENV := scripts/tool_env.sh
+YOSYS    := $(TOOL_ENV) yosys -q
+OPENROAD := $(TOOL_ENV) openroad -no_init -exit -threads 4
+OPENROAD_ROUTE := $(TOOL_ENV) openroad -no_init -exit -threads 8
+SIGNOFF  := $(TOOL_ENV) signoff
 
 .DEFAULT_GOAL := all
 .PHONY: all FORCE
@@ -36,7 +38,7 @@ endif
 # makes that judge one stage side by side never share it.
 define stamp
 	@mkdir -p $(@D)
-	@new=$@.$$$$; { sha256sum $(filter-out FORCE,$^); tclsh $(FLOW_LIB)/settings.tcl $(1) $(2); \
+	@new=$@.$$$$; { sha256sum $(filter-out FORCE,$^) $(TOOL_ENV); tclsh $(FLOW_LIB)/settings.tcl $(1) $(2); \
 	   echo "$(TOOL_VERSIONS)"; } > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
 endef
@@ -56,9 +58,9 @@ PYTHON_EXE ?= python3
 # The layer tech file names its LEFs relative to the DEF's folder.
 # $(call stream_gds,DESIGN,BUILD,LEFS,GDS)
 define stream_gds
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+	$(TOOL_ENV) $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
 	  --output $(2)/klayout.lyt --lef-files $(3) --reference-dir $(2)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(2)/7_final.def \
+	GDS_ALLOW_EMPTY='fakeram.*' $(TOOL_ENV) klayout -zz -rd design_name=$(1) -rd in_def=$(2)/7_final.def \
 	  -rd in_files="$(4)" -rd seal_file="" -rd out_file=$(2)/7_final.tmp.gds -rd tech_file=$(2)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(2)/logs/7_gds.log 2>&1 \
 	  || { tail -20 $(2)/logs/7_gds.log; exit 1; }

@@ -91,7 +91,7 @@ $(REV_B_SLICE)/6_hold.odb: $(REV_B_SLICE)/6_hold.stamp
 
 $(REV_B_SLICE)/6_hold.v: $(REV_B_SLICE)/6_hold.odb | $(REV_B_SLICE)/logs
 	printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL*} %s.tmp\n' $< $@ > $(REV_B_SLICE)/6_hold_netlist.tcl
-	openroad -no_init -exit $(REV_B_SLICE)/6_hold_netlist.tcl > $(REV_B_SLICE)/logs/6_hold_netlist.log 2>&1 \
+	$(TOOL_ENV) openroad -no_init -exit $(REV_B_SLICE)/6_hold_netlist.tcl > $(REV_B_SLICE)/logs/6_hold_netlist.log 2>&1 \
 	  || { tail -20 $(REV_B_SLICE)/logs/6_hold_netlist.log; exit 1; }
 	mv $@.tmp $@
 
@@ -195,7 +195,7 @@ $(REV_B_SLICE)/7_final.gds: $(REV_B_SLICE)/7_final.odb
 # ----------------------------------------------------------------------------
 
 # Each corner's Liberty is written in a session of its own.
-$(REV_B_SLICE)/views/views.stamp: $(REV_B_SLICE)/7_final.odb flow/rpb_top/abstract.tcl \
+$(REV_B_SLICE)/views/views.stamp: $(REV_B_SLICE)/7_final.odb flow/rpb_top/abstract.tcl $(FLOW_LIB)/view_checks.tcl constraints/rpb_slice.func.sdc \
     flow/rpb_top/slice_views.sdc $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl FORCE
 	$(call stamp,$(TOP_SETUP),abstract)
 

@@ -5,7 +5,7 @@
 
 HANDOFF_DIR  := build/handoff
 HANDOFF_REVS := rev_a rev_b
-PIN_ORDER    := openroad -python -exit scripts/pin_order.py
+PIN_ORDER    := $(TOOL_ENV) openroad -python -exit scripts/pin_order.py
 
 # Revision B is revision A's top layout with the ECO slice placed in it.
 # Its ECO adds no flop, so the slice keeps revision A's chains.
@@ -40,9 +40,9 @@ $(HANDOFF_BLOCK_B)/stream.stamp: $(TOP_BUILD)/7_final.def $(TOP_LEFS) $(HANDOFF_
 	$(call stamp,$(TOP_SETUP),handoff)
 
 $(HANDOFF_BLOCK_B)/rpb_top.gds: $(HANDOFF_BLOCK_B)/stream.stamp
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+	$(TOOL_ENV) $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
 	  --output $(@D)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=rpb_top -rd in_def=$(TOP_BUILD)/7_final.def \
+	GDS_ALLOW_EMPTY='fakeram.*' $(TOOL_ENV) klayout -zz -rd design_name=rpb_top -rd in_def=$(TOP_BUILD)/7_final.def \
 	  -rd in_files="$(KIT_GDS) $(HANDOFF_SLICE_rev_b)/7_final.gds" -rd seal_file="" -rd out_file=$@.tmp.gds \
 	  -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(@D)/stream.log 2>&1 \
 	  || { tail -20 $(@D)/stream.log; exit 1; }
@@ -60,8 +60,8 @@ HANDOFF_BLOCK_rev_b := $(HANDOFF_BLOCK_B)/rpb_top.gds
 # comes with the view of the design corner.
 HANDOFF_CORNERS     := SS TT FF
 HANDOFF_VIEWS       := $(HANDOFF_DIR)/block_views
-HANDOFF_VIEWS_RUN   := openroad -no_init -exit -threads 2
-CHECK_BLOCK_VIEWS   := openroad -python -exit scripts/check_block_views.py
+HANDOFF_VIEWS_RUN   := $(TOOL_ENV) openroad -no_init -exit -threads 2
+CHECK_BLOCK_VIEWS   := $(TOOL_ENV) openroad -python -exit scripts/check_block_views.py
 
 # $(call block_views,REV)
 block_views = $(HANDOFF_VIEWS)/$(1)/rpb_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/$(1)/rpb_top_$(corner).lib)

@@ -3,13 +3,13 @@
 # Flat timing, clock report and targets of the finished levels
 # ============================================================================
 
-STA          := sta -no_init -no_splash -exit -threads 4
+STA          := $(TOOL_ENV) sta -no_init -no_splash -exit -threads 4
 STA_CORNERS  := SS FF
 FLAT_MODES   := func shift
 FLAT_DIR     := build/flat_sta
 CLOCK_DIR    := build/clock_report
 CLOCK_LEVELS := rpb_slice rpb_top flat
-TARGETS      := openroad -python -exit scripts/check_targets.py
+TARGETS      := $(TOOL_ENV) openroad -python -exit scripts/check_targets.py
 CASES_DIR    := build/check_cases
 
 .PHONY: flat-sta clock-report check-targets check-cases-targets
@@ -98,7 +98,7 @@ branch-report:
 	@failed=0; \
 	for corner in $(STA_CORNERS); do \
 	  log=$(BRANCH_DIR)/branches_$$corner.log; \
-	  BRANCH_OUT=$(BRANCH_DIR) BRANCH_CORNER=$$corner openroad -no_init -exit -threads 4 scripts/branch_report.tcl \
+	  BRANCH_OUT=$(BRANCH_DIR) BRANCH_CORNER=$$corner $(TOOL_ENV) openroad -no_init -exit -threads 4 scripts/branch_report.tcl \
 	    < /dev/null > $$log 2>&1 || failed=1; \
 	  grep -h '^branches: \|^BRANCH FAIL' $$log || { echo "BRANCH FAIL $$corner: no report, see $$log"; failed=1; }; \
 	  column -t $(BRANCH_DIR)/branches_$$corner.tsv 2>/dev/null; \
@@ -135,7 +135,7 @@ endif
 define case_netlist
 	@mkdir -p $(@D)
 	@printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(@:.v=_netlist.tcl)
-	openroad -no_init -exit $(@:.v=_netlist.tcl) > $(@:.v=_netlist.log) 2>&1
+	$(TOOL_ENV) openroad -no_init -exit $(@:.v=_netlist.tcl) > $(@:.v=_netlist.log) 2>&1
 endef
 
 $(CASES_DIR)/rpb_slice.v: build/rpb_slice/3_place.odb
@@ -188,7 +188,7 @@ cell-count:
 	@mkdir -p $(CELLS_DIR)
 	@for entry in $(CELLS_DBS); do \
 	  name=$${entry%%:*}; db=$${entry#*:}; \
-	  CELL_DB=$$db CELL_OUT=$(CELLS_DIR)/$$name.txt openroad -no_init -exit -threads 1 scripts/cell_count.tcl \
+	  CELL_DB=$$db CELL_OUT=$(CELLS_DIR)/$$name.txt $(TOOL_ENV) openroad -no_init -exit -threads 1 scripts/cell_count.tcl \
 	    > $(CELLS_DIR)/$$name.log 2>&1 || { tail -3 $(CELLS_DIR)/$$name.log; exit 1; }; \
 	  grep '^CELLS' $(CELLS_DIR)/$$name.log; \
 	done
@@ -203,7 +203,7 @@ cell-count:
 # before the stage, on the top's chain and on revision B's slice. The cases
 # compare the nets that the stage rerouted, which must differ.
 ECO_WIRES_DIR := build/eco_wires
-ECO_WIRES := openroad -python -exit scripts/compare_wires.py
+ECO_WIRES := $(TOOL_ENV) openroad -python -exit scripts/compare_wires.py
 ECO_WIRES_PAIRS := rpb_top:$(TOP_BUILD)/6_hold.odb:$(TOP_BUILD)/6_eco.odb:$(TOP_BUILD)/reports \
                    rpb_slice_rev_b:$(SLICE_BUILD)/6_hold.odb:build/rev_b/rpb_slice/6_eco.odb:build/rev_b/rpb_slice/reports
 

@@ -43,7 +43,7 @@ signoff_step() {
   local name=$1
   shift
   step "$name" bash -c '
-    verdict=$(signoff "$@" | tee /dev/stderr | tail -1)
+    verdict=$(scripts/tool_env.sh signoff "$@" | tee /dev/stderr | tail -1)
     case $verdict in
       "SIGNOFF PASS"*) exit 0 ;;
       "SIGNOFF OPEN"*) exit 3 ;;

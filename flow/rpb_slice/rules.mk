@@ -159,7 +159,7 @@ $(SLICE_BUILD)/7_final.gds: $(SLICE_BUILD)/7_final.odb
 # ----------------------------------------------------------------------------
 
 # Each corner's Liberty is written in a session of its own.
-$(SLICE_BUILD)/views/views.stamp: $(SLICE_BUILD)/7_final.odb flow/rpb_top/abstract.tcl \
+$(SLICE_BUILD)/views/views.stamp: $(SLICE_BUILD)/7_final.odb flow/rpb_top/abstract.tcl $(FLOW_LIB)/view_checks.tcl constraints/rpb_slice.func.sdc \
     flow/rpb_top/slice_views.sdc $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl FORCE
 	$(call stamp,$(TOP_SETUP),abstract)
 

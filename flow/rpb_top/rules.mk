@@ -11,7 +11,7 @@ TOP_RUN      := LEVEL_SETUP=$(TOP_SETUP) LEVEL_BUILD=$(TOP_BUILD)
 TOP_ABSTRACT := $(TOP_BUILD)/abstract
 TOP_CORNERS  := SS TT FF
 TOP_VIEWS    := $(TOP_ABSTRACT)/rpb_slice.lef $(foreach corner,$(TOP_CORNERS),$(TOP_ABSTRACT)/rpb_slice_$(corner).lib)
-TOP_CHECK    := openroad -python -exit scripts/check_floorplan.py
+TOP_CHECK    := $(TOOL_ENV) openroad -python -exit scripts/check_floorplan.py
 
 .PHONY: top-abstract top-synth top-floorplan top-place top-scan top-cts top-route top-hold top-eco top-final top-gds top-early top-early-synth top-check top-check-floorplan slice-check \
         top-check-cases top-check-cases-floorplan top-picture top-clean
@@ -35,7 +35,7 @@ $(TOP_BUILD)/logs $(TOP_BUILD)/reports:
 # Slice abstract
 # ----------------------------------------------------------------------------
 
-$(TOP_ABSTRACT)/abstract.stamp: $(SLICE_BUILD)/3_place.odb flow/rpb_top/abstract.tcl \
+$(TOP_ABSTRACT)/abstract.stamp: $(SLICE_BUILD)/3_place.odb flow/rpb_top/abstract.tcl $(FLOW_LIB)/view_checks.tcl constraints/rpb_slice.func.sdc \
     flow/rpb_top/slice_views.sdc $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl FORCE
 	$(call stamp,$(TOP_SETUP),abstract)
 
