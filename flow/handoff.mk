@@ -70,7 +70,7 @@ block_views = $(HANDOFF_VIEWS)/$(1)/rpb_top.lef $(foreach corner,$(HANDOFF_CORNE
 define block_views_rules
 $(HANDOFF_VIEWS)/$(1)/views.stamp: $(TOP_BUILD)/7_final.odb $(TOP_BUILD)/7_final.spef $(TOP_ABSTRACT)/rpb_slice.lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_$(1))/views/rpb_slice_$(corner).lib) \
-    constraints/rpb_top.func.sdc flow/rpb_top/block_views.tcl $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl \
+    constraints/rpb_top.func.sdc flow/rpb_top/block_views.tcl $(FLOW_LIB)/view_checks.tcl $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl \
     $(FLOW_LIB)/checks.tcl FORCE
 	$$(call stamp,$(TOP_SETUP),floorplan)
 
@@ -104,7 +104,7 @@ define handoff_revision
 
 	cp $(HANDOFF_SLICE_$(1))/7_final.gds $(HANDOFF_DIR)/$(1)/rpb_slice/rpb_slice.gds
 	cp $(HANDOFF_SLICE_$(1))/7_final.v $(HANDOFF_DIR)/$(1)/rpb_slice/rpb_slice.v
-	cp $(HANDOFF_SLICE_$(1))/views/rpb_slice.lef $(HANDOFF_SLICE_$(1))/views/rpb_slice_*.lib $(HANDOFF_DIR)/$(1)/rpb_slice/
+	cp $(HANDOFF_SLICE_$(1))/views/rpb_slice.lef $(foreach corner,SS TT FF,$(HANDOFF_SLICE_$(1))/views/rpb_slice_$(corner).lib) $(HANDOFF_DIR)/$(1)/rpb_slice/
 	cp $(HANDOFF_CHAINS_$(1)) $(HANDOFF_DIR)/$(1)/rpb_slice/rpb_slice.chains.tsv
 	cp $(HANDOFF_BLOCK_$(1)) $(HANDOFF_DIR)/$(1)/rpb_top/rpb_top.gds
 	cp $(TOP_BUILD)/7_final.v $(HANDOFF_DIR)/$(1)/rpb_top/rpb_top.v

@@ -106,6 +106,31 @@ branch-report:
 	[ $$failed = 0 ]
 
 # ----------------------------------------------------------------------------
+# Slice-pin paths, top and flat
+# ----------------------------------------------------------------------------
+
+# The ten worst setup and hold paths through slice pins as the top's timing
+# reads them on the slice views, beside flat timing's reading of the same
+# pins, and the worst phy_ and dfi_ path of each slice. A report: it fails
+# only when it cannot be made.
+PINS_DIR := build/slice_pins
+
+.PHONY: slice-pin-paths
+slice-pin-paths:
+	@mkdir -p $(PINS_DIR)
+	@rm -f $(PINS_DIR)/*.tsv
+	@failed=0; \
+	for corner in $(STA_CORNERS); do \
+	  for level in rpb_top flat; do \
+	    log=$(PINS_DIR)/$${level}_$$corner.log; \
+	    STA_OUT=$(PINS_DIR) STA_LEVEL=$$level STA_CORNER=$$corner $(STA) scripts/slice_pin_paths.tcl < /dev/null > $$log 2>&1 || failed=1; \
+	    grep -h '^PINS ' $$log || { echo "PINS FAIL $$level $$corner: no verdict, see $$log"; failed=1; }; \
+	  done; \
+	  column -t -s '	' $(PINS_DIR)/paths_$$corner.tsv 2>/dev/null; \
+	done; \
+	[ $$failed = 0 ]
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 

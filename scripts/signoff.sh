@@ -105,6 +105,7 @@ own_checks() {
   step clock-report make clock-report
   step clock-slew make clock-slew
   step branch-report make branch-report
+  step slice-pin-paths make slice-pin-paths
   # Revision B: the same checks with the ECO slice in the top's instances
   step rev-b-scan-shift-slice make rev-b-scan-shift
   step rev-b-scan-shift-top make rev-b-scan-shift-top

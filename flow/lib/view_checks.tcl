@@ -60,8 +60,10 @@ proc port_driver_slew {port driver} {
 }
 
 # The setup and hold arcs of a Liberty file written by write_timing_model:
-# dict PIN {hold|setup} {rise|fall} VALUE
+# dict PIN {hold|setup} {rise|fall} VALUE, and each pin's clock in
+# ::view_check_clocks
 proc view_check_arcs {library} {
+  set ::view_check_clocks [dict create]
   set in [open $library]
   set lines [split [read $in] "\n"]
   close $in
@@ -73,14 +75,24 @@ proc view_check_arcs {library} {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
       set kind {}
       set edge {}
+      set related {}
     } elseif {[string trim $line] eq "timing() \{"} {
       set kind {}
       set edge {}
+      set related {}
+    } elseif {[regexp {related_pin : "([^"]+)";} $line -> related]} {
     } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
       set kind {}
       regexp {^(hold|setup)_} $type -> kind
       if {$kind ne {} && $type ni {hold_rising setup_rising}} {
         error "view_checks: $pin has a $type arc, which is not timed here"
+      }
+      if {$kind ne {}} {
+        if {$related eq {}} { error "view_checks: $pin has a $type arc without a related pin" }
+        if {[dict exists $::view_check_clocks $pin] && [dict get $::view_check_clocks $pin] ne $related} {
+          error "view_checks: $pin has check arcs on two clocks"
+        }
+        dict set ::view_check_clocks $pin $related
       }
     } elseif {[regexp {^\s*(rise|fall)_constraint} $line -> edge]} {
     } elseif {$kind ne {} && $edge ne {} && [regexp {values\("([^"]+)"\)} $line -> value]} {
@@ -99,9 +111,10 @@ proc view_check_arcs {library} {
 # register's own hold time, or the other way round for setup. With an input
 # delay of 0 at the clock's edge, that is the hold slack negated and the
 # period less the setup slack.
-proc view_check_margins {pins period} {
+proc view_check_margins {pins} {
   set margins [dict create]
   foreach pin $pins {
+    set period [get_property [get_clocks [dict get $::view_check_clocks $pin]] period]
     set port [get_ports $pin]
     foreach edge {rise fall} {
       set hold [get_property $port slack_min_$edge]
@@ -118,18 +131,23 @@ proc view_check_margins {pins period} {
   return $margins
 }
 
-proc write_view_checks {model out clock derates slew label} {
+# SLEWS gives the slew of each clock port that the hold arcs take. With
+# STRICT, the model's own margins must be found again to 0.01 ps; a block
+# whose SDC adds clock uncertainty or exceptions is compared but not held
+# to it, since only the difference is added.
+proc write_view_checks {model out derates slews label {strict 1}} {
   set arcs [view_check_arcs $model]
   if {![dict size $arcs]} { error "view_checks: $model has no setup or hold arc" }
   set pins [dict keys $arcs]
   foreach pin $pins {
     if {![llength [get_ports -quiet $pin]]} { error "view_checks: $pin of $model is no port" }
   }
-  set period [get_property [get_clocks $clock] period]
-  set_input_delay 0 -clock $clock [get_ports $pins]
+  foreach pin $pins {
+    set_input_delay 0 -clock [dict get $::view_check_clocks $pin] [get_ports $pin]
+  }
 
   # The model's own timing, found again
-  set plain [view_check_margins $pins $period]
+  set plain [view_check_margins $pins]
   set worst 0.0
   set worst_at {}
   dict for {pin kinds} $arcs {
@@ -143,9 +161,14 @@ proc write_view_checks {model out clock derates slew label} {
       }
     }
   }
-  puts [format "view_checks: %s: the model's %d pins found again within %.4f ps%s" \
-          $label [llength $pins] $worst [expr {$worst_at ne {} ? " ($worst_at)" : ""}]]
-  if {$worst > 0.01} {
+  if {$strict} {
+    puts [format "view_checks: %s: the model's %d pins found again within %.4f ps%s" \
+            $label [llength $pins] $worst [expr {$worst_at ne {} ? " ($worst_at)" : ""}]]
+  } else {
+    puts [format "view_checks: %s: the model's %d pins timed again, largest difference %.1f ps%s, from the SDC's uncertainty and exceptions" \
+            $label [llength $pins] $worst [expr {$worst_at ne {} ? " ($worst_at)" : ""}]]
+  }
+  if {$strict && $worst > 0.01} {
     error "view_checks: $label: a check arc of the model differs by [format %.4f $worst] ps at $worst_at from its timing"
   }
 
@@ -162,8 +185,10 @@ proc write_view_checks {model out clock derates slew label} {
     set_timing_derate -early -cell_delay [expr {1.0 - $macro}] $macro_cells
     set_timing_derate -late  -cell_delay [expr {1.0 + $macro}] $macro_cells
   }
-  set_input_transition -max $slew [get_ports $clock]
-  set derated [view_check_margins $pins $period]
+  dict for {clock slew} $slews {
+    set_input_transition -max $slew [get_ports $clock]
+  }
+  set derated [view_check_margins $pins]
 
   # Each arc gains the difference
   set in [open $model]
@@ -201,8 +226,9 @@ proc write_view_checks {model out clock derates slew label} {
   set out [open $out w]
   puts -nonewline $out [join $kept "\n"]
   close $out
-  puts [format "view_checks: %s: %d arcs derated (cell %s, net %s, SRAM %s) at a clock slew of %.2f ps" \
-          $label $rewritten $cell $net $macro $slew]
+  set at [join [lmap {clock slew} $slews { format "%s %.2f ps" $clock $slew }] ", "]
+  puts [format "view_checks: %s: %d arcs derated (cell %s, net %s, SRAM %s), clock slew %s" \
+          $label $rewritten $cell $net $macro [expr {$at eq "" ? "0" : $at}]]
   foreach kind {hold setup} {
     lassign [dict get $most $kind] gain where
     puts [format "view_checks: %s: largest %s gain %+.2f ps at %s" $label $kind $gain $where]

@@ -73,8 +73,8 @@ if {$abstract_step eq "checks"} {
     error "abstract: ABSTRACT_CLOCK_SLEW is not set for the checks step"
   }
   set slice_budget [slice_sdc_budget constraints/rpb_slice.func.sdc]
-  write_view_checks $model_library $library.tmp clk \
-    [dict get $slice_budget derates] $::env(ABSTRACT_CLOCK_SLEW) "abstract $corner"
+  write_view_checks $model_library $library.tmp [dict get $slice_budget derates] \
+    [dict create clk $::env(ABSTRACT_CLOCK_SLEW)] "abstract $corner"
   file rename -force $library.tmp $library
   exit 0
 }

@@ -9,6 +9,7 @@
 
 source $::env(FLOW_LIB)/session.tcl
 source $::env(FLOW_LIB)/checks.tcl
+source $::env(FLOW_LIB)/view_checks.tcl
 
 # The views gain nothing from more threads, and make may run the corners
 # side by side.
@@ -17,6 +18,8 @@ set_thread_count 2
 set corner    $::env(VIEWS_CORNER)
 set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
+set views_step [expr {[info exists ::env(VIEWS_STEP)] ? $::env(VIEWS_STEP) : "model"}]
+if {$views_step ni {model checks}} { error "block_views: VIEWS_STEP is '$views_step', not model or checks" }
 
 # ----------------------------------------------------------------------------
 # Final top with the revision's slice views
@@ -33,20 +36,53 @@ set ::clock_tree_built 1
 # removed, because write_timing_model sets them aside for its own arcs alone
 # and the clock latencies below would keep them. The port delays and loads
 # are set aside by write_timing_model.
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
+#
+# The second session (VIEWS_STEP=checks) writes the setup and hold arcs of
+# the inputs again with the SDC's derate, as the slice's views are written
+# (flow/lib/view_checks.tcl). It skips the SDC's port delays too, since
+# each input is timed there from an input delay of 0 at its clock's edge.
+set skipped {set_driving_cell}
+if {$views_step eq "checks"} { lappend skipped set_input_delay set_output_delay }
+foreach command $skipped {
+  rename $command sdc_$command
+  proc $command {args} {}
+}
 read_checked_sdc $design_sdc
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
+foreach command $skipped {
+  rename $command {}
+  rename sdc_$command $command
+}
 unset_timing_derate
 
 read_spef $::env(VIEWS_SPEF)
+
+set library $views_dir/rpb_top_$corner.lib
+set model_library $views_dir/rpb_top_$corner.model.lib
+
+if {$views_step eq "checks"} {
+  set text [read [set in [open $design_sdc]]]
+  close $in
+  foreach name {derate macro_derate} {
+    if {![regexp -line "^set\\s+$name\\s+(\[0-9.\]+)\\s*$" $text -> value]} {
+      error "block_views: $design_sdc sets no $name"
+    }
+    set $name $value
+  }
+  if {![regexp -line {^set\s+log_sram\s+\[get_lib_cells\s+(\S+)\]} $text -> log_cells]} {
+    error "block_views: $design_sdc names no log_sram"
+  }
+  # The chip's clock edge at the block is not known here, so the hold arcs
+  # keep a sharp clock edge, as the model's do.
+  write_view_checks $model_library $library.tmp \
+    [dict create cell $derate net $derate macro $macro_derate macro_cells $log_cells] {} "block_views $corner" 0
+  file rename -force $library.tmp $library
+  exit 0
+}
 
 # ----------------------------------------------------------------------------
 # Liberty
 # ----------------------------------------------------------------------------
 
-set library $views_dir/rpb_top_$corner.lib
 write_timing_model -library_name rpb_top_$corner $library.tmp
 
 # The model gives a clock's latest sink by its arrival at a slice clock
@@ -115,7 +151,8 @@ if {$rewritten != 2 * [dict size $latencies]} {
 set out [open $library.tmp w]
 puts -nonewline $out [join $kept "\n"]
 close $out
-file rename -force $library.tmp $library
+file rename -force $library.tmp $model_library
+exec env VIEWS_STEP=checks openroad -no_init -exit -threads 2 [info script] >@ stdout 2>@ stderr
 
 # ----------------------------------------------------------------------------
 # LEF

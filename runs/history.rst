@@ -1,0 +1,686 @@
+=========================
+Release and run history
+=========================
+
+.. sectnum::
+
+``rpb_top`` has three releases, 1.0, 1.0.1 and 1.1, each made by one
+``make signoff`` run. Release 1.1 is the signed-off release, and release 1.2
+is being prepared. Every figure below names the run that measured it and,
+where it is known, the commit of that run. The runs are listed in the runs
+table of this folder, and each run that decided something has a record
+under its title, such as "Run 031: third release run of 1.2, not signed
+off".
+
+Release 1.0
+===========
+
+Freeze and outlines
+-------------------
+
+Runs 001 to 013 took the slice and then the top from their first placement
+to whole sign-off runs. The RTL was frozen at commit c09a13f, where it had
+last changed in e9b297d. From then on an RTL change needs a reason from a
+report, a review or a failing test, written in its commit. The levels at
+the freeze (run 010) are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell area
+     - Macro area
+     - Core
+     - Die
+     - Utilization
+   * - ``rpb_slice``
+     - 4,256 um2
+     - 3,521 um2 (6 SRAMs)
+     - 105.84 x 159.84 um
+     - 108.0 x 162.0 um
+     - 46.3%
+   * - ``rpb_top``
+     - 4,524 um2
+     - 71,388 um2 (4 slices, 2 SRAMs)
+     - 463.97 x 233.28 um
+     - 466.13 x 234.90 um
+     - 70.3%
+
+The slice's core was then derived again from these figures at 48%. The
+levels of runs 012 and 013 are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell area
+     - Macro area
+     - Core
+     - Die
+     - Utilization
+   * - ``rpb_slice``
+     - 4,426 um2
+     - 3,521 um2 (6 SRAMs)
+     - 104.328 x 156.330 um
+     - 106.488 x 158.490 um
+     - 49.1%
+   * - ``rpb_top``
+     - 4,283 um2
+     - 68,914 um2 (4 slices, 2 SRAMs)
+     - 462.456 x 229.770 um
+     - 464.616 x 231.390 um
+     - 69.1%
+
+Runs 012 and 013 also gave the figures below, which no later run measured
+again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - Figure
+     - Measured
+     - Run
+     - Commit
+   * - Slice size at synthesis (sign-off count)
+     - 20,542 logic cells, ``ENTRIES`` = 128
+     - 012
+     - ffb70ef
+   * - Top size at synthesis
+     - 17,007 logic cells, 21% over the 14,000 of the estimate
+     - 013
+     - 984cbdc
+   * - Slice outline
+     - 106.488 x 158.490 um, 16,877 um2
+     - 012
+     - ffb70ef
+   * - Block outline
+     - 464.616 x 231.390 um, 107,507 um2
+     - 013
+     - 984cbdc
+   * - Replay latency, syndrome pins to first beat (sign-off bench ``replay``)
+     - 6 to 7 cycles over 97 checked replays
+     - 012
+     - ffb70ef
+   * - Coverage, lines / branches
+     - slice 100% / 98.3%, top 100% / 98.2%
+     - 012, 013
+     - 984cbdc
+   * - Mutants caught, all / control
+     - slice 30 of 30 / 19 of 20, top 28 of 30 / 20 of 20
+     - 012, 013
+     - 984cbdc
+
+Runs 014 to 016
+---------------
+
+Run 014 built both levels again from synthesis at 32a596f in a build folder
+that started empty, and made revision B by the ECO stage on its routed
+slice. Run 015 added the cell ECO stage to the top's chain. Its slew repair
+on the extracted wires took the one pin that run 014 had left 3.2 ps over
+the limit.
+
+Run 016, the release run, is one ``make signoff`` at 1720716 in a clean
+checkout of main. The stamps found every layout of runs 014 and 015
+current, so its layout steps took seconds, and the four sign-off runs and
+every own check ran in full in 2 h 14 min::
+
+    signoff: 24 passed, 2 open (every miss on the pending list), 0 failed
+
+Release figures
+---------------
+
+Release 1.0 is commit 1720716, the commit of run 016. Revision A is signed
+off at both levels, with ``rpb_slice`` and ``rpb_top`` SIGNOFF PASS on 29
+checks each. Flat timing, scan shift through all 40 chains, four-state
+reset, the clock report, the targets and ``make handoff`` pass for both
+revisions. Revision B was delivered with its sign-off open on one tool
+limit.
+
+Release 1.0 did not rebuild from an empty build folder. It was signed off
+on the layouts of runs 014 and 015, and a ``make signoff`` at 538ff7f on an
+empty folder failed in the top's cell ECO stage with 201 routing markers.
+
+The main figures of release 1.0 (run 016) are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Release 1.0
+   * - Slice setup at SS
+     - +36.8 ps
+   * - Slice hold at FF
+     - +11.7 ps, each path repaired to 12 ps
+   * - Top setup at SS
+     - +29.6 ps
+   * - Top hold
+     - +0.25 ps at SS, +4.4 ps at FF
+   * - Flat timing, func setup at SS and hold at FF
+     - +22.0 ps and +8.1 ps
+   * - Partition utilization
+     - 49.1%
+   * - Slice hold cells
+     - 7,231
+   * - Top hold cells
+     - 3,048
+   * - Block standard cells
+     - 151,660, of them 31,972 hold cells
+   * - Power at TT on the workload, slice and block
+     - 47.16 mW and 215.4 mW
+
+Release 1.0.1
+=============
+
+Rebuild from an empty folder
+----------------------------
+
+Run 017 found that builds did not repeat because scan stitching removed tie
+cells in the order of their handles' memory addresses, and fixed it. It
+also estimated the top's M6 with its fitted capacitance and gave the ECO
+stage 30 routing passes a round. With 8 passes a round the ECO stage had
+left one M2 short at a new cell's pin on each level of the rebuild, and
+with 30 it routed revision B's 5 cells and the top's 47 cells clean in one
+round each.
+
+Run 018 traced why revision B's equiv left a check bit undecided, although
+revision B's change never reaches it. Revision B's synthesis shares only 81
+of the check bits' 800 XOR nodes with revision A's, so each parity of 27
+terms, associated two different ways, is left to plain SAT, which gives up
+on it. The item stayed open after two tries.
+
+Release run 019
+---------------
+
+Release 1.0.1 is commit 99ea0b9 (tag ``release-1.0.1``), signed off by run
+019. One ``make signoff`` in a clean clone with ``build/`` linked to an
+empty folder, on a machine set up anew, built every level from synthesis
+and ended in 2 h 52 min::
+
+    signoff: 24 passed, 2 open (every miss on the pending list), 0 failed
+
+``rpb_slice`` and ``rpb_top`` are SIGNOFF PASS with 29 checks each, and every
+own check passed for both revisions. The slice's files came out byte for
+byte as in run 017's two builds, from synthesis to the views. The top's
+tree and hold stages came out as in a first release run of the same
+morning, which ended with its machine. The top's cell ECO stage was left
+one hold cell and routed it clean in one round.
+
+Revision B stayed delivered but not signed off. Its slice was SIGNOFF OPEN
+on the ``tool:`` row of equiv, which was tried again in this run and left
+``codeword[68]`` undecided, and its block was SIGNOFF OPEN on levels.
+
+The main figures of release 1.0.1 (run 019) are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Release 1.0.1
+   * - Slice setup at SS
+     - +40.7 ps
+   * - Slice hold at FF
+     - +10.5 ps, each path repaired to 12 ps
+   * - Slice hold cells
+     - 7,231
+   * - Block standard cells
+     - 151,661, of them 31,958 hold cells
+   * - Power at TT on the workload, slice and block
+     - 47.16 mW and 215.41 mW
+   * - Clock slew at TT, slice and top
+     - 29.0 ps and 42.1 ps
+   * - Slices' sink means after the top's mean
+     - 3.6 to 27.9 ps
+
+Release 1.1
+===========
+
+Hold recovery
+-------------
+
+Runs 020 to 022 took back hold-repair area and power. The slice repairs
+hold by path class (specification, section "Hold margins by path class"),
+with 8 ps on the estimates and 1 ps on extracted wires inside the slice and
+on shift hops, and with 14 ps and 7 ps at its ports. It uses the kit's
+delay cells, orders its chains by clock leaf once the tree is built, and
+clusters 20 registers within 35 um.
+
+The repair stages read the port budgets against the register that sign-off
+takes at each corner. The flow's worst port hold and sign-off's agree
+within 0.1 ps at SS and FF, for inputs and outputs, on both levels (run
+022), where release 1.0 saw 10 ps against 0.25 ps.
+
+Revision B's ECO on the new slice added 7 cells and moved none. Its equiv
+decided every register, so revision B's slice and block are SIGNOFF PASS
+in a release run for the first time. The proof decided on the new routed
+netlist, not through a change made for it (run 021).
+
+Release run 022
+---------------
+
+Release 1.1 is commit 321ba30 (tag ``release-1.1``), signed off by run 022.
+One ``make signoff`` in a clean clone with ``build/`` linked to an empty
+folder and an empty HOME built every level from synthesis and ended in
+2 h 50 min on 15 cores::
+
+    SIGNOFF PASS rpb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS rpb_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rpb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS rpb_top_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff: 26 passed, 0 open (every miss on the pending list), 0 failed
+
+Both levels of both revisions are signed off, and every own check passed
+for both. The recovery is shown below, run 019 against run 022.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 019 (release 1.0.1)
+     - Run 022 (release 1.1)
+   * - Slice hold cells
+     - 7,231
+     - 1,665
+   * - Slice standard cells
+     - 31,246
+     - 25,499
+   * - Slice utilization
+     - 49.1%
+     - 46.7%
+   * - Slice setup at SS
+     - +40.7 ps
+     - +12.4 ps
+   * - Slice hold at FF
+     - +10.5 ps
+     - +1.0 ps (a shift hop inside the slice)
+   * - Slice power at TT, workload
+     - 47.16 mW
+     - 46.64 mW
+   * - Slice clock slew at TT (limit 60 ps)
+     - 29.0 ps
+     - 36.0 ps
+   * - Block standard cells
+     - 151,661
+     - 128,807
+   * - Block hold cells
+     - 31,958
+     - 9,834
+   * - Block power at TT, workload
+     - 215.41 mW
+     - 213.34 mW
+
+The record "Run 022: release run of 1.1, make signoff from an empty folder"
+gives the clock insertion, skew and slew of each level and flat, before and
+after. The slice's insertion delay stayed at 255.6 ps at SS (256.5 ps
+before), and the flat skew fell from 85.0 to 72.5 ps at SS.
+
+The other figures of release 1.1 (run 022, 321ba30) are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Figure
+     - Release 1.1
+   * - Throughput, window 96, syndromes at 180 cycles (sign-off bench ``workload``)
+     - 136 GB/s
+   * - Throughput, revision B, 0.54% of bursts corrected twice or more
+     - 134.61 GB/s
+   * - Slice setup at SS, revision B
+     - +9.9 ps
+   * - Slice hold
+     - revision B +0.06 ps at FF, inputs +16.3 ps at FF
+   * - Top setup at SS
+     - +34.7 ps, revision B's block the same
+   * - Top hold
+     - +10.3 ps at SS (``scan_in[6]``), +8.0 ps at FF, revision B's block
+       the same
+   * - Flat timing, func setup at SS, hold at FF, boundary hold
+     - +26.4 ps, +1.0 ps, 23.6 ps (revision B +25.0 ps, +0.1 ps, 25.5 ps),
+       met in both modes at SS and FF
+   * - SLVT share
+     - slice 10.3%, top 6.0%, both revisions
+   * - Channels between slices
+     - 11.448 um
+   * - Top register skew at SS
+     - 56.5 ps at 399.7 ps mean insertion
+   * - Slices' sink means after the top's mean
+     - 1.4 to 11.5 ps
+   * - Slice clock tree at SS
+     - 255.6 ps mean, 51.4 ps skew
+   * - Slice clock pins apart at SS
+     - 10.1 ps
+   * - Clock slew at TT, slice and top
+     - 36.0 ps and 42.8 ps
+   * - Top hold cells
+     - 3,174, two of them the ECO stage's
+   * - Block placed cells
+     - 128,807 standard cells and 26 SRAMs, 4 x 25,499 in the slices and
+       26,811 in the top. Of these, 9,834 are hold cells (1,665 a slice,
+       3,174 in the top) and 7,602 repair buffers (1,568 a slice, 1,330 in
+       the top), leaving 111,371. Revision B 128,835.
+   * - Power at TT on the workload, block
+     - 213.34 mW (revision B 213.49 mW)
+   * - Static IR drop
+     - slice 0.742%, top 0.400%, 1.142% on VDD and 1.146% on VSS
+       (revision B 1.142% and 1.147%)
+   * - Revision B's ECO
+     - 7 cells added (5 of the patch, 2 for slew), 0 moved, 20 nets
+       rerouted clean in one round, 16 base layers changed
+   * - Top ECO stage
+     - no pin over the slew limit before the stage (18.5 ps of slew slack),
+       two hold cells, 4 nets rerouted in one round of 7.2 minutes, 0
+       violations
+   * - ECO stage's count of disturbed nets
+     - 81 on the top, 47 on revision B's slice (kept clock nets)
+   * - Spare cells
+     - none
+
+Release 1.1's flat hold figure at the ``phy_`` and ``dfi_`` pins (13.5 ps at
+FF, from run 016) was counted from a port reference taken among every sink,
+which hid the paths that run 031 found failing, and it was not measured
+again for release 1.1.
+
+Release 1.2 (in preparation)
+============================
+
+Work on main since release 1.1
+------------------------------
+
+Run 023, a build of the branch and not a release run, ordered the top's
+scan chains by clock leaf once its tree is built, as the slice's are. The
+top's hold cells on shift hops fell from 797 to 167, the top's from 3,174 to
+2,583, and the block's standard cells from 128,807 to 128,223. Top setup
+was +31.5 ps, and hold +21.3 ps at SS and +8.1 ps at FF. On that build the
+top's sign-off is SIGNOFF PASS (30 checks, whole, without ``--record``), and
+scan shift through all 40 chains, four-state reset, flat timing, the clock
+report and ``make handoff`` pass. Revision B's block on it is SIGNOFF PASS
+(30 checks), and its scan shift, four-state reset and flat timing pass.
+
+Runs 024 and 025 put spare clusters in the base of both levels, made
+revision B a metal-only change on them and blocked the top's channels
+between slices. The findings on the spare plan (S1 to S8) stand in the
+design review, section "Spare cells and the metal-only revision".
+
+First release run
+-----------------
+
+Run 026 is ``make signoff`` at dfea328 in a clean clone with ``build/``
+linked to an empty folder and an empty HOME. It took 2 h 40 min, signed
+off the slice and revision B's slice, and missed at the top::
+
+    SIGNOFF PASS rpb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS rpb_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL rpb_top (not signed off): 28 passed; failed: clocks
+    SIGNOFF FAIL rpb_top_eco (not signed off): 28 passed; failed: clocks
+    signoff: 21 passed, 0 open (every miss on the pending list), 6 failed
+
+The slice holds 24 clusters of 21 spare cells (504 cells, 1.98% of its
+other standard cells) and the top 39 clusters of 13 (507 cells, 1.93%).
+On average every standard cell lies 11.3 um (slice) and 13.0 um (top)
+from its nearest cluster. The kinds by level are given in the
+specification, section "Spare cells". Slice utilization is 47.0%.
+
+Revision B takes five spares (AND3, OA21, INV, AND2 and OR2). It adds,
+removes, moves and resizes no cell and routes 19 nets. Sign-off's
+``frozen`` check passes with ``base_layers``, and the two revisions' block
+GDS differ in M1 to M5 and V1 to V4 alone (``make rev-b-masks``, 9 of 39
+layers, none a base layer). The top's ECO stage routed 342 hold cells clean
+in one round of 13.1 min, and revision B's metal-only stage routed its 19
+nets in one round of 14.0 min, each with 0 violations.
+
+The block holds 130,770 placed standard cells, 128,247 without the 2,523
+spares (release 1.1: 128,807), and 2,601 of them are top hold cells. Power
+at TT on the workload is 213.45 mW (release 1.1: 213.34 mW).
+
+Two targets were missed. The top's clock slew at TT reached 74.3 ps against
+60 ps on 4 pins of a gated APB branch that ran round a log SRAM. Flat hold
+at FF at slice 3's boundary registers was -0.0 ps (revision B -0.2 ps)
+against 6 ps, because slice 3's clock pin arrived up to 33 ps after the
+others on the routed wires. The slice clock pins lay 33.2 ps apart at SS
+and 37.2 ps at FF.
+
+Clock fixes and second release run
+----------------------------------
+
+Run 027 read both misses on run 026's databases (``scripts/branch_report.tcl``
+and ``scripts/clock_slew.tcl``). The global router had put slice 3's first
+branch stage on M2 (92.4 um) instead of the clock layers M4 to M7, and the
+tree builder had left the APB leaf's buffer east of ``u_log_low`` and its
+registers west of it. The fixes (08679ae) are listed below.
+
+- A leaf whose sinks lie on two sides of a macro gets a copy of its buffer
+  beyond it.
+- The route stage routes any clock net above the leaves that lies off the
+  clock layers again, on them alone.
+- Branch stages are 60 um long.
+- The hold stage balances the slice pins on the extracted wires by the
+  branch buffers' flavours.
+
+On run 027's trial top the slice clock pins lay 8.9 ps apart at SS and
+10.1 ps at FF.
+
+Run 028 is the second release run, ``make signoff`` at 08679ae from an empty
+build folder and an empty HOME, in 2 h 40 min::
+
+    SIGNOFF PASS rpb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS rpb_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL rpb_top (not signed off): 28 passed; failed: clocks
+    SIGNOFF FAIL rpb_top_eco (not signed off): 28 passed; failed: clocks
+    signoff: 25 passed, 0 open (every miss on the pending list), 4 failed
+
+The top's ``clocks`` failed on one item alone, the pending row that run 026
+left, under which nothing failed any more (sign-off refuses such a row).
+Every clock item passed. The worst clock slew at TT was 45.6 ps on the top,
+on an ungated leaf with no gated branch among the ten worst, and 36.9 ps on
+the slice. The row has been removed since.
+
+``targets`` and ``rev-b-targets`` failed on ``slice_clock_pins`` alone. The
+four slice clock pins lay 11.2 ps apart at SS and 12.1 ps at FF against
+11 ps.
+
+Flat timing passed on both revisions, counted from the mean of every sink.
+Boundary hold at FF was 17.4 ps (revision B 17.6 ps) and flat hold +2.4 ps.
+Func setup at SS was +1.8 ps (revision B +0.1 ps), since the flavour swaps
+slowed slices 1 and 2 at SS.
+
+The top's ECO stage added 5 hold cells (run 026: 342, all of them on paths
+into slice 3, whose clock came late). The top held 2,486 hold cells, and
+the block 130,668 standard cells (128,145 without spares) at 213.53 mW at
+TT. The top's register skew at SS was 53.8 ps.
+
+Branch balance and flat reference
+---------------------------------
+
+Run 029 is a top built on run 028's slice from the tree stage on, not a
+release run. It moves each branch's last buffer away from its slice pin
+until the four pins lie within 3 ps on the tree stage's estimate. On its
+routed wires they lie 4.1 ps apart at SS and 7.8 ps at FF, and flat timing
+passes with 13.6 ps of boundary hold at FF. Hold inside the slices in flat
+timing falls from 2.4 to 1.4 ps, since two slice pins now see up to 30 um
+of wire after their last buffer. On this trial the worst clock-net pin
+reached 79.0 ps at TT, and the slew at the slice pins up to 26.5 ps at TT.
+
+Run 030 read four findings of a review of 1ba0dc9 on run 028's databases
+and on a trial top. They are described in the record "Run 030: flat setup,
+the slice pins' edge and the split feeds, on a trial top", and the fixes
+are listed below.
+
+- Flat setup's 25 ps went to the port budgets' reference register, not to
+  the slices. Flat timing took the register nearest the mean of every sink,
+  with the slices' registers among them (24 to 36 ps after the top's at
+  SS), where the top's sign-off and the block's port contract count from
+  the top's own registers. The worst path, ``ctl_wlast[1]`` to
+  ``u_ingress1.ready_q``, read +1.8 ps flat and +27.0 ps in the top's
+  sign-off, while the slice paths read 41.8 ps in both. Flat timing now
+  counts from the top's register, which gave +26.8 ps of flat setup on the
+  trial.
+- The last branch buffer stays beside each slice pin, and the fine balance
+  moves the buffer ahead of it instead. The slice pins' slew is a target at
+  TT, SS and FF against the slice's own port slew (``slice_pin_slew``).
+- Each copy of a split leaf buffer gets a feed buffer of its own, and every
+  clock-net pin of both levels is held to 60 ps at TT (``clock_net_slew``).
+  Commit 6428b52 names the feed nets apart from their buffers, because the
+  trial wrote a feed net under its driver's name and its SPEF left 24
+  drivers unannotated.
+- The trial and the release run part in the tree stage's second half,
+  because the flow's results depend on the process environment. The tree
+  stage run again under the release run's ``env -i`` gave its database byte
+  for byte, and under the interactive shell it gave the trial's.
+
+The trial top held 3,002 hold cells, its slice pins lay 8.1 ps apart at SS
+and 8.5 ps at FF, and flat hold at FF failed by 3.8 ps at 169 endpoints in
+slices 0 and 3.
+
+Third release run
+-----------------
+
+Run 031 is ``make signoff`` at 6428b52 from an empty build folder and an
+empty HOME, in 2 h 32 min::
+
+    SIGNOFF PASS rpb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS rpb_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rpb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS rpb_top_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    FAIL  flat-sta (633 s)
+          FLAT FAIL func FF: hold_wns -2.5 ps at 20 endpoints
+    FAIL  rev-b-flat-sta (628 s)
+          FLAT FAIL func FF: hold_wns -2.9 ps at 24 endpoints
+    signoff: 27 passed, 0 open (every miss on the pending list), 2 failed
+
+Flat hold at FF fails on top input ports ``phy_rd_data`` into
+``u_slice3/u_comparator.port_data_q``. On the top's port budgets, which
+flat timing takes since run 030, an input that changes at the top's mean
+arrival meets slice 3's registers 18.3 ps after the top's at FF. The top's
+own timing reads the same ports through the slice's view 11 ps more
+hopefully. The miss stands as pending row ``flat_port_hold``.
+
+Every target of both revisions passed. The figures of run 031 are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Run 031
+   * - Top setup at SS and hold
+     - +68.8 ps and +8.0 ps, both revisions
+   * - Flat setup at SS
+     - +41.8 ps (revision B +39.5 ps), both inside the slices
+   * - Flat hold at FF
+     - -2.5 ps at 20 endpoints (revision B -2.9 ps at 24)
+   * - Boundary hold at FF
+     - 6.6 ps (revision B 6.8 ps)
+   * - Slice clock pins apart
+     - 5.0 ps at SS, 7.7 ps at FF
+   * - Slew at the slice clock pins
+     - 12.3 to 14.1 ps at TT, 17.1 to 20.4 ps at SS, 10.0 to 10.9 ps at
+       FF, against 24.9, 37.1 and 18.2 ps at the slice's own clock port
+   * - Clock slew at TT, register and macro clock pins
+     - top 45.2 ps, slice 36.9 ps
+   * - Clock slew at TT, every clock-net pin
+     - top 55.1 ps, slice 54.7 ps
+   * - Top register skew at SS
+     - 65.5 ps, earliest registers at 392.9 ps (run 028: 399.8 ps)
+   * - Top hold cells
+     - 2,361, one of them the ECO stage's
+   * - Block standard cells
+     - 130,553, 128,030 without spares
+   * - Power at TT on the workload, block
+     - 213.59 mW (revision B 213.73 mW)
+   * - Revision B
+     - 0 cells added or moved, 9 layers changed, none a base layer
+
+Release 1.2 is not made, no tag is set, and release 1.1 stays the
+signed-off release. The layout pictures were not redrawn after run 031.
+
+Since run 031, commit 6282f76 runs every tool step in the fixed environment
+of ``scripts/tool_env.sh``. The slice views now derate their setup and hold
+arcs as the slice's sign-off does, at the slice port's clock slew, because
+``write_timing_model`` sets derates aside. No release run has been made with
+these changes.
+
+Open items and weaknesses
+-------------------------
+
+Three open items stand in the pending list with their figures and causes.
+
+- Pending row ``flat_port_hold``. Flat hold at FF fails on ``phy_rd_data``
+  into the latest slice, -2.5 ps in run 031 (revision B -2.9 ps) and
+  -3.8 ps in slices 0 and 3 on run 030's trial. The slices' registers sit
+  10.6 to 18.3 ps after the top's at FF and 15.6 to 21.3 ps at SS on the
+  routed wires, where the tree stage aims within 15 ps of the top's mean on
+  its estimate. Aiming the slices at the top's mean on the routed wires was
+  not tried.
+- Pending row ``clock_tree``. The top holds 3,174 hold cells in release
+  1.1, 2,583 in run 023, 2,601 in run 026, 2,486 in run 028 and 2,361 in
+  run 031, against a few hundred. Of them 1,838 (run 028) lie between a top
+  input port and its register, where each path keeps the 5% derate on about
+  400 ps of clock latency without credit for the shared clock path
+  (counted by ``scripts/hold_paths.tcl``). Five attempts missed (two in run
+  013, and runs 014, 021 and 023). The slice's insertion delay did not fall, since two
+  delay buffers at the root of its register tree balance it to the branches
+  behind its clock gates. Shorter gated branches in the slice's tree and
+  useful skew for the port registers were not tried.
+- Pending row ``eco_stage``. The ECO stage's own count of disturbed nets
+  compares wire encodings, not shapes, and counts the kept clock nets whose
+  rule it lifts (81 on the top, 47 on revision B's slice in run 022).
+  ``make eco-wires`` compared those nets shape by shape with the databases
+  before the stage on the build of run 016 and found every shape the same
+  on both levels, but the stage's count still overstates them.
+
+The weaknesses below miss no sign-off check and have no pending row.
+
+- The top's register skew at SS rose to 65.5 ps in run 031 (run 028:
+  53.8 ps). Which leaves moved, and whether the split copies' feeds moved
+  them, was not read.
+- Before commit 6282f76 the flow's results depended on the process
+  environment from the tree stage's repairs on (run 030). A trial predicted
+  a release run only under the release run's environment, and the two tops
+  of 6428b52 held 3,002 and 2,361 hold cells.
+- In the spare plan (design review, findings S1, S4, S6 and S7) a patch
+  cell takes only a spare of its own function, and no mapping onto the
+  stocked functions is built. One or two cells of a kind per cluster cover
+  a fix of a few gates, and a wider one is a cell ECO. The spare hold
+  loop's setup guard does not time the wire to the spare, and the goal of
+  150 cells counts no spare taken. A fix that needs a register has no spare
+  flop.
+- Revision B's ECO leaves one shift hop in the slice 0.1 ps at FF against
+  its own 1 ps margin, and sign-off reads it met (+0.06 ps). The slice's own
+  hold is +1.0 ps at FF on the same hop, which is the routing allowance that
+  the specification gives paths inside the slice.
+- The top logic is 21% over its estimate of 14,000 cells. It is neither
+  padded nor cut.
+- The top's hold cells at slice inputs are left to the ECO stage, because
+  the global routes' estimate puts the top's register tree 16 to 24 ps
+  later at FF than its extraction (run 017). Run 028 had 4 such cells.
+- Revision B's equiv decides on a routed netlist whose encoder cone is
+  built as before (run 018), so it rests on the tool's search within its
+  50,000 conflicts. A later change of revision A's layout can leave it
+  undecided again, as in releases 1.0 and 1.0.1.
+
+CI time
+=======
+
+The time of ``make ci`` at several commits is listed below. The aim is
+about 20 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Commit
+     - Time
+   * - be865ba
+     - 17 minutes on 15 cores
+   * - 08679ae
+     - 627 s
+   * - ce3c85f
+     - 768 s
+   * - 8554e74
+     - 16 of 16 steps in 499 s on a clean clone with an empty HOME, with
+       the new clock slew and flat reference cases caught
