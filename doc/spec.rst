@@ -1016,6 +1016,36 @@ slice, whose side of the path takes 40% of the period, these outputs would
 leave 941 - 376 - 518 - 28 = 19 ps for the wire across the 73 um band and a
 port buffer.
 
+Hold at the slice pins
+----------------------
+
+The slice closes hold at its inputs with a minimum external delay of 0,
+counted from its own mean clock arrival. In the block the slices' registers
+are clocked after the top's: on run 031's routed wires by 10.6 to 18.3 ps
+at FF and 15.6 to 21.3 ps at SS. A ``phy_`` input that changes at the top's
+reference register, as the block's budget allows, reaches the slice pin
+through its port buffer alone, so the top must hold it back by the
+difference. The top learns how far from the hold arc of the slice's
+Liberty view at that pin, which it times against the clock at the slice
+pin and repairs to its own hold margin of 8 ps.
+
+That arc is the slice's latest clock latency to the capturing register,
+less the earliest data path to it, plus the register's hold time. It is
+derated as the slice's own sign-off derates the two paths (5% on cells and
+nets, 10% on the SRAMs), and the clock takes the slew that the slice's port
+driver gives at its clock port (18.2 ps at FF), which bounds the slew of
+the top's tree at the slice pins. The derate is added in a session of its
+own, because ``write_timing_model`` times the block without derates and the
+top's cell derate does not reach a check arc. For ``phy_rd_data[211]`` at
+FF the arc is 94.0 ps underated and at a sharp edge, 104.6 ps derated and
+108.4 ps at the port's slew; run 031's top, built on the first figure,
+missed flat hold there by 2.5 ps.
+
+Aiming the slices' registers at the top's mean instead would move the
+launch of every slice output as much earlier, and flat hold at the slice
+boundary (6.6 ps at FF in run 031, against a reserve of 6 ps) would not
+survive it.
+
 Test and clock gating
 =====================
 
