@@ -89,13 +89,29 @@ carries the slice that is handed over beside it.
 The slice's views are written from the routed slice. Its Liberty views
 carry the slice's clock insertion delay in their clock arcs and are written
 without a driving cell on any port, so a timer of the top takes the drive of
-the top's own cells at the slice pins. The top was placed and routed with
+the top's own cells at the slice pins. Their setup and hold arcs are derated
+as the slice's own sign-off derates its paths, and the clock at the
+capturing registers takes the slew that the slice's port driver gives its
+clock port (24.9, 37.1 and 18.2 ps at TT, SS and FF), which the top's tree
+keeps its slice clock pins within. ``write_timing_model`` times a block
+without its derates, and a top's cell derate does not reach a check arc,
+so before release 1.2's fourth run the top read the hold at the slice's
+``phy_`` inputs about 11 ps more hopefully than flat timing (run 032). The top was placed and routed with
 the LEF of an abstract of the placed slice, whose pins and outline equal
 those of the routed slice's LEF, and from its clock tree on it was timed with the routed slice's Liberty views.
 
 The block's views are written from the top's final database and SPEF, with
 the slice's Liberty views of the same revision and corner as its macros.
-Like the slice's, they carry no port driver, load or derate. The clock tree
+Like the slice's, they carry no port driver or load, and their delay arcs
+carry no derate, so that the chip's own derate scales them. Their setup and
+hold arcs are derated as the block's sign-off derates its paths (5% on cells
+and nets, 10% on the log SRAMs) at a sharp clock edge; the derate gained up
+to 18.9 ps of hold at FF on an input (``ctl_wcmd[128]``, on run 031's top).
+The clock-to-output arcs hold each output's latest path, since
+``write_timing_model`` writes the latest arrival, so a chip that times hold
+at its own registers from these views reads each output as late as that
+path. Such paths must be timed with the block's netlist and SPEF, or given
+the margin that section 4 states. The clock tree
 arcs of ``clk`` give the block's insertion delay from its earliest register
 to its latest, which is a slice register behind the slice's own tree. The
 LEF obstructs M1 to M7 and leaves every reserved M7 track of section 8 open.
@@ -355,11 +371,90 @@ slices, whose registers are clocked later than the top's (section 3.2).
 Hold is met at every input with a minimum delay of 0, at each corner and
 in both modes. The thinnest inputs in the block's own sign-off are
 ``ctl_wdata`` into ``u_ingress2`` at FF (+4.4 ps) and, under the scan
-ports' functional budget, ``scan_in[6]`` at SS (+0.25 ps); flat timing of
-both netlists meets hold at the ``phy_`` and ``dfi_`` pins of the slices
-with 13.5 ps at FF (run 016). A chip that drives an input to change sooner
-than the mean clock arrival at FF must time hold again with the block's
-netlist and SPEF.
+ports' functional budget, ``scan_in[6]`` at SS (+0.25 ps). A chip that
+drives an input to change sooner than the mean clock arrival at FF must
+time hold again with the block's netlist and SPEF.
+
+Release 1.1 gave flat hold at the ``phy_`` and ``dfi_`` pins of the slices
+as 13.5 ps at FF (run 016). That figure counted the port budgets from a
+register taken among every clock sink, the slices' included, which sit
+10 to 18 ps after the top's at FF, and it hid ``phy_rd_data`` paths that
+missed hold by 2.5 ps once counted from the top's own reference register
+(run 031). It was not measured again for release 1.1. Release 1.2 counts
+flat timing from the top's reference register, as the block's budgets do.
+
+The top's own timing reads the slice pins through the slice's views. The
+ten worst paths through slice pins at FF, as the top reads them and as flat
+timing of both netlists reads the same pins, are listed below (run 032's
+trial).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Slice pin
+     - Corner
+     - Check
+     - Top (ps)
+     - Flat (ps)
+     - Difference
+   * - ``u_slice3/phy_rd_data[34]``
+     - FF
+     - hold
+     - 8.0
+     - 12.0
+     - +4.0
+   * - ``u_slice0/phy_syn[12]``
+     - FF
+     - hold
+     - 8.3
+     - 12.0
+     - +3.7
+   * - ``u_slice0/phy_rd_data[136]``
+     - FF
+     - hold
+     - 8.9
+     - 12.1
+     - +3.2
+   * - ``u_slice2/scan_in[3]``
+     - SS
+     - hold
+     - 40.7
+     - 69.4
+     - +28.7
+   * - ``u_slice1/phy_syn[61]``
+     - SS
+     - hold
+     - 42.6
+     - 52.2
+     - +9.6
+   * - ``u_slice0/scan_out[1]``
+     - SS
+     - setup
+     - 115.6
+     - 110.5
+     - -5.1
+   * - ``u_slice0/scan_in[4]``
+     - SS
+     - setup
+     - 161.6
+     - 141.6
+     - -20.0
+
+Two differences remain, and a chip that times with the views must allow
+for them. The hold arcs take the clock at the slice port's own slew bound
+(18.2 ps at FF, against 10 to 11 ps from the top's tree), which makes the
+top's reading of an input's hold 3 to 4 ps more careful at FF and about
+10 ps at SS. The views' scalar setup and hold arcs assume a sharp data
+edge at the pin, so setup through a slice input with a slow edge reads more
+hopefully than flat timing, by up to 20 ps at SS (``u_slice0/scan_in[4]``,
+161.6 against 141.6 ps). The clock-to-output arcs hold each output's latest
+path, so hold at a register fed by a slice output reads more hopefully than
+flat timing, by 12.9 to 14.5 ps at SS on ``u_slice2/log_addr`` into the
+error log in run 031; flat timing holds these paths to the boundary reserve
+of 6 ps. A chip that uses the block's own views must add the same kinds of
+margin at the block's pins, or time those paths with the block's netlist
+and SPEF.
 
 The asynchronous inputs and the test inputs are constrained as listed
 below.

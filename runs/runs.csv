@@ -64,3 +64,7 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 031,rpb_slice_eco,6428b52,signoff (metal-only; 0 added or moved),11.2,0.0,1.4,0,0,4089,47.0,031_release_1_2_third_run.rst
 031,rpb_top,6428b52,signoff PASS (flat-sta FAIL hold at FF -2.5 ps on phy_rd_data into slice 3; slice pins 5.0/7.7 ps),68.8,0.0,8.0,0,0,4287,,031_release_1_2_third_run.rst
 031,rpb_top_eco,6428b52,signoff PASS (rev-b-flat-sta FAIL hold at FF -2.9 ps),68.8,0.0,8.0,0,0,4287,,031_release_1_2_third_run.rst
+032,rpb_slice,6282f76,trial signoff PASS (derated slice views; fixed tool environment),11.5,0.0,1.6,0,0,4089,47.0,032_slice_views_and_tool_environment.rst
+032,rpb_slice_eco,6282f76,trial signoff PASS (metal-only; 0 added or moved),11.2,0.0,1.4,0,0,4089,47.0,032_slice_views_and_tool_environment.rst
+032,rpb_top,6282f76,trial signoff PASS (flat hold at FF +2.4 ps; 3628 hold cells; skew 68.2 ps),27.8,0.0,8.0,0,0,4406,,032_slice_views_and_tool_environment.rst
+032,rpb_top_eco,6282f76,trial signoff PASS (rev-b flat hold at FF +2.2 ps),27.8,0.0,7.7,0,0,4406,,032_slice_views_and_tool_environment.rst
