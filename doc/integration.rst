@@ -22,11 +22,10 @@ logic alone and leaves its pins, macros, clock tree and power grid as they
 are (the specification's section "ECO provisions"), so every rule of these
 notes holds for both revisions. Section 2.2 gives the files that differ.
 
-Figures in these notes name the run in ``runs/`` that measured them. Run 014
-built both levels and revision B, run 015 added the ECO stage to the
-top's chain, and run 016, the release run, signed off that build in one
-``make signoff``. Revision A's slice and block are signed off; revision B
-is not (section 10).
+Figures in these notes name the run in ``runs/`` that measured them. The
+current release is 1.2, whose release run (run 033) signed off both
+revisions at both levels in one ``make signoff`` from an empty build
+folder (section 10).
 
 Hand-off views
 ==============
@@ -106,7 +105,8 @@ Like the slice's, they carry no port driver or load, and their delay arcs
 carry no derate, so that the chip's own derate scales them. Their setup and
 hold arcs are derated as the block's sign-off derates its paths (5% on cells
 and nets, 10% on the log SRAMs) at a sharp clock edge; the derate gained up
-to 18.9 ps of hold at FF on an input (``ctl_wcmd[128]``, on run 031's top).
+to 19.2 ps of hold at FF and 35.2 ps at SS on an input (``ctl_wdata[472]``,
+run 033).
 The clock-to-output arcs hold each output's latest path, since
 ``write_timing_model`` writes the latest arrival, so a chip that times hold
 at its own registers from these views reads each output as late as that
@@ -726,38 +726,27 @@ at every corner (+10.3 ps at SS, +8.0 ps at FF); flat timing passes in
 both modes and corners for both revisions, with 23.6 ps of hold at the
 slice's boundary registers at FF.
 
-Release 1.2 is not made. Its first release run (run 026, at dfea328,
-from an empty build folder) signs off ``rpb_slice`` and ``rpb_slice_eco``
-with the spare clusters and revision B as a metal-only change, and
-``rpb_top`` fails its clock slew at TT (74.3 ps against 60 on four pins of
-a gated APB branch), while flat timing leaves no hold margin at slice 3's
-boundary registers at FF. The second release run (run 028, at 08679ae)
-fixed both: worst clock slew at TT 45.6 ps on the top, 17.4 ps of hold at
-the slice's boundary registers at FF in flat timing (revision B 17.6 ps).
-It still did not sign off the top, since sign-off refuses the pending
-row of the fixed clock slew (removed since), and the four slice clock
-pins lie 11.2 ps apart at SS and 12.1 ps at FF, over the 11 ps of the
-target. The third release run (run 031, at 6428b52) signs off all four
-runs (``rpb_slice``, ``rpb_slice_eco``, ``rpb_top``, ``rpb_top_eco``
-SIGNOFF PASS) and meets the slice clock pins' target (5.0 ps at SS, 7.7
-ps at FF), and its flat timing fails hold at FF by 2.5 ps (revision B
-2.9 ps) on ``phy_rd_data`` into slice 3's ``u_comparator.port_data_q``.
-Flat timing counts the port budgets, since run 030, from the mean clock
-arrival at the top's own registers, as section "Port timing" states for
-the chip; the earlier runs counted them from the mean of every sink, the
-slices' registers among them, which hid these paths. A chip that drives
-``phy_rd_data`` with no hold time after that arrival is what this miss
-concerns: the top's own sign-off, which times the slices through their
-views, reads every hold path at +8.0 ps or more at FF, and on run 030's
-trial top flat timing read these inputs 11 ps lower than the top's own
-timing did.
-Until a release run passes, release 1.1 is the release to integrate; its
-revision B changes the base.
+Release 1.2 (commit 5a474a5, run 033, tag ``release-1.2``) was built by
+one ``make signoff`` from an empty build folder and HOME and signs off
+both revisions: ``rpb_slice``, ``rpb_slice_eco``, ``rpb_top`` and
+``rpb_top_eco`` are SIGNOFF PASS with 29 checks each, and every own check
+passes for both. Revision B is a metal-only change on spare cells placed
+in the base (0 cells added or moved, 9 layers differ, none a base layer).
+The top meets setup at SS (+27.8 ps) and hold at every corner (+8.0 ps);
+flat timing passes in both modes and corners for both revisions, with
++2.4 ps of hold at FF (revision B +2.2 ps, inside the slices), +27.8 ps of
+setup at SS, and 8.9 ps of hold at the slice's boundary registers at FF.
+The three release runs before it (runs 026, 028 and 031) missed the top's
+clock slew, the slice clock pins' spread and, in run 031, flat hold at FF
+by 2.5 ps on ``phy_rd_data`` into slice 3, which the slice views' derated
+hold arcs fixed (section "Hand-off views"). The block holds 131,822
+placed standard cells (129,299 without spares) and draws 213.64 mW at TT
+on the workload.
 
-Taking revision B. Revision B's ECO on release 1.1's slice added 7 cells
-(the patch's 5 and 2 slew buffers) and moved none, and its equivalence
-proof decided every register, so a chip team takes revision B from
-release 1.1. Its synthesis and the cone of the register that stayed
+Taking revision B. In release 1.2 revision B's ECO takes 5 spare cells
+and adds and moves none, and its equivalence proof decides every register,
+so a chip team takes revision B from release 1.2 as a change of metal
+alone. Release 1.1's revision B added 7 cells and changed the base. Its synthesis and the cone of the register that stayed
 undecided in releases 1.0 and 1.0.1 are the same as there; the proof
 decided on the new routed netlist, not through a change made for it, and
 a later change of revision A's layout can leave it undecided again.

@@ -201,7 +201,7 @@ registers were not traced one by one; early registers of that kind would
 explain them. The 783 on ``phy_`` paths are the price of the slices'
 lateness behind the top, which the old views hid.
 
-The worst phy_ and dfi_ pin paths of each slice in flat timing at FF are
+The worst ``phy_`` and ``dfi_`` pin paths of each slice in flat timing at FF are
 hold +12.0 ps (slice 0, ``phy_syn[12]``), +17.6 (slice 1, ``phy_syn[72]``),
 +18.9 (slice 2, ``phy_syn[136]``) and +12.0 (slice 3,
 ``phy_rd_data[802]``); setup at SS +180.2, +177.4, +175.6 and +180.9 ps

@@ -384,8 +384,8 @@ FF, from run 016) was counted from a port reference taken among every sink,
 which hid the paths that run 031 found failing, and it was not measured
 again for release 1.1.
 
-Release 1.2 (in preparation)
-============================
+Release 1.2
+===========
 
 Work on main since release 1.1
 ------------------------------
@@ -598,27 +598,47 @@ below.
 Release 1.2 is not made, no tag is set, and release 1.1 stays the
 signed-off release. The layout pictures were not redrawn after run 031.
 
-Since run 031, commit 6282f76 runs every tool step in the fixed environment
-of ``scripts/tool_env.sh``. The slice views now derate their setup and hold
-arcs as the slice's sign-off does, at the slice port's clock slew, because
-``write_timing_model`` sets derates aside. No release run has been made with
-these changes.
+Fourth release run
+------------------
+
+Run 032 found where the top's timing and flat timing parted at the slice
+pins. ``write_timing_model`` sets the derates aside, and no cell derate of
+the top reaches a check arc, so the slice views' hold arcs lacked 10.6 of
+the 11 ps at ``phy_rd_data[211]`` at FF. The views now add the slice's
+derate and its port's clock slew to every setup and hold arc, and the
+top's hold repair takes 783 cells on ``phy_`` paths for it. The same run
+found that the tree stage's result followed the bytes of the process
+environment (a variable that no tool reads flipped it), and every tool
+step now runs in a fixed environment.
+
+Run 033, ``make signoff`` at 5a474a5 from an empty build folder and
+HOME, passed all 30 steps in 2 h 35 min, with SIGNOFF PASS on all four
+levels, flat hold at FF +2.4 ps (revision B +2.2 ps) with no violating
+endpoint and flat setup at SS +27.8 ps. Release 1.2 is tagged on
+5a474a5. Run 032's trial, built from an interactive shell, gave the same
+62 stage results. The figures are in the README's targets table and in
+records 032 and 033.
 
 Open items and weaknesses
 -------------------------
 
-Three open items stand in the pending list with their figures and causes.
+Four open items stand in the pending list with their figures and causes.
 
-- Pending row ``flat_port_hold``. Flat hold at FF fails on ``phy_rd_data``
-  into the latest slice, -2.5 ps in run 031 (revision B -2.9 ps) and
-  -3.8 ps in slices 0 and 3 on run 030's trial. The slices' registers sit
-  10.6 to 18.3 ps after the top's at FF and 15.6 to 21.3 ps at SS on the
-  routed wires, where the tree stage aims within 15 ps of the top's mean on
-  its estimate. Aiming the slices at the top's mean on the routed wires was
-  not tried.
+- Pending row ``top_register_skew``. The top's register skew at SS rose
+  from 53.8 ps (run 028) to 65.5 ps (run 031) and 68.2 ps (run 033). The
+  split leaves' feed buffers moved both ends: a fed copy drives one load
+  where its parent drives sixteen and arrives 12 to 22 ps early, and three
+  feeds on the output of ``u_apb_regs.copy_clk``'s gate clock every
+  register behind it 23.7 ps later (record 032). A feed sized to its
+  parent's stage was not tried.
+- Pending row ``view_output_arcs``. The views' clock-to-output arcs hold
+  each output's latest path, so the top read hold at ``u_slice2/log_addr``
+  12.9 to 14.5 ps more hopefully than flat timing at SS (run 031). Flat
+  timing's boundary hold target covers it inside the block.
 - Pending row ``clock_tree``. The top holds 3,174 hold cells in release
-  1.1, 2,583 in run 023, 2,601 in run 026, 2,486 in run 028 and 2,361 in
-  run 031, against a few hundred. Of them 1,838 (run 028) lie between a top
+  1.1, 2,583 in run 023, 2,601 in run 026, 2,486 in run 028, 2,361 in
+  run 031 and 3,628 in run 033 (783 of them on ``phy_`` paths), against a
+  few hundred. Of them 1,838 (run 028) lie between a top
   input port and its register, where each path keeps the 5% derate on about
   400 ps of clock latency without credit for the shared clock path
   (counted by ``scripts/hold_paths.tcl``). Five attempts missed (two in run
@@ -635,13 +655,6 @@ Three open items stand in the pending list with their figures and causes.
 
 The weaknesses below miss no sign-off check and have no pending row.
 
-- The top's register skew at SS rose to 65.5 ps in run 031 (run 028:
-  53.8 ps). Which leaves moved, and whether the split copies' feeds moved
-  them, was not read.
-- Before commit 6282f76 the flow's results depended on the process
-  environment from the tree stage's repairs on (run 030). A trial predicted
-  a release run only under the release run's environment, and the two tops
-  of 6428b52 held 3,002 and 2,361 hold cells.
 - In the spare plan (design review, findings S1, S4, S6 and S7) a patch
   cell takes only a spare of its own function, and no mapping onto the
   stocked functions is built. One or two cells of a kind per cluster cover

@@ -68,3 +68,7 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 032,rpb_slice_eco,6282f76,trial signoff PASS (metal-only; 0 added or moved),11.2,0.0,1.4,0,0,4089,47.0,032_slice_views_and_tool_environment.rst
 032,rpb_top,6282f76,trial signoff PASS (flat hold at FF +2.4 ps; 3628 hold cells; skew 68.2 ps),27.8,0.0,8.0,0,0,4406,,032_slice_views_and_tool_environment.rst
 032,rpb_top_eco,6282f76,trial signoff PASS (rev-b flat hold at FF +2.2 ps),27.8,0.0,7.7,0,0,4406,,032_slice_views_and_tool_environment.rst
+033,rpb_slice,5a474a5,signoff PASS (release 1.2; stages equal to run 032's trial),11.5,0.0,1.6,0,0,4089,47.0,033_release_1_2_fourth_run.rst
+033,rpb_slice_eco,5a474a5,signoff PASS (metal-only; 0 added or moved),11.2,0.0,1.4,0,0,4089,47.0,033_release_1_2_fourth_run.rst
+033,rpb_top,5a474a5,signoff PASS (release 1.2; flat hold at FF +2.4 ps; 3628 hold cells; skew 68.2 ps),27.8,0.0,8.0,0,0,4406,,033_release_1_2_fourth_run.rst
+033,rpb_top_eco,5a474a5,signoff PASS (rev-b flat hold at FF +2.2 ps),27.8,0.0,7.7,0,0,4406,,033_release_1_2_fourth_run.rst

@@ -23,13 +23,13 @@ and the Murphi models.
 
 ## Targets and results
 
-Release 1.1 (run 022, tag `release-1.1`) is the signed-off release, and
-release 1.2 is being prepared, whose third release run (run 031) signed off
-all four levels but failed flat hold at FF by 2.5 ps at `phy_rd_data` into
-slice 3.
+Release 1.2 (run 033, commit 5a474a5, tag `release-1.2`) is the signed-off
+release. Its release run gave SIGNOFF PASS on the slice, the block and
+revision B of both, and every own check passed.
 
 The table gives each target of the specification against the newest figure
-measured for it, with the run in `runs/` and the commit that made it. SRAM
+measured for it, with the run in `runs/` and the commit that made it. Run
+033 is release 1.2's release run. SRAM
 timing rests on typical-only Liberty, so timing figures are estimates.
 
 | Target | Limit | Measured | Run | Commit |
@@ -37,40 +37,40 @@ timing rests on typical-only Liberty, so timing figures are estimates.
 | Throughput, window 96, syndromes at 180 cycles | 136 GB/s | 136 GB/s | 022 | 321ba30 |
 | Throughput, revision B, 0.54% of bursts corrected twice or more | reported | 134.61 GB/s | 022 | 321ba30 |
 | Replay latency, syndrome pins to first beat | at most 7 cycles | 7 cycles | 012 | ffb70ef |
-| Slice setup at SS, routed | WNS >= 0 | +12.4 ps | 022 | 321ba30 |
-| Slice hold, routed | WNS >= 0 at every corner | +1.0 ps at FF | 022 | 321ba30 |
-| Top setup at SS, routed | WNS >= 0 | +68.8 ps | 031 | 6428b52 |
-| Top hold, routed | WNS >= 0 at every corner | +8.0 ps | 031 | 6428b52 |
-| Flat setup at SS, both netlists | WNS >= 0 | +41.8 ps | 031 | 6428b52 |
-| Flat hold at FF, both netlists | WNS >= 0 | -2.5 ps | 031 | 6428b52 |
-| Flat hold at the slice boundary registers | at least 6 ps | 6.6 ps at FF | 031 | 6428b52 |
-| Slice clock pins apart on the routed wires (`slice_clock_pins`) | 11 ps at SS and FF | 7.7 ps at FF | 031 | 6428b52 |
-| Slew at the slice clock pins (`slice_pin_slew`) | the slice clock port's, 18.2 ps at FF | 10.9 ps at FF | 031 | 6428b52 |
-| Clock slew at TT, every clock-net pin (`clock_net_slew`) | at most 60 ps | 55.1 ps (top) | 031 | 6428b52 |
-| Top register skew at SS, routed | about 60 ps | 65.5 ps | 031 | 6428b52 |
-| Slice hold cells | at most 2,000 | 1,665 | 022 | 321ba30 |
-| Top hold cells | a few hundred | 2,361 | 031 | 6428b52 |
+| Slice setup at SS, routed | WNS >= 0 | +11.5 ps | 033 | 5a474a5 |
+| Slice hold, routed | WNS >= 0 at every corner | +1.6 ps | 033 | 5a474a5 |
+| Top setup at SS, routed | WNS >= 0 | +27.8 ps | 033 | 5a474a5 |
+| Top hold, routed | WNS >= 0 at every corner | +8.0 ps | 033 | 5a474a5 |
+| Flat setup at SS, both netlists | WNS >= 0 | +27.8 ps (both revisions) | 033 | 5a474a5 |
+| Flat hold at FF, both netlists | WNS >= 0 | +2.4 ps (revision B +2.2) | 033 | 5a474a5 |
+| Flat hold at the slice boundary registers | at least 6 ps | 8.9 ps at FF | 033 | 5a474a5 |
+| Slice clock pins apart on the routed wires (`slice_clock_pins`) | 11 ps at SS and FF | 7.1 ps at FF | 033 | 5a474a5 |
+| Slew at the slice clock pins (`slice_pin_slew`) | the slice clock port's, 18.2 ps at FF | 10.9 ps at FF | 033 | 5a474a5 |
+| Clock slew at TT, every clock-net pin (`clock_net_slew`) | at most 60 ps | 57.5 ps (top) | 033 | 5a474a5 |
+| Top register skew at SS, routed | about 60 ps | 68.2 ps | 033 | 5a474a5 |
+| Slice hold cells | at most 2,000 | 1,663 | 033 | 5a474a5 |
+| Top hold cells | a few hundred | 3,628 | 033 | 5a474a5 |
 | Slice size at synthesis | 25,000 cells | 20,542 logic cells | 012 | ffb70ef |
 | Top size at synthesis | 14,000 cells | 17,007 logic cells | 013 | 984cbdc |
-| Block placed cells | about 114,000 | 130,553 standard cells | 031 | 6428b52 |
-| SLVT share | at most 32% | 10.3% (slice) | 022 | 321ba30 |
-| Partition utilization | 48 +- 1.5% | 47.0% | 026 | dfea328 |
+| Block placed cells | about 114,000 | 131,822 standard cells (129,299 without spares) | 033 | 5a474a5 |
+| SLVT share | at most 32% | 10.1% (slice) | 033 | 5a474a5 |
+| Partition utilization | 48 +- 1.5% | 47.0% | 033 | 5a474a5 |
 | Slice outline | about 1:1.5, at most 16,900 um2 | 16,877 um2 (106.488 x 158.490 um) | 012 | ffb70ef |
 | Block outline | about 2:1, at most 109,500 um2 | 107,507 um2 (464.616 x 231.390 um) | 013 | 984cbdc |
-| Channels between slices | at most 12 um | 11.448 um | 022 | 321ba30 |
+| Channels between slices | at most 12 um | 11.448 um | 033 | 5a474a5 |
 | Spare cells | about 2% of each level's standard cells | 1.93% (top) | 026 | dfea328 |
-| ECO cells added and moved | at most 150 | 0 | 031 | 6428b52 |
-| Revision B as a metal-only change | no base layer changed | none of the 9 changed layers | 031 | 6428b52 |
+| ECO cells added and moved | at most 150 | 0 | 033 | 5a474a5 |
+| Revision B as a metal-only change | no base layer changed | none of the 9 changed layers | 033 | 5a474a5 |
 | Top ECO stage | no pin over the slew limit | 18.5 ps of slew slack | 022 | 321ba30 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | 1.146% (VSS) | 022 | 321ba30 |
-| Power at TT, workload | reported | 213.59 mW (block) | 031 | 6428b52 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | 2.075% (VDD), 1.146% (VSS) | 033 | 5a474a5 |
+| Power at TT, workload | reported | 213.64 mW (block; revision B 213.76) | 033 | 5a474a5 |
 | Coverage, lines and branches | at least 90% | 98.2% (top branches) | 013 | 984cbdc |
 | Mutants caught, all and control | 85% and 70% | 28 of 30 (top, all) | 013 | 984cbdc |
-| Slice, whole sign-off | every check | SIGNOFF PASS (29 checks) | 031 | 6428b52 |
-| Top, whole sign-off | every check | SIGNOFF PASS (29 checks) | 031 | 6428b52 |
-| Revision B slice, whole sign-off | every check | SIGNOFF PASS (29 checks) | 031 | 6428b52 |
-| Revision B block, whole sign-off | every check | SIGNOFF PASS (29 checks) | 031 | 6428b52 |
-| `make signoff` from an empty build folder | every step passes | 2 of 29 steps failed | 031 | 6428b52 |
+| Slice, whole sign-off | every check | SIGNOFF PASS (29 checks) | 033 | 5a474a5 |
+| Top, whole sign-off | every check | SIGNOFF PASS (29 checks) | 033 | 5a474a5 |
+| Revision B slice, whole sign-off | every check | SIGNOFF PASS (29 checks) | 033 | 5a474a5 |
+| Revision B block, whole sign-off | every check | SIGNOFF PASS (29 checks) | 033 | 5a474a5 |
+| `make signoff` from an empty build folder | every step passes | 30 of 30 steps passed | 033 | 5a474a5 |
 | CI time | about 20 minutes | 499 s | CI | 8554e74 |
 
 ## Closed and open items
@@ -80,30 +80,34 @@ are closed. The full RTL is frozen at c09a13f, and the self-checking
 testbench passes its twelve runs on both levels. Both levels are built from
 synthesis to GDS through scan stitching, clock trees, routing, the ECO
 stages and finish. `make signoff` has run on both levels from a clean
-checkout in runs 010, 016, 019, 022, 026, 028 and 031, the last five from an
-empty build folder. Release 1.1 signed off both revisions at both levels. For
-release 1.2, revision B became a metal-only change on spare cells, and the
-top's clock misses of runs 026 and 028 were fixed, so run 031 passed every
-level's sign-off and the 11 targets that `make check-targets` measures on
-each revision.
+checkout in runs 010, 016, 019, 022, 026, 028, 031 and 033, the last six
+from an empty build folder. Release 1.1 signed off both revisions at both
+levels. For release 1.2, revision B became a metal-only change on spare
+cells, the top's clock misses of runs 026 and 028 were fixed, and the hold
+miss of run 031 at the slices' `phy_` pins in flat timing was fixed in the
+slice views, so run 033 passed every level's sign-off, flat timing of both
+revisions and the 11 targets that `make check-targets` measures on each
+revision.
 
-Since run 031 (commit 6282f76), every tool step runs in the fixed environment
-of `scripts/tool_env.sh`, and the slice views derate their setup and hold
-arcs as the slice's sign-off does. No release run has been made with these
-changes.
+Since release 1.2, every tool step runs in the fixed environment of
+`scripts/tool_env.sh`, and a trial from a developer's shell gave the release
+run's databases at every stage (runs 032 and 033). The slice and block
+views derate their setup and hold arcs as the levels' own sign-off does, so
+the top's timing of the slice pins agrees with flat timing within the
+margins given in the integration notes.
 
 Each open item stands as a row of the pending list `signoff/pending`, with
 its figure and cause. The rows are listed below.
 
 | Row | Figure | Cause |
 |---|---|---|
-| `flat_port_hold` | flat hold at FF -2.5 ps at 20 endpoints, `phy_rd_data` into slice 3 (run 031) | the slices' registers sit 10.6 to 18.3 ps after the top's at FF on the routed wires |
-| `clock_tree` | 2,361 top hold cells against a few hundred (run 031) | each input port path keeps the 5% derate on about 400 ps of clock latency |
+| `top_register_skew` | 68.2 ps at SS against about 60 ps (run 033) | the split leaves' feed buffers clock some copies 12 to 22 ps early and load one clock gate's output |
+| `view_output_arcs` | hold at a slice output read 12.9 to 14.5 ps more hopefully by the top than flat timing (run 031) | the views' clock-to-output arcs hold each output's latest path |
+| `clock_tree` | 3,628 top hold cells against a few hundred (run 033) | each input port path keeps the 5% derate on about 400 ps of clock latency |
 | `eco_stage` | 81 kept clock nets counted as disturbed on the top (run 022) | the ECO stage's own count compares wire encodings, not shapes |
 
-Release 1.2 is not made and no tag is set. The releases, their runs and the
-weaknesses that no pending row covers, such as the top's register skew and
-the limits of the spare plan, are described in the
+The releases, their runs and the weaknesses that no pending row covers,
+such as the limits of the spare plan, are described in the
 [release and run history](runs/history.rst).
 
 ## Build and sign-off
@@ -116,6 +120,9 @@ CI. The design is signed off when every level gives SIGNOFF PASS and every
 own check passes.
 
 The test command is `make ci`, which runs on every landing.
+
+`scripts/stage_md5.sh BUILD` lists the MD5 of every stage result, so that
+two builds of one commit can be compared.
 
 `build/` is a folder or a link to one, and it is rebuilt from the committed
 files alone. A stage reruns only when the content of its inputs changes.
@@ -139,7 +146,7 @@ The main commands are listed below.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command, run on every landing (about 8 minutes, CI at 8554e74) |
-| `make signoff` | every level and revision to GDS, with sign-off and own checks (about 2 h 32 min from an empty build folder, run 031) |
+| `make signoff` | every level and revision to GDS, with sign-off and own checks (2 h 35 min from an empty build folder, run 033) |
 | `make slice-place` | the slice through placement |
 | `make top-place`, `make top-check`, `make top-check-cases` | the top's placement and its floorplan checks |
 | `make slice-eco`, `make top-eco` | the cell ECO stage on a level's routed database |
