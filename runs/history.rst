@@ -697,3 +697,6 @@ about 20 minutes.
    * - 8554e74
      - 16 of 16 steps in 499 s on a clean clone with an empty HOME, with
        the new clock slew and flat reference cases caught
+   * - c29e4e2
+     - 16 of 16 steps in 527 s on a clean clone with an empty HOME, every
+       tool step under ``scripts/tool_env.sh``

@@ -12,7 +12,7 @@ log and the APB4 registers. The block is built in ASAP7 for 1.0625 GHz at SS,
 two or more corrected codewords, and it is made as a metal-only change of the
 slice on spare cells placed in the base.
 
-<img src="doc/images/rpb_top_route.png" width="480" alt="rpb_top routed (run 026): four slices on the south edge, top logic and log SRAMs in the band above, the channels between slices empty">
+<img src="doc/images/rpb_top_route.png" width="480" alt="rpb_top routed (run 033): four slices on the south edge, top logic and log SRAMs in the band above, the channels between slices empty">
 
 The [specification](doc/spec.rst) gives the function, floorplan, clocking and
 budgets, and the [interface and register map](doc/interface.rst) gives the
@@ -71,7 +71,7 @@ timing rests on typical-only Liberty, so timing figures are estimates.
 | Revision B slice, whole sign-off | every check | SIGNOFF PASS (29 checks) | 033 | 5a474a5 |
 | Revision B block, whole sign-off | every check | SIGNOFF PASS (29 checks) | 033 | 5a474a5 |
 | `make signoff` from an empty build folder | every step passes | 30 of 30 steps passed | 033 | 5a474a5 |
-| CI time | about 20 minutes | 499 s | CI | 8554e74 |
+| CI time | about 20 minutes | 527 s | CI | c29e4e2 |
 
 ## Closed and open items
 
@@ -145,7 +145,7 @@ The main commands are listed below.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, run on every landing (about 8 minutes, CI at 8554e74) |
+| `make ci` | the test command, run on every landing (about 9 minutes, CI at c29e4e2) |
 | `make signoff` | every level and revision to GDS, with sign-off and own checks (2 h 35 min from an empty build folder, run 033) |
 | `make slice-place` | the slice through placement |
 | `make top-place`, `make top-check`, `make top-check-cases` | the top's placement and its floorplan checks |
