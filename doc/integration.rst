@@ -95,7 +95,14 @@ clock port (24.9, 37.1 and 18.2 ps at TT, SS and FF), which the top's tree
 keeps its slice clock pins within. ``write_timing_model`` times a block
 without its derates, and a top's cell derate does not reach a check arc,
 so before release 1.2's fourth run the top read the hold at the slice's
-``phy_`` inputs about 11 ps more hopefully than flat timing (run 032). The top was placed and routed with
+``phy_`` inputs about 11 ps more hopefully than flat timing (run 032).
+Each data input of the slice's Liberty views has a ``max_transition`` of
+80 ps, and its setup arcs are timed with an input edge of that slew, so
+the top's repair keeps every net into a slice under it and reads setup
+through the slice's first cells no more hopefully than flat timing. The
+80 ps edge adds 16 to 31 ps to the setup arcs at SS over a sharp one
+(run 037, on run 036's slice). The hold arcs keep a sharp input edge,
+which gives the earliest arrival. The top was placed and routed with
 the LEF of an abstract of the placed slice, whose pins and outline equal
 those of the routed slice's LEF, and from its clock tree on it was timed with the routed slice's Liberty views.
 
@@ -445,10 +452,12 @@ Two differences remain, and a chip that times with the views must allow
 for them. The hold arcs take the clock at the slice port's own slew bound
 (18.2 ps at FF, against 10 to 11 ps from the top's tree), which makes the
 top's reading of an input's hold 3 to 4 ps more careful at FF and about
-10 ps at SS. The views' scalar setup and hold arcs assume a sharp data
-edge at the pin, so setup through a slice input with a slow edge reads more
-hopefully than flat timing, by up to 20 ps at SS (``u_slice0/scan_in[4]``,
-161.6 against 141.6 ps). The clock-to-output arcs hold each output's latest
+10 ps at SS. The views' setup arcs hold for an input edge of up to 80 ps,
+the inputs' ``max_transition``; before they did, the top read setup through
+slice 3's ``scan_in[5]``, which took a 449.6 ps edge from the top, at
++108.4 ps where flat timing missed it by 33.5 ps (run 036), since the
+slice's first cell there, a delay cell of its hold repair, slows with the
+edge. The clock-to-output arcs hold each output's latest
 path, so hold at a register fed by a slice output reads more hopefully than
 flat timing, by 12.9 to 14.5 ps at SS on ``u_slice2/log_addr`` into the
 error log in run 031; flat timing holds these paths to the boundary reserve

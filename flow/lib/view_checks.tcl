@@ -18,6 +18,16 @@
 # step. Setup arcs take the clock slew at 0, since a slower clock edge at
 # the capturing register helps setup, and hold arcs take the slew given.
 
+# With INPUT_SLEW above 0, each input with check arcs takes that slew in
+# the derated timing of its setup arcs, and the view gives the input a
+# max_transition of that slew, so that the level above keeps to the slew
+# that the arcs hold for. The model's arcs count from an ideal input edge,
+# which a long wire at the level above slows: in run 036 slice 3's
+# scan_in[5] took a 449.6 ps edge from the top, its first cell, an HB4
+# delay cell of the hold repair, then took 240.8 ps at SS against 104.3 ps
+# under the slice's own port driver, and flat timing missed setup there by
+# 33.5 ps where the top's timing read 108.4 ps of slack. Hold arcs keep the
+# ideal input edge, the earliest arrival.
 # The derates, their SRAM cells and the port driver of a block's own SDC
 # slice_sdc_budget FILE -> dict {derates {cell C net N macro M
 # macro_cells PATTERNS} driver CELL}
@@ -135,7 +145,7 @@ proc view_check_margins {pins} {
 # STRICT, the model's own margins must be found again to 0.01 ps; a block
 # whose SDC adds clock uncertainty or exceptions is compared but not held
 # to it, since only the difference is added.
-proc write_view_checks {model out derates slews label {strict 1}} {
+proc write_view_checks {model out derates slews label {strict 1} {input_slew 0}} {
   set arcs [view_check_arcs $model]
   if {![dict size $arcs]} { error "view_checks: $model has no setup or hold arc" }
   set pins [dict keys $arcs]
@@ -188,6 +198,9 @@ proc write_view_checks {model out derates slews label {strict 1}} {
   dict for {clock slew} $slews {
     set_input_transition -max $slew [get_ports $clock]
   }
+  if {$input_slew > 0} {
+    set_input_transition -max $input_slew [get_ports $pins]
+  }
   set derated [view_check_margins $pins]
 
   # Each arc gains the difference
@@ -199,11 +212,20 @@ proc write_view_checks {model out derates slews label {strict 1}} {
   set kind {}
   set edge {}
   set rewritten 0
+  set limited 0
   set most [dict create hold {0.0 {}} setup {0.0 {}}]
   foreach line $lines {
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin] || [string trim $line] eq "timing() \{"} {
+    if {[regexp {^\s*bus\(} $line]} {
+      set pin {}
       set kind {}
       set edge {}
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin] || [string trim $line] eq "timing() \{"} {
+      set kind {}
+      set edge {}
+    } elseif {$input_slew > 0 && [dict exists $arcs $pin] && [regexp {^(\s*)direction : input;} $line -> indent]} {
+      lappend kept $line
+      set line [format "%smax_transition : %.1f;" $indent $input_slew]
+      incr limited
     } elseif {[regexp {timing_type : (hold|setup)_rising;} $line -> kind]} {
     } elseif {[regexp {^\s*(rise|fall)_constraint} $line -> edge]} {
     } elseif {$kind ne {} && $edge ne {} && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head value tail]} {
@@ -223,12 +245,15 @@ proc write_view_checks {model out derates slews label {strict 1}} {
   if {$rewritten != $expected} {
     error "view_checks: $label: $rewritten arcs rewritten of $expected"
   }
+  if {$input_slew > 0 && $limited != [llength $pins]} {
+    error "view_checks: $label: max_transition given to $limited inputs of [llength $pins]"
+  }
   set out [open $out w]
   puts -nonewline $out [join $kept "\n"]
   close $out
   set at [join [lmap {clock slew} $slews { format "%s %.2f ps" $clock $slew }] ", "]
-  puts [format "view_checks: %s: %d arcs derated (cell %s, net %s, SRAM %s), clock slew %s" \
-          $label $rewritten $cell $net $macro [expr {$at eq "" ? "0" : $at}]]
+  puts [format "view_checks: %s: %d arcs derated (cell %s, net %s, SRAM %s), clock slew %s, input slew %.1f ps on %d inputs" \
+          $label $rewritten $cell $net $macro [expr {$at eq "" ? "0" : $at}] $input_slew $limited]
   foreach kind {hold setup} {
     lassign [dict get $most $kind] gain where
     puts [format "view_checks: %s: largest %s gain %+.2f ps at %s" $label $kind $gain $where]

@@ -74,7 +74,7 @@ if {$abstract_step eq "checks"} {
   }
   set slice_budget [slice_sdc_budget constraints/rpb_slice.func.sdc]
   write_view_checks $model_library $library.tmp [dict get $slice_budget derates] \
-    [dict create clk $::env(ABSTRACT_CLOCK_SLEW)] "abstract $corner"
+    [dict create clk $::env(ABSTRACT_CLOCK_SLEW)] "abstract $corner" 1 $abstract_input_slew
   file rename -force $library.tmp $library
   exit 0
 }

@@ -59,6 +59,14 @@ proc block_liberty_files {corner} {
 # The placed slice has no clock tree yet, so its views take an ideal clock.
 set abstract_clock_tree_built    0
 
+# Each data input of the slice's views has a max_transition of 80 ps, and
+# its setup arcs hold for an input edge of that slew (flow/lib/view_checks.tcl),
+# so the top's repair keeps every net into a slice at least 20% under it
+# (design_slew_margin). An 80 ps edge costs the slice's setup arcs about
+# 25 ps at SS over an ideal one (scan_in[5] and phy_rd_data[167] of run
+# 036's slice).
+set abstract_input_slew          80
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
