@@ -49,11 +49,15 @@ set synth_abc_driver  BUFx2
 set synth_abc_load    3.898
 set synth_lcu_map     $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
-# The encoder's parity trees are mapped apart from the rest of the slice, so
-# that revision B's synthesis maps them as revision A's did. Mapped with the
-# whole slice, they were associated differently in the two revisions, and
-# equivalence left a check bit undecided.
-set synth_keep_modules {rpb_ecc_encoder*}
+# The encoder's parity trees and the retry scheduler are each mapped apart
+# from the rest of the slice, so that revision B's synthesis, whose RTL
+# changes the scheduler alone, maps everything else as revision A's does.
+# Mapped with the whole slice, the parity trees were associated differently
+# in the two revisions, and equivalence left a check bit undecided (run
+# 034); with the encoder alone mapped apart, revision B's scheduler logic
+# took a NAND3, which no spare cluster stocks, and a patch of 8 or 9 cells
+# (run 036). With both apart, the patch is 5 cells.
+set synth_keep_modules {rpb_ecc_encoder* rpb_retry_scheduler*}
 
 # ----------------------------------------------------------------------------
 # Floorplan
