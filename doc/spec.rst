@@ -1791,9 +1791,9 @@ once or twice in every square, so a patch of the size of revision B's
 takes its cells from one to three neighbouring clusters. A wider fix, such
 as a 7-bit select (14 AO22) or a term on each of the eight syndromes (56
 XOR gates), exceeds the nearby spares and is made as a cell ECO, which
-changes the base. So is a fix that needs a cell of a function that no
-cluster holds, since a patch cell takes only a spare of its own function,
-and a fix that needs a new register.
+changes the base. So is a fix that needs a new register. A gate of a
+function that no cluster holds is made from the spare of its complement
+and a spare inverter, at the cost of a stage.
 
 No spare flops are placed. A spare flop would need a clock leaf and a place
 on a scan chain, and a dont_touch flop stops the tree builder. The scan,
@@ -1805,10 +1805,17 @@ Metal-only revision B
 ---------------------
 
 Revision B is made on the routed revision A slice as a metal-only change.
-The patch generator proves the netlist edit as before, and the ECO stage
-then gives each patch cell the free spare of its function nearest the mean
-of the placed pins on its nets, in the patch's order, and connects the
-spare's pins to the patch's nets in place of its ties. Slew is judged on
+Both revisions' synthesis maps the retry scheduler, which revision B
+changes, and the encoder each apart from the rest of the slice, so that
+the rest maps alike in the two. The patch generator proves the netlist
+edit as before. The ECO stage then gives each patch cell, in the patch's
+order, the free spare of its function nearest the mean of the placed pins
+on its nets, and an inverter that follows a complement gate the spare
+beside that gate's. In two rounds each other patch cell then tries the
+nearest free spare of its function in each of the three clusters nearest
+it, and keeps the one that gives the patch's paths the most setup slack on
+placement estimates. The spare's pins are connected to the patch's nets in
+place of its ties. Slew is judged on
 the extracted wires after routing, and hold repair, where it is needed,
 takes spare delay cells wired in at the failing pin, so no cell is added,
 removed, moved or resized. The spare tie nets that lose loads, the patch's

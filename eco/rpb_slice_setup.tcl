@@ -30,3 +30,9 @@ set eco_room_margin     10.0
 # a spare of its function, and any hold repair takes spare delay cells, so
 # no cell is added, removed, moved or resized.
 set eco_spares_only     1
+
+# Each patch cell but an inverter that follows its gate tries the nearest
+# free spare of its family in each of the three clusters nearest it, in
+# two rounds, for the most setup slack of the patch (flow/rpb_slice/eco.tcl).
+set eco_spare_choices   3
+set eco_spare_rounds    2

@@ -25,37 +25,70 @@ proc inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The free spare of the family nearest the point, or "" if none is left
-proc take_spare {family x y} {
-  global spares_taken
-  if {![info exists spares_taken]} {
-    set spares_taken [dict create]
-  }
-  set best ""
-  set best_distance inf
+# The free spares of the family nearest the point, nearest first, at most
+# COUNT of them and one a cluster
+proc nearest_spares {family x y {count 1}} {
+  set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![is_spare $inst] || [spare_family [[$inst getMaster] getName]] ne $family} continue
     if {![spare_is_free $inst]} continue
     lassign [inst_center $inst] sx sy
-    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-    if {$distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
+    lappend found [list [expr {abs($sx - $x) + abs($sy - $y)}] [$inst getName] $inst]
   }
-  if {$best eq ""} {
-    return ""
+  set chosen {}
+  set clusters {}
+  foreach entry [lsort -real -index 0 [lsort -index 1 $found]] {
+    set cluster [lindex [split [lindex $entry 1] _] 1]
+    if {$cluster in $clusters} continue
+    lappend clusters $cluster
+    lappend chosen [lindex $entry 2]
+    if {[llength $chosen] >= $count} break
+  }
+  return $chosen
+}
+
+# A free spare leaves the stock: its tie nets are kept for its release.
+proc claim_spare {inst} {
+  global spares_taken
+  if {![info exists spares_taken]} {
+    set spares_taken [dict create]
   }
   set ties {}
-  foreach iterm [$best getITerms] {
+  foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       lappend ties [[$iterm getMTerm] getName] [$net getName]
     }
   }
-  dict set spares_taken [$best getName] $ties
-  $best setDoNotTouch 0
-  return $best
+  dict set spares_taken [$inst getName] $ties
+  $inst setDoNotTouch 0
+  return $inst
+}
+
+# A claimed spare goes back to its ties and an open output.
+proc unclaim_spare {inst} {
+  global spares_taken
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      set kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      $iterm disconnect
+      $net setDoNotTouch $kept
+    }
+  }
+  spare_connect $inst [dict get $spares_taken [$inst getName]]
+  $inst setDoNotTouch 1
+  dict unset spares_taken [$inst getName]
+}
+
+# The free spare of the family nearest the point, or "" if none is left
+proc take_spare {family x y} {
+  set best [nearest_spares $family $x $y 1]
+  if {![llength $best]} {
+    return ""
+  }
+  return [claim_spare [lindex $best 0]]
 }
 
 # Each named pin leaves its tie or open state for the given net.
@@ -74,7 +107,12 @@ proc spare_connect {inst pins} {
       $iterm disconnect
       $old_net setDoNotTouch $kept
     }
+    # A spare's tie nets are dont_touch, and a spare goes back to them
+    # when it is released.
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $iterm connect $net
+    $net setDoNotTouch $kept
   }
 }
 

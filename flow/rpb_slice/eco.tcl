@@ -24,9 +24,25 @@ proc eco_fail {message} {
 # Edit commands of the patch
 # ----------------------------------------------------------------------------
 
+# The patch names nets as the netlist does, and the database keeps the
+# brackets of a bus bit escaped (class_corrected\[2\] for the netlist's
+# class_corrected[2]).
+proc eco_db_name {name} {
+  return [string map {\\\[ \[ \\\] \]} $name]
+}
+
+proc eco_find_net {name} {
+  global block
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\[ \\\[ \] \\\]} [eco_db_name $name]]]
+  }
+  return $net
+}
+
 proc eco_add_net {name} {
   global block
-  if {[$block findNet $name] ne "NULL"} {
+  if {[eco_find_net $name] ne "NULL"} {
     eco_fail "net $name exists already"
   }
   odb::dbNet_create $block $name
@@ -39,7 +55,15 @@ proc eco_add_cell {name master pins} {
     eco_fail "no master $master for $name"
   }
   if {$eco_spares_only} {
-    lappend eco_requests [list $name $master $pins]
+    set resolved {}
+    foreach {pin net_name} $pins {
+      set net [eco_find_net $net_name]
+      if {$net eq "NULL"} {
+        eco_fail "no net $net_name for $name"
+      }
+      lappend resolved $pin [$net getName]
+    }
+    lappend eco_requests [list $name $master $resolved]
     return
   }
   if {[$block findInst $name] ne "NULL"} {
@@ -48,7 +72,7 @@ proc eco_add_cell {name master pins} {
   set inst [odb::dbInst_create $block $cell $name]
   foreach {pin net_name} $pins {
     set iterm [$inst findITerm $pin]
-    set net [$block findNet $net_name]
+    set net [eco_find_net $net_name]
     if {$iterm eq "NULL" || $net eq "NULL"} {
       eco_fail "cannot connect $name/$pin to $net_name"
     }
@@ -65,10 +89,10 @@ proc eco_reconnect {instance pin old_name new_name} {
   }
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
-  if {$net eq "NULL" || [$net getName] ne $old_name} {
+  if {$net eq "NULL" || [eco_db_name [$net getName]] ne [eco_db_name $old_name]} {
     eco_fail "$instance/$pin is not on $old_name, so the patch was made on another netlist"
   }
-  set target [$block findNet $new_name]
+  set target [eco_find_net $new_name]
   if {$target eq "NULL"} {
     eco_fail "no net $new_name"
   }
@@ -114,15 +138,66 @@ source $build/eco_patch.tcl
 # function nearest the mean of the placed pins on its nets. A cell that
 # meets only other patch cells takes their mean in a later pass. Patch
 # cells are taken in the patch's order.
+#
+# An inverter that alone reads another patch cell's output (the generator
+# makes a gate of an unstocked family from its complement and an inverter)
+# takes the spare nearest its gate's, so that the weak gate drives a short
+# wire and the inverter the wire to the loads. In run 037's slice the
+# complement AOI21 of an AO21 drove 22 um to its inverter in the next
+# cluster, and the patch missed the setup guard by 0.5 ps.
+proc eco_output_net {pins} {
+  foreach {pin net_name} $pins {
+    if {$pin eq "Y"} { return $net_name }
+  }
+  return ""
+}
+
+proc eco_follower_of {request} {
+  global eco_requests
+  lassign $request name master pins
+  if {[spare_family $master] ne "INV" || ![dict exists $pins A]} {
+    return ""
+  }
+  set input [dict get $pins A]
+  set readers 0
+  foreach peer $eco_requests {
+    lassign $peer peer_name peer_master peer_pins
+    if {$peer_name ne $name && $input in [dict values $peer_pins]} { incr readers }
+  }
+  foreach peer $eco_requests {
+    lassign $peer peer_name peer_master peer_pins
+    if {$peer_name ne $name && [eco_output_net $peer_pins] eq $input} {
+      set net [eco_find_net $input]
+      if {$readers == 1 && [llength [$net getITerms]] == 0 && ![llength [$net getBTerms]]} {
+        return $peer_name
+      }
+    }
+  }
+  return ""
+}
+
 if {$eco_spares_only} {
+  set followers [dict create]
+  foreach request $eco_requests {
+    set gate [eco_follower_of $request]
+    if {$gate ne ""} { dict set followers [lindex $request 0] $gate }
+  }
   set location [dict create]
   for {set pass 0} {$pass < 4} {incr pass} {
     foreach request $eco_requests {
       lassign $request name master pins
+      if {[dict exists $followers $name]} {
+        set gate [dict get $followers $name]
+        if {[dict exists $location $gate]} { dict set location $name [dict get $location $gate] }
+        continue
+      }
       set xs {}
       set ys {}
       foreach {pin net_name} $pins {
-        set net [$block findNet $net_name]
+        set net [eco_find_net $net_name]
+        if {$net eq "NULL"} {
+          eco_fail "no net $net_name for $name"
+        }
         foreach other [$net getITerms] {
           set neighbour [$other getInst]
           if {[is_spare $neighbour] || ![$neighbour isPlaced]} continue
@@ -146,7 +221,69 @@ if {$eco_spares_only} {
     }
   }
 
-  set eco_spare_map {}
+  # Each patch cell first takes, in the patch's order, the free spare of
+  # its family nearest its location. Then, in eco_spare_rounds rounds, each
+  # cell but a following inverter tries the nearest free spare of its
+  # family in each of the eco_spare_choices clusters nearest its location,
+  # the others held, and keeps the one that gives the patch's outputs the
+  # most setup slack on placement estimates. A location is the mean of the
+  # pins, and a gate whose critical input comes from far off sits better
+  # beside that input's driver than at the mean: in run 037's slice the
+  # AOI21 and inverter of an AO21 at the mean missed setup by 0.9 ps after
+  # routing, against +18.3 ps on placement estimates.
+  proc eco_spare_output {spare} {
+    foreach iterm [$spare getITerms] {
+      if {[$iterm isOutputSignal]} { return [$spare getName]/[[$iterm getMTerm] getName] }
+    }
+    eco_fail "[$spare getName] has no output"
+  }
+
+  # Connects the patch with the given spares, each following inverter
+  # beside its gate; returns the taken spares by patch cell, or "" where
+  # two cells would share a spare.
+  proc eco_assign {assignment} {
+    global eco_requests followers
+    set taken [dict create]
+    foreach request $eco_requests {
+      lassign $request name master pins
+      if {[dict exists $followers $name]} {
+        lassign [inst_center [dict get $taken [dict get $followers $name]]] x y
+        set spare [lindex [nearest_spares [spare_family $master] $x $y 1] 0]
+      } else {
+        set spare [dict get $assignment $name]
+        if {![spare_is_free $spare]} { set spare "" }
+      }
+      if {$spare eq ""} {
+        eco_unassign $taken
+        return ""
+      }
+      claim_spare $spare
+      spare_connect $spare $pins
+      dict set taken $name $spare
+    }
+    return $taken
+  }
+
+  proc eco_unassign {taken} {
+    dict for {name spare} $taken {
+      unclaim_spare $spare
+    }
+  }
+
+  proc eco_patch_slack {taken} {
+    estimate_parasitics -placement
+    set worst inf
+    dict for {name spare} $taken {
+      set slack [get_property [get_pins [eco_spare_output $spare]] slack_max]
+      if {![string is double -strict $slack]} { eco_fail "$name on [$spare getName] has no setup slack" }
+      set worst [expr {min($worst, $slack)}]
+    }
+    return $worst
+  }
+
+  set choices [dict create]
+  set assignment [dict create]
+  set taken [dict create]
   foreach request $eco_requests {
     lassign $request name master pins
     if {![dict exists $location $name]} {
@@ -154,11 +291,48 @@ if {$eco_spares_only} {
     }
     lassign [dict get $location $name] x y
     set family [spare_family $master]
+    if {[dict exists $followers $name]} {
+      lassign [inst_center [dict get $taken [dict get $followers $name]]] x y
+    } else {
+      dict set choices $name [nearest_spares $family $x $y $eco_spare_choices]
+    }
     set spare [take_spare $family $x $y]
     if {$spare eq ""} {
       eco_fail "no free $family spare for $name"
     }
     spare_connect $spare $pins
+    dict set taken $name $spare
+    if {![dict exists $followers $name]} { dict set assignment $name $spare }
+  }
+  set best [eco_patch_slack $taken]
+  puts [format "eco edit: nearest spares give the patch %.1f ps of setup slack" $best]
+  eco_unassign $taken
+  for {set round 1} {$round <= $eco_spare_rounds} {incr round} {
+    dict for {name candidates} $choices {
+      foreach candidate $candidates {
+        if {$candidate eq [dict get $assignment $name]} continue
+        set trial [dict replace $assignment $name $candidate]
+        set trial_taken [eco_assign $trial]
+        if {$trial_taken eq ""} continue
+        set slack [eco_patch_slack $trial_taken]
+        eco_unassign $trial_taken
+        if {$slack > $best + 0.05} {
+          puts [format "eco edit: round %d, %s on %s gives %.1f ps" $round $name [$candidate getName] $slack]
+          set best $slack
+          set assignment $trial
+        }
+      }
+    }
+  }
+  set taken [eco_assign $assignment]
+  if {$taken eq ""} {
+    eco_fail "the chosen spares could not be taken again"
+  }
+  set eco_spare_map {}
+  foreach request $eco_requests {
+    lassign $request name master pins
+    set spare [dict get $taken $name]
+    lassign [dict get $location $name] x y
     lassign [inst_center $spare] sx sy
     lappend eco_spare_map [list $name $master $spare [eco_microns $sx] [eco_microns $sy] \
       [eco_microns [expr {abs($sx - $x) + abs($sy - $y)}]]]
