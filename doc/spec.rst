@@ -894,11 +894,13 @@ constraints give its clock port; the slew at each slice pin is now a
 target at TT, SS and FF (``slice_pin_slew``, below). Two steps after the
 tree stage follow:
 
-* The route stage routes again, alone and on the clock layers (M4 to M7),
-  any clock net above the leaves whose guides lie below them beyond pin
-  access, and fails if one is still off them. In run 026 the router left
-  slice 3's first stage on M2 (98 um of guides), which put its clock pin
-  25 ps after slice 0's.
+* The route stage routes again, alone and on the clock layers (M4 to M7
+  in the top, M4 to M6 in the slice), any clock net, a leaf too, whose
+  guides lie below them beyond pin access, and fails if one is still off
+  them. In run 026 the router left slice 3's first stage on M2 (98 um of
+  guides), which put its clock pin 25 ps after slice 0's, and in run 038
+  it left four leaves of the slice 57 um long on M3 for the most part,
+  with 67.4 ps of clock slew at TT at their registers.
 * The hold stage balances the four slice clock pins on the extracted
   wires, at SS and FF, by the flavours of the branch buffers (same
   outline and pins, no wire change), to within 8 ps. The four pins are to

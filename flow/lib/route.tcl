@@ -16,16 +16,19 @@ if {[info exists route_block_views_final]} {
 # Clock nets on the clock layers
 # ----------------------------------------------------------------------------
 
-# The global router keeps clock nets above the leaves on the clock layers,
-# but in release 1.2's first run (run 026) it routed the top's branch to
-# slice 3 (u_slice3_clock_0, two pins, 122 um) with 98 um of its guides on
-# M2, where release 1.1 had it on M6; its extracted wire put slice 3's
-# clock pin 25 ps after the others, which the tree stage, estimating the
-# branch on M5, never saw. Each pin's access takes about a gcell on M1 to
-# M3, so a net is counted off its layers when its guides below the lowest
-# clock layer exceed allowance um a pin plus 10 um. Such nets are routed
-# once more, alone, with every layer but the clock layers closed; the
-# stage fails if one is still off them.
+# The global router is given the clock layers for clock nets, yet in
+# release 1.2's first run (run 026) it routed the top's branch to slice 3
+# (u_slice3_clock_0, two pins, 122 um) with 98 um of its guides on M2,
+# where release 1.1 had it on M6; its extracted wire put slice 3's clock
+# pin 25 ps after the others, which the tree stage, estimating the branch
+# on M5, never saw. In run 038 it left the leaf of each of the slice's four
+# record clocks, 57 um from its buffer to its 7 registers, on M3 for the
+# most part, and the registers took 65.8 to 67.4 ps of clock slew at TT
+# against 60. Each pin's access takes about a gcell on M1 to M3, so a
+# clock net, a leaf too, is counted off its layers when its guides below
+# the lowest clock layer exceed allowance um a pin plus 10 um. Such nets
+# are routed once more, alone, with every layer but the clock layers
+# closed; the stage fails if one is still off them.
 proc low_guides {net floor} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set low 0.0
@@ -48,14 +51,7 @@ proc clock_layer_misses {clock_layers allowance} {
   set misses {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
-    set leaf 0
-    set pins [llength [$net getBTerms]]
-    foreach iterm [$net getITerms] {
-      incr pins
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && ![$master isBlock] && [$master isSequential]} { set leaf 1 }
-    }
-    if {$leaf} continue
+    set pins [expr {[llength [$net getBTerms]] + [llength [$net getITerms]]}]
     set low [low_guides $net $floor]
     if {$low > $allowance * $pins + 10} {
       lappend misses [list $net $low $pins]
@@ -66,13 +62,13 @@ proc clock_layer_misses {clock_layers allowance} {
 
 proc relayer_clock_nets {signal_layers clock_layers allowance file} {
   set out [open $file w]
-  puts $out "# clock nets above the leaves with guides below $clock_layers beyond $allowance um a pin plus 10 um"
+  puts $out "# clock nets with guides below $clock_layers beyond $allowance um a pin plus 10 um"
   puts $out "# net pins low_um_before low_um_after"
   set misses [clock_layer_misses $clock_layers $allowance]
   if {![llength $misses]} {
     puts $out "none"
     close $out
-    puts "route: every clock net above the leaves lies on $clock_layers"
+    puts "route: every clock net lies on $clock_layers"
     return
   }
   # The router takes only the listed nets, with every layer but the clock

@@ -242,7 +242,7 @@ set eco_hold_spare_family      HB2
 # the kit's own setting does. Detailed routing runs on eight threads.
 set route_layer_adjustments    {M2-M6 0.25}
 set route_threads              8
-# A clock net above the leaves counts as off the clock layers when its
+# A clock net, a leaf too, counts as off the clock layers when its
 # guides below them exceed 3.5 um a pin (a gcell on each of M1 to M3 for
 # the pin's access) plus 10 um; such nets are routed again on the clock
 # layers alone (flow/lib/route.tcl).

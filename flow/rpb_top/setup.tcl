@@ -342,7 +342,7 @@ set route_layer_adjustments    {M2-M7 0.25}
 # fitted capacitance and the kit's resistance (kOhm/um, fF/um).
 set route_layer_capacitance    {M6 1.18619E-02 0.2285}
 set route_threads              8
-# A clock net above the leaves counts as off the clock layers when its
+# A clock net, a leaf too, counts as off the clock layers when its
 # guides below them exceed 3.5 um a pin (a gcell on each of M1 to M3 for
 # the pin's access) plus 10 um; such nets are routed again on the clock
 # layers alone (flow/lib/route.tcl).
