@@ -91,7 +91,7 @@ without a driving cell on any port, so a timer of the top takes the drive of
 the top's own cells at the slice pins. Their setup and hold arcs are derated
 as the slice's own sign-off derates its paths, and the clock at the
 capturing registers takes the slew that the slice's port driver gives its
-clock port (24.9, 37.1 and 18.2 ps at TT, SS and FF), which the top's tree
+clock port (28.7, 42.9 and 20.8 ps at TT, SS and FF in run 038), which the top's tree
 keeps its slice clock pins within. ``write_timing_model`` times a block
 without its derates, and a top's cell derate does not reach a check arc,
 so before release 1.2's fourth run the top read the hold at the slice's
@@ -448,22 +448,24 @@ trial).
      - 141.6
      - -20.0
 
-Two differences remain, and a chip that times with the views must allow
-for them. The hold arcs take the clock at the slice port's own slew bound
-(18.2 ps at FF, against 10 to 11 ps from the top's tree), which makes the
-top's reading of an input's hold 3 to 4 ps more careful at FF and about
-10 ps at SS. The views' setup arcs hold for an input edge of up to 80 ps,
-the inputs' ``max_transition``; before they did, the top read setup through
-slice 3's ``scan_in[5]``, which took a 449.6 ps edge from the top, at
-+108.4 ps where flat timing missed it by 33.5 ps (run 036), since the
-slice's first cell there, a delay cell of its hold repair, slows with the
-edge. The clock-to-output arcs hold each output's latest
-path, so hold at a register fed by a slice output reads more hopefully than
-flat timing, by 12.9 to 14.5 ps at SS on ``u_slice2/log_addr`` into the
-error log in run 031; flat timing holds these paths to the boundary reserve
-of 6 ps. A chip that uses the block's own views must add the same kinds of
-margin at the block's pins, or time those paths with the block's netlist
-and SPEF.
+The top's reading of the slice pins differs from flat timing in three
+ways. The hold arcs take the clock at the slice port's own slew bound
+(20.8 ps at FF, against 11.4 to 12.0 ps from the top's tree in run 038),
+which makes the top's reading of an input's hold 3 to 4 ps more careful
+at FF and about 10 ps at SS. The views' setup arcs hold for an input edge
+of up to 80 ps, the inputs' ``max_transition``, so the top reads setup
+through a slice input more carefully than flat timing: by 18.7 to 25.5 ps
+at SS on the ten worst pins of run 038 (``u_slice3/scan_in[0]``, 77.7
+against 100.9 ps). Before they did, the top read setup through slice 3's
+``scan_in[5]``, which took a 449.6 ps edge from the top, at +108.4 ps
+where flat timing missed it by 33.5 ps (run 036), since the slice's first
+cell there, a delay cell of its hold repair, slows with the edge. The
+clock-to-output arcs hold each output's latest path, so hold at a register
+fed by a slice output reads more hopefully than flat timing, by 12.9 to
+14.5 ps at SS on ``u_slice2/log_addr`` into the error log in run 031;
+flat timing holds these paths to the boundary reserve of 6 ps. A chip that
+uses the block's own views must add the same kinds of margin at the
+block's pins, or time those paths with the block's netlist and SPEF.
 
 The asynchronous inputs and the test inputs are constrained as listed
 below.
@@ -631,17 +633,22 @@ The static IR drop limit of 3% per rail is shared as 1% inside the slice and
 M7 straps, and loads each slice with the power of the slice's own sign-off
 run. The measured drops on each rail are listed below.
 
-=================  =====  ======  ======  ========
-Level              Share  VDD     VSS     Run
-=================  =====  ======  ======  ========
-``rpb_slice``      1%     0.741%  0.754%  036
-``rpb_top``        2%     0.400%  0.391%  036
-both together      3%     1.141%  1.145%  036
-=================  =====  ======  ======  ========
+=========================  =====  ======  ======  ========
+Level                      Share  VDD     VSS     Run
+=========================  =====  ======  ======  ========
+``rpb_slice``              1%     0.741%  0.754%  038
+``rpb_slice``, revision B  1%     0.743%  0.754%  038
+``rpb_top``                2%     0.400%  0.411%  038
+``rpb_top``, revision B    2%     0.400%  0.407%  038
+both together              3%     1.141%  1.165%  038
+both together, revision B  3%     1.143%  1.161%  038
+=========================  =====  ======  ======  ========
 
-The figures are the worst drops of the ``ir`` check in revision A's
-sign-off runs of run 036, each divided by the 0.7 V supply. Revision B's
-were not measured on that layout, since its ECO did not apply there. The drop in the chip's grid down to the
+The figures are the worst drops of the ``ir`` check in the sign-off runs
+of run 038, each divided by the 0.7 V supply (slice 5.19 and 5.28 mV,
+revision B's slice 5.20 and 5.28 mV, top 2.80 and 2.88 mV, revision B's
+top 2.80 and 2.85 mV on VDD and VSS). The slices of run 039, whose leaf
+clock nets were routed again, gave 5.19 and 5.28 mV as run 038's. The drop in the chip's grid down to the
 M7 straps, and along a strap between the chip's vias onto it, is outside
 the block's 3% and is the chip's to budget.
 

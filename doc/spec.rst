@@ -1074,13 +1074,19 @@ That arc is the slice's latest clock latency to the capturing register,
 less the earliest data path to it, plus the register's hold time. It is
 derated as the slice's own sign-off derates the two paths (5% on cells and
 nets, 10% on the SRAMs), and the clock takes the slew that the slice's port
-driver gives at its clock port (18.2 ps at FF), which bounds the slew of
+driver gives at its clock port (20.8 ps at FF in run 038), which bounds the slew of
 the top's tree at the slice pins. The derate is added in a session of its
 own, because ``write_timing_model`` times the block without derates and the
 top's cell derate does not reach a check arc. For ``phy_rd_data[211]`` at
 FF the arc is 94.0 ps underated and at a sharp edge, 104.6 ps derated and
 108.4 ps at the port's slew; run 031's top, built on the first figure,
 missed flat hold there by 2.5 ps.
+
+A setup arc is timed with an input edge of 80 ps, and each data input of
+the views has a ``max_transition`` of 80 ps, which the top's repair keeps
+with its 20% slew margin. A slice's first cells slow with a slower edge,
+and in run 036 a 449.6 ps edge at slice 3's ``scan_in[5]``, which the
+setup arc of a sharp edge did not see, cost flat setup 33.5 ps there.
 
 Aiming the slices' registers at the top's mean instead would move the
 launch of every slice output as much earlier, and flat hold at the slice

@@ -712,8 +712,40 @@ which no spare cluster stocks. With the generator made aware of the stock
 (b3a6ce1), the patch of 9 cells missed the ECO stage's setup guard by
 67.1 ps on the same databases. Flat timing failed setup at SS at two of
 slice 3's scan inputs (-33.5 ps), behind delay cells of the slice's hold
-repair, which the top's views read as met. Release 1.3 is not made, and
-release 1.2 stays the signed-off release.
+repair, which the top's views read as met, so run 036 was no release.
+
+Runs 037 to 039
+---------------
+
+Run 037 read run 036's two misses and tried their mends in build folders
+of their own. At slice 3's ``scan_in[5]`` the top delivered a 449.6 ps
+edge, under which the HB4 delay cell of the slice's hold repair took
+240.8 ps against 104.3 ps behind the slice's own port driver; the top read
+the pin through a setup arc written for a sharp edge. The slice views now
+give each data input a ``max_transition`` of 80 ps and time its setup arcs
+for that edge. Revision B's patch needed a NAND3 because the encoder alone
+was mapped apart; with the retry scheduler mapped apart as well, the
+generator proved a patch of 5 cells. The ECO stage could not find a patch
+net with a bus bit in its name, and at the pins' mean the patch missed
+setup by 0.9 ps after routing; it now finds such nets, puts an inverter
+beside its gate and tries the nearest three clusters for each cell, and
+the patch routed with the slice's own worst setup of +9.4 ps. NAND3 and
+NOR3 spares, tried on run 036's synthesis, left the patch 64.0 ps short.
+
+Run 038, the candidate at a8fc64b, applied revision B's patch (0 cells
+added or moved, equiv and frozen passed) and passed flat timing (setup at
+SS +36.7 ps, hold at FF +2.3 ps, boundary hold 11.2 ps). Both slices
+failed sign-off on the clock slew of the four record clocks' leaves (67.4
+ps at TT against 60): each leaf ran 57 um on M3 from its buffer to its
+registers. The route stage now moves leaf clock nets to the clock layers as
+it did nets above the leaves (2ae9ac6); run 037's trial on run 038's tree
+gave 55.5 ps.
+
+Run 039, ``make signoff`` at 2ae9ac6, signed off the slice (SIGNOFF PASS,
+29 checks, clock slew 55.5 ps at TT). Started while run 038 was still
+signing off its block, it lost revision B's ECO stage to the kernel's
+out-of-memory killer, and the session ended during its top's routing.
+Release 1.3 is not made, and release 1.2 stays the signed-off release.
 
 CI time
 =======

@@ -79,3 +79,9 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 036,rpb_slice,e115961,signoff PASS (clusters of 12; clock-net slew 41.1 ps at TT),11.1,0.0,3.7,0,0,4171,,036_core_reset_candidate.rst
 036,rpb_slice_eco,e115961,eco FAIL (no NAND3 spare for the patch),,,,,,,,036_core_reset_candidate.rst
 036,rpb_top,e115961,signoff PASS (VSS drop 0.391%; flat setup at SS -33.5 ps at 2 scan inputs),40.4,0.0,8.2,0,0,4351,,036_core_reset_candidate.rst
+037,rpb_slice_eco,a8fc64b,eco on run 037's slice (5 patch cells on spares after the slack search; 0 cells added or moved),9.4,0.0,1.8,0,0,,,037_slice_input_slew_and_rev_b_spares.rst
+037,rpb_slice,2ae9ac6,route again from run 038's tree (50 leaf clock nets on M4 to M6; clock slew 55.5 ps at TT),14.3,0.0,3.2,0,0,,,037_slice_input_slew_and_rev_b_spares.rst
+038,rpb_slice,a8fc64b,signoff FAIL on clock slew (67.4 ps at TT at 28 registers),16.8,0.0,2.1,0,0,4182,,038_core_reset_second_candidate.rst
+038,rpb_slice_eco,a8fc64b,signoff FAIL on clock slew (66.1 ps at TT; equiv and frozen passed; 0 cells added or moved),16.3,0.0,1.8,0,0,4182,,038_core_reset_second_candidate.rst
+038,rpb_top,a8fc64b,signoff FAIL on levels alone (flat setup at SS +36.7 ps),55.7,0.0,8.0,0,0,4390,,038_core_reset_second_candidate.rst
+039,rpb_slice,2ae9ac6,signoff PASS (clock leaves on M4 to M6; clock slew 55.5 ps at TT; revision B ECO killed for want of memory),19.0,0.0,3.2,0,0,4182,,039_core_reset_third_candidate.rst
