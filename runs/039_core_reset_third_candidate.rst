@@ -8,19 +8,21 @@ routed on the clock layers) in a clean clone at ``/work/rc4`` with
 started at 13:33 while run 038 still signed off its block, and CI of the
 same commit ran beside both from 14:28. It is no release run::
 
-  PASS  slice-layout (2023 s)
+  PASS  slice-layout (2017 s)
   PASS  slice-signoff (909 s)
         SIGNOFF PASS rpb_slice: 29 passed; not applicable: frozen, antenna,
         rebuilt, levels, record
   FAIL  rev-b-layout (1929 s)
         Killed (the ECO stage's detailed routing, at 12.8 GB)
         make[1]: *** [eco/rules.mk:166: build/rev_b/rpb_slice/6_eco.odb] Error 1
+  PASS  top-layout (5449 s)
 
 The kernel's out-of-memory killer stopped revision B's ECO stage in its
 first routing pass, while this run's top routed at 14.6 GB and run 038
-signed off revision B's block beside it on the 47 GB machine. The
-session ended while the top was in detailed routing, so the top, flat
-timing, revision B and the hand-off were not reached.
+signed off revision B's block beside it on the 47 GB machine. The top's
+layout was done at 15:40, and the session ended during the top's
+sign-off, so the sign-off of the top, flat timing, revision B and the
+hand-off were not reached.
 
 1. Slice
 ========
@@ -41,3 +43,16 @@ Power at TT on the workload         47.04 mW      47.02 mW
 
 The worst clock pin is ``u_retry_scheduler.g_record[0].tag_q[1]``, on the
 leaf whose buffer still stands 57 um from its registers.
+
+2. Top
+======
+
+The route stage moved 76 of the top's clock nets to M4 to M7, leaves among
+them, and detailed routing ended with no violation. The ECO stage added
+169 hold cells and routed them in one round of 10.4 minutes with no
+violation. On its extracted wires setup at SS was +59.7 ps and hold at FF
++8.0 ps, with no pin over a slew or capacitance limit. ``scripts/clock_slew.tcl``
+on the final database gave 54.7 ps at TT as the worst clock-net pin
+(``clkbuf_leaf_165_clk_regs/A``) and 40.1 ps as the worst register
+(run 038: 59.8 ps at a register). None of these figures is a sign-off
+figure.

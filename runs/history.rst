@@ -744,7 +744,9 @@ gave 55.5 ps.
 Run 039, ``make signoff`` at 2ae9ac6, signed off the slice (SIGNOFF PASS,
 29 checks, clock slew 55.5 ps at TT). Started while run 038 was still
 signing off its block, it lost revision B's ECO stage to the kernel's
-out-of-memory killer, and the session ended during its top's routing.
+out-of-memory killer; its top's layout was done (setup +59.7 ps, hold +8.0
+ps and clock slew 54.7 ps at TT on its extracted wires) and the session
+ended during the top's sign-off.
 Release 1.3 is not made, and release 1.2 stays the signed-off release.
 
 CI time

@@ -85,3 +85,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 038,rpb_slice_eco,a8fc64b,signoff FAIL on clock slew (66.1 ps at TT; equiv and frozen passed; 0 cells added or moved),16.3,0.0,1.8,0,0,4182,,038_core_reset_second_candidate.rst
 038,rpb_top,a8fc64b,signoff FAIL on levels alone (flat setup at SS +36.7 ps),55.7,0.0,8.0,0,0,4390,,038_core_reset_second_candidate.rst
 039,rpb_slice,2ae9ac6,signoff PASS (clock leaves on M4 to M6; clock slew 55.5 ps at TT; revision B ECO killed for want of memory),19.0,0.0,3.2,0,0,4182,,039_core_reset_third_candidate.rst
+039,rpb_top,2ae9ac6,layout only (ECO stage 169 cells in one round; clock slew 54.7 ps at TT; sign-off not reached),59.7,0.0,8.0,0,0,,,039_core_reset_third_candidate.rst

@@ -39,7 +39,7 @@ clock leaves (67.4 ps at TT against 60). Main routes those leaves on the
 clock layers (2ae9ac6). Run 039, `make signoff` at that commit, signed off
 the slice (SIGNOFF PASS, clock slew 55.5 ps at TT), but the kernel stopped
 its revision B ECO stage for want of memory while run 038 and CI ran
-beside it, and the session ended before its top was built, so it is no
+beside it, and the session ended during its top's sign-off, so it is no
 release run. Release 1.3 is not made: it needs one `make signoff` of main
 run alone.
 
