@@ -9,7 +9,7 @@ Block
 
 ``rpb_top`` is a hard block in ASAP7 with one supply domain (``VDD`` and
 ``VSS``), two clocks (``clk`` and ``pclk``) and its signal pins on M5 along
-its north and south edges. Its die is 464.616 x 231.390 um (run 013). It
+its north and south edges. Its die is 464.616 x 231.390 um. It
 holds four instances of the hardened partition ``rpb_slice`` in a row along
 the south edge, facing the PHY, and the top logic in the band above them.
 It routes up to M7, and every third M7 track over it is left to the chip.
@@ -23,7 +23,7 @@ are (the specification's section "ECO provisions"), so every rule of these
 notes holds for both revisions. Section 2.2 gives the files that differ.
 
 Figures in these notes name the run in ``runs/`` that measured them. The
-current release is 1.2, whose release run (run 033) signed off both
+current release is 1.3, whose release run (run 040) signed off both
 revisions at both levels in one ``make signoff`` from an empty build
 folder (section 10).
 
@@ -87,47 +87,44 @@ carries the slice that is handed over beside it.
 
 The slice's views are written from the routed slice. Its Liberty views
 carry the slice's clock insertion delay in their clock arcs and are written
-without a driving cell on any port, so a timer of the top takes the drive of
-the top's own cells at the slice pins. Their setup and hold arcs are derated
-as the slice's own sign-off derates its paths, and the clock at the
+without a driving cell on any port, so a timer of the top takes the drive
+of the top's own cells at the slice pins. Their setup and hold arcs are
+derated as the slice's own sign-off derates its paths, and the clock at the
 capturing registers takes the slew that the slice's port driver gives its
-clock port (28.7, 42.9 and 20.8 ps at TT, SS and FF in run 038), which the top's tree
-keeps its slice clock pins within. ``write_timing_model`` times a block
-without its derates, and a top's cell derate does not reach a check arc,
-so before release 1.2's fourth run the top read the hold at the slice's
-``phy_`` inputs about 11 ps more hopefully than flat timing (run 032).
-Each data input of the slice's Liberty views has a ``max_transition`` of
-80 ps, and its setup arcs are timed with an input edge of that slew, so
-the top's repair keeps every net into a slice under it and reads setup
-through the slice's first cells no more hopefully than flat timing. The
-80 ps edge adds 16 to 31 ps to the setup arcs at SS over a sharp one
-(run 037, on run 036's slice). The hold arcs keep a sharp input edge,
-which gives the earliest arrival. The top was placed and routed with
-the LEF of an abstract of the placed slice, whose pins and outline equal
-those of the routed slice's LEF, and from its clock tree on it was timed with the routed slice's Liberty views.
+clock port (28.7, 42.9 and 20.8 ps at TT, SS and FF in run 040), which the
+top's tree keeps its slice clock pins within. ``write_timing_model`` times
+a block without its derates, and a top's cell derate does not reach a check
+arc, so the arcs carry the derate themselves. Each data input of the
+slice's Liberty views has a ``max_transition`` of 80 ps, and its setup arcs
+are timed with an input edge of that slew, so the top's repair keeps every
+net into a slice under it and reads setup through the slice's first cells
+no more hopefully than flat timing. The 80 ps edge adds 16 to 31 ps to the
+setup arcs at SS over a sharp one (run 037). The hold arcs keep a sharp
+input edge, which gives the earliest arrival. The top was placed and routed
+with the LEF of an abstract of the placed slice, whose pins and outline
+equal those of the routed slice's LEF, and from its clock tree on it was
+timed with the routed slice's Liberty views.
 
 The block's views are written from the top's final database and SPEF, with
 the slice's Liberty views of the same revision and corner as its macros.
 Like the slice's, they carry no port driver or load, and their delay arcs
 carry no derate, so that the chip's own derate scales them. Their setup and
-hold arcs are derated as the block's sign-off derates its paths (5% on cells
-and nets, 10% on the log SRAMs) at a sharp clock edge; the derate gained up
-to 19.2 ps of hold at FF and 35.2 ps at SS on an input (``ctl_wdata[472]``,
-run 033).
-The clock-to-output arcs hold each output's latest path, since
+hold arcs are derated as the block's sign-off derates its paths (5% on
+cells and nets, 10% on the log SRAMs) at a sharp clock edge. The
+clock-to-output arcs hold each output's latest path, since
 ``write_timing_model`` writes the latest arrival, so a chip that times hold
 at its own registers from these views reads each output as late as that
 path. Such paths must be timed with the block's netlist and SPEF, or given
-the margin that section 4 states. The clock tree
-arcs of ``clk`` give the block's insertion delay from its earliest register
-to its latest, which is a slice register behind the slice's own tree. The
-LEF obstructs M1 to M7 and leaves every reserved M7 track of section 8 open.
-Make stops unless each view has every signal port, the LEF has the die size
-of the database and every signal pin on the die edge, and each Liberty view
-has the clock pins ``clk`` and ``pclk`` and a setup and a hold arc on every
-input (``scripts/check_block_views.py``). The inputs that the mode holds
-constant (``scan_en``, ``test_mode``) and those that no cell reads have no
-arc, and ``rst_n`` and ``presetn`` have a setup arc alone.
+the margin that section 4 states. The clock tree arcs of ``clk`` give the
+block's insertion delay from its earliest register to its latest, which is
+a slice register behind the slice's own tree. The LEF obstructs M1 to M7
+and leaves every reserved M7 track of section 8 open. Make stops unless
+each view has every signal port, the LEF has the die size of the database
+and every signal pin on the die edge, and each Liberty view has the clock
+pins ``clk`` and ``pclk`` and a setup and a hold arc on every input
+(``scripts/check_block_views.py``). The inputs that the mode holds constant
+(``scan_en``, ``test_mode``) and those that no cell reads have no arc, and
+``rst_n`` and ``presetn`` have a setup arc alone.
 
 Revisions
 ---------
@@ -174,13 +171,12 @@ both revisions, as the two manifests show, and make stops if the revision
 B slice's pin order differs from revision A's.
 
 Revision B can be taken as a metal-only stepping of revision A. Its ECO
-takes five spares (one each of AND3, OA21, INV, AND2 and OR2) and adds,
-removes, moves or resizes no cell, and the fill is revision A's. The
-layers in which the two revisions' block GDS differ, which are the masks
-that revision B re-cuts, are listed below (``make rev-b-masks`` on the
-first release run of 1.2, run 026). Every other layer, every layer under
-M1 among them, is the same in both, and so are V5, M6 and the top's own
-layers.
+takes five spares (OR3, AOI21, AND2 and two inverters) and adds, removes,
+moves or resizes no cell, and the fill is revision A's. The layers in
+which the two revisions' block GDS differ, which are the masks that
+revision B re-cuts, are listed below (``make rev-b-masks``, run 040).
+Every other layer, every layer under M1 among them, is the same in both,
+and so are V5, M6 and the top's own layers.
 
 =====  ======  ==================================================
 Layer  GDS     Revision B
@@ -277,27 +273,26 @@ Latency and skew
 The arrivals at the registers after routing, in ps from the ``clk`` pin and
 midway between early and late, are listed below for the top's own
 registers and for the registers of each slice, timed flat with both final
-netlists (``make clock-report``, run 016; the tree is run 014's, which the
-ECO stage left as it was).
+netlists (``make clock-report``, run 040).
 
 ======  ===============  =====  ============  ============  ============  ============
 Corner  Top registers    Mean   ``u_slice0``  ``u_slice1``  ``u_slice2``  ``u_slice3``
 ======  ===============  =====  ============  ============  ============  ============
-SS      366.9 to 422.9   400.5  408.3         403.9         405.0         428.5
-FF      214.2 to 255.5   238.4  249.5         240.7         241.9         268.5
+SS      424.4 to 474.5   447.3  456.5         455.4         454.3         448.2
+FF      249.0 to 287.9   268.6  280.9         273.1         272.2         281.0
 ======  ===============  =====  ============  ============  ============  ============
 
-A slice's column is the mean over its 5,578 sinks. The top's registers lie
-within 55.9 ps of each other at SS (41.2 ps at FF), and the slices' means
-come 3.4 to 27.9 ps after the top's mean at SS. The slice clock pins are
-reached at 164.6 to 189.0 ps at SS, and the slice's own insertion delay is
-225.4 to 279.3 ps at SS at its registers (mean 256.7 ps). The log SRAMs
-are clocked at 429.7 ps at SS, 29.2 ps after the top's mean. ``pclk``
-reaches its 120 registers at 138.5 to 143.2 ps at SS and 80.6 to 83.8 ps
+A slice's column is the mean over its 5,579 sinks. The top's registers lie
+within 50.1 ps of each other at SS (38.9 ps at FF), and the slices' means
+come 0.9 to 9.2 ps after the top's mean at SS. The slice clock pins are
+reached at 210.0 to 218.1 ps at SS, and the slice's own insertion delay is
+242.0 to 287.2 ps at SS at its registers (mean 258.9 ps). The log SRAMs
+are clocked at 476.9 ps at SS, 29.6 ps after the top's mean. ``pclk``
+reaches its 120 registers at 136.2 to 140.9 ps at SS and 78.9 to 82.1 ps
 at FF.
 
 The external delays of section 4 count from the mean arrival at the top's
-own registers, 400.5 ps at SS and 238.4 ps at FF. The chip's tree must take
+own registers, 447.3 ps at SS and 268.6 ps at FF. The chip's tree must take
 the block's ``clk`` pin as a sink with that insertion delay, as the top does
 with its slices, so that the block's registers are balanced with the chip's.
 ``make clock-report`` writes these figures for each corner to
@@ -377,23 +372,20 @@ slices, whose registers are clocked later than the top's (section 3.2).
 
 Hold is met at every input with a minimum delay of 0, at each corner and
 in both modes. The thinnest inputs in the block's own sign-off are
-``ctl_wdata`` into ``u_ingress2`` at FF (+4.4 ps) and, under the scan
-ports' functional budget, ``scan_in[6]`` at SS (+0.25 ps). A chip that
+``ctl_wlast[0]`` into ``u_ingress0`` at SS (+19.5 ps) and ``apb_pwdata[9]``
+at FF (+12.9 ps) (run 040). A chip that
 drives an input to change sooner than the mean clock arrival at FF must
 time hold again with the block's netlist and SPEF.
 
-Release 1.1 gave flat hold at the ``phy_`` and ``dfi_`` pins of the slices
-as 13.5 ps at FF (run 016). That figure counted the port budgets from a
-register taken among every clock sink, the slices' included, which sit
-10 to 18 ps after the top's at FF, and it hid ``phy_rd_data`` paths that
-missed hold by 2.5 ps once counted from the top's own reference register
-(run 031). It was not measured again for release 1.1. Release 1.2 counts
-flat timing from the top's reference register, as the block's budgets do.
+Flat timing counts the port budgets from the top's own reference
+register, as the block's budgets do, and not from a register taken among
+every clock sink, since the slices' registers are clocked after the
+top's.
 
 The top's own timing reads the slice pins through the slice's views. The
-ten worst paths through slice pins at FF, as the top reads them and as flat
-timing of both netlists reads the same pins, are listed below (run 032's
-trial).
+worst paths through slice pins, as the top reads them and as flat timing
+of both netlists reads the same pins, are listed below (``make
+slice-pin-paths``, run 040).
 
 .. list-table::
    :header-rows: 1
@@ -405,67 +397,69 @@ trial).
      - Top (ps)
      - Flat (ps)
      - Difference
-   * - ``u_slice3/phy_rd_data[34]``
+   * - ``u_slice0/phy_rd_data[198]``
      - FF
      - hold
-     - 8.0
-     - 12.0
-     - +4.0
-   * - ``u_slice0/phy_syn[12]``
+     - 8.7
+     - 13.0
+     - +4.3
+   * - ``u_slice0/phy_syn[2]``
      - FF
      - hold
-     - 8.3
-     - 12.0
-     - +3.7
-   * - ``u_slice0/phy_rd_data[136]``
+     - 8.7
+     - 12.9
+     - +4.2
+   * - ``u_slice3/phy_rd_data[137]``
      - FF
      - hold
-     - 8.9
-     - 12.1
-     - +3.2
-   * - ``u_slice2/scan_in[3]``
+     - 8.7
+     - 13.1
+     - +4.4
+   * - ``u_slice0/phy_syn[2]``
      - SS
      - hold
-     - 40.7
-     - 69.4
-     - +28.7
-   * - ``u_slice1/phy_syn[61]``
+     - 48.4
+     - 59.9
+     - +11.5
+   * - ``u_slice0/phy_syn_tag[0]``
      - SS
      - hold
-     - 42.6
-     - 52.2
-     - +9.6
-   * - ``u_slice0/scan_out[1]``
+     - 49.2
+     - 60.6
+     - +11.4
+   * - ``u_slice3/scan_in[0]``
      - SS
      - setup
-     - 115.6
-     - 110.5
-     - -5.1
-   * - ``u_slice0/scan_in[4]``
+     - 93.5
+     - 116.9
+     - +23.4
+   * - ``u_slice3/phy_rd_data[183]``
      - SS
      - setup
-     - 161.6
-     - 141.6
-     - -20.0
+     - 115.0
+     - 140.4
+     - +25.4
+   * - ``u_slice3/scan_out[7]``
+     - FF
+     - setup
+     - 294.5
+     - 291.0
+     - -3.5
 
-The top's reading of the slice pins differs from flat timing in three
-ways. The hold arcs take the clock at the slice port's own slew bound
-(20.8 ps at FF, against 11.4 to 12.0 ps from the top's tree in run 038),
-which makes the top's reading of an input's hold 3 to 4 ps more careful
-at FF and about 10 ps at SS. The views' setup arcs hold for an input edge
-of up to 80 ps, the inputs' ``max_transition``, so the top reads setup
-through a slice input more carefully than flat timing: by 18.7 to 25.5 ps
-at SS on the ten worst pins of run 038 (``u_slice3/scan_in[0]``, 77.7
-against 100.9 ps). Before they did, the top read setup through slice 3's
-``scan_in[5]``, which took a 449.6 ps edge from the top, at +108.4 ps
-where flat timing missed it by 33.5 ps (run 036), since the slice's first
-cell there, a delay cell of its hold repair, slows with the edge. The
+The top's reading of the slice pins differs from flat timing in three ways.
+The hold arcs take the clock at the slice port's own slew bound (20.8 ps at
+FF, against 10.8 to 11.4 ps from the top's tree in run 040), which makes
+the top's reading of an input's hold 4 to 5 ps more careful at FF and 11 to
+12 ps at SS. The views' setup arcs hold for an input edge of up to 80 ps,
+the inputs' ``max_transition``, so the top reads setup through a slice
+input more carefully than flat timing: by 18.7 to 25.6 ps at SS on the ten
+worst pins of run 040 (``u_slice3/scan_in[0]``, 93.5 against 116.9 ps). The
 clock-to-output arcs hold each output's latest path, so hold at a register
 fed by a slice output reads more hopefully than flat timing, by 12.9 to
-14.5 ps at SS on ``u_slice2/log_addr`` into the error log in run 031;
-flat timing holds these paths to the boundary reserve of 6 ps. A chip that
-uses the block's own views must add the same kinds of margin at the
-block's pins, or time those paths with the block's netlist and SPEF.
+14.5 ps at SS on ``u_slice2/log_addr`` into the error log in run 031; flat
+timing holds these paths to the boundary reserve of 6 ps. A chip that uses
+the block's own views must add the same kinds of margin at the block's
+pins, or time those paths with the block's netlist and SPEF.
 
 The asynchronous inputs and the test inputs are constrained as listed
 below.
@@ -527,7 +521,7 @@ after they leave reset, because syndromes of bursts sent before the reset may
 still arrive. ``sched_throttle`` is high from the first ``clk`` edge after
 the core reset is asserted until the ingress opens again. In the testbench
 the first beat was accepted 199 cycles after the release of ``rst_n`` at the
-pin (runs 012 and 013, ``core_reset`` run). The controller must cancel or
+pin (run 040, ``core_reset`` run). The controller must cancel or
 drain its outstanding verify-reads before it sends a new burst, and a burst
 whose end was not reported before the reset has an unknown outcome in DRAM.
 
@@ -559,7 +553,7 @@ mode of its own and must run at the shift period of 10 ns.
 Scan chains
 -----------
 
-The top's pins carry 40 chains, with 28,572 scan flops in all (run 016).
+The top's pins carry 40 chains, with 28,578 scan flops in all (run 040).
 Their numbering is given below, and in the interface document's section
 "Clocks, resets and test".
 
@@ -581,7 +575,7 @@ data is inverted at every position, and ``scan_out`` gives the ``QN`` of the
 last flop. Chains never mix clocks, and every flop is clocked on the rising
 edge. A simulation of the final netlists in shift mode passed data through
 all 40 chains in the order of the chain files, for both revisions
-(run 016).
+(run 040).
 
 The revision B ECO adds no flop, so both revisions have the same chains
 and the same chain files.
@@ -636,25 +630,24 @@ run. The measured drops on each rail are listed below.
 =========================  =====  ======  ======  ========
 Level                      Share  VDD     VSS     Run
 =========================  =====  ======  ======  ========
-``rpb_slice``              1%     0.741%  0.754%  038
-``rpb_slice``, revision B  1%     0.743%  0.754%  038
-``rpb_top``                2%     0.400%  0.411%  038
-``rpb_top``, revision B    2%     0.400%  0.407%  038
-both together              3%     1.141%  1.165%  038
-both together, revision B  3%     1.143%  1.161%  038
+``rpb_slice``              1%     0.742%  0.754%  040
+``rpb_slice``, revision B  1%     0.743%  0.754%  040
+``rpb_top``                2%     0.400%  0.400%  040
+``rpb_top``, revision B    2%     0.400%  0.396%  040
+both together              3%     1.142%  1.154%  040
+both together, revision B  3%     1.143%  1.150%  040
 =========================  =====  ======  ======  ========
 
-The figures are the worst drops of the ``ir`` check in the sign-off runs
-of run 038, each divided by the 0.7 V supply (slice 5.19 and 5.28 mV,
-revision B's slice 5.20 and 5.28 mV, top 2.80 and 2.88 mV, revision B's
-top 2.80 and 2.85 mV on VDD and VSS). The slices of run 039, whose leaf
-clock nets were routed again, gave 5.19 and 5.28 mV as run 038's. The drop in the chip's grid down to the
-M7 straps, and along a strap between the chip's vias onto it, is outside
+The figures are the worst drops of the ``ir`` check in the four sign-off
+runs of run 040, in percent of the 0.7 V supply (slice 5.19 and 5.28 mV,
+revision B's slice 5.20 and 5.28 mV, top 2.80 and 2.80 mV, revision B's
+top 2.80 and 2.77 mV on VDD and VSS). The drop in the chip's grid down to
+the M7 straps, and along a strap between the chip's vias onto it, is outside
 the block's 3% and is the chip's to budget.
 
-The power on the testbench's sustained workload at TT is 47.2 mW for one
-slice and 215.4 mW for the block, 215.5 mW with the revision B slice
-(run 016).
+The power on the testbench's sustained workload at TT is 47.02 mW for
+one slice and 215.11 mW for the block, and 47.12 mW and 215.31 mW in
+revision B (run 040).
 
 Reserved M7 tracks
 ==================
@@ -709,79 +702,38 @@ returns (phy\_)", and the specification in its sections "Reports" and
 Status and open items
 =====================
 
-Run 016 (``make signoff`` at 1720716 in a clean checkout, on the layouts
-of runs 014 and 015) is the release run, and its commit is release 1.0.
-It signs off revision A: ``rpb_slice`` SIGNOFF PASS with 29 checks and
-``rpb_top`` SIGNOFF PASS with 29 checks, both inside the one run. The top meets setup at SS
-(+29.6 ps) and hold at every corner (+0.25 ps at SS, +4.4 ps at FF), and
-flat timing of both final netlists passes in both modes at SS and FF for
-both revisions (func SS setup +22.0 ps, FF hold +8.1 ps; revision B
-+18.0 ps and +8.1 ps). Scan shift through all 40 chains, the four-state
-reset check, the clock report, the targets and ``make handoff`` pass for
-both revisions. The items below are open:
-
-* Revision B is not signed off in release 1.0 or 1.0.1. Its slice
-  sign-off leaves one encoder register undecided in its equivalence proof
-  at the tool's conflict limit, and every other check passes; the ECO's
-  own proof over every register and output and the check against
-  revision B's RTL passed. Revision B's slice and block runs are SIGNOFF
-  OPEN on that item alone (runs 016 and 019).
-* The top holds 3,034 hold cells in release 1.0.1, where a few hundred
-  were expected (run 019).
-* The top's thinnest hold in release 1.0.1, +0.74 ps at SS (+0.25 ps in
-  release 1.0), is at ``scan_in[6]`` in the functional mode, under the
-  scan ports' budget of 40% of the period. The flow's ECO stage saw more
-  there, because its session picked another register as the budget's
-  reference than sign-off's (run 016).
-
-Release 1.0.1 (commit 99ea0b9, run 019) was built by one ``make signoff``
-from an empty build folder, with the same verdicts as release 1.0: revision
-A SIGNOFF PASS on both levels, revision B SIGNOFF OPEN on the equivalence
-item, every own check passing. Its figures are in the README.
-
-Release 1.1 (commit 321ba30, run 022) was built by one ``make signoff``
-from an empty build folder and signs off both revisions: ``rpb_slice``,
+The current release is 1.3 (commit b383775, tag ``release-1.3``), built
+by one ``make signoff`` from an empty build folder and an empty HOME
+(run 040). It signs off both revisions: ``rpb_slice``,
 ``rpb_slice_eco``, ``rpb_top`` and ``rpb_top_eco`` are SIGNOFF PASS with
-29 checks each, and every own check passes for both. It repairs the
-slice's hold by path class, which takes the block from 151,661 to 128,807
-placed standard cells (hold cells 31,958 to 9,834) and its power at TT
-from 215.41 to 213.34 mW. The top meets setup at SS (+34.7 ps) and hold
-at every corner (+10.3 ps at SS, +8.0 ps at FF); flat timing passes in
-both modes and corners for both revisions, with 23.6 ps of hold at the
-slice's boundary registers at FF.
+29 checks each, and every own check passes for both, ``make handoff``
+among them. The top meets setup at SS (+59.7 ps) and hold at every corner
+(+8.0 ps at FF). Flat timing of both final netlists passes in both modes
+at SS and FF: setup at SS +36.9 ps and hold at FF +3.2 ps in revision A,
++32.2 ps and +3.3 ps in revision B, with 14.8 ps of hold at the slice's
+boundary registers at FF. The block holds 136,217 placed standard cells
+(133,494 without spares).
 
-Release 1.2 (commit 5a474a5, run 033, tag ``release-1.2``) was built by
-one ``make signoff`` from an empty build folder and HOME and signs off
-both revisions: ``rpb_slice``, ``rpb_slice_eco``, ``rpb_top`` and
-``rpb_top_eco`` are SIGNOFF PASS with 29 checks each, and every own check
-passes for both. Revision B is a metal-only change on spare cells placed
-in the base (0 cells added or moved, 9 layers differ, none a base layer).
-The top meets setup at SS (+27.8 ps) and hold at every corner (+8.0 ps);
-flat timing passes in both modes and corners for both revisions, with
-+2.4 ps of hold at FF (revision B +2.2 ps, inside the slices), +27.8 ps of
-setup at SS, and 8.9 ps of hold at the slice's boundary registers at FF.
-The three release runs before it (runs 026, 028 and 031) missed the top's
-clock slew, the slice clock pins' spread and, in run 031, flat hold at FF
-by 2.5 ps on ``phy_rd_data`` into slice 3, which the slice views' derated
-hold arcs fixed (section "Hand-off views"). The block holds 131,822
-placed standard cells (129,299 without spares) and draws 213.64 mW at TT
-on the workload.
+Revision B is a change of metal alone: its ECO takes 5 spare cells and
+adds, moves, resizes and removes none, its equivalence proof decides every
+register and output, and 9 layers of the block GDS differ, none of them a
+base layer (section 2.2).
 
-Taking revision B. In release 1.2 revision B's ECO takes 5 spare cells
-and adds and moves none, and its equivalence proof decides every register,
-so a chip team takes revision B from release 1.2 as a change of metal
-alone. Release 1.1's revision B added 7 cells and changed the base. Its synthesis and the cone of the register that stayed
-undecided in releases 1.0 and 1.0.1 are the same as there; the proof
-decided on the new routed netlist, not through a change made for it, and
-a later change of revision A's layout can leave it undecided again.
+The items below are open, each a row of the sign-off's pending list with
+its figure and cause:
 
-Open in release 1.1: the top holds 3,174 hold cells, where a few hundred
-were expected; most sit on input port paths, which keep the derate on
-about 400 ps of clock latency (run 022, pending row ``clock_tree``).
+* The top holds 2,828 hold cells, where a few hundred were expected. Most
+  lie on input port paths, which keep the derate on about 450 ps of clock
+  latency (``clock_tree``).
+* The views' clock-to-output arcs hold each output's latest path, so a
+  hold check fed by a view's output reads more hopefully than flat timing
+  (section 4, ``view_output_arcs``).
+* The ECO stage's own count of disturbed nets counts the kept clock nets
+  whose wires it takes back unchanged, and a trial top kept routing
+  violations beside the slices' ``phy_rd_data`` pins for a cause not
+  found (``eco_stage``).
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10%
-derate and is an estimate.
-
-The hand-off does not include the block's DEF. The placement of the block in a chip, its orientation
-against the chip's M7 grid and the chip's use of the reserved tracks have
-not been checked.
+derate and is an estimate. The hand-off does not include the block's DEF.
+The placement of the block in a chip, its orientation against the chip's
+M7 grid and the chip's use of the reserved tracks have not been checked.

@@ -761,12 +761,11 @@ top band                 464 x 68          ingress, monitors, log, APB
 The channels hold no standard cells. Each is covered by a placement
 blockage over the slices' height, and its row pieces and their taps are
 removed at the floorplan, so that the top's logic stays in the band and in
-the strip. Without them, 1,004 cells of the error log and APB logic under
-the middle pins (706 logic gates, 173 scan flops, 2 clock gates and 123
-buffers and inverters) spread into the channel between slices 1 and 2,
-about 30 um below the band (release 1.1, run 022), and no route needs a
-buffer there, since no net joins the strip and the band. The floorplan
-check fails on any cell or row in a channel.
+the strip. Without them the placer spreads the error log and APB logic
+under the middle pins into the channel between slices 1 and 2, about 30 um
+below the band (1,004 cells in run 022). No route needs a buffer in a
+channel, since no net joins the strip and the band. The floorplan check
+fails on any cell or row in a channel.
 
 The slice pitch must be a whole number of M5 strap pitches, so that every
 slice sees the straps at the same offset. The least such pitch that leaves a
@@ -806,8 +805,8 @@ registers, the comparator and the PHY registers in the south part.
 The core size follows from the frozen netlist's final layout at 48%
 utilization (cells, taps and macros over the core). The macros take
 4 x 16.72 x 42 um (data) + 8.36 x 42 um (check) + 16.72 x 21.6 um (command),
-which is 3,521 um2. The standard cells of run 010, the first whole run of the
-frozen netlist, take 4,311 um2 after scan, tree and repair, taps included.
+which is 3,521 um2. The standard cells of the frozen netlist take
+4,311 um2 after scan, tree and repair, taps included (run 010).
 The core therefore needs (4,311 + 3,521) / 0.48 = 16,318 um2, which a ratio
 of 1:1.5 makes 104.30 x 156.45 um. On 1,932 sites of 0.054 um and 579 rows
 of 0.27 um the core is 104.328 x 156.330 um (16,310 um2), and with margins of
@@ -852,32 +851,32 @@ Clock tree
 ----------
 
 Each slice builds its own ``clk`` tree from its clock pin in the middle of the
-north edge. The SRAM clock pins are on the register tree. The routed slice's
-view gives an insertion delay of 201 to 265 ps at SS (run 012).
+north edge. The SRAM clock pins are on the register tree. In the routed
+slice the registers are clocked 242.0 to 287.2 ps after the clock pin at SS
+(run 040).
 
 The top builds its ``clk`` register tree, with the clock gates of the log,
 the APB copy and the monitor counters, from the ``clk`` pin in the middle of
 the north edge. The log SRAMs hang on their nearest leaves, as in the slice.
-The four slice clock pins stay off that tree. Each gets a buffered branch of
-its own from the clock port, which runs south from the pin to the band's
-lowest row and then along it to the slice, with a BUFx12 about every 60 um
-and one more beside the slice pin (100 um until run 027, whose record
-found 82 to 139 ps of clock slew at the far end of 122 um stages). The slice's views were written for a
-sharp clock edge, and the last buffer keeps the edge at the pin sharp.
-The branches are balanced in rounds on placement parasitics, with the
-nominal arrivals at SS. A slice whose registers, one
-mean insertion delay behind its pin, would come more than 15 ps after the
-mean of the top's registers gets a buffer ahead of the top's trees. One that
-comes more than 15 ps before it gets another stage on its branch.
-
-The tree builder alone had balanced the slice pins against the
-registers with the slice's insertion delay and left the top's registers
-between 236 and 537 ps (run 010). A separate ``pclk`` tree serves the APB
+The four slice clock pins stay off that tree, because the tree builder
+would balance them against the registers with the slice's insertion delay
+and leave the top's registers between 236 and 537 ps (run 010). Each gets
+a buffered branch of its own from the clock port, which runs south from
+the pin to the band's lowest row and then along it to the slice, with a
+BUFx12 about every 60 um and one more beside the slice pin. The 60 um
+stages keep the clock slew low at their far end, where stages of 122 um
+gave 82 to 139 ps (run 027). The slice's views are written for a sharp
+clock edge, which the last buffer keeps at the pin. The branches are
+balanced in rounds on placement parasitics, with the nominal arrivals at
+SS. A slice whose registers, one mean insertion delay behind its pin,
+would come more than 15 ps after the mean of the top's registers gets a
+buffer ahead of the top's trees. One that comes more than 15 ps before it
+gets another stage on its branch. A separate ``pclk`` tree serves the APB
 domain.
 
 The top's register trees are estimated with M5's resistance and a
-capacitance of 0.126 fF/um, which matched the extracted trees of run 013
-(M5's own capacitance made them 30 ps late at SS). The branches are
+capacitance of 0.126 fF/um, which matches their extraction (run 013). With
+M5's own capacitance they come out 30 ps late at SS. The branches are
 estimated with M5, which matches their extraction within 7 ps a stage
 where they are routed on M4 to M6 (runs 013, 026 and 027). The tree stage
 balances each slice to within 15 ps of the top registers' mean, and a
@@ -886,42 +885,38 @@ about 16 ps apart. The tree stage then moves the buffer ahead of each
 branch's last north into the band, up to 30 um and no further than leaves
 each of its two stages at most 60 um long, which lengthens both stages,
 until the four pins lie within 3 ps of each other on its estimate. The
-last buffer stays beside the slice pin. The branches that cannot move set
-the aim, the latest of them. In run 029 the last buffer itself was moved
-up to 30 um from the pin, and slices 1 and 2 then saw 25.9 and 26.5 ps of
-slew at their pins at TT, more than the 24.9 ps that the slice's
-constraints give its clock port; the slew at each slice pin is now a
-target at TT, SS and FF (``slice_pin_slew``, below). Two steps after the
-tree stage follow:
+branches that cannot move set the aim, the latest of them. The last
+buffer stays beside the slice pin, because moved up to 30 um away it
+gives the pin more slew than the 24.9 ps at TT that the slice's
+constraints give its clock port (25.9 and 26.5 ps at slices 1 and 2,
+run 029). The slew at each slice pin is a target at TT, SS and FF
+(``slice_pin_slew``, below). Two steps follow the tree stage:
 
 * The route stage routes again, alone and on the clock layers (M4 to M7
   in the top, M4 to M6 in the slice), any clock net, a leaf too, whose
   guides lie below them beyond pin access, and fails if one is still off
-  them. In run 026 the router left slice 3's first stage on M2 (98 um of
-  guides), which put its clock pin 25 ps after slice 0's, and in run 038
-  it left four leaves of the slice 57 um long on M3 for the most part,
-  with 67.4 ps of clock slew at TT at their registers.
+  them. Clock wires below the clock layers add delay and slew, for
+  example 25 ps at slice 3's clock pin from 98 um of M2 (run 026) and
+  67.4 ps of clock slew at TT from leaves of 57 um mostly on M3
+  (run 038).
 * The hold stage balances the four slice clock pins on the extracted
   wires, at SS and FF, by the flavours of the branch buffers (same
   outline and pins, no wire change), to within 8 ps. The four pins are to
   lie within about 10 ps of each other on the routed wires (the target
-  ``slice_clock_pins`` allows 11 ps, release 1.1 had 10.1 ps).
+  ``slice_clock_pins`` allows 11 ps).
 
 A leaf of the register or gated trees whose sinks lie on two sides of a
-macro is split after the tree is built: the sinks beyond the macro get a
-copy of the leaf buffer at their centre, so that they keep their number
-of stages. In run 026 such a leaf of the APB copy registers was routed
-round ``u_log_low`` and gave 74.3 ps of clock slew at TT against 60. Each
-copy is driven by a buffer of its own, of the cell that drives the leaf
-buffer and placed beside it, fed from that cell's input, so that the long
-wire to the copy is a net with one load. Run 029 drove the copies from
-the leaf buffer's input net itself, and the 16 buffer inputs of
-``clknet_5_13__leaf_clk_regs``, which carried two copies beyond a macro,
-saw 70.6 to 79.0 ps at TT. Behind a clock gate the copy stays on the leaf
-buffer's input net. Every pin of both levels' clock networks, the inputs
-of the tree's buffers and gates among them, is held to the 60 ps of the
-clock slew limit at TT (``clock_net_slew``, below), where sign-off counts
-register and macro clock pins alone.
+macro is split after the tree is built, because a leaf routed round a
+macro can exceed the clock slew limit (74.3 ps at TT against 60 round
+``u_log_low``, run 026). The sinks beyond the macro get a copy of the
+leaf buffer at their centre, so that they keep their number of stages.
+Each copy is driven by a buffer of its own, of the cell that drives the
+leaf buffer and placed beside it, fed from that cell's input, so that the
+long wire to the copy is a net with one load. Behind a clock gate the
+copy stays on the leaf buffer's input net. Every pin of both levels'
+clock networks, the inputs of the tree's buffers and gates among them, is
+held to the 60 ps of the clock slew limit at TT (``clock_net_slew``,
+below), where sign-off counts register and macro clock pins alone.
 
 Hold is repaired at FF with the kit's delay cells (HB1 to HB4) on both
 levels. At the top, functional paths keep a margin of 8 ps and shift paths,
@@ -933,20 +928,21 @@ Hold margins by path class
 --------------------------
 
 A hold margin covers what the timing that repairs a path does not yet see.
-Two such differences were measured on the slice, and one reserve is kept:
+Two such differences are measured on the slice, and one reserve is kept:
 
 * The routing allowance, 8 ps. The route stage repairs hold on the global
-  routes' estimate, and the extracted wires then took up to 8.2 ps from an
-  endpoint: 12.0 ps on the estimate and 3.8 ps extracted at the worst
-  endpoint of the slice built at 3c6dac5 (run 017), 8.0 and 0.2 ps with the
-  margins below (run 020).
+  routes' estimate, and the extracted wires take up to 8.2 ps from an
+  endpoint (12.0 ps on the estimate and 3.8 ps extracted at the slice's
+  worst endpoint in run 017). With the margins below the worst endpoint
+  reads 8.0 ps on the estimate and 0.2 ps extracted (run 020).
 * The agreement of the flow's extraction with sign-off's, 1 ps: the hold
   stage left 12.0 ps and sign-off read 11.7 ps on the same layout (run 016).
 * The flat-timing reserve, 6 ps, kept at the slice's boundary and judged
-  on the flat timing of both netlists (section "Sign-off", "Own checks"). In flat timing a path inside a slice sees the slice's own
-  tree from the slice's clock pin on, as in the slice's own run, and flat
-  timing read the same worst hold inside the slices as the slice's run did
-  (11.7 ps at FF in run 016). A path across the boundary runs between two
+  on the flat timing of both netlists (section "Sign-off", "Own checks").
+  In flat timing a path inside a slice sees the slice's own tree from the
+  slice's clock pin on, as in the slice's own run, and flat timing reads
+  the same worst hold inside the slices as the slice's run does (11.7 ps
+  at FF in run 016). A path across the boundary runs between two
   trees, and the top's branch, its derate and the views' arcs come in.
 
 The classes and their margins, on the estimates of the tree and route
@@ -966,25 +962,24 @@ and the port paths to theirs by lowering the ports' minimum external delays
 by the difference, 6 ps, while they repair (``port_hold_extra`` of the
 slice's SDC, which sign-off leaves at its budget of 0). Their reports read
 the ports at their own budgets. The port budgets count from the register
-nearest the mean clock arrival at FF alone, the register that sign-off's
-FF run takes; with SS and FF loaded together the rule picked another one,
-0.7 ps away in hold at the worst input (run 020). The top's port hold
-bound at SS in release 1.0 (``scan_in[6]``) and at FF elsewhere, so the
-top's repairs take the SS register and then the FF register for ``clk``
-and ``pclk``. The hold and ECO stages of both levels report each corner's
-worst port hold with that corner's register (``6_hold_ports.txt``,
-``6_eco_ports.txt``), which is the figure that sign-off's run of that
-corner reads: they agreed within 0.1 ps at both corners on both levels,
-inputs and outputs (runs 020 and 022).
+nearest the mean clock arrival at FF alone, which is the register that
+sign-off's FF run takes. With SS and FF loaded together the rule would
+pick another register, 0.7 ps away in hold at the worst input (run 020).
+The top's port hold can bind at SS (``scan_in[6]`` in run 016) as well as
+at FF, so the top's repairs take the SS register and then the FF register
+for ``clk`` and ``pclk``. The hold and ECO stages of both levels report
+each corner's worst port hold with that corner's register
+(``6_hold_ports.txt``, ``6_eco_ports.txt``), which is the figure that
+sign-off's run of that corner reads. The two agree within 0.1 ps at both
+corners on both levels, inputs and outputs (runs 020 and 022).
 
-One HB4 cell adds about 45 ps at FF, where a BUFx2 adds 12 ps, so the slice
-repairs with the delay cells, as the top does. With buffers and a 12 ps
-margin on every path, the slice took 7,231 hold cells for 5,572 flops (run
-016), 3,131 of them on shift hops. Shift hops between flops on one leaf of
-the tree share the whole tree and need no cell, so the chains are ordered
-by clock leaf once the tree is built (section "Scan chains"); the top's
-chains are ordered the same way, which took its hold cells on shift hops
-from 797 to 167 (run 023).
+One HB4 cell adds about 45 ps at FF, where a BUFx2 adds 12 ps, so both
+levels repair hold with the delay cells. Buffers with a 12 ps margin on
+every path cost the slice 7,231 hold cells for 5,572 flops, 3,131 of them
+on shift hops (run 016). Shift hops between flops on one leaf of the tree
+share the whole tree and need no cell, so the chains of both levels are
+ordered by clock leaf once the tree is built (section "Scan chains"). On
+the top this cuts the hold cells on shift hops from 797 to 167 (run 023).
 
 Budgets
 -------
@@ -1078,15 +1073,15 @@ driver gives at its clock port (20.8 ps at FF in run 038), which bounds the slew
 the top's tree at the slice pins. The derate is added in a session of its
 own, because ``write_timing_model`` times the block without derates and the
 top's cell derate does not reach a check arc. For ``phy_rd_data[211]`` at
-FF the arc is 94.0 ps underated and at a sharp edge, 104.6 ps derated and
-108.4 ps at the port's slew; run 031's top, built on the first figure,
-missed flat hold there by 2.5 ps.
+FF the arc is 94.0 ps without derate at a sharp edge, 104.6 ps derated and
+108.4 ps at the port's slew. A top repaired to the first figure misses
+flat hold there by 2.5 ps (run 031).
 
 A setup arc is timed with an input edge of 80 ps, and each data input of
 the views has a ``max_transition`` of 80 ps, which the top's repair keeps
 with its 20% slew margin. A slice's first cells slow with a slower edge,
-and in run 036 a 449.6 ps edge at slice 3's ``scan_in[5]``, which the
-setup arc of a sharp edge did not see, cost flat setup 33.5 ps there.
+which the setup arc of a sharp edge does not see (a 449.6 ps edge at
+slice 3's ``scan_in[5]`` cost 33.5 ps of flat setup in run 036).
 
 Aiming the slices' registers at the top's mean instead would move the
 launch of every slice output as much earlier, and flat hold at the slice
@@ -1139,9 +1134,9 @@ the whole tree, so its hold check sees neither skew nor derate on the
 tree. Each chain keeps its flops, its first flop and its last, and visits
 the rest leaf by leaf: leaves in the order in which the placed chain first
 reached them, and the flops of a leaf nearest first from the flop before.
-Along the slice's placed chains the leaf changed 3,168 times, along the
-ordered ones 567 times, for 2% more placed wire (run 020); along the top's,
-3,437 and 723 times (run 023). The order is written to
+The ordering cuts the leaf changes along the slice's chains from 3,168 to
+567, for 2% more placed wire (run 020), and along the top's from 3,437 to
+723 (run 023). The order is written to
 ``reports/5_cts_chains.tsv``, which then replaces the scan stage's table.
 
 Until the chains are stitched, every ``SI`` and the constant ``scan_out``
@@ -1198,11 +1193,11 @@ the clock pins of the registers in groups of at most 12 within 35 um and
 drives them with ``BUFx4``, ``BUFx8`` and ``BUFx12`` of the LVT flavour,
 with a ``BUFx12`` at the root. The register tree then has four levels
 above its leaves, and each net of the last level drives 5 to 15 leaf
-buffers over half the area that three levels gave, which keeps the slew at
-its far loads within the 60 ps at TT of ``clock_net_slew`` (41.1 ps in
-run 036). The tree's wires are estimated with the resistance
-and capacitance of M5, and the tree is routed on the clock layers of
-section 13.1.
+buffers over half the area that it would cover in a tree of three levels.
+This keeps the slew at its far loads within the 60 ps at TT of
+``clock_net_slew`` (41.1 ps in run 036). The tree's wires are estimated
+with the resistance and capacitance of M5, and the tree is routed on the
+clock layers of section 13.1.
 
 The SRAM clock pins are taken off the clock net before the tree is built,
 because the builder would otherwise give the SRAMs a tree of their own that
@@ -1218,12 +1213,12 @@ Top tree
 
 The top's ``clk`` tree reaches the top's own registers, the two log SRAMs
 (taken off the net and given their own buffers as in the slice) and the
-clock pins of the four slices. The builder takes each slice clock pin as a
-sink with the insertion delay that the clock arcs of the slice's timing view
-give, so the tree reaches each slice pin earlier by that delay and the
-slice's registers are balanced with the top's. The ``pclk`` tree of the APB domain is
-built in the same step from the ``pclk`` pin, with the same cells and
-settings.
+clock pins of the four slices. The slice clock pins are taken off the net
+while the builder runs and then get the branches of section 10.1, which
+reach each slice pin earlier by the insertion delay that the clock arcs of
+the slice's timing view give, so that the slice's registers are balanced
+with the top's. The ``pclk`` tree of the APB domain is built in the same
+step from the ``pclk`` pin, with the same cells and settings.
 
 Slice timing views
 ------------------
@@ -1297,12 +1292,12 @@ Timing ECO on the routed database
 ---------------------------------
 
 The global-route estimate and the extracted wires differ by a few
-picoseconds at some endpoints; in the first whole slice run this left hold
-at FF 5.8 ps short at one SRAM data input. The stage ``6_hold`` therefore
-extracts the routed wires, reads their parasitics at SS and FF, and mends
-every endpoint whose setup slack is under 0 ps or whose hold slack is under
-the stage's margin (8 ps at the top; 1 ps inside the slice and 7 ps on its
-port paths), with ``scan_en`` free so that shift paths are mended too.
+picoseconds at some endpoints (hold at FF 5.8 ps short at one SRAM data
+input in run 008). The stage ``6_hold`` therefore extracts the routed
+wires, reads their parasitics at SS and FF, and mends every endpoint whose
+setup slack is under 0 ps or whose hold slack is under the stage's margin
+(8 ps at the top; 1 ps inside the slice and 7 ps on its port paths), with
+``scan_en`` free so that shift paths are mended too.
 
 It does so only by swapping cells on the endpoint's worst path to another
 threshold-voltage flavour: slower flavours (SLVT, then LVT, then RVT) for
@@ -1321,19 +1316,18 @@ Cell ECO stage
 A change that adds cells runs in the stage ``6_eco`` on the hold stage's
 database (``make slice-eco``, ``make top-eco``). The top's chain runs it
 after the hold stage and finishes from its database, so that slew and hold
-are repaired once more on the extracted wires of the routed top: run 014
-left one pin 3.2 ps over the slew limit after the route stage's repair on
-global-route estimates, whose M6 capacitance lies about a third under the
-extracted one on that net. Revision B's functional ECO runs it on the
-slice, and the slice's revision A chain goes from ``6_hold`` to finish
-without it. Each level's setup names the database that finish reads
-(``finish_source``). The stage reads the hold stage's parasitics, removes the fillers,
-starts incremental global routing, and then applies in turn an edit script
-of the level (a netlist change), slew and capacitance repair, and hold
-cells at each endpoint whose hold slack is under the stage's margin, one
-BUFx2 at a time while setup keeps its margin. Every cell that was there
-and kept its master is locked while the new ones are legalized, so no old
-cell moves.
+are repaired once more on the extracted wires of the routed top. The route
+stage repairs slew on global-route estimates, whose M6 capacitance can lie
+about a third under the extracted one (one pin 3.2 ps over the slew limit
+in run 014). Revision B's functional ECO runs it on the slice, and the
+slice's revision A chain goes from ``6_hold`` to finish without it. Each
+level's setup names the database that finish reads (``finish_source``). The
+stage reads the hold stage's parasitics, removes the fillers, starts
+incremental global routing, and then applies in turn an edit script of the
+level (a netlist change), slew and capacitance repair, and hold cells at
+each endpoint whose hold slack is under the stage's margin, one BUFx2 at a
+time while setup keeps its margin. Every cell that was there and kept its
+master is locked while the new ones are legalized, so no old cell moves.
 
 Revision B runs the stage as a metal-only change (section on the
 metal-only revision B): the edit takes spare cells in place of new ones,
@@ -1342,22 +1336,22 @@ no slew repair runs before routing, and hold cells are spare delay cells.
 A net loses its wires when its pins changed or a cell on it moved or took
 another master. Every other net keeps its wires and, while the detailed
 router runs, gives up its routing guides, so that the router takes its
-wires as they are instead of routing it again; a first version that kept
-the guides had the router route every net again (773,117 violations in its
-first iteration on the slice). Kept clock nets route without their
-non-default rule and get it back afterwards, since the router, reading their
-wires back, measured the double spacing from the cells' own pins to the
-rails and marked about a hundred faults on an unchanged database. Routing
-goes in rounds: a marker on a rerouted net or on a new cell sends each
-signal net in it, a kept one too, back to the router, and a pin without
-access point (DRT-1231) sends its net back the same way, up to three
-rounds. The stage then checks antennas (the kit's LEF has no antenna rules,
-so there is nothing to repair), compares the wires of the nets that were
-not rerouted with their state before, and writes the cells added, moved
-and removed, the nets rerouted with their reasons, the route time and the
-slack before and after to ``reports/6_eco_figures.txt``. It fails on any
-routing violation of its own, any rerouted net left open, any old cell that
-moved without a new master, and any antenna violation.
+wires as they are instead of routing it again. With its guides kept, the
+router would route every net again.
+Kept clock nets route without their non-default rule and get it back
+afterwards, because the router, reading their wires back, measures the
+double spacing from the cells' own pins to the rails and marks about a
+hundred faults on an unchanged database. Routing goes in rounds: a marker
+on a rerouted net or on a new cell sends each signal net in it, a kept one
+too, back to the router, and a pin without access point (DRT-1231) sends
+its net back the same way, up to three rounds. The stage then checks
+antennas (the kit's LEF has no antenna rules, so there is nothing to
+repair), compares the wires of the nets that were not rerouted with their
+state before, and writes the cells added, moved and removed, the nets
+rerouted with their reasons, the route time and the slack before and after
+to ``reports/6_eco_figures.txt``. It fails on any routing violation of its
+own, any rerouted net left open, any old cell that moved without a new
+master, and any antenna violation.
 
 Finish
 ------
@@ -1412,8 +1406,9 @@ listed below in the order in which they run.
    * - block sign-off
      - ``signoff run signoff/rpb_top.toml``, then
        ``signoff/rpb_top_eco.toml``, once both slice runs are over, since
-       each block's levels check reads its slice's run; the two block runs
-       side by side with the own checks overran the machine's memory
+       each block's levels check reads its slice's run. The two block runs
+       go one after the other, because side by side with the own checks
+       they exceed the machine's memory.
    * - targets
      - ``make check-targets`` and ``make rev-b-targets``, which read the
        four sign-off reports
@@ -1448,7 +1443,7 @@ below.
      - ``func`` and ``shift``, each with its own SDC file
      - the same
    * - Port budgets
-     - those of the slice (section 10.2), in the configuration itself
+     - those of the slice (section 10.3), in the configuration itself
      - the limits file's, and the scan ports in ``func``
    * - Macros
      - the three SRAM types with their simulation models from
@@ -1508,11 +1503,10 @@ report. They are listed below with their make targets.
        It fails on negative setup or hold slack, and reports hold inside
        the slices and the paths across the slice boundary. The top's port
        budgets count from the register that the top's own sign-off takes,
-       the nearest to the mean arrival of the top's registers. Among all
-       sinks, the slices' registers, 24 to 36 ps after the top's at SS in
-       run 028, moved that register 25.2 ps later, and every top port path
-       lost that much in flat timing alone (1.8 ps against 27.0 ps on
-       ``ctl_wlast[1]``); a path inside a slice read 41.8 ps in both.
+       the nearest to the mean arrival of the top's registers alone. Taken
+       over all sinks, the slices' registers (24 to 36 ps after the top's
+       at SS) would move that register 25.2 ps later and cost every top
+       port path as much in flat timing (run 028).
    * - clock slew
      - ``clock-slew``
      - The worst clock pins of each level at TT, SS and FF, of every kind
@@ -1565,7 +1559,7 @@ estimates that the design started from are kept beside them. A synthesis
 count leaves out buffers, ties and macros, as the sign-off's size check
 does, and a placed count leaves out taps and fillers. A level's planned size
 is its synthesis count, rounded. ``ENTRIES`` is 128, the largest accepted
-value. The sizes of the levels are listed below.
+value. The sizes of the levels in run 040 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1581,38 +1575,38 @@ value. The sizes of the levels are listed below.
    * - ``rpb_slice``
      - 25,000
      - 20,500
-     - 20,542 (22,364 with buffers and ties), run 012
-     - 31,246, run 016
+     - 20,743 (22,452 with buffers and ties)
+     - 27,061
      - 6
      - 4
    * - ``rpb_top``
      - 14,000
      - 17,000
-     - 17,007 (17,855 with buffers and ties), run 013
-     - 26,676, run 016
+     - 17,088 (17,861 with buffers and ties)
+     - 27,973
      - 2
      - 1
    * - block
      - 114,000
      - 99,000
-     - 99,175
-     - 151,660
+     - 100,060
+     - 136,217
      - 26
      -
 
-The slice is 18% under its estimate at 128 entries, so 128 is the accepted
-value nearest to it. The top is 21% over its estimate. Neither level is
+The slice is 17% under its estimate at 128 entries, so 128 is the accepted
+value nearest to it. The top is 22% over its estimate. Neither level is
 padded or cut to meet its estimate.
 
 Top logic
 ---------
 
 The flat netlist of the top keeps a unit's name only on its registers, so
-the top's cells were counted by unit in a second synthesis of the same RTL
-with the flow's script and the hierarchy kept. It gives 18,204 cells, 7%
-more than the flat 17,007, because no logic is shared across the units'
-boundaries. The counts of each unit, over all of its instances, are listed
-below.
+the top's cells are counted by unit in a second synthesis of the same RTL
+with the flow's script and the hierarchy kept. On the RTL of run 013 it
+gave 18,204 cells, 7% more than that run's flat 17,007, because no logic
+is shared across the units' boundaries. The counts of each unit, over all
+of its instances, are listed below.
 
 ========================  =========  =======  ===========  ======
 Unit                      Instances  Flops    Other cells  Cells
@@ -1638,14 +1632,13 @@ top would count 12,213 cells.
 Placed cells
 ------------
 
-The placed cells of the block are 33% over the estimate of 114,000, while
-its synthesized logic is 13% under it. Repair, the clock trees and the
-port buffers add cells that the estimate did not count, and hold repair
-adds the most: without the hold and repair buffers the block holds 112,103
-cells. The final databases of the release run (run 016, the layouts of
-runs 014 and 015) hold the cells below, counted by ``make cell-count``,
-which sorts each cell by its master and by the name that its stage gave
-it.
+The placed cells of the block are 19% over the estimate of 114,000, while
+its synthesized logic is 12% under it. Repair, the clock trees, the port
+buffers and the spares add cells that the estimate did not count, and hold
+repair adds the most: without the hold and repair cells the block holds
+116,497 cells. The final databases of run 040 hold the cells below,
+counted by ``make cell-count``, which sorts each cell by its master and by
+the name that its stage gave it.
 
 .. list-table::
    :header-rows: 1
@@ -1655,46 +1648,47 @@ it.
      - Each slice
      - Top
      - Block
-   * - synthesized logic, with scan flops in place of flops, clock gates,
-       synthesis buffers and tie cells
-     - 20,560
-     - 17,032
-     - 99,272
-   * - hold cells (buffers in the slice, ``HB4`` cells and one ECO buffer
-       in the top)
-     - 7,231
-     - 3,048
-     - 31,972
+   * - logic, scan flops and clock gates
+     - 20,962
+     - 17,114
+     - 100,962
+   * - hold cells (``HB1`` to ``HB4``, and the top's ECO stage's)
+     - 1,842
+     - 2,828
+     - 10,196
    * - port buffers
      - 1,196
-     - 4,353
-     - 9,137
-   * - repair buffers for slew, capacitance, fanout and setup, the ECO
-       stage's slew buffers among them
-     - 1,566
-     - 1,321
-     - 7,585
+     - 4,355
+     - 9,139
+   * - repair buffers for slew, capacitance, fanout and setup
+     - 1,814
+     - 2,268
+     - 9,524
    * - clock tree buffers and inverters, slice branches, root and macro
        clock buffers
-     - 693
-     - 922
-     - 3,694
+     - 680
+     - 953
+     - 3,673
+   * - spare cells
+     - 567
+     - 455
+     - 2,723
    * - placed standard cells
-     - 31,246
-     - 26,676
-     - 151,660
+     - 27,061
+     - 27,973
+     - 136,217
    * - taps and row end caps
      - 1,879
-     - 6,940
-     - 14,456
+     - 3,418
+     - 10,934
    * - fillers and decaps
-     - 264,761
-     - 1,059,802
-     - 2,118,846
+     - 272,751
+     - 908,530
+     - 1,999,534
 
 The SRAMs (six in each slice, two in the top) are counted apart. Revision
-B's slice holds five more logic cells (31,251), and its block 151,680. The
-top's hold cells stay an open item (pending ``clock_tree``): the
+B's slice holds the same cells, five of its spares taken into the logic.
+The top's hold cells stay an open item (pending ``clock_tree``): the
 specification expects a few hundred.
 
 ECO provisions
@@ -1719,8 +1713,8 @@ goes to ``QUEUED``, as if they were uncorrectable. The count is the
 decoder's corrected count of 0 to 8, not the burst class. A first
 transmission is a message for an entry in ``SENT``, whatever try the
 scheduler holds for the burst under replay. Such a burst gives
-``evt_decoded`` at N+4 as before but no done report on the syndrome lane,
-and it ends on the verify lane like any replay.
+``evt_decoded`` at N+4 as in revision A but no done report on the
+syndrome lane, and it ends on the verify lane like any replay.
 
 The verify-read compares the raw read-back data, so mismatches and
 time-outs still use up tries, and a burst that revision A retires can fail

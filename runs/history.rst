@@ -747,7 +747,44 @@ signing off its block, it lost revision B's ECO stage to the kernel's
 out-of-memory killer; its top's layout was done (setup +59.7 ps, hold +8.0
 ps and clock slew 54.7 ps at TT on its extracted wires) and the session
 ended during the top's sign-off.
-Release 1.3 is not made, and release 1.2 stays the signed-off release.
+
+Release run 040
+---------------
+
+Run 040, ``make signoff`` at b383775 from an empty build folder and HOME,
+run alone on the machine, passed all 30 steps in 2 h 27 min, with SIGNOFF
+PASS on ``rpb_slice``, ``rpb_slice_eco``, ``rpb_top`` and ``rpb_top_eco``,
+flat timing of both revisions (setup at SS +36.9 and +32.2 ps, hold at FF
++3.2 and +3.3 ps, boundary hold 14.8 ps), the 11 targets of each revision
+and ``make handoff``. Release 1.3 is tagged on b383775. The 48 stage
+results that it shares with run 039 have the same MD5. The top's register
+skew at SS fell to 50.1 ps, under the target of about 60 ps, and its
+pending row was removed. The figures are in the README's targets table
+and in record 040.
+
+Open items and weaknesses of 1.3
+--------------------------------
+
+Three open items stand in the pending list with their figures and causes:
+``clock_tree`` (2,828 top hold cells, 1,802 of them on input port paths),
+``view_output_arcs`` and ``eco_stage``.
+
+The weaknesses below miss no sign-off check and have no pending row.
+
+- The spare plan keeps the limits given for release 1.2: a patch cell
+  takes only a spare of its own function, the spare hold loop's setup
+  guard does not time the wire to the spare, and no spare flop exists.
+  Revision B's patch of 5 cells fits the stock only because the encoder
+  and the retry scheduler are mapped apart from the rest of the slice.
+- The top logic is 22% over its estimate of 14,000 cells. It is neither
+  padded nor cut.
+- The top's hold cells at slice inputs are left to the ECO stage (169 in
+  run 040, 135 of them at ``phy_rd_data`` pins of slices 0 and 3), and
+  the stage's routing near those pins kept 72 violations in one trial
+  (run 037).
+- The top's worst clock-net slew at TT was 59.8 ps in run 038 and 54.7 ps
+  in run 040, against 60. Each layout of the top can move it by a few
+  picoseconds.
 
 CI time
 =======
@@ -773,3 +810,5 @@ about 20 minutes.
    * - c29e4e2
      - 16 of 16 steps in 527 s on a clean clone with an empty HOME, every
        tool step under ``scripts/tool_env.sh``
+   * - b383775
+     - 537 s, the CI of the landing of release 1.3's commit

@@ -86,3 +86,7 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 038,rpb_top,a8fc64b,signoff FAIL on levels alone (flat setup at SS +36.7 ps),55.7,0.0,8.0,0,0,4390,,038_core_reset_second_candidate.rst
 039,rpb_slice,2ae9ac6,signoff PASS (clock leaves on M4 to M6; clock slew 55.5 ps at TT; revision B ECO killed for want of memory),19.0,0.0,3.2,0,0,4182,,039_core_reset_third_candidate.rst
 039,rpb_top,2ae9ac6,layout only (ECO stage 169 cells in one round; clock slew 54.7 ps at TT; sign-off not reached),59.7,0.0,8.0,0,0,,,039_core_reset_third_candidate.rst
+040,rpb_slice,b383775,signoff PASS (release 1.3; clock slew 55.5 ps at TT),19.0,0.0,3.2,0,0,4182,,040_release_1_3_run.rst
+040,rpb_slice_eco,b383775,signoff PASS (5 spares taken; 0 cells added or moved; equiv and frozen passed),19.0,0.0,3.3,0,0,4182,,040_release_1_3_run.rst
+040,rpb_top,b383775,signoff PASS (flat setup at SS +36.9 ps; flat hold at FF +3.2 ps; 169 ECO hold cells),59.7,0.0,8.0,0,0,4407,,040_release_1_3_run.rst
+040,rpb_top_eco,b383775,signoff PASS (flat setup at SS +32.2 ps; flat hold at FF +3.3 ps),59.7,0.0,8.0,0,0,4407,,040_release_1_3_run.rst

@@ -12,7 +12,7 @@ log and the APB4 registers. The block is built in ASAP7 for 1.0625 GHz at SS,
 two or more corrected codewords, and it is made as a metal-only change of the
 slice on spare cells placed in the base.
 
-<img src="doc/images/rpb_top_route.png" width="480" alt="rpb_top routed (run 038, revision A of the core reset mend): four slices on the south edge, top logic and log SRAMs in the band above, the channels between slices empty">
+<img src="doc/images/rpb_top_route.png" width="480" alt="rpb_top routed (run 040, release 1.3): four slices on the south edge, top logic and log SRAMs in the band above, the channels between slices empty">
 
 The [specification](doc/spec.rst) gives the function, floorplan, clocking and
 budgets, and the [interface and register map](doc/interface.rst) gives the
@@ -23,109 +23,73 @@ and the Murphi models.
 
 ## Targets and results
 
-Release 1.2 (run 033, commit 5a474a5, tag `release-1.2`) is the last
-signed-off release. Its release run gave SIGNOFF PASS on the slice, the
-block and revision B of both, and every own check passed.
+Release 1.3 (commit b383775, tag `release-1.3`) is the current release.
+Its release run, run 040, is one `make signoff` from an empty build folder
+and an empty HOME. It gave SIGNOFF PASS on the slice, the block and
+revision B of both, and every own check passed, flat timing of both
+revisions and `make handoff` among them. The RTL holds the core reset
+mend: the top's core logic enters and leaves reset with the slices, so no
+report, count or record of an ended entry reaches the pins, a burst on
+`dfi_` leaves whole through a core reset, and a status answer stays until
+the APB side has taken it. The specification, the interface, the review
+table and the two Murphi models are closed, and the self-checking
+testbench passes its twelve runs on both levels of both revisions.
 
-Main carries the core reset mend for release 1.3. The top's core logic
-enters and leaves reset at the slices' edges, so no report, count or
-record of an ended entry reaches the pins, a burst on `dfi_` leaves whole
-through a core reset, and a status answer stays until the APB side has
-taken it. Its second candidate run 038 (a8fc64b) made revision B as a
-metal-only ECO of 5 spare cells on the mended slice, proved equivalent,
-and passed flat timing of the slices' scan inputs, but both revisions of
-the slice failed sign-off on the clock slew at the registers of four
-clock leaves (67.4 ps at TT against 60). Main routes those leaves on the
-clock layers (2ae9ac6). Run 039, `make signoff` at that commit, signed off
-the slice (SIGNOFF PASS, clock slew 55.5 ps at TT), but the kernel stopped
-its revision B ECO stage for want of memory while run 038 and CI ran
-beside it, and the session ended during its top's sign-off, so it is no
-release run. Release 1.3 is not made: it needs one `make signoff` of main
-run alone.
+The table gives each target of the specification with its figure for
+each revision in run 040. SRAM timing rests on typical-only Liberty, so
+timing figures are estimates.
 
-The table gives each target of the specification against the newest figure
-measured for it, with the run in `runs/` and the commit that made it. Run
-033 is release 1.2's release run and run 038 the second candidate of 1.3.
-SRAM timing rests on typical-only Liberty, so timing figures are estimates.
+| Target | Limit | Revision A | Revision B |
+|---|---|---|---|
+| Throughput, window 96, syndromes at 180 cycles | 136 GB/s | 136.00 GB/s | 136.00 GB/s |
+| Throughput, 0.54% of bursts corrected twice or more | reported | - | 134.61 GB/s |
+| Replay latency, syndrome pins to first beat | at most 7 cycles | 6 to 7 cycles | 6 to 7 cycles |
+| Slice setup at SS, routed | WNS >= 0 | +19.0 ps | +19.0 ps |
+| Slice hold, routed | WNS >= 0 at every corner | +3.2 ps at FF | +3.3 ps at FF |
+| Top setup at SS, routed | WNS >= 0 | +59.7 ps | +59.7 ps |
+| Top hold, routed | WNS >= 0 at every corner | +8.0 ps at FF | +8.0 ps at FF |
+| Flat setup at SS, both netlists | WNS >= 0 | +36.9 ps; +115.3 ps through the slice boundary | +32.2 ps; +115.3 ps through the boundary |
+| Flat hold at FF, both netlists | WNS >= 0 | +3.2 ps | +3.3 ps |
+| Flat hold at the slice boundary registers | at least 6 ps | 14.8 ps at FF | 14.8 ps at FF |
+| Slice clock pins apart on the routed wires (`slice_clock_pins`) | 11 ps at SS and FF | 8.2 ps at SS, 8.8 ps at FF | the same |
+| Slew at the slice clock pins (`slice_pin_slew`) | the slice clock port's, 20.8 ps at FF | 10.8 to 11.4 ps at FF | the same |
+| Clock slew at TT, every clock-net pin (`clock_net_slew`) | at most 60 ps | 55.5 ps (slice), 54.7 ps (top) | the same |
+| Top register skew at SS, routed | about 60 ps | 50.1 ps | the same |
+| Slice hold cells | at most 2,000 | 1,842 | 1,842 |
+| Top hold cells | a few hundred | 2,828 | the same |
+| Slice size at synthesis | 25,000 cells | 20,743 logic cells (22,452 with buffers and ties) | 20,822 (22,567) |
+| Top size at synthesis | 14,000 cells | 17,088 logic cells (17,861 with buffers and ties) | the same |
+| Block placed cells | about 114,000 | 136,217 standard cells (133,494 without spares) | 136,217 |
+| SLVT share | at most 32% | 15.3% (slice), 3.7% (top) | the same |
+| Partition utilization | 48 +- 1.5% | 47.6% | 47.6% |
+| Slice outline | about 1:1.5, at most 16,900 um2 | 16,877 um2 (106.488 x 158.490 um) | the same |
+| Block outline | about 2:1, at most 109,500 um2 | 107,507 um2 (464.616 x 231.390 um) | the same |
+| Channels between slices | at most 12 um | 11.448 um | the same |
+| Spare cells | about 2% of each level's standard cells | 2.1% (slice, 567), 1.7% (top, 455) | 562 left in the slice |
+| ECO cells added and moved | at most 150 | - | 0 (5 spares taken, 16 nets routed again) |
+| Revision B as a metal-only change | no base layer changed | - | 9 layers differ (M1 to M5, V1 to V4), none a base layer |
+| Top ECO stage | no pin over the slew limit | 0 pins over (0.8 ps of slew slack), 169 hold cells, 0 routing violations | the same |
+| Static IR drop, VDD and VSS | 1% slice, 2% top, 3% together | slice 0.742% and 0.754%, top 0.400% and 0.400%, together 1.142% and 1.154% | slice 0.743% and 0.754%, top 0.400% and 0.396%, together 1.143% and 1.150% |
+| Power at TT, workload | reported | 215.11 mW (block), 47.02 mW (slice) | 215.31 mW (block), 47.12 mW (slice) |
+| Coverage, lines and branches | at least 90% | lines 100% on both levels, branches 98.3% (slice) and 97.9% (top) | the same |
+| Mutants caught, all and control | 85% and 70% | slice 30 of 30 and 19 of 20, top 28 of 30 and 20 of 20 | slice 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 |
+| Slice, whole sign-off | every check | SIGNOFF PASS (29 checks) | SIGNOFF PASS (29 checks, equiv and frozen among them) |
+| Block, whole sign-off | every check | SIGNOFF PASS (29 checks) | SIGNOFF PASS (29 checks) |
+| `make signoff` from an empty build folder | every step passes | 30 of 30 steps passed in 2 h 27 min | both revisions in the same run |
 
-| Target | Limit | Measured | Run | Commit |
-|---|---|---|---|---|
-| Throughput, window 96, syndromes at 180 cycles | 136 GB/s | 136 GB/s | 022 | 321ba30 |
-| Throughput, revision B, 0.54% of bursts corrected twice or more | reported | 134.61 GB/s | 022 | 321ba30 |
-| Replay latency, syndrome pins to first beat | at most 7 cycles | 7 cycles | 012 | ffb70ef |
-| Slice setup at SS, routed | WNS >= 0 | +19.0 ps | 039 | 2ae9ac6 |
-| Slice hold, routed | WNS >= 0 at every corner | +3.2 ps | 039 | 2ae9ac6 |
-| Top setup at SS, routed | WNS >= 0 | +55.7 ps (on run 038's slice) | 038 | a8fc64b |
-| Top hold, routed | WNS >= 0 at every corner | +8.0 ps (on run 038's slice) | 038 | a8fc64b |
-| Flat setup at SS, both netlists | WNS >= 0 | +36.7 ps (revision A), +26.7 ps (revision B); through the slice boundary +100.7 ps | 038 | a8fc64b |
-| Flat hold at FF, both netlists | WNS >= 0 | +2.3 ps (revision A), +2.4 ps (revision B) | 038 | a8fc64b |
-| Flat hold at the slice boundary registers | at least 6 ps | 11.2 ps at FF | 038 | a8fc64b |
-| Slice clock pins apart on the routed wires (`slice_clock_pins`) | 11 ps at SS and FF | 9.5 ps at FF | 038 | a8fc64b |
-| Slew at the slice clock pins (`slice_pin_slew`) | the slice clock port's, 20.8 ps at FF | 12.0 ps at FF | 038 | a8fc64b |
-| Clock slew at TT, every clock-net pin (`clock_net_slew`) | at most 60 ps | 55.5 ps (slice, run 039); 59.8 ps (top, run 038) | 039 | 2ae9ac6 |
-| Top register skew at SS, routed | about 60 ps | 68.2 ps | 033 | 5a474a5 |
-| Slice hold cells | at most 2,000 | 1,663 | 033 | 5a474a5 |
-| Top hold cells | a few hundred | 3,628 | 033 | 5a474a5 |
-| Slice size at synthesis | 25,000 cells | 20,542 logic cells | 012 | ffb70ef |
-| Top size at synthesis | 14,000 cells | 17,007 logic cells | 013 | 984cbdc |
-| Block placed cells | about 114,000 | 131,822 standard cells (129,299 without spares) | 033 | 5a474a5 |
-| SLVT share | at most 32% | 15.3% (slice), 3.7% (top) | 038 | a8fc64b |
-| Partition utilization | 48 +- 1.5% | 47.6% | 038 | a8fc64b |
-| Slice outline | about 1:1.5, at most 16,900 um2 | 16,877 um2 (106.488 x 158.490 um) | 012 | ffb70ef |
-| Block outline | about 2:1, at most 109,500 um2 | 107,507 um2 (464.616 x 231.390 um) | 013 | 984cbdc |
-| Channels between slices | at most 12 um | 11.448 um | 038 | a8fc64b |
-| Spare cells | about 2% of each level's standard cells | 1.93% (top) | 026 | dfea328 |
-| ECO cells added and moved | at most 150 | 0 (revision B: 5 spares taken, 16 nets routed again) | 038 | a8fc64b |
-| Revision B as a metal-only change | no base layer changed | none of the 9 changed layers (M1 to M5, V1 to V4) | 038 | a8fc64b |
-| Top ECO stage | no pin over the slew limit | 18.5 ps of slew slack | 022 | 321ba30 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | VDD and VSS: slice 0.741% and 0.754% (revision B 0.743% and 0.754%), top 0.400% and 0.411% (revision B 0.400% and 0.407%); run 039's slice the same as run 038's | 038 | a8fc64b |
-| Power at TT, workload | reported | 215.19 mW (block, run 038); 47.02 mW (slice, run 039) | 039 | 2ae9ac6 |
-| Coverage, lines and branches | at least 90% | 98.2% (top branches) | 013 | 984cbdc |
-| Mutants caught, all and control | 85% and 70% | 28 of 30 (top, all) | 013 | 984cbdc |
-| Slice, whole sign-off | every check | SIGNOFF PASS (29 checks) | 039 | 2ae9ac6 |
-| Top, whole sign-off | every check | 28 checks passed; levels failed on run 038's slice | 038 | a8fc64b |
-| Revision B slice, whole sign-off | every check | 28 checks passed (equiv, frozen); clocks failed, 66.1 ps of slew at TT | 038 | a8fc64b |
-| Revision B block, whole sign-off | every check | 28 checks passed; levels failed on run 038's revision B slice | 038 | a8fc64b |
-| `make signoff` from an empty build folder | every step passes | both slices failed sign-off and `clock-slew` on the clock slew of four leaves; every other step passed, flat timing, revision B's ECO and `make handoff` among them | 038 | a8fc64b |
-| CI time | about 20 minutes | 527 s | CI | c29e4e2 |
-
-## Closed and open items
-
-The specification, the interface, the review table and the two Murphi models
-are closed. The full RTL was frozen at c09a13f and has changed since only
-for the core reset mend (ae77513, with an assertion in 9b687ff), and the self-checking
-testbench passes its twelve runs on both levels. Both levels are built from
-synthesis to GDS through scan stitching, clock trees, routing, the ECO
-stages and finish. `make signoff` has run on both levels from a clean
-checkout in runs 010, 016, 019, 022, 026, 028, 031, 033, 036 and 038, the
-last eight from an empty build folder. Release 1.1 signed off both revisions at both
-levels. For release 1.2, revision B became a metal-only change on spare
-cells, the top's clock misses of runs 026 and 028 were fixed, and the hold
-miss of run 031 at the slices' `phy_` pins in flat timing was fixed in the
-slice views, so run 033 passed every level's sign-off, flat timing of both
-revisions and the 11 targets that `make check-targets` measures on each
-revision.
-
-Since release 1.2, every tool step runs in the fixed environment of
-`scripts/tool_env.sh`, and a trial from a developer's shell gave the release
-run's databases at every stage (runs 032 and 033). The slice and block
-views derate their setup and hold arcs as the levels' own sign-off does, and
-the slice views' setup arcs hold for an input edge of up to 80 ps, the
-inputs' `max_transition`, so the top's timing of the slice pins agrees
-with flat timing within the margins given in the integration notes.
+## Open items
 
 Each open item stands as a row of the pending list `signoff/pending`, with
 its figure and cause. The rows are listed below.
 
 | Row | Figure | Cause |
 |---|---|---|
-| `top_register_skew` | 68.2 ps at SS against about 60 ps (run 033) | the split leaves' feed buffers clock some copies 12 to 22 ps early and load one clock gate's output |
-| `view_output_arcs` | hold at a slice output read 12.9 to 14.5 ps more hopefully by the top than flat timing (run 031) | the views' clock-to-output arcs hold each output's latest path |
-| `clock_tree` | 3,628 top hold cells against a few hundred (run 033) | each input port path keeps the 5% derate on about 400 ps of clock latency |
-| `eco_stage` | 81 kept clock nets counted as disturbed on the top (run 022); 72 routing violations left by the top's stage in a trial (run 037) | the ECO stage's own count compares wire encodings, not shapes; the trial's cause was not found |
+| `clock_tree` | 2,828 top hold cells against a few hundred, 1,802 of them between a top input port and its register | each input port path keeps the 5% derate on about 450 ps of clock latency |
+| `view_output_arcs` | hold at a slice output read 12.9 to 14.5 ps more hopefully by the top than by flat timing (run 031) | the views' clock-to-output arcs hold each output's latest path |
+| `eco_stage` | the ECO stage's own count of disturbed nets gives 80 on the top and 54 on revision B's slice, the kept clock nets among them | the count compares wire encodings, not shapes; one trial top (run 037) kept 72 routing violations beside the `phy_rd_data` pins, for a cause not found |
 
-The releases, their runs and the weaknesses that no pending row covers,
-such as the limits of the spare plan, are described in the
+The weaknesses that no pending row covers, such as the limits of the spare
+plan, and the releases with their runs are described in the
 [release and run history](runs/history.rst).
 
 ## Build and sign-off
@@ -135,7 +99,9 @@ ECO on the routed slice, and runs the `signoff` command on both levels of
 both revisions with the project's own checks and `make handoff`. Its last
 line counts the steps that passed, stayed open and failed. It runs outside
 CI. The design is signed off when every level gives SIGNOFF PASS and every
-own check passes.
+own check passes. Every ECO script and patch in the tree runs in it:
+revision B's patches and metal-only ECO in `eco/`, and the top's cell ECO
+stage. None is kept for an older layout.
 
 The test command is `make ci`, which runs on every landing.
 
@@ -163,8 +129,8 @@ The main commands are listed below.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, run on every landing (about 9 minutes, CI at c29e4e2) |
-| `make signoff` | every level and revision to GDS, with sign-off and own checks (2 h 35 min from an empty build folder, run 033) |
+| `make ci` | the test command, run on every landing (537 s in the CI of b383775) |
+| `make signoff` | every level and revision to GDS, with sign-off and own checks (2 h 27 min from an empty build folder, run 040) |
 | `make slice-place` | the slice through placement |
 | `make top-place`, `make top-check`, `make top-check-cases` | the top's placement and its floorplan checks |
 | `make slice-eco`, `make top-eco` | the cell ECO stage on a level's routed database |
