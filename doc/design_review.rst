@@ -454,8 +454,8 @@ Liberty with the kit's signal wire of 0.173 fF and 32.3 ohm per um.
    * - S4
      - One or two cells of a kind per cluster cannot serve a 7-bit select
        (14 AO22 over 14 clusters) or a term on each of eight syndromes (56
-       XOR gates, 48 in the slice). Revision B also empties its clusters
-       of AND3, OA21, AND2 and OR2.
+       XOR gates, 48 in the slice). Revision B also empties cluster 14
+       of its inverters, AOI21 and AND2, and cluster 11 of its OR3.
      - medium
      - None. The specification states that a fix of a few gates in one
        place is what the clusters cover and that a wider fix is a cell
@@ -480,7 +480,7 @@ Liberty with the kit's signal wire of 0.173 fF and 32.3 ohm per um.
      - none
    * - S7
      - The goal ``eco_cells_added_and_moved`` reads 0 for revision B,
-       which takes five spares and moves eleven pins.
+       which takes five spares and connects their pins.
      - low
      - None in the sign-off configuration, whose figures are the frozen
        check's. The spares taken are reported by the ECO stage and in the

@@ -1057,8 +1057,8 @@ Hold at the slice pins
 
 The slice closes hold at its inputs with a minimum external delay of 0,
 counted from its own mean clock arrival. In the block the slices' registers
-are clocked after the top's: on run 031's routed wires by 10.6 to 18.3 ps
-at FF and 15.6 to 21.3 ps at SS. A ``phy_`` input that changes at the top's
+are clocked after the top's: on run 040's routed wires by 3.6 to 12.5 ps
+at FF and 0.9 to 9.2 ps at SS. A ``phy_`` input that changes at the top's
 reference register, as the block's budget allows, reaches the slice pin
 through its port buffer alone, so the top must hold it back by the
 difference. The top learns how far from the hold arc of the slice's
@@ -1069,8 +1069,8 @@ That arc is the slice's latest clock latency to the capturing register,
 less the earliest data path to it, plus the register's hold time. It is
 derated as the slice's own sign-off derates the two paths (5% on cells and
 nets, 10% on the SRAMs), and the clock takes the slew that the slice's port
-driver gives at its clock port (20.8 ps at FF in run 038), which bounds the slew of
-the top's tree at the slice pins. The derate is added in a session of its
+driver gives at its clock port (20.8 ps at FF in run 040), which bounds
+the slew of the top's tree at the slice pins. The derate is added in a session of its
 own, because ``write_timing_model`` times the block without derates and the
 top's cell derate does not reach a check arc. For ``phy_rd_data[211]`` at
 FF the arc is 94.0 ps without derate at a sharp edge, 104.6 ps derated and
@@ -1085,7 +1085,7 @@ slice 3's ``scan_in[5]`` cost 33.5 ps of flat setup in run 036).
 
 Aiming the slices' registers at the top's mean instead would move the
 launch of every slice output as much earlier, and flat hold at the slice
-boundary (6.6 ps at FF in run 031, against a reserve of 6 ps) would not
+boundary (14.8 ps at FF in run 040, against a reserve of 6 ps) would not
 survive it.
 
 Test and clock gating
@@ -1738,23 +1738,23 @@ multiplexer (the kit's library has no multiplexer cell), and a buffer and a
 delay cell for slew and hold repair in metal. Every spare is LVT, the first
 flavour, so the SLVT share is unchanged. A cluster holds the cells below.
 
-===============  =================================  =======  ====  =============================
+===============  =================================  =======  ====  =================================================
 Kind             Cell                               Slice    Top   Use
-===============  =================================  =======  ====  =============================
-inverter         ``INVx2``                          2        1     inversion, multiplexer select
+===============  =================================  =======  ====  =================================================
+inverter         ``INVx2``                          2        1     inversion, multiplexer select, revision B's patch
 buffer           ``BUFx4``                          1        1     slew repair
 delay            ``HB2xp67``                        1        1     hold repair
 NAND2, NOR2      ``NAND2x1``, ``NOR2x1``            1, 1     1, 0  logic
-AND2, OR2        ``AND2x2``, ``OR2x2``              1, 1     1, 1  logic, revision B's patch
-AND3, OR3, AND4  ``AND3x1``, ``OR3x1``, ``AND4x1``  1, 1, 1  0     logic, revision B's patch
-AOI21, OAI21     ``AOI21x1``, ``OAI21x1``           1, 1     1, 1  logic
-OA21             ``OA21x2``                         1        0     logic, revision B's patch
+AND2, OR2        ``AND2x2``, ``OR2x2``              1, 1     1, 1  logic, revision B's patch (AND2)
+AND3, OR3, AND4  ``AND3x1``, ``OR3x1``, ``AND4x1``  1, 1, 1  0     logic, revision B's patch (OR3)
+AOI21, OAI21     ``AOI21x1``, ``OAI21x1``           1, 1     1, 1  logic, revision B's patch (AOI21)
+OA21             ``OA21x2``                         1        0     logic
 OA211, OA22      ``OA211x2``, ``OA22x2``            1, 1     1, 0  logic
 AO22             ``AO22x1``                         1        1     2:1 multiplexer
 XOR2, XNOR2      ``XOR2x1``, ``XNOR2x1``            1, 1     1, 0  parity and syndrome terms
 tie              ``TIELOx1``                        2        2     input ties
 cells                                               21       13
-===============  =================================  =======  ====  =============================
+===============  =================================  =======  ====  =================================================
 
 Every spare input is tied low by a tie cell of its own cluster, at most 24
 inputs to a tie, the flow's fanout bound, and every output is left open.
@@ -1771,13 +1771,13 @@ in the band and in the port buffer strip, squares of 43.2 um and a share of
 1%. The cluster sizes keep the spares at about 2% of each level's standard
 cells. The clusters of each level, their share of the other standard
 cells and the distance from every standard cell to its nearest cluster
-are listed below (run 026, ``scripts/spare_distance.tcl``).
+are listed below (run 040, ``scripts/spare_distance.tcl``).
 
 =======  ========  =====  ======  ==============  ==================
 Level    Clusters  Cells  Share   Distance, mean  Beyond 43 um (max)
 =======  ========  =====  ======  ==============  ==================
-slice    24        504    1.98%   11.3 um         0.1% (57.5 um)
-top      39        507    1.93%   13.0 um         0.4% (52.2 um)
+slice    27        567    2.14%   10.4 um         0.0% (48.0 um)
+top      35        455    1.65%   14.3 um         1.3% (62.3 um)
 =======  ========  =====  ======  ==============  ==================
 
 A spare keeps its flavour and drive, and its wires run longer than those of
