@@ -728,10 +728,11 @@ its figure and cause:
 * The views' clock-to-output arcs hold each output's latest path, so a
   hold check fed by a view's output reads more hopefully than flat timing
   (section 4, ``view_output_arcs``).
-* The ECO stage's own count of disturbed nets counts the kept clock nets
-  whose wires it takes back unchanged, and a trial top kept routing
-  violations beside the slices' ``phy_rd_data`` pins for a cause not
-  found (``eco_stage``).
+* Revision B's ECO also changes the wires of six tie nets of spare
+  clusters that its patch does not use, besides the 16 nets that it
+  reports as rerouted, and a trial top kept routing violations beside the
+  slices' ``phy_rd_data`` pins. The cause of neither was found
+  (``eco_stage``).
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10%
 derate and is an estimate. The hand-off does not include the block's DEF.

@@ -85,6 +85,22 @@ minutes with no violation. Sign-off proved 515 outputs and 5,573
 registers of revision B's slice equal to its synthesized netlist, and
 frozen found no change of ports, pins, pin order or outline.
 
+``make eco-wires``, run on this build after the run, compares the nets
+that the ECO stages list as kept but changed with the databases before the
+stages::
+
+  rpb_top: WIRES PASS: 80 nets, 2265 shapes before, 0 nets differ
+  rpb_slice_rev_b: WIRES FAIL: 54 nets, 1754 shapes before, 6 nets differ
+  differs  spare_6_tie_net_1: 73 shapes before, 71 after, 55 gone, 53 new
+  differs  spare_13_tie_net_1: 84 shapes before, 73 after, 52 gone, 41 new
+
+The 48 clock nets of revision B's slice are the same shape by shape, but
+the tie nets of spare clusters 6, 12, 13 and 15, which the patch does not
+use, were routed again, so revision B's metal changes reach 22 nets where
+the stage reports 16 rerouted. The stage lists them among the nets not
+rerouted whose wires changed (run 038's listed 8). The cause was not
+found, and the pending row ``eco_stage`` carries it.
+
 3. Top
 ======
 
@@ -127,7 +143,8 @@ setup at SS 18.7 to 25.6 ps more carefully than flat timing
 5. Not checked
 ==============
 
-The hand-off views were collected and checked by ``make handoff``, but not
-read by a chip's tools. No gate-level simulation of revision B beyond
+``make eco-wires`` is not a step of ``make signoff`` and failed on
+revision B's slice (section 2). The hand-off views were collected and
+checked by ``make handoff``, but not read by a chip's tools. No gate-level simulation of revision B beyond
 sign-off's own ran. The pictures in ``doc/images`` were drawn from this
 run's databases after the run.

@@ -767,7 +767,10 @@ Open items and weaknesses of 1.3
 
 Three open items stand in the pending list with their figures and causes:
 ``clock_tree`` (2,828 top hold cells, 1,802 of them on input port paths),
-``view_output_arcs`` and ``eco_stage``.
+``view_output_arcs`` and ``eco_stage``. ``make eco-wires`` on run 040's
+build found the wires of six tie nets of unused spare clusters changed by
+revision B's ECO, which the stage lists as kept nets whose wires changed;
+the cause was not found.
 
 The weaknesses below miss no sign-off check and have no pending row.
 
