@@ -730,9 +730,10 @@ its figure and cause:
   (section 4, ``view_output_arcs``).
 * Revision B's ECO also changes the wires of six tie nets of spare
   clusters that its patch does not use, besides the 16 nets that it
-  reports as rerouted, and a trial top kept routing violations beside the
-  slices' ``phy_rd_data`` pins. The cause of neither was found
-  (``eco_stage``).
+  reports as rerouted, most likely because its spare search connects and
+  gives back the spares that it tries while incremental routing is open.
+  A trial top also kept routing violations beside the slices'
+  ``phy_rd_data`` pins, for a cause not found (``eco_stage``).
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10%
 derate and is an estimate. The hand-off does not include the block's DEF.

@@ -98,8 +98,14 @@ The 48 clock nets of revision B's slice are the same shape by shape, but
 the tie nets of spare clusters 6, 12, 13 and 15, which the patch does not
 use, were routed again, so revision B's metal changes reach 22 nets where
 the stage reports 16 rerouted. The stage lists them among the nets not
-rerouted whose wires changed (run 038's listed 8). The cause was not
-found, and the pending row ``eco_stage`` carries it.
+rerouted whose wires changed (run 038's listed 8). The likely cause,
+read from the stage's order and not tried, is that the spare search
+connects each tried spare and gives it back to its tie net after
+``global_route -start_incremental``, so the incremental router takes those
+tie nets as changed and routes them again although their pins end as
+before. Clusters 12, 13 and 15 stand on the column between clusters 11
+and 14, among the nearest to the patch cells. The pending row
+``eco_stage`` carries it.
 
 3. Top
 ======

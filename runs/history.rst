@@ -769,8 +769,9 @@ Three open items stand in the pending list with their figures and causes:
 ``clock_tree`` (2,828 top hold cells, 1,802 of them on input port paths),
 ``view_output_arcs`` and ``eco_stage``. ``make eco-wires`` on run 040's
 build found the wires of six tie nets of unused spare clusters changed by
-revision B's ECO, which the stage lists as kept nets whose wires changed;
-the cause was not found.
+revision B's ECO, which the stage lists as kept nets whose wires changed,
+most likely because the spare search connects and gives back the spares
+that it tries while incremental routing is open.
 
 The weaknesses below miss no sign-off check and have no pending row.
 

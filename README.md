@@ -86,7 +86,7 @@ its figure and cause. The rows are listed below.
 |---|---|---|
 | `clock_tree` | 2,828 top hold cells against a few hundred, 1,802 of them between a top input port and its register | each input port path keeps the 5% derate on about 450 ps of clock latency |
 | `view_output_arcs` | hold at a slice output read 12.9 to 14.5 ps more hopefully by the top than by flat timing (run 031) | the views' clock-to-output arcs hold each output's latest path |
-| `eco_stage` | revision B's ECO changes the wires of 6 tie nets of unused spare clusters besides its 16 rerouted nets (`make eco-wires` fails on them; the top's 80 kept nets are the same shape by shape); one trial top (run 037) kept 72 routing violations beside the `phy_rd_data` pins | not found for either |
+| `eco_stage` | revision B's ECO changes the wires of 6 tie nets of unused spare clusters besides its 16 rerouted nets (`make eco-wires` fails on them; the top's 80 kept nets are the same shape by shape); one trial top (run 037) kept 72 routing violations beside the `phy_rd_data` pins | the spare search most likely connects and gives back tried spares while incremental routing is open, which marks their tie nets for routing; the trial's cause was not found |
 
 The weaknesses that no pending row covers, such as the limits of the spare
 plan, and the releases with their runs are described in the
