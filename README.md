@@ -66,7 +66,7 @@ timing figures are estimates.
 | Block outline | about 2:1, at most 109,500 um2 | 107,507 um2 (464.616 x 231.390 um) | the same |
 | Channels between slices | at most 12 um | 11.448 um | the same |
 | Spare cells | about 2% of each level's standard cells | 2.1% (slice, 567), 1.7% (top, 455) | 562 left in the slice |
-| ECO cells added and moved | at most 150 | - | 0 (5 spares taken, 16 nets routed again) |
+| ECO cells added and moved | at most 150 | - | 0 (5 spares taken; 16 nets rerouted, and the wires of 6 tie nets changed, row `eco_stage`) |
 | Revision B as a metal-only change | no base layer changed | - | 9 layers differ (M1 to M5, V1 to V4), none a base layer |
 | Top ECO stage | no pin over the slew limit | 0 pins over (0.8 ps of slew slack), 169 hold cells, 0 routing violations | the same |
 | Static IR drop, VDD and VSS | 1% slice, 2% top, 3% together | slice 0.742% and 0.754%, top 0.400% and 0.400%, together 1.142% and 1.154% | slice 0.743% and 0.754%, top 0.400% and 0.396%, together 1.143% and 1.150% |
