@@ -1286,7 +1286,15 @@ congestion that remains. Setup and hold are then repaired on the global
 routing estimate (section 12.4), the cells are legalized, and the changed
 nets are routed again incrementally. Detailed routing runs up to 64
 iterations on 8 threads and writes the violations that remain to
-``reports/6_route_drc.rpt``.
+``reports/6_route_drc.rpt``. Each marker left then sends the signal nets
+in it, and every other signal net whose wires pass within 1 um of it
+(2 um in the second round, 3 um in the third), back to the router for
+another round of up to 30 iterations, while every other net keeps its
+wires, as in the cell ECO stage; up to three rounds run. The router's
+report of the whole route stays in ``reports/6_route_drc_first.rpt`` and
+each round's count of markers in ``reports/6_route_repair.txt``. The
+stage fails with any marker left, so no routed database with a routing
+violation reaches the later stages.
 
 Timing ECO on the routed database
 ---------------------------------
@@ -1341,16 +1349,17 @@ router would route every net again.
 Kept clock nets route without their non-default rule and get it back
 afterwards, because the router, reading their wires back, measures the
 double spacing from the cells' own pins to the rails and marks about a
-hundred faults on an unchanged database. Routing goes in rounds: a marker
-on a rerouted net or on a new cell sends each signal net in it, a kept one
-too, back to the router, and a pin without access point (DRT-1231) sends
-its net back the same way, up to three rounds. The stage then checks
+hundred faults on an unchanged database. Routing goes in rounds: every
+marker, on a rerouted net, on a new cell or elsewhere, sends each signal
+net in it, a kept one too, and every other signal net within 1 um of it
+back to the router, and a pin without access point (DRT-1231) sends its
+net back the same way, up to three rounds. The stage then checks
 antennas (the kit's LEF has no antenna rules, so there is nothing to
 repair), compares the wires of the nets that were not rerouted with their
 state before, and writes the cells added, moved and removed, the nets
 rerouted with their reasons, the route time and the slack before and after
-to ``reports/6_eco_figures.txt``. It fails on any routing violation of its
-own, any rerouted net left open, any old cell that moved without a new
+to ``reports/6_eco_figures.txt``. It fails on any routing violation, on
+its own nets and cells or elsewhere, any rerouted net left open, any old cell that moved without a new
 master, and any antenna violation.
 
 Finish

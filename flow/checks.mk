@@ -92,3 +92,17 @@ check-cases-own:
 	@mkdir -p $(CHECKS_BUILD)/cases
 	$(call run_cases,$(SCAN_SHIFT),SCAN,tests/cases/scan,$(SCAN_CASES))
 	$(call run_cases,$(RESET_XCHECK),XCHECK,tests/cases/xcheck,$(XCHECK_CASES))
+
+# ----------------------------------------------------------------------------
+# Route stage's marker rounds
+# ----------------------------------------------------------------------------
+
+# One short laid on the routed slice: the route stage's check must fail on
+# it with no round, and its rounds must mend it (tests/cases/route).
+.PHONY: route-repair-case
+route-repair-case: $(SLICE_BUILD)/6_route.odb
+	@mkdir -p $(CHECKS_BUILD)
+	$(SLICE_RUN) CHECK_OUT=$(CHECKS_BUILD)/route_case $(OPENROAD_ROUTE) tests/cases/route/short_case.tcl \
+	  > $(CHECKS_BUILD)/route_case.log 2>&1 || true
+	@grep -E '^(case|ROUTE CASE)' $(CHECKS_BUILD)/route_case.log || tail -20 $(CHECKS_BUILD)/route_case.log
+	@grep -q '^ROUTE CASE PASS' $(CHECKS_BUILD)/route_case.log

@@ -10,6 +10,7 @@ source $::env(FLOW_LIB)/clock.tcl
 source $::env(FLOW_LIB)/reports.tcl
 source $::env(FLOW_LIB)/spares.tcl
 source $::env(FLOW_LIB)/spare_eco.tcl
+source $::env(FLOW_LIB)/reroute.tcl
 
 set stage_start [clock seconds]
 
@@ -79,10 +80,6 @@ proc wire_shape {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} { return "" }
   return [list [$wire count] [$wire length]]
-}
-
-proc signal_net {net} {
-  return [expr {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]}]
 }
 
 set old_cells [dict create]
@@ -283,15 +280,6 @@ foreach net [$block getNets] {
   }
 }
 
-proc unroute {names} {
-  global block
-  foreach name $names {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
 unroute [dict keys $rerouted]
 puts [format "eco: %d cells added, %d resized, %d moved, %d removed, %d nets to reroute" \
   [llength $added] [llength $resized] [llength $moved] $removed [dict size $rerouted]]
@@ -302,142 +290,23 @@ puts [format "eco: %d cells added, %d resized, %d moved, %d removed, %d nets to 
 
 global_route -end_incremental -congestion_report_file [report_file 6_eco_congestion.rpt]
 
-# The detailed router assigns tracks to every net that has guides, and then
-# routes them all again over their own wires. A net that has wires
-# therefore gives up its guides while the router runs, and gets them back
-# afterwards.
-set held_guides [dict create]
-proc hold_guides {} {
-  global block held_guides
-  foreach net [$block getNets] {
-    if {![signal_net $net] || [$net getWire] eq "NULL"} continue
-    set name [$net getName]
-    if {[dict exists $held_guides $name]} continue
-    set guides {}
-    foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    dict set held_guides $name $guides
-    $net clearGuides
-  }
-}
-
-proc restore_guides {names} {
-  global block held_guides
-  foreach name $names {
-    if {![dict exists $held_guides $name]} continue
-    set net [$block findNet $name]
-    foreach guide [dict get $held_guides $name] {
-      lassign $guide layer via_layer box congested jumper connected
-      set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
-      $copy setIsJumper $jumper
-      $copy setIsConnectedToTerm $connected
-    }
-    dict unset held_guides $name
-  }
-}
-
-# The clock tree's root nets keep double spacing by a non-default rule.
-# Reading their wires back, the router measures it from the cells' own
-# pins to the M1 and M2 rails as well, and marks about a hundred faults on
-# an unchanged database, which no pass can mend and which send every pass
-# over most of the die. Kept nets therefore route without their rules and
-# get them back afterwards. Their own wires do not move, but a new wire may
-# then pass them at the deck's spacing rather than twice that.
-set lifted_rules [dict create]
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL" || ![signal_net $net] || [dict exists $rerouted [$net getName]]} continue
-  dict set lifted_rules [$net getName] $rule
-  $net setNonDefaultRule NULL
-}
-
-# Each marker as its nets, its cells and its box in database units
-proc read_markers {file} {
-  set markers {}
-  set in [open $file]
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
-  foreach line [split [read $in] \n] {
-    if {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-      set box [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $units)} }]
-      lset markers end 2 $box
-      continue
-    }
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-    set nets {}
-    set cells {}
-    foreach source [string map {\\ {}} $sources] {
-      if {[regexp {^net:(.*)$} $source -> name]} { lappend nets $name }
-      if {[regexp {^inst:(.*)$} $source -> name]} { lappend cells $name }
-      if {[regexp {^iterm:(.*)/[^/]*$} $source -> name]} { lappend cells $name }
-    }
-    lappend markers [list $nets $cells {}]
-  }
-  close $in
-  return $markers
-}
-
-# Signal nets other than clock nets whose wires pass within the halo of
-# any of the boxes. A marker that sits between two rerouted nets and a
-# kept wire or pin stays where it is round after round, since the kept
-# wire never moves, so the kept nets around it are routed again as well.
-proc nets_near {boxes halo_um} {
-  global block
-  set halo [expr {round($halo_um * [$block getDbUnitsPerMicron])}]
-  set windows {}
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    lappend windows [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
-  }
-  set names {}
-  set decoder [odb::dbWireDecoder]
-  foreach net [$block getNets] {
-    if {![signal_net $net] || [$net getSigType] eq "CLOCK"} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    $decoder begin $wire
-    set previous {}
-    set near 0
-    while {!$near} {
-      set op [$decoder next]
-      if {$op == $odb::dbWireDecoder_END_DECODE} break
-      if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
-          $odb::dbWireDecoder_VWIRE]} {
-        set previous {}
-        continue
-      }
-      if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
-      set point [$decoder getPoint]
-      if {$previous eq ""} { set previous $point }
-      lassign $previous xa ya
-      lassign $point xb yb
-      foreach window $windows {
-        lassign $window x0 y0 x1 y1
-        if {min($xa, $xb) <= $x1 && max($xa, $xb) >= $x0 && min($ya, $yb) <= $y1 && max($ya, $yb) >= $y0} {
-          set near 1
-          break
-        }
-      }
-      set previous $point
-    }
-    if {$near} { lappend names [$net getName] }
-  }
-  return $names
-}
+# Kept nets route without their non-default rules, which they get back
+# afterwards (flow/lib/reroute.tcl).
+lift_rules $rerouted
 
 set touched_cells [dict create]
 foreach inst [concat $added $moved] {
   dict set touched_cells [$inst getName] 1
 }
 
-# A round routes every net without wires. A marker on a rerouted net or on
-# a new or moved cell sends each signal net in it, kept ones too, back to
-# the router with its guides for another round. Markers elsewhere are
-# counted apart. A pin whose old wire blocks its access points stops the
-# router (DRT-1231) even on a kept net, and that net gets a round of its
-# own the same way. The error carries only its code, so the pin is read
-# from the router's own output.
+# A round routes every net without wires. Each marker left, on a
+# rerouted net, on a new or moved cell or elsewhere, sends each signal net
+# in it, kept ones too, back to the router with its guides for another
+# round, together with every other signal net that passes within the halo
+# of it. Markers on changed nets and cells and markers elsewhere are
+# counted apart, and the stage fails on either. A pin whose old wire
+# blocks its access points stops the router (DRT-1231) even on a kept
+# net, and that net gets a round of its own the same way.
 set reasons [dict create]
 dict for {name value} $rerouted {
   dict set reasons $name changed
@@ -452,26 +321,17 @@ for {set round 1} {1} {incr round} {
   set minutes [expr {([clock seconds] - $start) / 60.0}]
   set route_minutes [expr {$route_minutes + $minutes}]
 
-  set names {}
   if {$failed} {
-    set in [open $route_log]
-    set output [read $in]
-    close $in
-    if {![regexp {DRT-1231} $output]} {
+    set names [access_nets $route_log]
+    if {![llength $names]} {
       error "eco: detailed routing failed: $message"
-    }
-    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
-      set iterm [$block findITerm $pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend names [[$iterm getNet] getName]
-      }
     }
     set reason "pin access"
   } else {
     set violations 0
     set old_violations 0
-    set boxes {}
-    foreach marker [read_markers [report_file 6_eco_drc.rpt]] {
+    set markers [read_markers [report_file 6_eco_drc.rpt]]
+    foreach marker $markers {
       lassign $marker nets cells box
       set own 0
       foreach name $nets {
@@ -480,29 +340,19 @@ for {set round 1} {1} {incr round} {
       foreach name $cells {
         if {[dict exists $touched_cells $name]} { set own 1 }
       }
-      if {!$own} {
+      if {$own} {
+        incr violations
+      } else {
         incr old_violations
-        continue
       }
-      incr violations
-      foreach name $nets {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [signal_net $net]} { lappend names $name }
-      }
-      if {[llength $box]} { lappend boxes $box }
     }
-    if {[llength $boxes]} {
-      set near [nets_near $boxes $eco_route_halo]
-      puts "eco: [llength $near] nets pass within $eco_route_halo um of the markers"
-      lappend names {*}$near
-    }
+    set names [marker_nets $markers $eco_route_halo]
     puts [format "eco: round %d took %.1f min, %d violations, %d elsewhere" $round $minutes \
       $violations $old_violations]
-    if {!$violations} break
+    if {!$violations && !$old_violations} break
     set reason marker
   }
 
-  set names [lsort -unique $names]
   if {$round > $eco_route_attempts || ![llength $names]} {
     if {$failed} {
       error "eco: detailed routing failed: $message"
@@ -515,19 +365,15 @@ for {set round 1} {1} {incr round} {
       dict set rerouted $name 1
       dict set reasons $name $reason
     }
-    if {[dict exists $lifted_rules $name]} {
-      [$block findNet $name] setNonDefaultRule [dict get $lifted_rules $name]
-      dict unset lifted_rules $name
-    }
   }
+  restore_rules $names
   unroute $names
   restore_guides $names
 }
 set route_rounds $round
+set rules_lifted [dict size $lifted_rules]
 restore_guides [dict keys $held_guides]
-dict for {name rule} $lifted_rules {
-  [$block findNet $name] setNonDefaultRule $rule
-}
+restore_rules [dict keys $lifted_rules]
 global_connect
 
 # Rerouted nets that the router left without wires
@@ -625,7 +471,7 @@ set summary [list \
   [format "%-24s %8d" nets_marker [count_or_zero $reason_counts marker]] \
   [format "%-24s %8d" nets_open [llength $open_nets]] \
   [format "%-24s %8d" nets_disturbed [llength $disturbed]] \
-  [format "%-24s %8d" nets_rule_lifted [dict size $lifted_rules]] \
+  [format "%-24s %8d" nets_rule_lifted $rules_lifted] \
   [format "%-24s %8d" hold_ports_skipped [llength $hold_ports]] \
   [format "%-24s %8d" route_rounds $route_rounds] \
   [format "%-24s %8.1f" route_minutes $route_minutes] \
@@ -657,7 +503,10 @@ if {[llength $strays]} {
   lappend faults "[llength $strays] cells moved that must stay ([join [lrange $strays 0 9] {, }])"
 }
 if {$violations > 0} {
-  lappend faults "$violations routing violations, see [report_file 6_eco_drc.rpt]"
+  lappend faults "$violations routing violations on changed nets and cells, see [report_file 6_eco_drc.rpt]"
+}
+if {$old_violations > 0} {
+  lappend faults "$old_violations routing violations elsewhere, see [report_file 6_eco_drc.rpt]"
 }
 if {[llength $open_nets]} {
   lappend faults "[llength $open_nets] rerouted nets without wires ([join [lrange $open_nets 0 9] {, }])"

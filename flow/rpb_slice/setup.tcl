@@ -248,6 +248,14 @@ set route_threads              8
 # layers alone (flow/lib/route.tcl).
 set route_clock_pin_allowance  3.5
 set route_end_iteration        64
+# Markers that the router leaves after its last pass go back to it with
+# every other signal net within route_repair_halo um of them (twice that in
+# the second round, three times in the third), for up to
+# route_repair_attempts rounds of route_repair_end_iteration passes each,
+# as in the ECO stage; the stage fails with any marker left.
+set route_repair_attempts      3
+set route_repair_end_iteration 30
+set route_repair_halo          1.0
 # Finish reads the hold stage's database: revision A has no cell ECO.
 set finish_source              6_hold
 set finish_fill_cells          {FILLER FILLERxp5}

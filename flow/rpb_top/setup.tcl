@@ -348,6 +348,14 @@ set route_threads              8
 # layers alone (flow/lib/route.tcl).
 set route_clock_pin_allowance  3.5
 set route_end_iteration        64
+# Markers that the router leaves after its last pass go back to it with
+# every other signal net within route_repair_halo um of them (twice that in
+# the second round, three times in the third), for up to
+# route_repair_attempts rounds of route_repair_end_iteration passes each,
+# as in the ECO stage; the stage fails with any marker left.
+set route_repair_attempts      3
+set route_repair_end_iteration 30
+set route_repair_halo          1.0
 # Finish reads the cell ECO stage's database, whose slew repair runs on
 # the extracted wires (run 014 left one pin 3.2 ps over the slew limit
 # after the route stage's repair on global-route estimates).
