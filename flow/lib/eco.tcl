@@ -294,6 +294,35 @@ global_route -end_incremental -congestion_report_file [report_file 6_eco_congest
 # afterwards (flow/lib/reroute.tcl).
 lift_rules $rerouted
 
+# Kept nets whose wires the router changed all the same. The router rips
+# up nets without guides where it meets a fault and routes them again
+# outside any guide (48 kept nets of the top in run 042, whose faults then
+# stayed through every round). A net counts when its wire length changed,
+# or, other than a clock net, its count of wire entries: a kept clock net
+# whose rule was lifted comes back with its wire encoded anew and every
+# shape the same (make eco-wires).
+proc moved_kept_nets {} {
+  global block old_nets rerouted
+  set names {}
+  dict for {name value} $old_nets {
+    if {[dict exists $rerouted $name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set before [lindex $value 1]
+    set now [wire_shape $net]
+    if {$before eq "" || $now eq ""} {
+      if {$before ne $now} { lappend names $name }
+      continue
+    }
+    lassign $before count length
+    lassign $now count_now length_now
+    if {$length_now != $length || ([$net getSigType] ne "CLOCK" && $count_now != $count)} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
 set touched_cells [dict create]
 foreach inst [concat $added $moved] {
   dict set touched_cells [$inst getName] 1
@@ -303,10 +332,12 @@ foreach inst [concat $added $moved] {
 # rerouted net, on a new or moved cell or elsewhere, sends each signal net
 # in it, kept ones too, back to the router with its guides for another
 # round, together with every other signal net that passes within the halo
-# of it. Markers on changed nets and cells and markers elsewhere are
-# counted apart, and the stage fails on either. A pin whose old wire
-# blocks its access points stops the router (DRT-1231) even on a kept
-# net, and that net gets a round of its own the same way.
+# of it, the halo growing by its first size each round. A kept net whose
+# wires the router changed goes back with its guides the same way, so
+# that it is routed within them. Markers on changed nets and cells and
+# markers elsewhere are counted apart, and the stage fails on either. A
+# pin whose old wire blocks its access points stops the router (DRT-1231)
+# even on a kept net, and that net gets a round of its own the same way.
 set reasons [dict create]
 dict for {name value} $rerouted {
   dict set reasons $name changed
@@ -346,11 +377,19 @@ for {set round 1} {1} {incr round} {
         incr old_violations
       }
     }
-    set names [marker_nets $markers $eco_route_halo]
-    puts [format "eco: round %d took %.1f min, %d violations, %d elsewhere" $round $minutes \
-      $violations $old_violations]
-    if {!$violations && !$old_violations} break
+    set names [marker_nets $markers [expr {$eco_route_halo * $round}]]
+    set moved_nets [moved_kept_nets]
+    puts [format "eco: round %d took %.1f min, %d violations, %d elsewhere, %d kept nets moved" \
+      $round $minutes $violations $old_violations [llength $moved_nets]]
+    if {!$violations && !$old_violations && ![llength $moved_nets]} break
     set reason marker
+    foreach name $moved_nets {
+      if {![dict exists $rerouted $name]} {
+        dict set rerouted $name 1
+        dict set reasons $name moved
+      }
+    }
+    set names [lsort -unique [concat $names $moved_nets]]
   }
 
   if {$round > $eco_route_attempts || ![llength $names]} {
@@ -469,6 +508,7 @@ set summary [list \
   [format "%-24s %8d" nets_rerouted [dict size $rerouted]] \
   [format "%-24s %8d" nets_pin_access [count_or_zero $reason_counts "pin access"]] \
   [format "%-24s %8d" nets_marker [count_or_zero $reason_counts marker]] \
+  [format "%-24s %8d" nets_moved [count_or_zero $reason_counts moved]] \
   [format "%-24s %8d" nets_open [llength $open_nets]] \
   [format "%-24s %8d" nets_disturbed [llength $disturbed]] \
   [format "%-24s %8d" nets_rule_lifted $rules_lifted] \

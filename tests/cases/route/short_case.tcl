@@ -4,9 +4,10 @@
 # ============================================================================
 
 # make route-repair-case runs this on a level's routed database
-# (LEVEL_SETUP, LEVEL_BUILD). It lays one M3 wire of a new net, without
-# pins, over the longest M3 segment of a signal net near the die's middle,
-# so that the router's checker marks a short between the two. The check of
+# (LEVEL_SETUP, LEVEL_BUILD). It lays 1 um of M3 wire of a new net,
+# without pins, over the middle of the longest M3 segment of a signal net
+# near the die's middle, so that the router's checker marks a short
+# between the two, a fault of the size of one marker. The check of
 # the route stage, no marker left after route_repair_attempts rounds, must
 # fail on it with no round, and the rounds must mend it: the case is
 # caught and mended only when both hold.
@@ -72,6 +73,9 @@ if {![llength $best]} {
   exit 1
 }
 lassign $best victim x y0 y1
+set middle [expr {($y0 + $y1) / 2}]
+set y0 [expr {$middle - $dbu / 2}]
+set y1 [expr {$middle + $dbu / 2}]
 puts [format "case: short over %s on M3 at x %.3f um, y %.3f to %.3f um" $victim \
   [expr {$x / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
 
