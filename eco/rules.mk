@@ -158,7 +158,7 @@ rev-b-patch-cases:
 # ----------------------------------------------------------------------------
 
 $(REV_B_SLICE)/6_eco.stamp: $(REV_B_SLICE)/6_hold.odb $(REV_B_SLICE)/eco_patch.tcl flow/rpb_slice/eco.tcl \
-    $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/reroute.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/spare_eco.tcl $(FLOW_LIB)/clock.tcl \
+    $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/reroute.tcl $(FLOW_LIB)/check_boxes.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/spare_eco.tcl $(FLOW_LIB)/clock.tcl \
     constraints/rpb_slice.func.sdc $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/checks.tcl $(FLOW_LIB)/reports.tcl FORCE
 	$(call stamp,$(REV_B_SETUP),eco route clock place)
 

@@ -91,6 +91,7 @@ foreach net [$block getNets] {
   if {![signal_net $net]} continue
   dict set old_nets [$net getName] [list [net_pins $net] [wire_shape $net]]
 }
+set old_shapes [dict map {name value} $old_nets { lindex $value 1 }]
 
 # Which edit added each new cell
 set cause [dict create]
@@ -294,35 +295,6 @@ global_route -end_incremental -congestion_report_file [report_file 6_eco_congest
 # afterwards (flow/lib/reroute.tcl).
 lift_rules $rerouted
 
-# Kept nets whose wires the router changed all the same. The router rips
-# up nets without guides where it meets a fault and routes them again
-# outside any guide (48 kept nets of the top in run 042, whose faults then
-# stayed through every round). A net counts when its wire length changed,
-# or, other than a clock net, its count of wire entries: a kept clock net
-# whose rule was lifted comes back with its wire encoded anew and every
-# shape the same (make eco-wires).
-proc moved_kept_nets {} {
-  global block old_nets rerouted
-  set names {}
-  dict for {name value} $old_nets {
-    if {[dict exists $rerouted $name]} continue
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set before [lindex $value 1]
-    set now [wire_shape $net]
-    if {$before eq "" || $now eq ""} {
-      if {$before ne $now} { lappend names $name }
-      continue
-    }
-    lassign $before count length
-    lassign $now count_now length_now
-    if {$length_now != $length || ([$net getSigType] ne "CLOCK" && $count_now != $count)} {
-      lappend names $name
-    }
-  }
-  return $names
-}
-
 set touched_cells [dict create]
 foreach inst [concat $added $moved] {
   dict set touched_cells [$inst getName] 1
@@ -332,12 +304,15 @@ foreach inst [concat $added $moved] {
 # rerouted net, on a new or moved cell or elsewhere, sends each signal net
 # in it, kept ones too, back to the router with its guides for another
 # round, together with every other signal net that passes within the halo
-# of it, the halo growing by its first size each round. A kept net whose
-# wires the router changed goes back with its guides the same way, so
-# that it is routed within them. Markers on changed nets and cells and
-# markers elsewhere are counted apart, and the stage fails on either. A
-# pin whose old wire blocks its access points stops the router (DRT-1231)
-# even on a kept net, and that net gets a round of its own the same way.
+# of it, the halo growing by its first size each round. A marker counts
+# only when the router's checker, run afresh on the database over its box
+# widened by eco_route_check_margin um, finds it again
+# (flow/lib/reroute.tcl). A kept net whose wires the router changed goes
+# back with its guides the same way, so that it is routed within them.
+# Markers on changed nets and cells and markers elsewhere are counted
+# apart, and the stage fails on either. A pin whose old wire blocks its
+# access points stops the router (DRT-1231) even on a kept net, and that
+# net gets a round of its own the same way.
 set reasons [dict create]
 dict for {name value} $rerouted {
   dict set reasons $name changed
@@ -362,6 +337,11 @@ for {set round 1} {1} {incr round} {
     set violations 0
     set old_violations 0
     set markers [read_markers [report_file 6_eco_drc.rpt]]
+    set router_violations [llength $markers]
+    if {$router_violations} {
+      set markers [confirm_markers $markers $build/6_eco_check.odb [report_file 6_eco_drc_fresh.rpt] \
+        $eco_route_check_margin]
+    }
     foreach marker $markers {
       lassign $marker nets cells box
       set own 0
@@ -378,9 +358,9 @@ for {set round 1} {1} {incr round} {
       }
     }
     set names [marker_nets $markers [expr {$eco_route_halo * $round}]]
-    set moved_nets [moved_kept_nets]
-    puts [format "eco: round %d took %.1f min, %d violations, %d elsewhere, %d kept nets moved" \
-      $round $minutes $violations $old_violations [llength $moved_nets]]
+    set moved_nets [moved_nets $old_shapes $rerouted]
+    puts [format "eco: round %d took %.1f min, %d violations, %d elsewhere (%d markers of the router),\
+      %d kept nets moved" $round $minutes $violations $old_violations $router_violations [llength $moved_nets]]
     if {!$violations && !$old_violations && ![llength $moved_nets]} break
     set reason marker
     foreach name $moved_nets {
@@ -517,6 +497,7 @@ set summary [list \
   [format "%-24s %8.1f" route_minutes $route_minutes] \
   [format "%-24s %8d" route_violations $violations] \
   [format "%-24s %8d" route_violations_other $old_violations] \
+  [format "%-24s %8d" route_markers_router $router_violations] \
   [format "%-24s %8d" antenna_rule_layers $antenna_layers] \
   [format "%-24s %8d" antenna_violations $antennas]]
 

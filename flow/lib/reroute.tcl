@@ -22,6 +22,52 @@ proc unroute {names} {
   }
 }
 
+# A net's wire as its count of entries and its length
+proc wire_shape {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return "" }
+  return [list [$wire count] [$wire length]]
+}
+
+# Wires of every signal net, by name
+proc wire_shapes {} {
+  set shapes [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![signal_net $net]} continue
+    dict set shapes [$net getName] [wire_shape $net]
+  }
+  return $shapes
+}
+
+# Nets of BEFORE (names and their wires) outside the dict SKIP whose wires
+# the router changed all the same. The router rips up nets without guides
+# where it meets a fault and routes them again outside any guide (48 kept
+# nets of the top's ECO stage in run 042, whose faults then stayed through
+# every round). A net counts when its wire length changed, or, other than
+# a clock net, its count of wire entries: a kept clock net whose rule was
+# lifted comes back with its wire encoded anew and every shape the same
+# (make eco-wires).
+proc moved_nets {before skip} {
+  set block [ord::get_db_block]
+  set names {}
+  dict for {name shape} $before {
+    if {[dict exists $skip $name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set now [wire_shape $net]
+    if {$shape eq "" || $now eq ""} {
+      if {$shape ne $now} { lappend names $name }
+      continue
+    }
+    lassign $shape count length
+    lassign $now count_now length_now
+    if {$length_now != $length || ([$net getSigType] ne "CLOCK" && $count_now != $count)} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
 # The detailed router assigns tracks to every net that has guides, and then
 # routes them all again over their own wires. A net that has wires
 # therefore gives up its guides while the router runs, and gets them back
@@ -204,6 +250,72 @@ proc access_nets {log} {
 }
 
 # ----------------------------------------------------------------------------
+# Markers found again afresh
+# ----------------------------------------------------------------------------
+
+# After a round of routing again, the router can go on reporting markers
+# where the database that it wrote has no fault: in run 042 the top's ECO
+# stage reported the same four end-of-line markers through the three
+# rounds after the first, while the router's checker, run afresh on the
+# database of the last round, found none there, and found all four on the
+# database of the first round. A marker therefore counts only when the
+# checker, run afresh in a session of its own on the database as it
+# stands (flow/lib/check_boxes.tcl), finds it again. The database is
+# written to DATABASE, and each marker's box, widened by margin um and
+# merged with the boxes that it overlaps, is checked. Returns the markers
+# found afresh, which the report REPORT holds.
+proc merge_boxes {boxes} {
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set result {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set placed 0
+      for {set i 0} {$i < [llength $result]} {incr i} {
+        lassign [lindex $result $i] a0 b0 a1 b1
+        if {$x0 <= $a1 && $x1 >= $a0 && $y0 <= $b1 && $y1 >= $b0} {
+          lset result $i [list [expr {min($a0, $x0)}] [expr {min($b0, $y0)}] \
+            [expr {max($a1, $x1)}] [expr {max($b1, $y1)}]]
+          set placed 1
+          set merged 1
+          break
+        }
+      }
+      if {!$placed} { lappend result $box }
+    }
+    set boxes $result
+  }
+  return $boxes
+}
+
+proc confirm_markers {markers database report margin} {
+  set block [ord::get_db_block]
+  set pad [expr {round($margin * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach marker $markers {
+    set box [lindex $marker 2]
+    if {![llength $box]} {
+      error "reroute: a marker without a box in the router's report"
+    }
+    lassign $box x0 y0 x1 y1
+    lappend boxes [list [expr {$x0 - $pad}] [expr {$y0 - $pad}] [expr {$x1 + $pad}] [expr {$y1 + $pad}]]
+  }
+  set boxes [merge_boxes $boxes]
+  write_db $database
+  file delete $report
+  exec env CHECK_DB=$database CHECK_BOXES=$boxes CHECK_REPORT=$report \
+    openroad -no_init -exit -threads 4 $::env(FLOW_LIB)/check_boxes.tcl > $report.log 2>@1
+  if {![file exists $report]} {
+    error "reroute: the fresh check wrote no report, see $report.log"
+  }
+  file delete $database
+  set found [read_markers $report]
+  puts "reroute: [llength $found] of [llength $markers] markers found again afresh in [llength $boxes] boxes"
+  return $found
+}
+
+# ----------------------------------------------------------------------------
 # Rounds after a whole detailed route
 # ----------------------------------------------------------------------------
 
@@ -212,28 +324,41 @@ proc access_nets {log} {
 # routes again the signal nets of every marker, together with every other
 # signal net that passes within the halo of one, the halo growing by its
 # first size each round. The router starts afresh on them, with its later
-# passes, which rip up harder. A round that the router stops with
-# DRT-1231 sends that pin's net into the next round. The router's report
+# passes, which rip up harder. A kept net whose wires the router changed
+# goes into the next round with its guides, so that it is routed within
+# them. A round that the router stops with DRT-1231 sends that pin's net
+# into the next round. The router's report
 # of the whole route is kept as NAME_first.rpt beside the report, and each
 # round's count goes to the figures file. Returns the number of markers
 # left after the last round.
-proc route_markers_again {report end_iteration attempts halo log figures} {
+proc route_markers_again {report end_iteration attempts halo margin log figures} {
   global held_guides lifted_rules
   set out [open $figures w]
-  puts $out [format "%-6s %8s %8s %8s" round markers nets minutes]
+  puts $out [format "%-6s %8s %8s %8s %8s %8s" round markers nets minutes moved router]
   set markers [read_markers $report]
-  set left [llength $markers]
-  puts $out [format "%-6s %8d %8s %8s" route $left - -]
+  set router [llength $markers]
   file copy -force $report [file rootname $report]_first.rpt
+  set fresh [file rootname $report]_fresh.rpt
+  set scratch [file rootname $report]_check.odb
+  if {[llength $markers]} {
+    set markers [confirm_markers $markers $scratch $fresh $margin]
+  }
+  set left [llength $markers]
+  puts $out [format "%-6s %8d %8s %8s %8s %8d" route $left - - - $router]
   set pending [marker_nets $markers $halo]
   set failed 0
   set message ""
+  set routed [dict create]
+  if {[llength $pending] && $attempts > 0} {
+    set before [wire_shapes]
+  }
   for {set round 1} {$round <= $attempts && [llength $pending]} {incr round} {
     if {$round == 1} {
       set keep [dict create]
       foreach name $pending { dict set keep $name 1 }
       lift_rules $keep
     }
+    foreach name $pending { dict set routed $name 1 }
     restore_rules $pending
     hold_guides
     unroute $pending
@@ -253,10 +378,17 @@ proc route_markers_again {report end_iteration attempts halo log figures} {
       continue
     }
     set markers [read_markers $report]
+    set router [llength $markers]
+    if {$router} {
+      set markers [confirm_markers $markers $scratch $fresh $margin]
+    }
     set left [llength $markers]
-    puts $out [format "%-6d %8d %8d %8.1f" $round $left [llength $pending] $minutes]
-    puts [format "reroute: round %d took %.1f min, %d markers left" $round $minutes $left]
-    set pending [marker_nets $markers [expr {$halo * ($round + 1)}]]
+    set moved [moved_nets $before $routed]
+    puts $out [format "%-6d %8d %8d %8.1f %8d %8d" $round $left [llength $pending] $minutes \
+      [llength $moved] $router]
+    puts [format "reroute: round %d took %.1f min, %d markers left, %d kept nets moved" $round \
+      $minutes $left [llength $moved]]
+    set pending [lsort -unique [concat [marker_nets $markers [expr {$halo * ($round + 1)}]] $moved]]
   }
   restore_guides [dict keys $held_guides]
   restore_rules [dict keys $lifted_rules]

@@ -163,14 +163,15 @@ unset_case_analysis [get_ports $place_scan_enable]
 detailed_route -output_drc [report_file 6_route_drc.rpt] \
   -droute_end_iter $route_end_iteration -verbose 1
 
-# Markers that the router left go back to it for up to
-# route_repair_attempts rounds (flow/lib/reroute.tcl). The database is
+# Markers that the router left, each found again by its checker run afresh
+# on the database, go back to it for up to route_repair_attempts rounds
+# (flow/lib/reroute.tcl). The database is
 # written only with no marker left, so that make never takes a routed
 # database with faults as done; a failed stage keeps its database under a
 # name that no stage reads, for a look at the faults.
 set markers_left [route_markers_again [report_file 6_route_drc.rpt] $route_repair_end_iteration \
-  $route_repair_attempts $route_repair_halo [report_file 6_route_repair.log] \
-  [report_file 6_route_repair.txt]]
+  $route_repair_attempts $route_repair_halo $route_repair_check_margin \
+  [report_file 6_route_repair.log] [report_file 6_route_repair.txt]]
 if {$markers_left} {
   write_db $build/6_route_failed.odb
   error "route: $markers_left routing violations left after $route_repair_attempts rounds,\

@@ -96,7 +96,7 @@ $(SLICE_BUILD)/5_cts.odb: $(SLICE_BUILD)/5_cts.stamp | $(SLICE_BUILD)/logs
 # Routing
 # ----------------------------------------------------------------------------
 
-$(SLICE_BUILD)/6_route.stamp: $(SLICE_BUILD)/5_cts.odb $(FLOW_LIB)/route.tcl $(FLOW_LIB)/reroute.tcl $(FLOW_LIB)/clock.tcl \
+$(SLICE_BUILD)/6_route.stamp: $(SLICE_BUILD)/5_cts.odb $(FLOW_LIB)/route.tcl $(FLOW_LIB)/reroute.tcl $(FLOW_LIB)/check_boxes.tcl $(FLOW_LIB)/clock.tcl \
     constraints/rpb_slice.func.sdc $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/checks.tcl \
     $(FLOW_LIB)/reports.tcl FORCE
 	$(call stamp,$(SLICE_SETUP),route clock place)
@@ -126,7 +126,7 @@ $(SLICE_BUILD)/6_hold.odb: $(SLICE_BUILD)/6_hold.stamp | $(SLICE_BUILD)/logs
 # on the slice stopped on one short (run 013), so finish reads the hold
 # stage's database.
 
-$(SLICE_BUILD)/6_eco.stamp: $(SLICE_BUILD)/6_hold.odb $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/reroute.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/spare_eco.tcl $(FLOW_LIB)/clock.tcl \
+$(SLICE_BUILD)/6_eco.stamp: $(SLICE_BUILD)/6_hold.odb $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/reroute.tcl $(FLOW_LIB)/check_boxes.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/spare_eco.tcl $(FLOW_LIB)/clock.tcl \
     constraints/rpb_slice.func.sdc $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/checks.tcl \
     $(FLOW_LIB)/reports.tcl FORCE
 	$(call stamp,$(SLICE_SETUP),eco route clock place)

@@ -230,6 +230,7 @@ set eco_edit_script            {}
 set eco_route_attempts         3
 set eco_route_end_iteration    30
 set eco_route_halo             1.0
+set eco_route_check_margin     2.0
 set eco_threads                4
 set eco_spares_only            0
 set eco_hold_spare_family      HB2
@@ -252,10 +253,13 @@ set route_end_iteration        64
 # every other signal net within route_repair_halo um of them (twice that in
 # the second round, three times in the third), for up to
 # route_repair_attempts rounds of route_repair_end_iteration passes each,
-# as in the ECO stage; the stage fails with any marker left.
+# as in the ECO stage; the stage fails with any marker left. A marker
+# counts only when the router's checker, run afresh on the database over
+# its box widened by route_repair_check_margin um, finds it again.
 set route_repair_attempts      3
 set route_repair_end_iteration 30
 set route_repair_halo          1.0
+set route_repair_check_margin  2.0
 # Finish reads the hold stage's database: revision A has no cell ECO.
 set finish_source              6_hold
 set finish_fill_cells          {FILLER FILLERxp5}

@@ -100,7 +100,7 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_cts.stamp | $(TOP_BUILD)/logs
 # Routing
 # ----------------------------------------------------------------------------
 
-$(TOP_BUILD)/6_route.stamp: $(TOP_BUILD)/5_cts.odb $(SLICE_VIEWS) $(FLOW_LIB)/route.tcl $(FLOW_LIB)/reroute.tcl $(FLOW_LIB)/clock.tcl \
+$(TOP_BUILD)/6_route.stamp: $(TOP_BUILD)/5_cts.odb $(SLICE_VIEWS) $(FLOW_LIB)/route.tcl $(FLOW_LIB)/reroute.tcl $(FLOW_LIB)/check_boxes.tcl $(FLOW_LIB)/clock.tcl \
     constraints/rpb_top.func.sdc $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/checks.tcl \
     $(FLOW_LIB)/reports.tcl FORCE
 	$(call stamp,$(TOP_SETUP),route clock place)
@@ -129,7 +129,7 @@ $(TOP_BUILD)/6_hold.odb: $(TOP_BUILD)/6_hold.stamp | $(TOP_BUILD)/logs
 # Slew and hold are repaired on the extracted wires of the routed top, and
 # only the changed nets are routed again; finish reads this database.
 
-$(TOP_BUILD)/6_eco.stamp: $(TOP_BUILD)/6_hold.odb $(SLICE_VIEWS) $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/reroute.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/spare_eco.tcl $(FLOW_LIB)/clock.tcl \
+$(TOP_BUILD)/6_eco.stamp: $(TOP_BUILD)/6_hold.odb $(SLICE_VIEWS) $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/reroute.tcl $(FLOW_LIB)/check_boxes.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/spare_eco.tcl $(FLOW_LIB)/clock.tcl \
     constraints/rpb_top.func.sdc $(FLOW_LIB)/session.tcl $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/checks.tcl \
     $(FLOW_LIB)/reports.tcl FORCE
 	$(call stamp,$(TOP_SETUP),eco route clock place)

@@ -320,6 +320,7 @@ set eco_edit_script            {}
 set eco_route_attempts         3
 set eco_route_end_iteration    30
 set eco_route_halo             1.0
+set eco_route_check_margin     2.0
 # The top's ECO routes with the route stage's eight threads.
 set eco_threads                8
 set eco_spares_only            0
@@ -352,10 +353,13 @@ set route_end_iteration        64
 # every other signal net within route_repair_halo um of them (twice that in
 # the second round, three times in the third), for up to
 # route_repair_attempts rounds of route_repair_end_iteration passes each,
-# as in the ECO stage; the stage fails with any marker left.
+# as in the ECO stage; the stage fails with any marker left. A marker
+# counts only when the router's checker, run afresh on the database over
+# its box widened by route_repair_check_margin um, finds it again.
 set route_repair_attempts      3
 set route_repair_end_iteration 30
 set route_repair_halo          1.0
+set route_repair_check_margin  2.0
 # Finish reads the cell ECO stage's database, whose slew repair runs on
 # the extracted wires (run 014 left one pin 3.2 ps over the slew limit
 # after the route stage's repair on global-route estimates).

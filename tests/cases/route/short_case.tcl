@@ -105,7 +105,7 @@ if {[lsearch -exact $nets route_case_short] < 0} {
 
 # No round: the stage's check must fail.
 set left [route_markers_again $report $route_repair_end_iteration 0 $route_repair_halo \
-  $out_dir/none.log $out_dir/none.txt]
+  $route_repair_check_margin $out_dir/none.log $out_dir/none.txt]
 if {$left == 0} {
   puts "ROUTE CASE FAIL: missed: no round left no marker"
   exit 1
@@ -114,7 +114,7 @@ puts "case: caught: $left markers left with no round"
 
 # The stage's rounds must mend it.
 set left [route_markers_again $report $route_repair_end_iteration $route_repair_attempts \
-  $route_repair_halo $out_dir/rounds.log $out_dir/rounds.txt]
+  $route_repair_halo $route_repair_check_margin $out_dir/rounds.log $out_dir/rounds.txt]
 puts [read [open $out_dir/rounds.txt]]
 if {$left > 0} {
   puts "ROUTE CASE FAIL: $left markers left after $route_repair_attempts rounds"
