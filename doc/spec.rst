@@ -1286,15 +1286,19 @@ congestion that remains. Setup and hold are then repaired on the global
 routing estimate (section 12.4), the cells are legalized, and the changed
 nets are routed again incrementally. Detailed routing runs up to 64
 iterations on 8 threads and writes the violations that remain to
-``reports/6_route_drc.rpt``. Each marker left then sends the signal nets
-in it, and every other signal net whose wires pass within 1 um of it
-(2 um in the second round, 3 um in the third), back to the router for
-another round of up to 30 iterations, while every other net keeps its
-wires, as in the cell ECO stage; up to three rounds run. The router's
-report of the whole route stays in ``reports/6_route_drc_first.rpt`` and
-each round's count of markers in ``reports/6_route_repair.txt``. The
-stage fails with any marker left, so no routed database with a routing
-violation reaches the later stages.
+``reports/6_route_drc.rpt``. A marker left counts only when the router's
+checker, run afresh in a session of its own on the database as it stands,
+finds it again over the marker's box widened by 2 um
+(``reports/6_route_drc_fresh.rpt``). Each such marker then sends the
+signal nets in it, and every other signal net whose wires pass within
+1 um of it (2 um in the second round, 3 um in the third), back to the
+router for another round of up to 30 iterations, while every other net
+keeps its wires, as in the cell ECO stage; a kept net whose wires the
+router changed goes back with its guides the same way. Up to three rounds
+run. The router's report of the whole route stays in
+``reports/6_route_drc_first.rpt`` and each round's counts in
+``reports/6_route_repair.txt``. The stage fails with any marker left, so
+no routed database with a routing violation reaches the later stages.
 
 Timing ECO on the routed database
 ---------------------------------
@@ -1350,10 +1354,16 @@ Kept clock nets route without their non-default rule and get it back
 afterwards, because the router, reading their wires back, measures the
 double spacing from the cells' own pins to the rails and marks about a
 hundred faults on an unchanged database. Routing goes in rounds: every
-marker, on a rerouted net, on a new cell or elsewhere, sends each signal
-net in it, a kept one too, and every other signal net within 1 um of it
-back to the router, and a pin without access point (DRT-1231) sends its
-net back the same way, up to three rounds. The stage then checks
+marker, on a rerouted net, on a new cell or elsewhere, that the router's
+checker finds again when run afresh on the database over the marker's
+box widened by 2 um sends each signal net in it, a kept one too, and
+every other signal net within 1 um of it (growing by 1 um each round)
+back to the router. The router, meeting a fault, rips up kept nets, which
+have no guides while it runs, and routes them again outside any guide; a
+kept net whose wire length changed, or, other than a clock net, whose
+count of wire entries changed, goes back with its guides the same way
+(reason ``moved``). A pin without access point (DRT-1231) sends its net
+back the same way. Up to three rounds follow the first. The stage then checks
 antennas (the kit's LEF has no antenna rules, so there is nothing to
 repair), compares the wires of the nets that were not rerouted with their
 state before, and writes the cells added, moved and removed, the nets

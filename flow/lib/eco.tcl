@@ -358,7 +358,10 @@ for {set round 1} {1} {incr round} {
       }
     }
     set names [marker_nets $markers [expr {$eco_route_halo * $round}]]
-    set moved_nets [moved_nets $old_shapes $rerouted]
+    # A kept net whose rule is lifted reads another wire length until the
+    # rule is back, so it is left out here and judged by the list of kept
+    # nets whose wires changed, after the rules are back.
+    set moved_nets [moved_nets $old_shapes [dict merge $rerouted $lifted_rules]]
     puts [format "eco: round %d took %.1f min, %d violations, %d elsewhere (%d markers of the router),\
       %d kept nets moved" $round $minutes $violations $old_violations $router_violations [llength $moved_nets]]
     if {!$violations && !$old_violations && ![llength $moved_nets]} break

@@ -113,7 +113,19 @@ files alone. A stage reruns only when the content of its inputs changes.
 Yosys runs on one thread and OpenROAD on four (eight for routing), so that
 runs repeat. Every tool step runs under `scripts/tool_env.sh` in a fixed
 environment built from nothing, because the tools' results were found to
-depend on the whole process environment (run 030).
+depend on the whole process environment (run 030). The installed
+`openroad` also passes its working directory to the program, so the top's
+layout follows the length of the checkout's path as well: release 1.3's
+commit gave a different top from `/work/rc5` (run 040) than from a path
+one character longer (run 042), while the slice came out the same.
+Builds from paths of equal length gave the same databases (runs 042 and
+043, each stage result up to the top's hold stage).
+
+The route stage and the cell ECO stage route again the nets of every
+marker that the detailed router leaves and that its checker, run afresh
+on the written database, finds again, and they fail with any left, so no
+layout with a routing violation reaches sign-off from them
+(`flow/lib/reroute.tcl`).
 
 The build needs these installed tools:
 
