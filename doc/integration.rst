@@ -23,9 +23,8 @@ are (the specification's section "ECO provisions"), so every rule of these
 notes holds for both revisions. Section 2.2 gives the files that differ.
 
 Figures in these notes name the run in ``runs/`` that measured them. The
-current release is 1.3, whose release run (run 040) signed off both
-revisions at both levels in one ``make signoff`` from an empty build
-folder (section 10).
+current release is 1.3.1, whose release run (run 044) signed off both
+revisions at both levels in one ``make signoff`` (section 10).
 
 Hand-off views
 ==============
@@ -174,7 +173,7 @@ Revision B can be taken as a metal-only stepping of revision A. Its ECO
 takes five spares (OR3, AOI21, AND2 and two inverters) and adds, removes,
 moves or resizes no cell, and the fill is revision A's. The layers in
 which the two revisions' block GDS differ, which are the masks that
-revision B re-cuts, are listed below (``make rev-b-masks``, run 040).
+revision B re-cuts, are listed below (``make rev-b-masks``, runs 040 and 044).
 Every other layer, every layer under M1 among them, is the same in both,
 and so are V5, M6 and the top's own layers.
 
@@ -273,26 +272,26 @@ Latency and skew
 The arrivals at the registers after routing, in ps from the ``clk`` pin and
 midway between early and late, are listed below for the top's own
 registers and for the registers of each slice, timed flat with both final
-netlists (``make clock-report``, run 040).
+netlists (``make clock-report``, run 044).
 
 ======  ===============  =====  ============  ============  ============  ============
 Corner  Top registers    Mean   ``u_slice0``  ``u_slice1``  ``u_slice2``  ``u_slice3``
 ======  ===============  =====  ============  ============  ============  ============
-SS      424.4 to 474.5   447.3  456.5         455.4         454.3         448.2
-FF      249.0 to 287.9   268.6  280.9         273.1         272.2         281.0
+SS      424.8 to 475.1   447.7  456.5         455.3         454.4         448.6
+FF      249.3 to 288.3   268.9  280.9         273.0         272.3         281.2
 ======  ===============  =====  ============  ============  ============  ============
 
 A slice's column is the mean over its 5,579 sinks. The top's registers lie
-within 50.1 ps of each other at SS (38.9 ps at FF), and the slices' means
-come 0.9 to 9.2 ps after the top's mean at SS. The slice clock pins are
-reached at 210.0 to 218.1 ps at SS, and the slice's own insertion delay is
+within 50.3 ps of each other at SS (39.1 ps at FF), and the slices' means
+come 0.9 to 8.8 ps after the top's mean at SS. The slice clock pins are
+reached at 210.6 to 218.2 ps at SS, and the slice's own insertion delay is
 242.0 to 287.2 ps at SS at its registers (mean 258.9 ps). The log SRAMs
-are clocked at 476.9 ps at SS, 29.6 ps after the top's mean. ``pclk``
-reaches its 120 registers at 136.2 to 140.9 ps at SS and 78.9 to 82.1 ps
+are clocked at 477.3 ps at SS, 29.6 ps after the top's mean. ``pclk``
+reaches its 120 registers at 136.3 to 140.9 ps at SS and 78.9 to 82.1 ps
 at FF.
 
 The external delays of section 4 count from the mean arrival at the top's
-own registers, 447.3 ps at SS and 268.6 ps at FF. The chip's tree must take
+own registers, 447.7 ps at SS and 268.9 ps at FF. The chip's tree must take
 the block's ``clk`` pin as a sink with that insertion delay, as the top does
 with its slices, so that the block's registers are balanced with the chip's.
 ``make clock-report`` writes these figures for each corner to
@@ -371,9 +370,10 @@ pins pass the top through a port buffer each and are registered in the
 slices, whose registers are clocked later than the top's (section 3.2).
 
 Hold is met at every input with a minimum delay of 0, at each corner and
-in both modes. The thinnest inputs in the block's own sign-off are
-``ctl_wlast[0]`` into ``u_ingress0`` at SS (+19.5 ps) and ``apb_pwdata[9]``
-at FF (+12.9 ps) (run 040). A chip that
+in both modes. The thinnest inputs in the top's ECO stage's report of
+port hold on the extracted wires (``reports/6_eco_ports.txt``) end at
+``u_ingress3.port_last_q`` at SS (+21.8 ps) and at
+``u_ingress0.port_cmd_q[2]`` at FF (+12.5 ps) (run 044). A chip that
 drives an input to change sooner than the mean clock arrival at FF must
 time hold again with the block's netlist and SPEF.
 
@@ -385,7 +385,7 @@ top's.
 The top's own timing reads the slice pins through the slice's views. The
 worst paths through slice pins, as the top reads them and as flat timing
 of both netlists reads the same pins, are listed below (``make
-slice-pin-paths``, run 040).
+slice-pin-paths``, run 044).
 
 .. list-table::
    :header-rows: 1
@@ -397,67 +397,68 @@ slice-pin-paths``, run 040).
      - Top (ps)
      - Flat (ps)
      - Difference
-   * - ``u_slice0/phy_rd_data[198]``
+   * - ``u_slice3/phy_rd_tag[7]``
      - FF
      - hold
-     - 8.7
-     - 13.0
-     - +4.3
-   * - ``u_slice0/phy_syn[2]``
+     - 13.3
+     - 17.2
+     - +3.9
+   * - ``u_slice0/phy_syn[45]``
      - FF
      - hold
-     - 8.7
-     - 12.9
-     - +4.2
-   * - ``u_slice3/phy_rd_data[137]``
+     - 13.4
+     - 17.5
+     - +4.1
+   * - ``u_slice3/phy_syn[45]``
      - FF
      - hold
-     - 8.7
-     - 13.1
-     - +4.4
-   * - ``u_slice0/phy_syn[2]``
+     - 13.4
+     - 17.3
+     - +3.9
+   * - ``u_slice1/sch_alloc_tag[1]``
      - SS
      - hold
-     - 48.4
-     - 59.9
+     - 53.2
+     - 42.8
+     - -10.4
+   * - ``u_slice0/phy_rd_tag[7]``
+     - SS
+     - hold
+     - 55.3
+     - 66.8
      - +11.5
-   * - ``u_slice0/phy_syn_tag[0]``
-     - SS
-     - hold
-     - 49.2
-     - 60.6
-     - +11.4
    * - ``u_slice3/scan_in[0]``
      - SS
      - setup
-     - 93.5
-     - 116.9
-     - +23.4
+     - 94.3
+     - 117.6
+     - +23.3
    * - ``u_slice3/phy_rd_data[183]``
      - SS
      - setup
-     - 115.0
-     - 140.4
-     - +25.4
+     - 115.8
+     - 141.1
+     - +25.3
    * - ``u_slice3/scan_out[7]``
      - FF
      - setup
-     - 294.5
+     - 294.9
      - 291.0
-     - -3.5
+     - -3.9
 
 The top's reading of the slice pins differs from flat timing in three ways.
 The hold arcs take the clock at the slice port's own slew bound (20.8 ps at
-FF, against 10.8 to 11.4 ps from the top's tree in run 040), which makes
+FF, against 10.8 to 11.5 ps from the top's tree in run 044), which makes
 the top's reading of an input's hold 4 to 5 ps more careful at FF and 11 to
 12 ps at SS. The views' setup arcs hold for an input edge of up to 80 ps,
 the inputs' ``max_transition``, so the top reads setup through a slice
-input more carefully than flat timing: by 18.7 to 25.6 ps at SS on the ten
-worst pins of run 040 (``u_slice3/scan_in[0]``, 93.5 against 116.9 ps). The
+input more carefully than flat timing: by 18.7 to 25.5 ps at SS on the ten
+worst pins of run 044 (``u_slice3/scan_in[0]``, 94.3 against 117.6 ps). The
 clock-to-output arcs hold each output's latest path, so hold at a register
 fed by a slice output reads more hopefully than flat timing, by 12.9 to
-14.5 ps at SS on ``u_slice2/log_addr`` into the error log in run 031; flat
-timing holds these paths to the boundary reserve of 6 ps. A chip that uses
+14.5 ps at SS on ``u_slice2/log_addr`` into the error log in run 031 and
+by 10.4 ps at SS on ``u_slice1/sch_alloc_tag[1]`` in run 044; flat timing
+holds these paths to the boundary reserve of 6 ps. A chip that uses
 the block's own views must add the same kinds of margin at the block's
 pins, or time those paths with the block's netlist and SPEF.
 
@@ -630,24 +631,24 @@ run. The measured drops on each rail are listed below.
 =========================  =====  ======  ======  ========
 Level                      Share  VDD     VSS     Run
 =========================  =====  ======  ======  ========
-``rpb_slice``              1%     0.742%  0.754%  040
-``rpb_slice``, revision B  1%     0.743%  0.754%  040
-``rpb_top``                2%     0.400%  0.400%  040
-``rpb_top``, revision B    2%     0.400%  0.396%  040
-both together              3%     1.142%  1.154%  040
-both together, revision B  3%     1.143%  1.150%  040
+``rpb_slice``              1%     0.742%  0.754%  044
+``rpb_slice``, revision B  1%     0.743%  0.754%  044
+``rpb_top``                2%     0.400%  0.400%  044
+``rpb_top``, revision B    2%     0.400%  0.395%  044
+both together              3%     1.142%  1.153%  044
+both together, revision B  3%     1.143%  1.149%  044
 =========================  =====  ======  ======  ========
 
 The figures are the worst drops of the ``ir`` check in the four sign-off
-runs of run 040, in percent of the 0.7 V supply (slice 5.19 and 5.28 mV,
+runs of run 044, in percent of the 0.7 V supply (slice 5.19 and 5.28 mV,
 revision B's slice 5.20 and 5.28 mV, top 2.80 and 2.80 mV, revision B's
 top 2.80 and 2.77 mV on VDD and VSS). The drop in the chip's grid down to
 the M7 straps, and along a strap between the chip's vias onto it, is outside
 the block's 3% and is the chip's to budget.
 
 The power on the testbench's sustained workload at TT is 47.02 mW for
-one slice and 215.11 mW for the block, and 47.12 mW and 215.31 mW in
-revision B (run 040).
+one slice and 215.12 mW for the block, and 47.12 mW and 215.32 mW in
+revision B (run 044).
 
 Reserved M7 tracks
 ==================
@@ -702,17 +703,23 @@ returns (phy\_)", and the specification in its sections "Reports" and
 Status and open items
 =====================
 
-The current release is 1.3 (commit b383775, tag ``release-1.3``), built
-by one ``make signoff`` from an empty build folder and an empty HOME
-(run 040). It signs off both revisions: ``rpb_slice``,
-``rpb_slice_eco``, ``rpb_top`` and ``rpb_top_eco`` are SIGNOFF PASS with
-29 checks each, and every own check passes for both, ``make handoff``
-among them. The top meets setup at SS (+59.7 ps) and hold at every corner
-(+8.0 ps at FF). Flat timing of both final netlists passes in both modes
-at SS and FF: setup at SS +36.9 ps and hold at FF +3.2 ps in revision A,
-+32.2 ps and +3.3 ps in revision B, with 14.8 ps of hold at the slice's
-boundary registers at FF. The block holds 136,217 placed standard cells
-(133,494 without spares).
+The current release is 1.3.1 (commit a6edee1, tag ``release-1.3.1``),
+built by one ``make signoff`` with an empty HOME on a build folder whose
+stage results up to the hold stages came from an empty one (runs 043 and
+044). It differs from release 1.3 only in the route and cell ECO stages,
+which now route again every marker that the router's checker finds afresh
+on the written database and fail with any left; release 1.3's commit
+built from another checkout left four routing violations on the top. It
+signs off both revisions: ``rpb_slice``, ``rpb_slice_eco``, ``rpb_top``
+and ``rpb_top_eco`` are SIGNOFF PASS with 29 checks each, and every own
+check passes for both, ``make handoff`` among them. The top meets setup
+at SS (+61.0 ps) and hold at every corner (+8.0 ps at FF). Flat timing of
+both final netlists passes in both modes at SS and FF: setup at SS +36.9
+ps and hold at FF +3.2 ps in revision A, +32.3 ps and +3.3 ps in revision B, with
+15.0 ps of hold at the slice's boundary registers at FF. The block holds
+136,373 placed standard cells (133,650 without spares) (run 044). The
+top's layout follows the length of the checkout's path (the README's
+section on building).
 
 Revision B is a change of metal alone: its ECO takes 5 spare cells and
 adds, moves, resizes and removes none, its equivalence proof decides every
@@ -722,16 +729,20 @@ base layer (section 2.2).
 The items below are open, each a row of the sign-off's pending list with
 its figure and cause:
 
-* The top holds 2,828 hold cells, where a few hundred were expected. Most
+* The top holds 2,984 hold cells, where a few hundred were expected. Most
   lie on input port paths, which keep the derate on about 450 ps of clock
   latency (``clock_tree``).
 * The views' clock-to-output arcs hold each output's latest path, so a
   hold check fed by a view's output reads more hopefully than flat timing
   (section 4, ``view_output_arcs``).
-* Revision B's ECO also changes the wires of six tie nets of spare
-  clusters that its patch does not use, besides the 16 nets that it
-  reports as rerouted, most likely because its spare search connects and
-  gives back the spares that it tries while incremental routing is open.
+* The router rips up nets that the cell ECO stage keeps and routes them
+  outside their guides; the stage routes them again within them, so
+  revision B's metal changes reach 22 nets, 16 for its patch and 6 tie
+  nets of spare clusters that it does not use. The stage's own count of
+  kept nets whose wires changed still counts the kept clock nets whose
+  rule it lifts, which are the same shape by shape, the router reported
+  four markers after the top's last round that its checker did not find
+  afresh, and the route stage's rounds were not seen to mend a laid fault.
   A trial top also kept routing violations beside the slices'
   ``phy_rd_data`` pins, for a cause not found (``eco_stage``).
 

@@ -1057,8 +1057,8 @@ Hold at the slice pins
 
 The slice closes hold at its inputs with a minimum external delay of 0,
 counted from its own mean clock arrival. In the block the slices' registers
-are clocked after the top's: on run 040's routed wires by 3.6 to 12.5 ps
-at FF and 0.9 to 9.2 ps at SS. A ``phy_`` input that changes at the top's
+are clocked after the top's: on run 044's routed wires by 3.4 to 12.3 ps
+at FF and 0.9 to 8.8 ps at SS. A ``phy_`` input that changes at the top's
 reference register, as the block's budget allows, reaches the slice pin
 through its port buffer alone, so the top must hold it back by the
 difference. The top learns how far from the hold arc of the slice's
@@ -1085,7 +1085,7 @@ slice 3's ``scan_in[5]`` cost 33.5 ps of flat setup in run 036).
 
 Aiming the slices' registers at the top's mean instead would move the
 launch of every slice output as much earlier, and flat hold at the slice
-boundary (14.8 ps at FF in run 040, against a reserve of 6 ps) would not
+boundary (15.0 ps at FF in run 044, against a reserve of 6 ps) would not
 survive it.
 
 Test and clock gating
@@ -1362,7 +1362,9 @@ back to the router. The router, meeting a fault, rips up kept nets, which
 have no guides while it runs, and routes them again outside any guide; a
 kept net whose wire length changed, or, other than a clock net, whose
 count of wire entries changed, goes back with its guides the same way
-(reason ``moved``). A pin without access point (DRT-1231) sends its net
+(reason ``moved``); a kept net whose rule is lifted reads another length
+until the rule is back, and is judged only by the list of kept nets whose
+wires changed. A pin without access point (DRT-1231) sends its net
 back the same way. Up to three rounds follow the first. The stage then checks
 antennas (the kit's LEF has no antenna rules, so there is nothing to
 repair), compares the wires of the nets that were not rerouted with their
@@ -1651,11 +1653,11 @@ top would count 12,213 cells.
 Placed cells
 ------------
 
-The placed cells of the block are 19% over the estimate of 114,000, while
+The placed cells of the block are 20% over the estimate of 114,000, while
 its synthesized logic is 12% under it. Repair, the clock trees, the port
 buffers and the spares add cells that the estimate did not count, and hold
 repair adds the most: without the hold and repair cells the block holds
-116,497 cells. The final databases of run 040 hold the cells below,
+116,497 cells. The final databases of run 044 hold the cells below,
 counted by ``make cell-count``, which sorts each cell by its master and by
 the name that its stage gave it.
 
@@ -1673,8 +1675,8 @@ the name that its stage gave it.
      - 100,962
    * - hold cells (``HB1`` to ``HB4``, and the top's ECO stage's)
      - 1,842
-     - 2,828
-     - 10,196
+     - 2,984
+     - 10,352
    * - port buffers
      - 1,196
      - 4,355
@@ -1694,16 +1696,16 @@ the name that its stage gave it.
      - 2,723
    * - placed standard cells
      - 27,061
-     - 27,973
-     - 136,217
+     - 28,129
+     - 136,373
    * - taps and row end caps
      - 1,879
      - 3,418
      - 10,934
    * - fillers and decaps
      - 272,751
-     - 908,530
-     - 1,999,534
+     - 908,152
+     - 1,999,156
 
 The SRAMs (six in each slice, two in the top) are counted apart. Revision
 B's slice holds the same cells, five of its spares taken into the logic.

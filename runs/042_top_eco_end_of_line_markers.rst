@@ -101,6 +101,8 @@ and fail with any left. Tried on the two databases of the ECO stage
 above with the four markers, the check found 4 of 4 on 42cbb8b's and 0 of
 4 on run 042's failed one. Kept nets whose wires the router changed go
 back to it with their guides, and the halo grows by 1 um each round.
+a6edee1 leaves kept nets whose rule the stage lifts out of those nets
+(record 044).
 
 4. The route stage's case
 =========================
@@ -117,8 +119,13 @@ the moved nets:
   again, the router went from 522 to 95 markers, and it was ended the same
   way beside run 042's top ECO stage.
 
-So the case is caught, and its mending was not seen at 69b561b. It was
-not run at 06e187b in this session.
+It ran once more at 06e187b, with the fresh check and the moved nets:
+the one marker was found again afresh and caught with no round; the round
+routed the same 84 nets again, the router went from 522 to 95 markers in
+its first passes, and the run was stopped at 28 GB once run 043's slice
+route began beside it. So the case is caught, and its mending was not
+seen. No route stage of runs 042 to 044 left a marker, so the rounds have
+not run on a real fault.
 
 5. Open
 =======

@@ -4,9 +4,8 @@ Release and run history
 
 .. sectnum::
 
-``rpb_top`` has four releases, 1.0, 1.0.1, 1.1 and 1.2, each made by one
-``make signoff`` run. Release 1.2 is the last signed-off release, and
-release 1.3, which mends the core reset, is being prepared. Every figure below names the run that measured it and,
+``rpb_top`` has six releases, 1.0, 1.0.1, 1.1, 1.2, 1.3 and 1.3.1, each
+made by one ``make signoff`` run. Every figure below names the run that measured it and,
 where it is known, the commit of that run. The runs are listed in the runs
 table of this folder, and each run that decided something has a record
 under its title, such as "Run 031: third release run of 1.2, not signed
@@ -790,6 +789,71 @@ The weaknesses below miss no sign-off check and have no pending row.
   in run 040, against 60. Each layout of the top can move it by a few
   picoseconds.
 
+Release 1.3.1
+=============
+
+Release 1.3's commit, built by ``make signoff`` from another checkout,
+ended with four M3 end-of-line markers on ``rpb_top`` and ``rpb_top_eco``
+between ``_05012_`` and ``net9549``. Run 040, from a checkout path one
+character shorter, had built another top. Release 1.3.1 changes only the
+route and cell ECO stages; the RTL, constraints, floorplans and the slice
+are release 1.3's.
+
+Runs 041 to 043
+---------------
+
+Run 042, ``make signoff`` at 69b561b from a checkout path of the other
+length, built the same slice as run 040 and signed it off with revision
+B's, and its top's ECO stage ended its first round with the same four
+markers, on two nets that the stage had not rerouted. Release 1.3's stage
+counted such markers apart and let them pass. The router had ripped up
+48 kept nets, which have no guides while it runs, and routed them again
+outside any guide. When the stage routed the markers' nets again, the
+router went on reporting the four markers for three more rounds, while
+its checker, run afresh on the written database, found them on the first
+round's database and not on the last one's (record 042). Run 041 showed
+that the route stage's new rounds leave a routed slice byte for byte as
+it was when the router leaves no marker.
+
+The route and ECO stages now count a marker only when the checker, run
+afresh on the written database, finds it again, route again the nets of
+each such marker with a halo that grows each round, send kept nets whose
+wires the router changed back with their guides, and fail with any marker
+left. Run 043, ``make signoff`` at 06e187b from an empty build folder,
+built the top with the fix. Its ECO stage also sent back the top's 80 and
+revision B's 48 kept nets whose rules it lifts, which read another wire
+length while the rule is off; a6edee1 leaves them out. Run 043 was
+stopped once its top's sign-off lost its process to the out-of-memory
+killer beside run 044.
+
+Release run 044
+---------------
+
+Run 044, ``make signoff`` at a6edee1 on a copy of run 043's build folder,
+whose stage results up to the hold stages a6edee1 leaves as they were,
+reran both ECO stages and every step after them, and passed all 30 steps
+in 1 h 52 min, with SIGNOFF PASS on ``rpb_slice``, ``rpb_slice_eco``,
+``rpb_top`` and ``rpb_top_eco``, flat timing of both revisions (setup at
+SS +36.9 and +32.3 ps, hold at FF +3.2 and +3.3 ps, boundary hold 15.0
+ps), the 11 targets of each revision and ``make handoff``. The top's ECO
+stage found the four markers afresh after its first round and none after
+its second, and revision B's routed again the six tie nets that the
+router had ripped up, so ``make eco-wires`` passed on both levels.
+Release 1.3.1 is tagged on a6edee1. The figures are in the README's
+targets table and in record 044.
+
+Open items and weaknesses of 1.3.1
+----------------------------------
+
+The open items of 1.3 stand, with the row ``eco_stage`` restated: its
+count of kept nets whose wires changed still counts the kept clock nets
+whose rule it lifts, the router reported four markers after the top's
+last round that the fresh check did not find, and the route stage's
+rounds were seen to catch a laid short but not to mend it (record 042).
+The layout of the top follows the length of the checkout's path. The
+weaknesses of 1.3 stand; the top's hold cells at slice inputs are now
+325 in the ECO stage (run 044).
+
 CI time
 =======
 
@@ -816,3 +880,6 @@ about 20 minutes.
        tool step under ``scripts/tool_env.sh``
    * - b383775
      - 537 s, the CI of the landing of release 1.3's commit
+   * - a6edee1
+     - 16 of 16 steps in 1,082 s on a clean clone with an empty HOME, beside
+       run 044's sign-off

@@ -90,3 +90,11 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 040,rpb_slice_eco,b383775,signoff PASS (5 spares taken; 0 cells added or moved; equiv and frozen passed),19.0,0.0,3.3,0,0,4182,,040_release_1_3_run.rst
 040,rpb_top,b383775,signoff PASS (flat setup at SS +36.9 ps; flat hold at FF +3.2 ps; 169 ECO hold cells),59.7,0.0,8.0,0,0,4407,,040_release_1_3_run.rst
 040,rpb_top_eco,b383775,signoff PASS (flat setup at SS +32.2 ps; flat hold at FF +3.3 ps),59.7,0.0,8.0,0,0,4407,,040_release_1_3_run.rst
+041,rpb_slice,42cbb8b,route (stopped after the slice's route; 5_cts and 6_route equal run 042's by MD5),,,,0,0,,,042_top_eco_end_of_line_markers.rst
+042,rpb_slice,69b561b,signoff PASS (slice and revision B's slice),19.0,0.0,3.2,0,0,4182,,042_top_eco_end_of_line_markers.rst
+042,rpb_top,69b561b,eco FAIL (4 end-of-line markers between _05012_ and net9549 through rounds 2 to 4; 48 kept nets routed outside their guides),,,,0,4,,,042_top_eco_end_of_line_markers.rst
+043,rpb_top,06e187b,eco (4 markers found afresh after round 1 and none after round 2; sign-off lost to the out-of-memory killer),61.2,0.0,6.5,0,0,,,044_release_1_3_1_run.rst
+044,rpb_slice,a6edee1,signoff PASS (release 1.3.1; clock slew 55.5 ps at TT),19.0,0.0,3.2,0,0,4182,,044_release_1_3_1_run.rst
+044,rpb_slice_eco,a6edee1,signoff PASS (5 spares taken; 0 cells added or moved; 22 nets rerouted),19.0,0.0,3.3,0,0,4182,,044_release_1_3_1_run.rst
+044,rpb_top,a6edee1,signoff PASS (flat setup at SS +36.9 ps; flat hold at FF +3.2 ps; 325 ECO hold cells),61.0,0.0,8.0,0,0,4418,,044_release_1_3_1_run.rst
+044,rpb_top_eco,a6edee1,signoff PASS (flat setup at SS +32.3 ps; flat hold at FF +3.3 ps),61.0,0.0,8.0,0,0,4418,,044_release_1_3_1_run.rst
